@@ -1,0 +1,26 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.5106
+uncertainty_ns = [0.05, 0.2553]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "bench_slice_samples_per_kcycle"
+min = 1000
