@@ -126,7 +126,7 @@ a lap bit) and two bits of sample within the word, so they wrap at 8192 samples.
 The write pointer of a band counts the words that are completely written. A context
 reads only words that are behind the write pointer and no more than 1008 words
 behind it, so a word is never read after it has been overwritten (the guard is 16
-words, or 184 core cycles at the lowest band rate).
+words, or 184 core cycles at 40.92 MSa/s).
 
 Resampling
 ----------
@@ -178,7 +178,8 @@ d = (write pointer - w) mod 2048.
      - overrun
      - the context stops, sets ``overrun`` in its status and emits nothing more until a full commit
 
-A band is filled once its writer has completed 1008 words since its last reset. Until
+A band is filled once its writer has completed 1008 words since its last reset of
+``clk_adc``. A reset of ``clk_core`` alone does not clear it. Until
 then every distance above the write pointer (other than 2043 to 2047) is an overrun,
 so no context reads a word that was not written since the reset.
 
@@ -351,7 +352,8 @@ fetches again from the current position, so no output after the commit uses a wo
 fetched under the old settings. Outputs picked before the commit still leave, in order.
 
 A running context stops, and clears ``running``, on an overrun (bit 1) or when its
-band goes down for a reset of ``clk_adc`` (bit 2). It stays stopped until a full commit.
+band goes down for a reset of ``clk_adc`` (bit 2). A context committed while its band
+is down stops at once with bit 2. It stays stopped until a full commit.
 
 Coefficient registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -503,7 +505,8 @@ The slice is placed four times. Its ports, all on ``clk_core`` or static, are:
      - the pool link
 
 Requests from one slice are answered in any order. Each bank of a band grants one
-request a cycle, to the queue head with the highest urgency, round-robin among equal
+request a cycle. Among the slices whose queue head targets the bank, it grants the one
+whose queue holds the highest urgency in any of its entries, round-robin among equal
 urgencies, so two slices that meet on one bank are served in turn. Without contention
 a word arrives on ``fetch_word_*`` four cycles after its request leaves the slice, and
 the slice drops a word whose generation no longer matches the context.

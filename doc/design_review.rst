@@ -1,0 +1,156 @@
+Downhaul-RSW design review
+==========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R13 come from
+that review and C1 to C4 from a second pass over the revised plan. Every finding
+below was accepted and the plan changed as stated. Bench runs are named by their
+``test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Thirty-two contexts on L1 that read every word need 327 Mword/s from two banks
+       that give 235 Mword/s, so all of them fall behind and overrun about 350 us
+       after the start.
+     - Serious
+     - Fetch only the words under a coming tap, and state the per-band capacity by
+       step with the fairness rule and the lag argument (Downhaul-RSW plan, Stream
+       capacity and fairness).
+     - bench run test=contention, at and just over the capacity, and
+       test=workload
+   * - R2
+     - A lone E6 stream at step 4 with six slots frees a slot at pick k, needs the
+       replacement at pick k+4 and gets it seven cycles later, so it issues 571
+       samples per 1000 cycles.
+     - Serious
+     - Nine slots (three under the taps, six in flight), and the conditions for one
+       sample per cycle are stated.
+     - bench run test=single_stream at steps 2 and 4 (a pick every cycle after
+       warm-up), and the throughput figure of test=workload
+   * - R3
+     - A step-20 context that reaches the writer lands five words ahead, reads
+       d = 2043 with 11-bit pointers, and was stopped as overrun.
+     - Serious
+     - Three ranges of d: readable, ahead by up to the largest step, and overrun.
+     - bench run test=pointer_ranges (a context that catches up and keeps
+       streaming, and one that falls behind and stops)
+   * - R4
+     - A clk_adc reset in mid-traffic drops the synchronized pointer to 0 or garbles
+       it, and a context near the old writer position fetches 100 us old or
+       unwritten words as valid.
+     - Serious
+     - The reset crosses into clk_core as band down, holds the pointer synchronizer
+       until the first pointer after release, and stops every context on the band
+       with status bit 2.
+     - bench run test=adc_reset, checking that no sample after the reset uses a
+       word from before it
+   * - R5
+     - After an odd number of writes, a clk_ring reset alone returned the request
+       toggle to 0 and the core side repeated the held write. A clk_core reset
+       alone repeated the last write into freshly reset registers.
+     - Serious
+     - Either reset clears both halves of the bridge through synchronized clears,
+       and the ring node answers the lost access with 0x02.
+     - bench runs test=config_resets (each reset in every cycle of a transfer) and
+       test=ring_frames
+   * - R6
+     - A context's pointer was rewritten with three words in flight, which then
+       filled the new window with old samples. The 37-bit position also took two
+       writes, between which the context ran on half of it.
+     - Serious
+     - Shadow registers, one commit at a pick boundary, and a generation bit in the
+       fetch tag so that old words are dropped.
+     - bench run test=commit (a context issuing every cycle reprogrammed with
+       fetches in flight)
+   * - R7
+     - At the top, Metal1, Metal5 and TopMetal2 all run horizontally, so nothing
+       joined them and the top's cells and ring banks had no supply.
+     - Serious
+     - TopMetal1 stripes over the west and middle columns, joined to the other
+       three layers.
+     - top floorplan and power grid stage, the CI check for unconnected supplies,
+       and the sign-off grid and ir checks
+   * - R8
+     - The slice was undercounted, and at ten contexts four slices stacked to
+       3,253 um in a 3,100 um die.
+     - Serious
+     - Count the slice unit by unit, set ``CONTEXTS`` from trial synthesis, and size
+       the die from the measured slice.
+     - synthesis report of cells, flops and area per unit, and the first top
+       floorplan
+   * - R9
+     - Four queue entries for a four-cycle credit loop and eight FIFO entries for an
+       eight-cycle loop stall the slice on any wait.
+     - Minor
+     - Six queue entries and ten FIFO entries, with the loops stated.
+     - bench runs test=workload (one new word per output) and test=ready_toggle
+   * - R10
+     - The grant path was budgeted for a 400 um route, but the banks lie 1.2 to
+       1.6 mm from the queues.
+     - Minor
+     - Queues at mid-height, grant and address selection in each band's channel,
+       and the budget recomputed.
+     - grant path timing at slow after global placement, and sign-off setup
+   * - R11
+     - A 64-bit coefficient word cannot be written from the 32-bit bus while the bit
+       masks are tied high.
+     - Minor
+     - A staging register that collects both halves before one write.
+     - bench run test=coefficients (load and swap)
+   * - R12
+     - SRAM input hold is largest at the slow corner (0.89 and 1.02 ns), which the
+       hold budget left out.
+     - Minor
+     - Early SRAM clocks and about one delay cell per SRAM input, counted in the
+       hold-buffer budget.
+     - sign-off hold at slow and fast, and the hold-buffer area check
+   * - R13
+     - Offsets planned on the pick loop and on the pool-link registers gain no
+       slack, because those paths start and end in the same group or count from
+       the mean arrival.
+     - Minor
+     - Both offsets dropped from the schedule.
+     - the skew schedule check (planned against routed within 150 ps) and the
+       sign-off clocks check
+   * - C1
+     - A Doppler update went through the one commit, which reloaded the start
+       phase and the pointer as well, so the running stream jumped.
+     - Serious
+     - A rate commit that loads only the increment.
+     - bench run test=commit (rate commits in mid-stream keep the code phase and
+       the epoch count)
+   * - C2
+     - A reset of one domain cleared logic in another domain asynchronously, so live
+       state changed in mid-cycle.
+     - Serious
+     - The other domain's reset is synchronized on both edges and used as a
+       synchronous clear, crossing payloads have no reset, and the request path is
+       one flop longer than the clear.
+     - bench runs test=config_resets, test=adc_reset and test=reset_lengths, and
+       the sign-off clock-domain crossing check
+   * - C3
+     - After a clk_adc reset the distance rule alone accepted words that had not
+       been written since the reset.
+     - Serious
+     - A band-filled flag. Until it is set, every distance above the write pointer
+       is an overrun.
+     - bench runs test=adc_reset and test=pointer_ranges
+   * - C4
+     - Round-robin by slice gave a slice with many streams too small a share while
+       streams of other slices caught up, and its streams overran.
+     - Serious
+     - Each request carries its context's distance bits [9:7], and each bank grants
+       the largest, round-robin among equals.
+     - bench run test=contention
+
+Not a fault: the pool-link output budget, counted from the clock edge at the source
+with 4.0 ns of insertion ahead of it, seemed to have no room, but port budgets count
+from the mean clock arrival at the registers, so the 2.7 ns stands.

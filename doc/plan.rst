@@ -1,0 +1,664 @@
+Downhaul-RSW plan
+=================
+
+Downhaul-RSW writes the four front-end bands into ring buffers on the sample clock
+and resamples them on the core clock into one stream for each of four correlator
+pools. We build it in IHP SG13G2 at 117.5 MHz in two levels. The slice
+``rsw_slice`` is hardened once and placed four times (``u_slice0`` to
+``u_slice3``), one for each pool link. The top ``downhaul_rsw`` holds the eight
+ring banks, the bank arbiter, the crossbar, the register-ring node, the
+configuration bridge and the four slices. What is seen at the ports and in the
+registers is given in the Downhaul-RSW interface and is not repeated here.
+Figures that rest on estimates are marked as estimates. Labels such as (R3) and
+(C1) name findings of the Downhaul-RSW design review.
+
+Data flow
+---------
+
+Each band delivers one byte per ``clk_adc`` cycle (40.92 MSa/s). Its packer
+collects four bytes into a 32-bit word and writes it every fourth cycle, even words
+to bank 0 and odd words to bank 1, at bank address word[9:1]. The 11-bit word
+pointer (10 address bits and a lap bit) steps at the write edge and is registered in
+Gray code one cycle later, so the published pointer counts complete words. The
+pointer synchronizer brings it into ``clk_core``, converts it to binary and
+registers it for the slices on ``band_wptr_*``, permuted by ``BAND_ROUTE``.
+
+In a slice, each context runs a fetch cursor ahead of its position. The cursor
+walks the coming outputs with the context's increment and lists, in increasing
+order, the words under their taps. Words that no tap of a coming output uses are
+skipped. The requester sends at most one request a cycle, round-robin among the
+contexts that have a free slot and whose next word is readable. The top queues the
+request, one bank of the band reads it, and the crossbar returns the word with its
+tag to the slot that asked for it.
+
+Each cycle the picker chooses, round-robin, one context whose next output has all its
+tap words in valid slots and whose pointer is not in overrun, provided an output
+credit is free. The picked context's position and slot head step in the same cycle,
+so one context can issue every cycle. The issue pipeline then forms the sample.
+
+=============================== ========= ========== ==========================================
+Unit                            Level     Clock      Work
+=============================== ========= ========== ==========================================
+``rsw_band_packer`` (x4)        top       clk_adc    input register, packing, port A write,
+                                                     pointer and filled flag
+``rsw_wptr_sync`` (x4)          top       clk_core   pointer synchronizer, band down, live and
+                                                     filled flags
+``rsw_bank_arbiter``            top       clk_core   six-entry queue per slice, grant per bank,
+                                                     credit return
+``rsw_crossbar``                top       clk_core   DOUT capture per bank, return by tag
+``rsw_reg_ring_node``           top       clk_ring   byte forwarding, frame decode, answers
+``rsw_cfg_bridge``              top       both       toggle handshake, configuration bus
+``rsw_top_regs``                top       clk_core   ``ID``, ``BAND_ROUTE``, ``BAND_STATUS``
+``rsw_context`` (x CONTEXTS)    slice     clk_core   shadows, position, fetch cursor, nine
+                                                     slots, status
+``rsw_fetch_requester``         slice     clk_core   request choice, queue credits, urgency
+``rsw_picker``                  slice     clk_core   eligibility, round-robin, output credits
+``rsw_window_select``           slice     clk_core   window words of the picked context
+``rsw_coef_store``              slice     clk_core   coefficient banks, staging, swap
+``rsw_fir``                     slice     clk_core   products, adder trees, rounding
+``rsw_out_fifo``                slice     clk_core   ten-entry FIFO and pool link
+``rsw_slice_cfg``               slice     clk_core   register decode and read data
+=============================== ========= ========== ==========================================
+
+The issue pipeline gives one sample per cycle.
+
+====== ==========================================================================
+Stage  Work
+====== ==========================================================================
+S0     pick, position and slot head update, register branch (fraction bits
+       [23:18]), tap offset, context, epoch flag and serving bank
+S1     coefficient address to the serving bank, select the window words
+S2     coefficient read, align the eight taps
+S3     16 products of a 4-bit sample and an 8-bit coefficient
+S4     two eight-term adder trees
+S5     round and saturate, write the output FIFO
+====== ==========================================================================
+
+Fetch protocol
+--------------
+
+A word request passes the edges below. E0 is the edge at which the slice's
+``fetch_req_*`` register launches.
+
+==== ==========================================================================
+Edge Event
+==== ==========================================================================
+E0   ``fetch_req_*`` launches. The request uses one of the slice's six credits.
+E1   The request lands in the slice's queue with its physical band
+     (``BAND_ROUTE``), bank (word[0]), bank address (word[9:1]), tag and urgency.
+     Between E1 and E2 each bank grants one queue head and drives ``B_ADDR``,
+     ``B_MEN`` and ``B_REN`` from it.
+E2   The bank read starts. The head leaves its queue, a credit pulse is registered
+     for its slice, and the bank's slice and tag are registered beside it.
+E3   ``B_DOUT`` is captured in the bank's register in its channel.
+E4   The crossbar loads the slice's ``fetch_word_*`` register.
+E5   The slice's input register captures the word.
+E6   The word is written to its slot if its generation matches. The pick made at
+     E6 may already use it, because eligibility treats a word held in the input
+     register as valid.
+==== ==========================================================================
+
+A request without contention is usable six cycles after it launches. A grant goes
+to the most urgent head at the bank, round-robin among equal urgencies, with one
+rotating pointer per bank. Each slice has one head, so it gets at most one grant
+and at most one returned word a cycle. Words return in any order, and the tag
+puts each into its slot.
+
+The queue credit loop is four cycles. A credit used at E0 is freed at E2, reaches
+the slice's input register at E3, and is counted for the request that launches at
+E4. Four entries keep one request a cycle going, and the other two cover a head
+that waits up to two cycles at a busy bank without stalling the slice (R9).
+
+The output credit loop is nine cycles. A pick at edge 0 takes a credit, S5 writes
+the FIFO at edge 5, the output register is loaded at edge 6, and the sample moves
+at edge 7 at the earliest. The credit is registered at the transfer, counted at
+edge 8 and used by the pick at edge 9. Ten entries cover the loop with one to spare.
+``poolN_ready`` drives only the FIFO read side (read pointer, output register load
+and count) and the credit return. The picker reads the registered count, so the
+late ``ready`` never enters the pick loop.
+
+Stream capacity and fairness
+----------------------------
+
+Each bank reads one word a cycle, so a band's two banks give at most 2 words a
+cycle, 235 Mword/s. The writer fills a band at 10.23 Mword/s. A stream at step s
+samples emits 40.92/s Msa/s and needs min(s/4, words under its taps) new words per
+output. Up to a step of 11 every word is read. Beyond it whole words between the
+windows of successive outputs are skipped. The taps span 2 words
+when the first tap is sample 0 of a word and 3 words otherwise, so a stream whose
+phase drifts needs 2.75 words per output at step 20. A stream whose step is a
+multiple of four keeps its phase and may need 3 on each output. We count the
+worst phase.
+
+Bank collisions lower the peak. When each slice always has a head on the band,
+let k be the number of heads on bank 0. Each bank with a head grants one, and the
+granted slice's next head goes to either bank with equal chance, since successive
+requests of a slice come from different contexts. With four slices, k has the
+stationary distribution (1, 2, 2, 2, 1)/8 over 0 to 4, so one bank idles a quarter
+of the time and the band gives 2 x 3/4 + 1 x 1/4 = 1.75 words a cycle
+(205.6 Mword/s). Three slices give 1.67 and two give 1.5. We plan on 1.75, which
+rests on random bank parity and is confirmed by the contention run.
+
+A slice also sends at most one request and picks at most one sample a cycle
+(117.5 Mword/s and 117.5 Msa/s). In the highest urgency class a bank rotates among
+up to four slices, which gives each slice at least a quarter of the band,
+0.4375 words a cycle or 51.4 Mword/s.
+
+====== ====== ========= ======= ====== ====== ======= ======= =======
+Step   Output Words per Words   Band,  Band,  Slice,  Slice,  Slice,
+       Msa/s  output    Mword/s peak   1.75   request sample  quarter
+====== ====== ========= ======= ====== ====== ======= ======= =======
+2      20.46  0.5       10.23   22     20     11      5       5
+4      10.23  1         10.23   22     20     11      11      5
+8      5.115  2         10.23   22     20     11      22      5
+10     4.092  2.5       10.23   22     20     11      28      5
+20     2.046  2.75 to 3 6.14    38     33     19      57      8
+====== ====== ========= ======= ====== ====== ======= ======= =======
+
+The band columns give streams per band at the peak and at 1.75 words a cycle. The
+slice columns give streams per slice at the request limit, the sample limit and
+the quarter share. At step 20 the word rate is taken at 3 words per output, and
+with 2.75 the band holds 36 streams and the quarter share 9. A slice holds ``CONTEXTS`` contexts
+(8), so the request and sample limits bind only at step 2. Thirty-two contexts at
+step 20 on one band need 196.4 Mword/s, within the 205.6 Mword/s that four slices
+get, and 49.1 Mword/s per slice, within the quarter share.
+
+The capacity rules are:
+
+* the running contexts of a band need at most 1.75 words a cycle together,
+* the running contexts of a slice need at most one word and one output a cycle
+  together, and at most 0.4375 words a cycle on any one band,
+* a context is committed at most 992 words behind the writer.
+
+Apart from the case described below, contexts within these rules never reach the
+overrun range. The argument rests on the urgency, which is bits [9:7] of the
+requesting context's distance d, eight classes of 128 words:
+
+* A context that falls behind its real-time schedule has a larger d, so its class
+  rises as it falls back. It loses ground only while a head of a higher class
+  targets its bank.
+* In the highest class that is occupied, the bank rotates among at most four
+  slices, so each slice gets at least its quarter share, which covers its demand
+  on that band. Inside the slice the requester and the picker rotate among
+  contexts. A context that needs less than an equal share leaves the rest to the
+  others, so each context receives at least its real-time rate.
+* Contexts of the highest occupied class therefore do not fall further back, that
+  class does not rise, and any other context falls back at most into it.
+* A top-class request waits behind at most five older entries of its queue. When
+  they are top class too, each is granted within four grants of its bank, so the
+  wait is about 24 cycles or 2 words.
+* A context's distance thus stays below the larger of 896 words and its distance
+  at commit, plus about 2 words. A commit at 992 words or less keeps it within 1008.
+
+Contexts that are catching up (committed far behind the writer) take the spare
+capacity. Real-time streams may then fall back as far as the catching-up contexts'
+class before they share the banks equally. Their samples are still exact, only
+later.
+
+The queues are in order, so a top-class request can sit behind an older head of a
+lower class. To bound that wait, a slice competes at a bank with the highest urgency
+held anywhere in its queue, not only with its head's. The maximum is kept in a
+3-bit register per queue, outside the grant path. A lower-class head then inherits
+the class of the urgent entries behind it and is served within the rotation of the
+top class, so the wait stays near the 24 cycles above, well inside the 125 cycles
+that the guard of the ring leaves (see Ring pointers).
+
+Past the limits the urgency rule lets the lags rise together until contexts reach
+the overrun range and stop with status bit 1. Which contexts stop, and how many,
+is not specified. Every sample emitted before a stop is exact, and the remaining
+contexts can recover once enough have stopped.
+
+One sample per cycle
+--------------------
+
+A slice issues a sample every cycle while all of these hold:
+
+* an enabled, running context has all tap words of its next output in valid
+  slots, which needs its words to be behind the writer,
+* the pool keeps ``ready`` high, so output credits are free,
+* the issuing contexts need on average at most one new word per output (a step of
+  at most four samples), because the slice requests at most one word a cycle,
+* the band's banks grant the slice's requests as they land.
+
+At exactly one word per output the requester has no spare cycle, so any lost grant
+costs a sample. A workload that measures the rate should use steps below four for
+some of its contexts.
+
+The window is sized for one context alone at one word per output. Its taps cover
+three words, and the pick at edge k frees one slot. The requester launches the
+replacement at k+1, and the word is usable by the pick at k+7. With three words
+under the taps and six in flight, the refilled word is first needed seven picks
+later, which at one pick a cycle is the pick at k+7. Nine slots therefore fit the
+loop with no spare (R2). With two or more contexts issuing in turn, each one
+has more time. A commit clears the window, so the committed context loses about
+seven cycles while it refetches.
+
+Ring pointers
+-------------
+
+For a running context, d is the distance of its first-tap word behind the write
+pointer, modulo 2048. The three ranges and their outcomes are given in the
+Downhaul-RSW interface, Ring pointer ranges. The requester applies the same
+readable range to each word it requests, and the picker checks d of the first-tap
+word on each pick.
+
+The ahead range 2043 to 2047 follows from the largest step. A pick is made only
+when all its tap words are behind the writer, and the position then moves by at most
+20 samples, or 5 words, so the new first-tap word is at most 5 words past the last
+complete one (R3).
+
+The guard is 1024 - 1008 = 16 words. One word takes 4 x 24.4379 = 97.75 ns, or
+11.49 core cycles, so the guard is 1564 ns or 184 core cycles. A word requested at
+d = 1008 must be read before the writer reaches it again. The guard covers the
+age of the pointer and the fetch.
+
+===================================================== ============ ========
+Contribution                                          Time         Words
+===================================================== ============ ========
+Gray register after the write (1 clk_adc)             24.4 ns
+Synchronizer with sampling (3 clk_core)               25.5 ns
+Delay behind the band-down flag (2 clk_core)          17.0 ns
+Publish register and slice input register (2)         17.0 ns
+Pointer age at the requester                          84.0 ns      0.86
+Request decision to E1 (2 clk_core)                   17.0 ns
+Top-class queue wait, 6 entries x 4 slices (24)       204.3 ns
+Grant to read at E2 (1 clk_core)                      8.5 ns
+Fetch under contention                                229.8 ns     2.35
+Write in progress                                                  1
+Total                                                              4.2
+===================================================== ============ ========
+
+Five words are needed, and the other 11 words (about 125 core cycles) cover a head
+that waits behind an older, less urgent one. A fetch that takes longer still cannot
+reach the pool, because the pick sees the first-tap word at d of at least 1023 with
+a pointer less than a word old, and stops the context. The bank, however, has no
+collision handling, so a read that meets the writer at one address must be kept
+inside the guard and not merely detected.
+
+A band is filled once its writer has completed 1008 words since its reset. Until
+then only distances from 1 to the write pointer are readable, and the rest of the
+ring holds words from before the reset or none (C3). The packer keeps the filled
+flag itself, sets it two ``clk_adc`` cycles after its pointer reaches 1008 (between
+two pointer steps) and carries it with the Gray pointer through the same
+synchronizer. The vector then still changes one bit at a time, the core does not see
+the flag ahead of the pointer, and a reset of ``clk_core`` alone does not lose it.
+
+Commits and generations
+-----------------------
+
+The context registers 0x00 to 0x04 are shadows, so the 37-bit position can be
+written in two accesses while the context runs (R6). A write of ``CTX_COMMIT``
+records the commit, which is applied in the following cycle, at a pick boundary.
+A pick of the same context in that cycle waits one cycle, so a commit and a pick
+of one context never share a cycle.
+
+A full commit loads everything and restarts the epoch count. A rate commit loads
+only the increment, so a Doppler update keeps the code phase, the epoch count and
+the status (C1). Both clear the window and flip the context's generation bit,
+which travels in the fetch tag. A returning word whose generation does not match
+is dropped, and the cursor restarts from the current position.
+
+A slot whose word is in flight at a commit stays reserved until that word returns
+and is dropped. Only then can it be requested again. This keeps a one-bit
+generation safe when two commits fall within one fetch, which a queue wait under
+contention allows. The same rule holds when a context stops for an overrun or a
+band reset. Outputs picked before a commit leave in order.
+
+Coefficients
+------------
+
+Each slice has two single-port 64x64 banks, one serving the filter and one loading.
+A coefficient word is 64 bits, the bus is 32, and the bit masks are tied high, so
+``COEF_LO`` and ``COEF_HI`` form a staging register and ``COEF_WRITE`` writes both
+halves as one word to the loading bank at the given branch (R11). A swap request is
+applied at the next pick boundary. Each picked sample carries its serving-bank bit
+through S1, and an output does not mix banks.
+
+After a swap, outputs already picked still read the old bank for up to two cycles.
+A write that meets such a read waits for it, at most two cycles. Ring accesses are
+at least 20 ``clk_ring`` cycles (about 94 core cycles) apart, so the staging
+register is not overwritten while a write waits.
+
+Configuration bridge and register ring
+--------------------------------------
+
+The ring node forwards every byte one ``clk_ring`` cycle later and decodes frames
+for node 0x52. At byte 7 the ring half of the bridge holds the address, data and
+command and toggles its request. The core half synchronizes the toggle through
+three flops, drives ``cfg_valid`` for one cycle, samples the read data three cycles
+later and toggles its acknowledge, which the ring half synchronizes through three
+flops. Bytes 8 to 13 give the access time.
+
+====================================================== =========================
+Step                                                   Time from byte 7 (edge k)
+====================================================== =========================
+Request toggle registered                              edge k+1
+Core half sees the toggle (sampling and three flops)   at most 34 ns later
+Access, read data and acknowledge toggle (4 cycles)    at most 68 ns after k+1
+Acknowledge through three ring flops                   usable before edge k+6
+Status placed on byte 14                               edge k+7
+====================================================== =========================
+
+One ring cycle is left over. If the acknowledge just misses edge k+3, that cycle
+is used and the status is still in time. An answer that misses byte 14 is
+reported as 0x02.
+
+The payload is held stable while a toggle crosses and has no reset. The two
+toggles only ever differ while one access is in flight, so a reset that sets both
+halves equal leaves nothing to replay.
+
+A reset of either side clears both halves (R5). The other side sees it through a
+two-flop synchronizer, reset by its local reset, and applies it as a synchronous
+clear. The request and acknowledge paths are one flop longer than that clear, so
+the clear arrives first (C2). The sequence for each reset is given under Resets.
+
+Resets
+------
+
+Every reset asserts asynchronously in its own domain and releases through a
+two-flop synchronizer. In the other domains it arrives as a synchronized level,
+both edges through a two-flop synchronizer, and acts as a synchronous clear, so no
+live logic changes in mid-cycle (C2). Crossing payload registers have no reset.
+``scan_mode`` bypasses the synchronizers.
+
+A reset must last until the other domains have applied their clear and flushed
+the crossing that it guards. A pulse is sampled within one cycle of the receiving
+clock and passes two flops, and the request path behind it is one flop longer, so
+four cycles of the slowest receiving clock suffice.
+
+=============== ================== ========================== ===================
+Reset           Reaches            Four cycles of the slowest  Minimum length
+=============== ================== ========================== ===================
+``rst_core_n``  clk_core, clk_ring 4 x 40 ns                  160 ns
+``rst_adc_n``   clk_adc, clk_core  4 x 24.44 ns = 97.75 ns    100 ns
+``rst_ring_n``  clk_ring, clk_core 4 x 40 ns                  160 ns
+=============== ================== ========================== ===================
+
+A reset of ``clk_core`` alone clears the slices, arbiter, crossbar, pointer
+synchronizers, top registers and the core half of the bridge. The pool links offer
+nothing. The ring half clears its request state within three ``clk_ring`` cycles
+and answers 0x02 for accesses to this block while the reset lasts, so its toggle
+is settled before the core half leaves reset and nothing is replayed. The writers
+keep running. After release the synchronizers take the current pointers, and each
+band is live, with the filled flag that the packer has kept, within a few cycles.
+
+A reset of ``clk_ring`` alone clears the ring node and the ring half. The ring
+output is 0 and a frame in passage is dropped. The core half clears within three
+core cycles, so a request that was in flight is neither completed later nor
+repeated.
+
+A reset of ``clk_adc`` alone clears the four packers, their pointers and filled
+flags, and the ``adc_*`` inputs are ignored. The core sees it as band down on all
+four bands (R4):
+
+* each running context on a band stops with status bit 2, and ``BAND_STATUS``
+  sets bits [11:8],
+* the accepted pointers are cleared and held, and the bands are not live,
+* the pointer path is at least two core cycles longer than the band-down path.
+  The writer's reset clears its Gray register, all bits at once, so a
+  synchronizer can capture a mix of old and new bits for a cycle. The band-down
+  flag is up before any such value reaches the accept register,
+* after release the Gray pointer stays 0 until the first word is complete, and the
+  band is live again at the first non-zero pointer.
+
+A context that is running while its band is not live stops with status bit 2, so a
+full commit on a band that is not yet live stops at once.
+
+Errors and status
+-----------------
+
+============================ ======================== ==================================
+Condition                    Seen in                  Result
+============================ ======================== ==================================
+First-tap word in overrun    ``CTX_STATUS`` [1]       context stops, window cleared
+Band reset                   ``CTX_STATUS`` [2] and   contexts on the band stop, band
+                             ``BAND_STATUS`` [11:8]   bits stay until cleared
+Increment above 20.0         ``CTX_STATUS`` [3]       context does not run
+Access ended by a reset,     ring status 0x02         write done once or not at all
+or answered late
+Unknown command              ring status 0x03         nothing changed
+============================ ======================== ==================================
+
+A stopped context stays stopped until a full commit. Only a band reset stops more than one context.
+
+Clocking
+--------
+
+================ =========== ======================================================
+Clock            Period      Drives
+================ =========== ======================================================
+``clk_core``     8.5106 ns   slices, arbiter, crossbar, ring reads, core half of
+                             the bridge, top registers
+``clk_adc``      24.4379 ns  packers and ring writes, asynchronous to the others
+``clk_ring``     40 ns       ring node and ring half of the bridge, asynchronous
+``scan_clk``     40 ns       every flop in scan shift
+================ =========== ======================================================
+
+Each level muxes its functional clocks with ``scan_clk`` in ``rsw_clock_mux``,
+selected by ``scan_mode``. The top has one mux for ``clk_core`` (the top registers
+and the eight ``B_CLK`` pins), one for ``clk_adc`` (packers and ``A_CLK`` pins)
+and one for ``clk_ring``. The slices receive the raw ``clk_core`` and ``scan_clk``
+and mux them inside. The ``clk_core`` and ``scan_clk`` roots sit at mid-height in
+the middle column, the ``clk_adc`` mux near its west pin and the ``clk_ring`` mux
+beside the ring node.
+
+Clock gates (``rsw_clock_gate``, test enable on ``scan_en``) sit in front of large
+register groups with a common enable: each context's shadows, each slot's data
+register, the FIFO storage, the coefficient staging register and each packer's
+word register. Control state is not gated.
+
+Insertion delay is targeted at about 1.8 ns inside the slice and 2.2 ns from the
+``clk_core`` port to the slice pins, and the top registers are balanced to
+about 4.0 ns, the same as the slice registers. The limits are 2.7 ns within the
+slice and 5.1 ns through the hierarchy, and skew is limited to 0.6 ns within the
+slice and 0.8 ns through the hierarchy, the offsets below excepted. Port budgets
+count from the mean clock arrival, which is then the slices' arrival.
+
+The planned schedule follows. The skew schedule lists each entry with its planned
+and routed latency, which must agree within 150 ps.
+
+==================================== ===== ======== ======= ====== ==========================
+Pins or group                        Level Clock    Latency Offset Reason
+                                                    (ns)    (ns)
+==================================== ===== ======== ======= ====== ==========================
+slice registers                      slice clk_core 1.8     0      reference
+``A_CLK`` of both coefficient banks  slice clk_core 1.5     -0.3   coefficient read into S2
+slice ``clk_core`` pins              top   clk_core 2.2            tree to the slices
+top registers                        top   clk_core 4.0     0      reference
+``B_CLK`` of the eight ring banks    top   clk_core 3.6     -0.4   bank read to capture
+packer registers                     top   clk_adc  2.0     0      reference
+``A_CLK`` of the eight ring banks    top   clk_adc  1.5     -0.5   hold on port A inputs
+ring node and bridge                 top   clk_ring 1.5     0      reference
+==================================== ===== ======== ======= ====== ==========================
+
+No offset is planned on the pick loop, whose registers launch and capture on
+themselves, nor on the pool-link registers, whose budgets count from the mean
+arrival (R13). The ``clk_adc`` and ``clk_ring`` latencies are estimates.
+
+Timing plan
+-----------
+
+Budgets are at slow (1.08 V, 125 C) with 5% derate on the SRAM access times. We
+take 0.35 ns for clock-to-Q and 0.2 ns for setup of a flop, and the SRAM figures
+from the slow Liberty at the expected slew and load. Those three are estimates.
+
+============================================ ============================================= ==============================
+Path                                         Arithmetic (ns)                               Left (ns)
+============================================ ============================================= ==============================
+Bank ``B_CLK`` to DOUT to capture register   8.5106 + 0.4 - 6.62 x 1.05 - 0.2553 - 0.2     1.50 for the DOUT route
+                                                                                           (1.10 without the offset)
+Queue head to grant to ``B_ADDR``, ``B_MEN`` 8.5106 - 0.4 - 0.2553 - 0.85 (MEN setup)      6.66, of which the 1.3 to
+                                             - 0.35                                        1.7 mm route takes about 0.6,
+                                                                                           leaving about 6 for logic
+Coefficient ``A_CLK`` to DOUT to S2          8.5106 + 0.3 - 5.22 x 1.05 - 0.2553 - 0.2     2.87 for bank select and route
+S1 to coefficient bank inputs                8.5106 - 0.3 - 0.2553 - 0.85 - 0.35           6.76
+``poolN_ready`` to FIFO read side, credit    8.5106 - 5.53 - 0.2553 - 0.2                  2.53 for port buffer, route
+                                                                                           and a few gates
+Slice output register to ``poolN_*``         8.5106 - 5.53 - 0.2553                        2.73 for clock-to-Q, route and
+                                                                                           port buffer
+Pick loop                                    8.5106 - 0.2553 - 0.2                         8.06
+Band inputs                                  24.4379 - 11 - 0.7331 - 0.2                   12.5
+Register ring in, out                        40 - 16 - 1.2 - 0.2, and 40 - 16 - 1.2        22.6, 22.8
+============================================ ============================================= ==============================
+
+The asynchronous crossings are bounded, not cut. Each has a maximum delay of one
+``clk_core`` period without clock latency, and no hold check:
+
+* the four Gray pointers with their filled flags (clk_adc to clk_core),
+* ``rst_adc_n`` into clk_core, ``rst_core_n`` into clk_ring and ``rst_ring_n``
+  into clk_core,
+* the bridge request toggle and payload, and the acknowledge toggle and read data.
+
+The bound keeps the Gray bits within one ``clk_adc`` cycle of each other and the
+payload ahead of its toggle.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+We count the slice's flops unit by unit at eight contexts.
+
+=============================================================== ==========
+Group                                                           Flops
+=============================================================== ==========
+Shadows (3 + 24 + 13 + 32 + 16)                                 88
+Position, increment, band, epoch length and count, status       110
+Fetch cursor (position and word within the window)              50
+Nine slots of data (32), word pointer (11) and state (2)        405
+Slot head and tail                                              8
+One context                                                     about 660
+Eight contexts                                                  5,290
+Requester, picker and credits                                   40
+Input registers (fetch word, pointers, configuration, credit)   141
+Issue pipeline S0 to S4                                         about 495
+Output FIFO and output register                                 about 250
+Coefficient staging and control, configuration read data        about 115
+Slice                                                           about 6,300
+=============================================================== ==========
+
+Every flop is a scan flop with reset (63.5 um2). We take about 10,700 other cells at
+about 10 um2, which keeps the slice near 17,000 cells. The cell area is
+about 6,300 x 63.5 + 10,700 x 10 = 509,000 um2, an estimate. The two coefficient
+banks add 2 x 784.48 x 64.36 = 100,980 um2. Utilization of 53%, counted as cell and
+macro area over core area, gives a core of 609,980 / 0.53 = 1,150,900 um2. At
+1.5:1 that is sqrt(1.5 x 1,150,900) = 1,314 um wide by 876 um high, about
+1,315 x 875 um. Trial synthesis sets ``CONTEXTS`` and the final figure.
+
+``CONTEXTS`` moves the size most. Each context adds about 660 flops and 500 other
+cells.
+
+========= ======== ============= ==================== ================
+Contexts  Flops    Cell area     Slice outline        Die height
+========= ======== ============= ==================== ================
+6         5,010    415,000 um2   1,210 x 805 um       3,380 um
+8         6,330    509,000 um2   1,315 x 875 um       3,660 um
+10        7,650    603,000 um2   1,410 x 940 um       3,920 um
+========= ======== ============= ==================== ================
+
+Coefficient bank 0 lies along the north edge (R0, pins facing south) and bank 1
+along the south edge (MX, pins facing north), both centered on the FIR datapath
+between them. The fetch, pointer, configuration, clock, reset and scan pins are on
+the west edge and the pool link on the east edge at mid-height. Signals use Metal1
+to Metal5.
+
+Top
+~~~
+
+The eight ring banks form a west column of four band pairs, L1 to the north, then
+L2, L5 and E6. In each pair, bank 0 lies above (R0) and bank 1 below (MX), with a
+70 um channel between them that faces both banks' pins. The channel holds the
+packer, the port A registers, the band's grant stage and the DOUT capture
+registers. A pair is 2 x 219.77 + 70 = 509.5 um high. Each band's input pins sit on
+the west edge at its channel.
+
+A middle column about 250 um wide holds the arbiter queues at mid-height, the
+crossbar's return registers beside each slice, the pointer synchronizers, the
+configuration bridge and the clock roots, with the ring node at its north end. The
+slices are stacked on the east, ``u_slice0`` to the north, with plain channels of
+40 um and their pool links at the east edge.
+
+With a 20 um margin on each side, the die is 20 + 685.49 + 250 + 1,314 + 20 =
+2,290 um wide and 20 + 4 x 876 + 3 x 40 + 20 = 3,664 um high, about
+2,290 x 3,660 um, an estimate that follows the slice. The four pairs take 2,038 um
+of the height, so they are spread at a pitch of about 905 um, one beside each
+slice. From the queues at mid-height, the farthest grant stage lies about 1.4 mm
+away.
+
+Power grid
+----------
+
+In SG13G2, Metal1, Metal5 and TopMetal2 run horizontally and TopMetal1 vertically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice
+     - Top
+   * - Metal1
+     - rails on every row
+     - rails in the west and middle columns
+   * - Metal5
+     - stripes across the coefficient banks' Metal4 supply pins and the cell area
+     - stripes across the ring banks' Metal4 supply pins
+   * - TopMetal1
+     - stripes, which are the slice's supply pins
+     - stripes over the west and middle columns only
+   * - TopMetal2
+     -
+     - straps across the whole die, on the slices' TopMetal1 pins
+
+The Metal1 rails reach TopMetal1 through via stacks at each crossing, because
+Metal1 and Metal5 run the same way. The top needs TopMetal1 stripes of its own for the
+same reason (R7). They stay off the slices, where TopMetal1 is the slice's. Long
+vertical buses in the middle column may use the TopMetal1 tracks between the
+stripes.
+
+Static IR drop is limited to 3% of 1.2 V (36 mV) per rail. The two levels' drops
+add, so each gets 1.5% (18 mV). The slice is measured from its TopMetal1 pins and
+the top from its supply pins down to the slice pins.
+
+Scan
+----
+
+The design has full scan, shifted by ``scan_clk`` at 25 MHz.
+
+========== ====================== ===================================================
+Chains     Flops each (estimate)  Contents
+========== ====================== ===================================================
+0, 1       about 1,170            flops of the top level
+2 to 9     about 3,150            two per slice, slice n on chains 2n+2 and 2n+3
+========== ====================== ===================================================
+
+Chains are stitched by location after the first placement. In shift all flops
+run on ``scan_clk``, but the domains reach it through different muxes and trees. A
+lockup latch is therefore placed wherever a chain changes functional clock domain.
+The top's chains are ordered by domain and then by location, so each changes
+domain at most twice. A slice has one functional clock, so its chains need none.
+The longest chain sets about 3,150 shift cycles, 126 us per load. ``scan_en`` is
+distributed by a buffer tree.
+
+Hold budget
+-----------
+
+SRAM input hold is largest at the slow corner (0.89 ns on address and 1.02 ns on
+data of the ring bank, about 1.0 ns on the coefficient bank's data, against 0.34 and
+0.40 ns at fast). A register beside the macro gives about 0.35 ns of clock-to-Q and
+wire, so about 0.7 ns is left.
+
+* Coefficient banks. The 0.3 ns early clock leaves about 0.4 ns, one delay cell
+  (about 0.5 ns at slow) on each of the 73 inputs per bank, 146 per slice.
+* Ring banks, port A. The 0.5 ns early ``A_CLK`` leaves about 0.2 ns, one delay
+  cell on each of the 43 port A nets of a band (address and data shared by its two
+  banks, two enables), 172 at the top.
+* Ring banks, port B. The grant path runs at least 1 ns through logic and the route
+  from the queues, and we count about 8 cells.
+
+That is about 180 delay cells at the top and 146 per slice, at 16.3 um2 each. The
+top's cell area is about 265,000 um2 (about 2,340 flops and 11,700 other cells,
+an estimate), so the SRAM hold cells take about 1.1% of it and 0.5% of the slice.
+The limit is 10% of cell area at each level, and the remainder is left for
+ordinary hold repair at the fast corner. A larger ``A_CLK`` offset is the first
+remedy if the top's count grows, since port A has about 20 ns of setup slack.
