@@ -230,21 +230,22 @@ frame bit at 0, or after reset.
      - any value
      - for a completed read, the register value, high byte first; else unchanged
 
-A write or read is started when byte 7 of a frame addressed to this block arrives with
+A write or read is started when byte 8 of a frame addressed to this block arrives with
 a known command. It is carried out exactly once or not at all. Status 0x01 means it
 was carried out (and for a read, that bytes 15 to 18 hold the value). Status 0x02
 means that a reset of either side ended the access before the answer, or that the
 answer was late; a write that reports 0x02 may or may not have been carried out,
-except that a write is never carried out twice and never after the reset that ended
-it. Status 0x03 is given for an unknown command, and nothing is changed. A frame that
+except that a write is never carried out twice, nor later than 50 ns after the reset
+that ended it was asserted. Status 0x03 is given for an unknown command, and nothing is changed. A frame that
 ends before byte 8 starts nothing. A frame that ends between byte 8 and byte 18 still
 starts its access, and its answer is lost. Bytes after byte 18 pass unchanged.
 Frames for other addresses pass unchanged. Frames follow one another at a gap of at
 least one cycle.
 
 While ``rst_ring_n`` is low, ``reg_ring_out_data`` and ``reg_ring_out_frame`` are 0.
-A frame that is cut by the reset is dropped. While ``rst_core_n`` is low, frames still
-pass, and an access to this block answers 0x02 and changes nothing.
+A frame that is cut by the reset is dropped. While ``rst_core_n`` is low, and for four ``clk_ring``
+cycles after it rises, frames still pass, and an access to this block answers 0x02
+and changes nothing.
 
 Registers
 ---------
@@ -416,7 +417,7 @@ domain. ``scan_mode`` bypasses the synchronizers.
      - Clears
      - Seen by the other domains
    * - ``rst_core_n``
-     - 160 ns
+     - 240 ns
      - slices, arbiter, crossbar, pointer synchronizers, registers, the core half of
        the configuration bridge; pool links offer nothing
      - the ring node answers 0x02 for accesses to this block while it lasts
@@ -426,12 +427,12 @@ domain. ``scan_mode`` bypasses the synchronizers.
      - every band goes down: its contexts stop with status bit 2, ``BAND_STATUS``
        bit 8+b is set, and the band is live again at its first pointer after release
    * - ``rst_ring_n``
-     - 160 ns
+     - 240 ns
      - the ring node and the ring half of the bridge; the ring output is 0
      - an access in flight is ended; the core half is cleared and never replays it
 
-The minimum lengths cover four cycles of the slowest clock that each reset must reach
-(``clk_ring`` for ``rst_core_n`` and ``rst_ring_n``, ``clk_adc`` for ``rst_adc_n``).
+The minimum lengths cover six cycles of ``clk_ring`` for ``rst_core_n`` and
+``rst_ring_n``, and four cycles of ``clk_adc`` for ``rst_adc_n``.
 A reset of one domain reaches the others only as a synchronized, synchronous clear,
 so live logic in a running domain never changes in the middle of a cycle.
 
@@ -505,8 +506,8 @@ The slice is placed four times. Its ports, all on ``clk_core`` or static, are:
      - the pool link
 
 Requests from one slice are answered in any order. Each bank of a band grants one
-request a cycle. Among the slices whose queue head targets the bank, it grants the one
-whose queue holds the highest urgency in any of its entries, round-robin among equal
-urgencies, so two slices that meet on one bank are served in turn. Without contention
+request a cycle. Among the slices whose queue head targets the bank, a head that has already lost
+a grant at that bank goes first. Otherwise the bank grants the slice whose queue holds
+the highest urgency in any of its entries, round-robin among equal urgencies, so two slices that meet on one bank are served in turn. Without contention
 a word arrives on ``fetch_word_*`` four cycles after its request leaves the slice, and
 the slice drops a word whose generation no longer matches the context.

@@ -363,15 +363,19 @@ live logic changes in mid-cycle (C2). Crossing payload registers have no reset.
 
 A reset must last until the other domains have applied their clear and flushed
 the crossing that it guards. A pulse is sampled within one cycle of the receiving
-clock and passes two flops, and the request path behind it is one flop longer, so
-four cycles of the slowest receiving clock suffice.
+clock and passes two flops, and the request path behind it is one flop longer.
+Four cycles of the slowest receiving clock would just suffice, but the ring half
+must also have cleared its toggle before the core half leaves reset. At four
+``clk_ring`` cycles that margin was only 8 to 17 ns, and one metastable stage
+removes it, so the two resets that reach ``clk_ring`` are held for six of its
+cycles.
 
 =============== ================== ========================== ===================
-Reset           Reaches            Four cycles of the slowest  Minimum length
+Reset           Reaches            Slowest clock, cycles      Minimum length
 =============== ================== ========================== ===================
-``rst_core_n``  clk_core, clk_ring 4 x 40 ns                  160 ns
+``rst_core_n``  clk_core, clk_ring 6 x 40 ns                  240 ns
 ``rst_adc_n``   clk_adc, clk_core  4 x 24.44 ns = 97.75 ns    100 ns
-``rst_ring_n``  clk_ring, clk_core 4 x 40 ns                  160 ns
+``rst_ring_n``  clk_ring, clk_core 6 x 40 ns                  240 ns
 =============== ================== ========================== ===================
 
 A reset of ``clk_core`` alone clears the slices, arbiter, crossbar, pointer
