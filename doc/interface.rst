@@ -131,7 +131,7 @@ words, or 184 core cycles at 40.92 MSa/s).
 Resampling
 ----------
 
-Each slice holds ``CONTEXTS`` contexts (8 in this design), numbered from 0. A running
+Each slice holds ``CONTEXTS`` contexts (6 in this design), numbered from 0. A running
 context has a 37-bit position p (13 integer bits as above and 24 fraction bits), an
 increment s (8 integer bits and 24 fraction bits, at most 20.0 samples), a logical
 band and an epoch length L. For each output k, counted from 0 at the last full
@@ -332,7 +332,7 @@ context at a pick boundary. A read returns the shadow.
      - ``CTX_COMMIT``
      - WO
      - 
-     - [0] full commit, [1] rate commit; [0] wins if both are set
+     - [0] full commit, [1] rate commit; [0] wins if both are set, neither does nothing
    * - 0x06
      - ``CTX_STATUS``
      - RO
@@ -342,19 +342,20 @@ context at a pick boundary. A read returns the shadow.
 A full commit loads position, increment, band, enable and epoch length, sets the
 output count to 0 and clears the status. The context runs if enable is 1 and the
 increment is at most 0x14000000 (20.0 samples); with a larger increment it sets
-status bit 3 and does not run.
+status bit 3 and does not run, whatever enable is.
 
 A rate commit loads only the increment. Position, output count, band, epoch length
 and status are kept, so a Doppler update does not move the code phase. An increment
-above 20.0 samples stops the context with status bit 3.
+above 20.0 samples stops the context with status bit 3. A rate commit never
+restarts a stopped context.
 
 Either commit discards the words that the context has fetched or has in flight, and
 fetches again from the current position, so no output after the commit uses a word
 fetched under the old settings. Outputs picked before the commit still leave, in order.
 
 A running context stops, and clears ``running``, on an overrun (bit 1) or when its
-band goes down for a reset of ``clk_adc`` (bit 2). A context committed while its band
-is down stops at once with bit 2. It stays stopped until a full commit.
+band goes down for a reset of ``clk_adc`` (bit 2). A context committed with enable 1 and a legal
+increment while its band is down stops at once with bit 2. It stays stopped until a full commit.
 
 Coefficient registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -510,4 +511,5 @@ request a cycle. Among the slices whose queue head targets the bank, a head that
 a grant at that bank goes first. Otherwise the bank grants the slice whose queue holds
 the highest urgency in any of its entries, round-robin among equal urgencies, so two slices that meet on one bank are served in turn. Without contention
 a word arrives on ``fetch_word_*`` four cycles after its request leaves the slice, and
-the slice drops a word whose generation no longer matches the context.
+the slice drops every word that returns for a window that a commit or stop has
+discarded. Its slot stays reserved until that word has returned.

@@ -1,0 +1,31 @@
+// Round-robin arbiter that starts its search after the last grant.
+module rsw_round_robin #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] request,
+  input  logic             enable,
+  output logic [WIDTH-1:0] grant
+);
+
+  logic [WIDTH-1:0] upper_mask;  // requesters after the last grant
+  logic [WIDTH-1:0] upper_request;
+  logic [WIDTH-1:0] candidates;
+
+  assign upper_request = request & upper_mask;
+  assign candidates = (upper_request != '0) ? upper_request : request;
+  assign grant = enable ? candidates & (~candidates + 1'b1) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_mask <= '0;
+    end else if (grant != '0) begin
+      upper_mask <= ~(grant | (grant - 1'b1));
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant) && (grant & ~request) == '0);
+
+endmodule
