@@ -1,0 +1,117 @@
+{
+  "top": "downhaul_rsw",
+  "files": [
+    "rtl/common/rsw_clock_gate.sv",
+    "rtl/common/rsw_clock_mux.sv",
+    "rtl/common/rsw_coef_bank.sv",
+    "rtl/common/rsw_reset_sync.sv",
+    "rtl/common/rsw_ring_bank.sv",
+    "rtl/common/rsw_sync.sv",
+    "rtl/slice/rsw_coef_store.sv",
+    "rtl/slice/rsw_context.sv",
+    "rtl/slice/rsw_fetch_requester.sv",
+    "rtl/slice/rsw_fir.sv",
+    "rtl/slice/rsw_fir_round.sv",
+    "rtl/slice/rsw_out_fifo.sv",
+    "rtl/slice/rsw_picker.sv",
+    "rtl/slice/rsw_ring_range.sv",
+    "rtl/slice/rsw_round_robin.sv",
+    "rtl/slice/rsw_slice.sv",
+    "rtl/slice/rsw_slice_cfg.sv",
+    "rtl/slice/rsw_window_select.sv",
+    "rtl/top/downhaul_rsw.sv",
+    "rtl/top/rsw_band_packer.sv",
+    "rtl/top/rsw_bank_arbiter.sv",
+    "rtl/top/rsw_bank_grant.sv",
+    "rtl/top/rsw_cfg_bridge.sv",
+    "rtl/top/rsw_crossbar.sv",
+    "rtl/top/rsw_pointer_route.sv",
+    "rtl/top/rsw_reg_ring_node.sv",
+    "rtl/top/rsw_request_queue.sv",
+    "rtl/top/rsw_top_regs.sv",
+    "rtl/top/rsw_wptr_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "clk_adc",
+      "period_ns": 24.4379,
+      "target_ns": 24.4379
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "downhaul_rsw_tb",
+    "files": [
+      "tb/rsw_model.sv",
+      "tb/downhaul_rsw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=contention",
+      "+test=adc_reset",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=coef",
+      "+test=resets",
+      "+test=ready"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "rsw_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/downhaul_rsw/setup.tcl",
+    "sdc": [
+      "constraints/downhaul_rsw.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

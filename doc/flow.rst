@@ -1,0 +1,242 @@
+Downhaul-RSW physical flow
+==========================
+
+The slice ``rsw_slice`` is hardened once and placed four times in ``downhaul_rsw``.
+Its layout is built by a small Tcl flow library of OpenROAD commands, one script per
+stage, driven by make. The tools that run each step are listed in ``tools/``.
+
+Stages
+------
+
+Each stage reads the database of the stage before it and writes a database and a
+DEF under ``build/rsw_slice/``. Sign-off, the floorplan check and the pictures read
+the DEF. A stage is rerun when the checksums of its inputs change (its scripts, the
+constraints and the result of the stage before), never for a new date alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+     - Work
+   * - synthesis
+     - ``tools/synth.tcl``
+     - ``synth/rsw_slice.v``
+     - registers kept by name, clock gates and the clock mux kept
+   * - floorplan
+     - ``flow/rsw_slice/floorplan.tcl``
+     - ``2_floorplan``
+     - scan cells, outline, coefficient banks, keep-outs, pins
+   * - power grid
+     - ``flow/rsw_slice/pdn.tcl``
+     - ``3_pdn``
+     - rails, straps and the banks' grid
+   * - placement
+     - ``flow/rsw_slice/place.tcl``
+     - ``4_place``
+     - global placement, scan chains, repair, legal placement
+   * - clock tree
+     - ``flow/rsw_slice/clock.tcl``
+     - ``5_clock``
+     - tree, port budgets behind the tree, setup and hold repair
+   * - routing
+     - ``flow/rsw_slice/route.tcl``
+     - ``6_route``
+     - global route, repair, fill, detailed route
+   * - finish
+     - ``flow/rsw_slice/finish.tcl``
+     - ``7_finish``
+     - extraction, reports, abstract
+   * - views
+     - ``flow/rsw_slice/views.tcl``
+     - ``rsw_slice_slow.lib``, ``_typ``, ``_fast``
+     - one timing model per corner, each in a session of its own
+   * - ECO
+     - ``flow/rsw_slice/eco.tcl``
+     - ``8_eco``
+     - one repair round on the sign-off parasitics
+
+``flow/rsw_slice/setup.tcl`` holds the slice's settings by stage, and ``flow/lib/``
+the procedures that every block shares (views of the kit, stage handling, checks and
+scan). The make targets are ``rsw_slice-synth``, ``-floorplan``, ``-pdn``, ``-place``,
+``-clock``, ``-route``, ``-finish`` and ``-views`` for the stages, ``rsw_slice-equiv`` for the
+equivalence proof of the placed netlist, ``rsw_slice-check-floorplan``,
+``rsw_slice-early`` for the early sign-off run on the placed DEF, and
+``rsw_slice-ci``, which runs the last four in turn.
+
+Every layout stage stops the flow when a query in the constraints matches nothing,
+when ``check_setup`` lists an unconstrained endpoint, a port without a delay (other
+than the asynchronous reset) or an unclocked register, when a macro is not fixed,
+leaves the core, overlaps another or has a row under it, and when a supply pin is not
+on a supply net or a supply net fails ``check_power_grid``.
+
+Slice floorplan
+---------------
+
+The outline is sized from the synthesized netlist at 53% utilization, counted as cell
+and macro area over core area. The flip-flops are counted as the scan cells that
+replace them right after the outline is made, so the figure holds for the scan
+netlist. For the RTL of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cells (without the two banks)
+     - 19,313, of which 4,190 flip-flops
+   * - Their area
+     - 351,405 um2
+   * - Flip-flops as scan cells
+     - +60,943 um2, so 412,348 um2
+   * - Coefficient banks, 2 x 784.48 x 64.36 um
+     - 100,978 um2
+   * - Core area, 513,326 / 0.53
+     - 968,540 um2
+   * - Core at 1.5:1
+     - 213 rows (805.14 um) by 2,506 sites (1,202.88 um)
+   * - Utilization, aspect
+     - 53.00%, 1.494
+   * - Die
+     - core plus 7.68 um on each side and 7.56 um at top and bottom
+
+The row count is the one whose outline comes nearest 1.5:1 when the width is set by
+the area, so utilization is met to one site column and the aspect to within half a
+row. The plan's estimate (1,315 x 875 um) counted 6,300 flip-flops, and the RTL has
+4,190.
+
+Coefficient bank 0 (the first bank by instance name) lies along the north edge of
+the core in R0, its pins facing south, and bank 1 along the south edge in MX, its
+pins facing north. Both are centred on the core, over the filter that lies between
+them, and fixed. Rows are cut 10 um around each bank, which keeps cells out of the
+channel that leads to the bank pins.
+
+The pool link (``pool_*``) has its pins on the east edge within 60 um of
+mid-height, kept together. Every other port (fetch, pointers, configuration, clocks,
+reset and scan) is on the west edge. Pins are on Metal3 and signals are routed on
+Metal2 to Metal5.
+
+Tracks on Metal1 to Metal5 are laid at 0.48 um in x and 0.42 um in y, the cells' own
+grid, in place of the platform's tracks. Global routing reduces the capacity of
+Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Joined to
+   * - Metal1
+     - rails on every row, 0.44 um
+     - TopMetal1 through via stacks
+   * - Metal5
+     - straps over each bank, 2 um wide at a 16 um pitch, VDD first at 4 um
+     - the banks' Metal4 pins and TopMetal1
+   * - TopMetal1
+     - straps 2.2 um wide, pairs at a 50.16 um pitch; the slice's supply pins
+     - the top's TopMetal2 straps
+
+The banks' Metal4 pins run upright, with ``VDD!`` in the lower 38.8 um of the bank
+and ``VDDARRAY!`` in the upper 18.9 um (the other way round in MX). At a 16 um pitch
+from 4 um, a VDD strap crosses each of them in either orientation, and VSS straps
+cross ``VSS!``, which runs the full height. ``VDD!`` and ``VDDARRAY!`` are both
+joined to VDD.
+
+The slice may drop 1.5% (18 mV) of the supply. Each point of a rail is at most 25 um
+from a VDD strap. On the routed slice, at 16.5 mW at the slow corner with the inputs
+toggling in a tenth of the cycles (an estimate), the finish stage reads a worst drop
+of 1.1 mV on VDD and 1.2 mV on VSS (0.10% and 0.11%).
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the slice's registers
+(``at_mean_arrival``). The top's budgets at its own ports count from the mean arrival
+at the top's registers, which the top balances to the slices' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Derivation
+   * - ``pool_*`` out, ``pool_ready`` in
+     - 5.8 ns
+     - 5.8 ns
+     - the top's 5.53 ns at its east-edge ports plus 0.27 ns for the top's route from
+       the slice pin to the port (at most one channel width) and its port buffer
+   * - ``fetch_word_*``, ``band_wptr_*``, ``cfg_*`` in, ``fetch_req_credit``
+     - 5.0 ns
+     - 
+     - the top's register and a route of up to 1.4 mm take 5.0 ns. The slice
+       captures in an input register near the pin, in the 3.25 ns left after
+       uncertainty
+   * - ``fetch_req_*`` out, ``cfg_rdata``
+     - 
+     - 5.0 ns
+     - the slice launches from a register and has 3.25 ns to the pin. The top
+       captures in a register after the long route
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 5.0 ns
+     - 5.0 ns
+     - as the west-edge interfaces
+   * - every port (shift mode)
+     - 20.0 ns
+     - 20.0 ns
+     - half of the ``scan_clk`` period, as at the top
+
+The pool link leaves 8.5106 - 0.2553 - 5.8 = 2.46 ns for the output register's
+clock-to-output and the route to the east edge, and about 2.3 ns from ``pool_ready``
+to the FIFO read side after setup. Every input has a hold budget of 0 ns. The reset
+``rst_core_n`` is asynchronous. Its delay is bounded at 5 ns and it has no hold check.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin (``sg13g2_sdfrbpq_1`` for
+``sg13g2_dfrbpq_1``, and so on) once the outline is made, before the grid. The scan
+enable is wired at once. Until the chains are stitched each scan input reads its own
+cell's output, which keeps every data pin timed. After the first global placement the
+cells are parted into two horizontal bands of equal count, one chain each. A chain
+runs east through the outer half of its band in 40 um columns and back west through
+the inner half, so it starts and ends beside its ports on the west edge. A chain that
+would end on a synchronizer's first stage swaps its last two cells. The slice has one
+functional clock, so its chains need no lockup latch. ``scan_en`` gets a buffer tree
+from ``repair_design -case_ports``, since the functional constraints hold it at 0.
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and the flow's settings and
+fails unless the synthesized netlist fills 53% (within 0.25 points) of a 1.5:1 core
+(within 0.01), placement adds at most 6 points, the banks stand in their edge,
+orientation and centre, no row or cell enters a bank's keep-out, every pin is on its
+edge and layer, the signal layers end at Metal5 at most, both chains run from
+``scan_in`` to ``scan_out`` through every scan cell exactly once with lengths within
+one cell and no chain ending on a synchronizer's first stage, and every scan enable
+comes from ``scan_en`` through buffers.
+
+Clock tree
+----------
+
+The tree is built with at most eight sinks to a cluster, since the kit's fanout limit
+of 8 binds the tree's leaves too, and with its skew bounded at 0.3 ns. Behind the
+tree the constraints are read again, so that the port delays count from the mean
+arrival at the registers, before setup and hold are repaired. Hold is repaired with
+a 0.1 ns margin, which the bank inputs need at the slow corner. The planned early
+clocks at the banks are not built yet, and the bank data pins still miss hold at the
+slow corner once the wires are extracted.
+
+Views
+-----
+
+The abstract (``rsw_slice.lef``) is written by the finish stage. The timing models
+are written from the extracted layout, one corner per session, from the functional
+constraints without their driving cells, since the model would otherwise count the
+port's driving cell into every arc at the top.
+
+The coefficient bank's views come from the kit's SRAM library. The flow platform's
+copy of its Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 in a library of
+picofarads, a limit that no load meets, and is otherwise the same.

@@ -1,0 +1,166 @@
+source [file dirname [info script]]/setup.tcl
+open_top_stage 3_pdn
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# CLOCK DOMAINS
+# A flip-flop belongs to the functional clock port that its clock pin reaches
+# back through buffers, clock gates and the functional input of a clock mux.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set master [$driver getMaster]
+    foreach pin {A0 CLK A} {
+      if {[$master findMTerm $pin] ne "NULL"} break
+    }
+    set net [[$driver findITerm $pin] getNet]
+  }
+  flow_fail "no clock port reaches [$inst getName]"
+}
+
+# LOCKUP LATCHES
+# A latch that is open while the launching clock is low holds the last bit of
+# one domain for half a cycle, so a later clock in the next domain cannot take
+# the new value early.
+proc lockup_latch {from to chain} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name "scan_lockup_$chain\_[$from getName]"
+  set latch [odb::dbInst_create $block [$db findMaster $::lockup_latch] $name]
+  set tie [odb::dbInst_create $block [$db findMaster $::tie_high] "${name}_tie"]
+  set release [odb::dbNet_create $block "${name}_release"]
+  [$tie findITerm L_HI] connect $release
+  [$latch findITerm RESET_B] connect $release
+  [$latch findITerm GATE_N] connect [[$from findITerm CLK] getNet]
+  [$latch findITerm D] connect [q_net $from]
+  set box [$from getBBox]
+  foreach inst [list $latch $tie] {
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+  }
+  return [q_net $latch]
+}
+
+# TOP CHAINS
+# Chains 0 and 1 hold the top's own flip-flops. Each starts and ends among the
+# clk_core flip-flops and visits one other domain in between: clk_adc on chain 0
+# and clk_ring on chain 1. Each domain is ordered by location.
+set column [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 40}]
+set domains [dict create clk_core {} clk_adc {} clk_ring {}]
+foreach inst [scan_cells] {
+  set port [clock_port $inst]
+  if {![dict exists $domains $port]} {
+    flow_fail "[$inst getName] runs on $port, which no chain serves"
+  }
+  dict lappend domains $port $inst
+}
+set core [serpentine [dict get $domains clk_core] $column 1]
+set adc [serpentine [dict get $domains clk_adc] $column 1]
+set ring [serpentine [dict get $domains clk_ring] $column 1]
+set half [expr {([llength $core] + [llength $adc] + [llength $ring]) / 2}]
+set core_first [expr {max(0, $half - [llength $adc])}]
+set first_head [expr {$core_first / 2}]
+set second_head [expr {$core_first + ([llength $core] - $core_first) / 2}]
+set chains [list \
+  [concat [lrange $core 0 $first_head-1] $adc [lrange $core $first_head $core_first-1]] \
+  [concat [lrange $core $core_first $second_head-1] $ring [lrange $core $second_head end]]]
+
+foreach order $chains chain {0 1} {
+  if {[string match $synchronizer_first_stage [[lindex $order end] getName]]} {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+  set net [port_net "scan_in\[$chain\]"]
+  set previous ""
+  set latches 0
+  foreach inst $order {
+    if {$previous ne "" && [clock_port $previous] ne [clock_port $inst]} {
+      set net [lockup_latch $previous $inst $chain]
+      incr latches
+    }
+    set scan_input [$inst findITerm SCD]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $net
+    set net [q_net $inst]
+    set previous $inst
+  }
+  drive_port "scan_out\[$chain\]" $net
+  puts "scan: chain $chain holds [llength $order] cells and $latches lockup latches"
+}
+
+# SLICE CHAINS
+# Chains 2 to 9 run two to a slice, u_sliceN on chains 2N+2 and 2N+3, straight
+# through the slice's own scan pins.
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_cell} continue
+  $inst getName
+}]] number {0 1 2 3} {
+  set slice [[ord::get_db_block] findInst $inst]
+  foreach pin {0 1} {
+    set chain [expr {2 * $number + 2 + $pin}]
+    set scan_input [$slice findITerm "scan_in\[$pin\]"]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect [port_net "scan_in\[$chain\]"]
+    set scan_output [$slice findITerm "scan_out\[$pin\]"]
+    set net [$scan_output getNet]
+    if {$net ne "NULL" && $net eq [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] "${inst}_scan_out_$pin"]
+      $scan_output connect $net
+    }
+    drive_port "scan_out\[$chain\]" $net
+  }
+  puts "scan: chains [expr {2 * $number + 2}] and [expr {2 * $number + 3}] run through $inst"
+}
+
+# PORT BUFFERS
+buffer_ports
+
+# REPAIR
+# scan_en is held by case analysis in the functional constraints, so its buffer
+# tree has to be asked for.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+global_connect
+check_placement -verbose
+
+# CHECKS
+require_legal_macros
+require_supplies
+require_constrained 4_place $asynchronous_inputs
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary 4_place
+report_checks -path_delay max -to [get_pins {*/B_ADDR* */B_MEN */B_REN}] -group_path_count 5 -digits 3 \
+  > [report_file 4_place.bank_read.txt]
+report_checks -path_delay max -from [get_ports pool*_ready] -group_path_count 5 -digits 3 \
+  > [report_file 4_place.pool_ready.txt]
+report_checks -path_delay max -to [get_ports {pool*_valid pool*_ctx* pool*_epoch pool*_i* pool*_q*}] \
+  -group_path_count 5 -digits 3 > [report_file 4_place.pool_out.txt]
+
+write_verilog [block_build]/4_place.v
+save_stage 4_place

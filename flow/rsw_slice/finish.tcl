@@ -1,0 +1,25 @@
+source [file dirname [info script]]/setup.tcl
+open_stage 6_route 1
+
+# PARASITICS
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef [block_build]/7_finish.spef
+
+# REPORTS
+report_clock_skew > [report_file 7_finish.skew.txt]
+report_timing_summary 7_finish
+
+# SUPPLY DROP
+# An estimate with the inputs toggling in a tenth of the cycles; sign-off measures
+# the drop on the testbench's workload.
+set_power_activity -input -activity 0.1
+report_power -corner slow > [report_file 7_finish.power.txt]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -voltage_file [report_file 7_finish.$net.voltage.csv]
+}
+
+# VIEWS
+write_verilog [block_build]/7_finish.v
+write_abstract_lef [block_build]/$block_top.lef
+
+save_stage 7_finish
