@@ -1,0 +1,181 @@
+# OWN CHECKS
+# The checks read what the flow has built and rebuild none of it, so a missing
+# netlist, database or report fails the check instead of starting the flow.
+CHECKS = $(BUILD)/checks
+CHECK_STAGE = 7_finish
+CHECK_THREADS = 4
+CHECK_TIMEOUT = timeout 1800
+CHECK_LAYOUT = $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
+# Hold buffers may take this percentage of the level's cell area.
+HOLD_BUFFER_LIMIT = 10
+SLICE_COPIES = u_slice0 u_slice1 u_slice2 u_slice3
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(call check_run,ENVIRONMENT,COMMAND,LOG): keeps the whole log and prints the check's own lines
+check_run = mkdir -p $(dir $(3)) && ( $(1) $(2) > $(3) 2>&1; status=$$?; \
+  grep -v -E '^(read |wrote |generated-by|\[INFO|\[WARNING)|timing check|no time unit' $(3) | tail -40; \
+  if [ $$status -eq 124 ]; then echo "timed out"; fi; echo "log: $(3)"; exit $$status )
+
+# LEVELS
+check_macros_rsw_slice = RM_IHPSG13_1P_64x64_c2_bm_bist
+check_macros_downhaul_rsw = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+check_netlists_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).v
+check_netlists_downhaul_rsw = $(BUILD)/downhaul_rsw/$(CHECK_STAGE).v $(BUILD)/rsw_slice/$(CHECK_STAGE).v
+check_lefs_rsw_slice = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_1P_64x64_c2_bm_bist)
+check_lefs_downhaul_rsw = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_2P_512x32_c2_bm_bist) $(BUILD)/rsw_slice/rsw_slice.lef
+
+# The flow extracts one set of parasitics at finish, which serves both corners here.
+# Sign-off's own extraction can be named instead by redefining check_parasitics.
+check_parasitics = $(BUILD)/$(1)/$(CHECK_STAGE).spef
+check_spef_rsw_slice = $(call check_parasitics,rsw_slice,$(1))
+check_spef_downhaul_rsw = $(call check_parasitics,downhaul_rsw,$(1)) \
+  $(foreach copy,$(SLICE_COPIES),$(copy)=$(call check_parasitics,rsw_slice,$(1)))
+
+# With CHECK_STAGE=5_clock the clock-tree database is read instead, with parasitics
+# estimated from placement, for a look at the tree before routing.
+check_source = $(if $(filter 5_clock,$(CHECK_STAGE)),CHECK_DB=$(BUILD)/$(1)/5_clock.odb CHECK_SPEF=none,\
+  CHECK_NETLISTS='$(check_netlists_$(1))' CHECK_SPEF='$(call check_spef_$(1),$(2))')
+
+# $(call check_design,LEVEL,CORNER,MODE)
+check_design = CHECK_TOP=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_MACROS='$(check_macros_$(1))' \
+  $(call check_source,$(1),$(2)) CHECK_SDC=constraints/$(1).$(3).sdc CHECK_OUT=$(CHECKS)/$(1)
+
+# CLOCK TREE AND SKEW SCHEDULE
+.PHONY: check-clock-rsw_slice check-clock-downhaul_rsw skew-schedule
+check-clock-rsw_slice check-clock-downhaul_rsw: check-clock-%:
+	@$(call check_run,$(call check_design,$*,slow,func) CHECK_LEVEL=$*,$(CHECK_LAYOUT) scripts/clock_tree.tcl,$(CHECKS)/$*/clock_tree.log)
+
+skew-schedule:
+	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv doc/skew_schedule.rst \
+	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
+
+# HOLD BUFFERS
+.PHONY: check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw
+check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw: check-hold-buffers-%:
+	@$(call check_run,HOLD_DEF=$(BUILD)/$*/$(CHECK_STAGE).def HOLD_LEFS='$(check_lefs_$*)' \
+	  HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_LOGS='$(wildcard $(BUILD)/$*/logs/[5-8]_*.log)',$(CHECK_LAYOUT) scripts/hold_buffers.tcl,$(CHECKS)/$*/hold_buffers.log)
+
+# UTILIZATION
+# The floorplan check holds the placed slice to its utilization and outline.
+.PHONY: check-utilization-rsw_slice
+check-utilization-rsw_slice: rsw_slice-check-floorplan
+
+# FLAT TIMING
+# The top with every slice copy read from its own netlist and parasitics, one
+# session for each mode and corner.
+.PHONY: check-flat-timing-downhaul_rsw
+check-flat-timing-downhaul_rsw:
+	rm -rf $(CHECKS)/downhaul_rsw/flat
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(call check_run,$(call check_design,downhaul_rsw,$$corner,$$mode) CHECK_OUT=$(CHECKS)/downhaul_rsw/flat,$(CHECK_LAYOUT) scripts/flat_timing.tcl,$(CHECKS)/downhaul_rsw/flat/$$mode.$$corner.log) \
+	  || status=1; done; done; \
+	printf 'mode\tcorner\tsetup\ttotal\thold\ttotal\n'; cat $(CHECKS)/downhaul_rsw/flat/*.tsv 2>/dev/null; \
+	exit $$status
+
+# SIMULATION MODELS
+CHECK_CELL_MODELS = $(CHECKS)/cells/sg13g2_cells.v
+CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Models written from the kit's Liberty update on the clock edge alone, so a deep
+# clock tree cannot race the chain in a zero-delay run. The clock gate has no
+# function there and is modelled in tests/.
+$(CHECK_CELL_MODELS): $(KIT_SLOW_LIB)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# $(call file_list,FILE,ENTRIES)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' -nospecify $(2) > $(1)
+
+# CONTROL OUTPUTS AFTER RESET
+.PHONY: check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw
+check-control-x-downhaul_rsw:
+	@$(call file_list,$(CHECKS)/downhaul_rsw/control_x_rtl.f,$(CHECK_RTL) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
+	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/downhaul_rsw/control_x_rtl.f,control_x_tb,),$(CHECKS)/downhaul_rsw/control_x_rtl.log)
+
+check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw: check-control-x-%-downhaul_rsw:
+	@$(call file_list,$(CHECKS)/downhaul_rsw/control_x_$*.f,$(control_x_netlists_$*) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
+	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/downhaul_rsw/control_x_$*.f,control_x_tb,),$(CHECKS)/downhaul_rsw/control_x_$*.log)
+
+control_x_netlists_synth = $(BUILD)/downhaul_rsw/synth/downhaul_rsw.v $(BUILD)/rsw_slice/synth/rsw_slice.v
+control_x_netlists_final = $(check_netlists_downhaul_rsw)
+
+# SCAN SHIFT
+# The chain lengths come from the stitching stage's log, the netlist from the
+# last stage, so that hold buffers and the clock tree are in the chains.
+SCAN_STAGE = $(CHECK_STAGE)
+scan_log = $(BUILD)/$(1)/logs/4_place.log
+scan_chains_rsw_slice = 2
+scan_chains_downhaul_rsw = 10
+scan_netlists_rsw_slice = $(BUILD)/rsw_slice/$(SCAN_STAGE).v
+scan_netlists_downhaul_rsw = $(BUILD)/downhaul_rsw/$(SCAN_STAGE).v $(BUILD)/rsw_slice/$(SCAN_STAGE).v
+
+.PHONY: check-scan-rsw_slice check-scan-downhaul_rsw
+check-scan-rsw_slice check-scan-downhaul_rsw: check-scan-%: $(CHECK_CELL_MODELS)
+	mkdir -p $(CHECKS)/$*
+	python3 scripts/scan_lengths.py $(scan_chains_$*) $(call scan_log,$*) $(call scan_log,rsw_slice) > $(CHECKS)/$*/scan_lengths.f
+	@$(call file_list,$(CHECKS)/$*/scan_shift.f,$(scan_netlists_$*) $(addprefix -v ,$(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)) tests/scan_dut_$*.sv tests/scan_shift_tb.sv)
+	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/$*/scan_shift.f,scan_shift_tb,-f $(CHECKS)/$*/scan_lengths.f),$(CHECKS)/$*/scan_shift.log)
+
+# AGGREGATE
+# Every check runs, one after the other, and the run fails if any of them failed.
+OWN_CHECKS = check-clock-rsw_slice check-clock-downhaul_rsw \
+  check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw \
+  check-utilization-rsw_slice check-flat-timing-downhaul_rsw \
+  check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw \
+  check-scan-rsw_slice check-scan-downhaul_rsw
+
+.PHONY: own-checks
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(CHECK_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# BAD INPUTS
+# Each test feeds one check an input from tests/cases that it must reject, and
+# passes only when the check fails with the expected message.
+# $(call expect_failure,COMMAND,MESSAGE)
+expect_failure = mkdir -p $(CHECKS)/tests && \
+  if ( $(1) ) > $(CHECKS)/tests/$@.log 2>&1; then echo "$@: the check passed a bad input"; exit 1; \
+  elif grep -q -e '$(2)' $(CHECKS)/tests/$@.log; then echo "$@: rejected as expected"; grep -m 3 -e '$(2)' $(CHECKS)/tests/$@.log; \
+  else tail -5 $(CHECKS)/tests/$@.log; echo "$@: failed without the expected message"; exit 1; fi
+
+.PHONY: test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
+  test-check-flat-timing test-check-control-x test-check-scan test-own-checks
+test-check-clock:
+	@$(call expect_failure,CHECK_TARGETS=tests/cases/clock_targets_tight.csv \
+	  $(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/clock,skew [0-9.]* ns over 0.05)
+
+test-check-schedule:
+	@$(call expect_failure,CHECK_SCHEDULE=tests/cases/skew_schedule_late.csv \
+	  $(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/schedule,from its planned offset)
+
+test-check-missing-input:
+	@$(call expect_failure,$(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/missing \
+	  CHECK_STAGE=9_missing,cannot read)
+
+test-check-hold-buffers:
+	@$(call expect_failure,$(call check_run,HOLD_DEF=tests/cases/hold_heavy.def HOLD_LEFS='$(KIT_LEF)' \
+	  HOLD_LIMIT=$(HOLD_BUFFER_LIMIT),$(CHECK_LAYOUT) scripts/hold_buffers.tcl,$(CHECKS)/tests/hold_heavy.log),hold_buffers: FAIL)
+
+test-check-flat-timing:
+	@$(call expect_failure,$(call check_run,$(call check_design,downhaul_rsw,slow,func) CHECK_OUT=$(CHECKS)/tests \
+	  CHECK_SDC=tests/cases/flat_tight.sdc,$(CHECK_LAYOUT) scripts/flat_timing.tcl,$(CHECKS)/tests/flat_tight.log),flat_timing func slow: FAIL)
+
+test-check-control-x:
+	@$(call file_list,$(CHECKS)/tests/control_x_rtl.f,$(CHECK_RTL) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
+	@$(call expect_failure,$(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/tests/control_x_rtl.f,control_x_tb,-f tests/cases/control_x_no_core_reset.f),pool valid is)
+
+test-check-scan: $(CHECK_CELL_MODELS)
+	mkdir -p $(CHECKS)/tests
+	python3 scripts/scan_lengths.py 2 tests/cases/scan_short_chain.log > $(CHECKS)/tests/scan_short_chain.f
+	@$(call file_list,$(CHECKS)/tests/scan_shift.f,$(scan_netlists_rsw_slice) $(addprefix -v ,$(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)) tests/scan_dut_rsw_slice.sv tests/scan_shift_tb.sv)
+	@$(call expect_failure,$(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/tests/scan_shift.f,scan_shift_tb,-f $(CHECKS)/tests/scan_short_chain.f),chain 0: bit)
+
+test-own-checks:
+	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
+	  test-check-flat-timing test-check-control-x test-check-scan; do \
+	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
+	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"

@@ -1,0 +1,18 @@
+// Clock gate with scan enable, as the kit's Liberty describes it, for simulation with generated cell models.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable;
+
+  // The enable latch is open while the clock is low.
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
