@@ -7,7 +7,9 @@ file mkdir $out_dir $out_dir/stages
 read_liberty {*}$env(SYNTH_LIBERTY)
 read_lef {*}$env(SYNTH_LEF)
 set_dont_use $env(SYNTH_DONT_USE)
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+# Tied pins share one tie cell through buffers; a cell for each pin made up a sixth of
+# the top's cells at the ring banks.
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared
 set_thread_count $env(SYNTH_THREADS)
 
 # REGISTERS
@@ -18,6 +20,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# Modules in SYNTH_BLACKBOX, such as hardened blocks, stay as boxes, and their
+# Liberty views come among the macro views.
+if {[info exists env(SYNTH_BLACKBOX)]} {
+  foreach module $env(SYNTH_BLACKBOX) {
+    read_rtl -blackbox $module
+  }
+}
 read_rtl -top $top {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 

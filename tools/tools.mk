@@ -1,12 +1,12 @@
 # SYNTHESIS
-# $(call synthesize,TOP,RTL,SDC,OUT_DIR,LIBERTY,LEF): the netlist is OUT_DIR/TOP.v
+# $(call synthesize,TOP,RTL,SDC,OUT_DIR,LIBERTY,LEF[,BLACKBOXES]): the netlist is OUT_DIR/TOP.v
 SYNTH_TOOL = gatesyn
 SYNTH_THREADS = 4
 SYNTH_DONT_USE = sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 synthesize = mkdir -p $(4) && \
   SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
-  SYNTH_OUT_DIR='$(4)' SYNTH_LIBERTY='$(5)' SYNTH_LEF='$(6)' \
+  SYNTH_OUT_DIR='$(4)' SYNTH_LIBERTY='$(5)' SYNTH_LEF='$(6)' SYNTH_BLACKBOX='$(7)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(SYNTH_THREADS) \
   $(SYNTH_TOOL) --run-record $(4)/synth.run.json tools/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; exit 1; }
