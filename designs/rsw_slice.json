@@ -74,7 +74,8 @@
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

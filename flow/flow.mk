@@ -3,6 +3,9 @@ KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_LEF = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
 KIT_SLOW_LIB = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_TECH = $(KIT_DIR)/sg13g2.lyt
+KIT_CELL_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds
+macro_gds = $(firstword $(wildcard $(SRAM_DIR)/gds/$(1).gds $(KIT_DIR)/gds/$(1).gds))
 macro_lef = $(firstword $(wildcard $(SRAM_DIR)/lef/$(1).lef $(KIT_DIR)/lef/$(1).lef))
 macro_slow_lib = $(firstword $(wildcard $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib $(KIT_DIR)/lib/$(1)_slow_1p08V_125C.lib))
 
@@ -18,6 +21,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# GDS
+# $(call gds_merge,DEF,GDS,LEFS,CELL_GDS,TOP): the routed DEF with the layouts of its cells and macros
+gds_merge = klayout -b -r flow/lib/gds_merge.py -rd def_file=$(1) -rd gds_file=$(2) -rd lefs='$(3)' \
+  -rd cells='$(4)' -rd tech_file=$(KIT_TECH) -rd top=$(5) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
 # RSW_SLICE
 SLICE = rsw_slice
 SLICE_BUILD = $(BUILD)/$(SLICE)
@@ -26,6 +34,7 @@ SLICE_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist
 SLICE_SDC = constraints/rsw_slice.func.sdc
 SLICE_LIBERTY = $(KIT_SLOW_LIB) $(foreach macro,$(SLICE_MACROS),$(call macro_slow_lib,$(macro)))
 SLICE_LEF = $(KIT_LEF) $(foreach macro,$(SLICE_MACROS),$(call macro_lef,$(macro)))
+SLICE_GDS = $(KIT_CELL_GDS) $(foreach macro,$(SLICE_MACROS),$(call macro_gds,$(macro)))
 SLICE_FLOW = $(wildcard flow/lib/*.tcl) flow/rsw_slice/setup.tcl
 SLICE_LAYOUT = BLOCK_BUILD=$(SLICE_BUILD)
 
@@ -64,6 +73,9 @@ $(SLICE_BUILD)/7_finish.stamp: $(SLICE_BUILD)/6_route.odb $(SLICE_FLOW) flow/rsw
 $(SLICE_BUILD)/7_finish.odb: $(SLICE_BUILD)/7_finish.stamp
 	$(call layout,flow/rsw_slice/finish.tcl,$(SLICE_BUILD)/logs/7_finish.log,$(SLICE_LAYOUT))
 
+$(SLICE_BUILD)/7_finish.gds: $(SLICE_BUILD)/7_finish.odb flow/lib/gds_merge.py
+	$(call gds_merge,$(SLICE_BUILD)/7_finish.def,$@,$(SLICE_LEF),$(SLICE_GDS),$(SLICE))
+
 $(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/7_finish.odb $(SLICE_FLOW) flow/rsw_slice/views.tcl $(SLICE_SDC) FORCE
 	$(content_stamp)
 $(SLICE_BUILD)/$(SLICE)_slow.lib: $(SLICE_BUILD)/views.stamp
@@ -78,7 +90,7 @@ $(SLICE_BUILD)/equiv/proved: $(SLICE_BUILD)/equiv.stamp
 
 .PHONY: rsw_slice-synth rsw_slice-floorplan rsw_slice-pdn rsw_slice-place rsw_slice-clock \
   rsw_slice-route rsw_slice-finish rsw_slice-equiv rsw_slice-check-floorplan rsw_slice-early \
-  rsw_slice-views rsw_slice-picture rsw_slice-ci
+  rsw_slice-gds rsw_slice-views rsw_slice-picture rsw_slice-final-picture rsw_slice-ci
 rsw_slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
 rsw_slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 rsw_slice-pdn: $(SLICE_BUILD)/3_pdn.odb
@@ -86,7 +98,9 @@ rsw_slice-place: $(SLICE_BUILD)/4_place.odb
 rsw_slice-clock: $(SLICE_BUILD)/5_clock.odb
 rsw_slice-route: $(SLICE_BUILD)/6_route.odb
 rsw_slice-finish: $(SLICE_BUILD)/7_finish.odb
-rsw_slice-views: $(SLICE_BUILD)/$(SLICE)_slow.lib
+rsw_slice-gds: $(SLICE_BUILD)/7_finish.gds
+# Hand-off: GDS, abstract, timing views, final netlist, SPEF and the SDC as read behind the tree
+rsw_slice-views: $(SLICE_BUILD)/$(SLICE)_slow.lib $(SLICE_BUILD)/7_finish.gds
 rsw_slice-equiv: $(SLICE_BUILD)/equiv/proved
 
 rsw_slice-check-floorplan: $(SLICE_BUILD)/4_place.odb
@@ -100,4 +114,103 @@ rsw_slice-early: $(SLICE_BUILD)/4_place.odb
 rsw_slice-picture: $(SLICE_BUILD)/4_place.odb
 	$(call picture,$(SLICE_BUILD)/4_place.def,$(SLICE_BUILD)/4_place.png,$(SLICE_LEF))
 
+rsw_slice-final-picture: $(SLICE_BUILD)/7_finish.odb
+	$(call picture,$(SLICE_BUILD)/7_finish.def,$(SLICE_BUILD)/7_finish.png,$(SLICE_LEF))
+
 rsw_slice-ci: rsw_slice-place rsw_slice-check-floorplan rsw_slice-equiv rsw_slice-early
+
+# DOWNHAUL_RSW
+# The slices are black boxes to synthesis and abstracts to the layout. The top's
+# floorplan waits for the slice's views, which come from its finished layout.
+TOP = downhaul_rsw
+TOP_BUILD = $(BUILD)/$(TOP)
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TOP_SDC = constraints/downhaul_rsw.func.sdc
+TOP_SLICE_VIEWS = $(wildcard $(SLICE_BUILD)/$(SLICE).lef $(SLICE_BUILD)/$(SLICE)_slow.lib $(SLICE_BUILD)/$(SLICE)_fast.lib)
+TOP_LIBERTY = $(KIT_SLOW_LIB) $(foreach macro,$(TOP_MACROS),$(call macro_slow_lib,$(macro))) \
+  $(wildcard $(SLICE_BUILD)/$(SLICE)_slow.lib)
+TOP_LEF = $(KIT_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(wildcard $(SLICE_BUILD)/$(SLICE).lef)
+TOP_GDS = $(KIT_CELL_GDS) $(foreach macro,$(TOP_MACROS),$(call macro_gds,$(macro))) $(SLICE_BUILD)/7_finish.gds
+TOP_FLOW = $(wildcard flow/lib/*.tcl) flow/downhaul_rsw/setup.tcl $(TOP_SLICE_VIEWS)
+TOP_LAYOUT = BLOCK_BUILD=$(TOP_BUILD)
+
+$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(wildcard $(SLICE_BUILD)/$(SLICE)_slow.lib) tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_LIBERTY),$(TOP_LEF),$(SLICE))
+
+$(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/synth/$(TOP).v $(SLICE_BUILD)/$(SLICE)_slow.lib $(TOP_FLOW) flow/downhaul_rsw/floorplan.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
+	$(call layout,flow/downhaul_rsw/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_LAYOUT))
+
+$(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW) flow/downhaul_rsw/pdn.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
+	$(call layout,flow/downhaul_rsw/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log,$(TOP_LAYOUT))
+
+$(TOP_BUILD)/4_place.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW) flow/downhaul_rsw/place.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
+	$(call layout,flow/downhaul_rsw/place.tcl,$(TOP_BUILD)/logs/4_place.log,$(TOP_LAYOUT))
+
+$(TOP_BUILD)/5_clock.stamp: $(TOP_BUILD)/4_place.odb $(TOP_FLOW) flow/downhaul_rsw/clock.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/5_clock.odb: $(TOP_BUILD)/5_clock.stamp
+	$(call layout,flow/downhaul_rsw/clock.tcl,$(TOP_BUILD)/logs/5_clock.log,$(TOP_LAYOUT))
+
+$(TOP_BUILD)/6_route.stamp: $(TOP_BUILD)/5_clock.odb $(TOP_FLOW) flow/downhaul_rsw/route.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp
+	$(call layout,flow/downhaul_rsw/route.tcl,$(TOP_BUILD)/logs/6_route.log,$(TOP_LAYOUT))
+
+$(TOP_BUILD)/7_finish.stamp: $(TOP_BUILD)/6_route.odb $(TOP_FLOW) flow/downhaul_rsw/finish.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/7_finish.odb: $(TOP_BUILD)/7_finish.stamp
+	$(call layout,flow/downhaul_rsw/finish.tcl,$(TOP_BUILD)/logs/7_finish.log,$(TOP_LAYOUT))
+
+# The slice's GDS brings its own copies of the kit's cells, which the merge renames.
+# Copies drawn exactly as the kit's cell are folded back into it.
+$(TOP_BUILD)/7_finish.gds: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/7_finish.gds flow/lib/gds_merge.py flow/downhaul_rsw/gds_unify.py
+	$(call gds_merge,$(TOP_BUILD)/7_finish.def,$@,$(TOP_LEF),$(TOP_GDS),$(TOP))
+	klayout -b -r flow/downhaul_rsw/gds_unify.py -rd source_file=$@ -rd gds_file=$@ > $@.unify.log 2>&1 \
+	  || { tail -5 $@.unify.log; exit 1; }
+
+.PHONY: downhaul_rsw-synth downhaul_rsw-floorplan downhaul_rsw-pdn downhaul_rsw-place downhaul_rsw-clock \
+  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-early downhaul_rsw-ci
+downhaul_rsw-synth: $(TOP_BUILD)/synth/$(TOP).v
+downhaul_rsw-floorplan: $(TOP_BUILD)/2_floorplan.odb
+downhaul_rsw-pdn: $(TOP_BUILD)/3_pdn.odb
+downhaul_rsw-place: $(TOP_BUILD)/4_place.odb
+downhaul_rsw-clock: $(TOP_BUILD)/5_clock.odb
+downhaul_rsw-route: $(TOP_BUILD)/6_route.odb
+downhaul_rsw-finish: $(TOP_BUILD)/7_finish.odb
+downhaul_rsw-gds: $(TOP_BUILD)/7_finish.gds
+
+downhaul_rsw-early: $(TOP_BUILD)/4_place.odb
+	signoff run signoff/downhaul_rsw.toml --early $(TOP_BUILD)/4_place.def
+
+downhaul_rsw-ci: downhaul_rsw-place downhaul_rsw-early
+
+# SIGN-OFF
+# Each level is built from its sources to GDS and judged by the sign-off command,
+# the slice first, since the top reads its views. The project's own checks follow.
+# Every step runs, and the target fails if one of them failed. Each run adds its
+# figures to runs/signoff.csv.
+SIGNOFF_LEVELS = $(SLICE) $(TOP)
+SIGNOFF_THREADS = 8
+SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),own-checks)
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: signoff signoff-rsw_slice signoff-downhaul_rsw
+signoff-rsw_slice: rsw_slice-views
+	signoff run -j $(SIGNOFF_THREADS) --record signoff/rsw_slice.toml
+
+signoff-downhaul_rsw: downhaul_rsw-gds
+	signoff run -j $(SIGNOFF_THREADS) --record signoff/downhaul_rsw.toml
+
+signoff:
+	@failed=""; for step in $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS); do \
+	  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed at every level"

@@ -44,6 +44,30 @@ Runs
      - 0
      - 0
      - 553,615 um2
+   * - ``rsw_slice_clock`` (early bank clocks, hold on extracted routes)
+     - finish
+     - +0.60 ns
+     - 0
+     - +0.13 ns
+     - 0
+     - 0
+     - 557,587 um2, 58%
+   * - ``rsw_slice_signoff`` (first sign-off of that layout)
+     - sign-off, stopped before the bench
+     - met
+     - 0
+     - -0.025 ns (removal, shift, fast)
+     - 0
+     - 0
+     - 557,587 um2
+   * - ``rsw_slice_signoff`` (port buffers, reset delay)
+     - sign-off
+     - +0.486 ns (slow)
+     - 0
+     - +0.110 ns (shift, fast)
+     - 0
+     - 0
+     - 558,419 um2, 58%
    * - ``rsw_slice_check_fault``
      - checks on faulty inputs
      - 
@@ -76,3 +100,19 @@ Runs
      - 
      - 
      - 
+   * - ``downhaul_rsw_route``
+     - finish, GDS
+     - +0.64 ns
+     - 0
+     - +0.13 ns (extracted, both modes)
+     - 
+     - 0
+     - 5,462,077 um2, 74%
+   * - ``downhaul_rsw_signoff``
+     - full sign-off, stopped after bench
+     - +0.578 ns
+     - 0
+     - +0.126 ns func, +0.078 ns shift (fast)
+     - 
+     - see record
+     - 259,782 um2 of cells

@@ -22,6 +22,10 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_b
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The ring banks stand only in the top's testbench, which tests the slice in place.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Port budgets of the slice, derived from the top's in the flow notes
 [[timing.port]]
 name = "pool_ready"
@@ -81,6 +85,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan cells and the chains are stitched in the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_word_tag[0]"]
+reason = "the returned generation bit is read only by an assertion, since the slot state decides whether a word is dropped"
 
 [[crossing]]
 scheme = "reset"

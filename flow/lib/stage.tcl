@@ -33,9 +33,13 @@ proc read_constraints {files} {
 }
 
 # Behind the clock tree the constraints are read with clock_tree_built set, so that
-# port delays count from the registers' mean clock arrival.
+# port delays count from the registers' mean clock arrival. A block with hardened
+# blocks inside defines read_block_views, which reads their abstracts and Liberty.
 proc open_stage {previous {tree 0}} {
   read_kit $::block_macros
+  if {[llength [info commands ::read_block_views]]} {
+    read_block_views
+  }
   read_db [block_build]/$previous.odb
   set_kit_rc
   if {$tree} {
@@ -61,6 +65,41 @@ proc save_stage {name} {
   write_def [block_build]/$name.def
 }
 
+# ROUTED REPAIR
+# Cells by name with their master and place, to find what a repair on a routed
+# design changed.
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Wires of every net that reaches a new, resized or moved cell are removed, so that
+# the incremental global route and the detailed route lay them again.
+proc unroute_changed {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "routed repair: [dict size $nets] nets to route again"
+}
+
 proc report_file {name} {
   file mkdir [block_build]/reports
   return [block_build]/reports/$name
@@ -79,8 +118,9 @@ proc unread_input {name} {
   expr {$net eq "NULL" || ![llength [$net getITerms]]}
 }
 
-# Ports in the asynchronous list may go without an input delay, since the constraints
-# bound them by set_max_delay instead.
+# Ports and block pins in the asynchronous list may go without an input delay, since
+# the constraints bound them by set_max_delay instead. The count lines above the
+# missing delays and open endpoints are skipped; every name below them still counts.
 proc require_constrained {stage asynchronous_inputs} {
   set file [report_file $stage.check_setup.txt]
   check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
@@ -90,12 +130,12 @@ proc require_constrained {stage asynchronous_inputs} {
   set gaps {}
   foreach line [split [read $channel] \n] {
     set line [string trim $line]
-    if {$line eq "" || [string match Warning:* $line] ||
+    if {$line eq "" ||
+        [regexp {^Warning: There (is|are) [0-9]+ (input ports? missing|unconstrained endpoints?)} $line] ||
         $line in $asynchronous_inputs || [unread_input $line]} {
       continue
     }
     lappend gaps $line
-
   }
   close $channel
   if {[llength $gaps]} {

@@ -4,6 +4,7 @@ open_stage 6_route 1
 # PARASITICS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef [block_build]/7_finish.spef
+read_spef [block_build]/7_finish.spef
 
 # REPORTS
 report_clock_skew > [report_file 7_finish.skew.txt]
@@ -20,6 +21,7 @@ foreach net {VDD VSS} {
 
 # VIEWS
 write_verilog [block_build]/7_finish.v
-write_abstract_lef [block_build]/$block_top.lef
+write_sdc [block_build]/$block_top.sdc
+write_abstract_lef -bloat_occupied_layers [block_build]/$block_top.lef
 
 save_stage 7_finish

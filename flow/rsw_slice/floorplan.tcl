@@ -106,4 +106,9 @@ place_pins -hor_layers $pin_layer -ver_layers Metal2
 require_legal_macros
 require_constrained 2_floorplan $asynchronous_inputs
 
+# ABSTRACT
+# The top floorplans against this outline and these pins; the grid and finish stages
+# write it again with the supply pins and the routed layers.
+write_abstract_lef -bloat_occupied_layers [block_build]/$block_top.lef
+
 save_stage 2_floorplan

@@ -31,4 +31,7 @@ pdngen
 # CHECKS
 require_supplies 1
 
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers [block_build]/$block_top.lef
+
 save_stage 3_pdn

@@ -13,6 +13,18 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 scan_stitch $scan_chains $synchronizer_first_stage
 
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# RESET SYNCHRONIZER
+# In shift mode the tester drives rst_core_n on scan_clk straight into the
+# synchronizer's reset pins, which need removal time at the fast corner. The
+# functional constraints bound the port by set_max_delay alone, so no repair sees
+# that check, and a delay cell goes in front of those pins.
+insert_buffer -buffer_cell $reset_delay_cell -load_pins [get_pins $reset_synchronizer_pins] \
+  -buffer_name reset_delay -net_name reset_delay
+set_dont_touch [get_cells reset_delay*]
+
 # REPAIR
 # scan_en is held by case analysis in the functional constraints, so its buffer tree
 # has to be asked for.

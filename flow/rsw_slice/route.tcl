@@ -15,12 +15,32 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+
 # FILL
 # Fill cells alone go in before the detailed route; decap cells break the kit's Metal1 rules.
 filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
+detailed_route -output_drc [report_file 6_route.drc.rpt]
+
+# HOLD ON EXTRACTED WIRES
+# Estimates read the paths into the bank data pins up to 0.8 ns slower than
+# extraction does, so the hold repair is made once more on the extracted routes.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef [block_build]/6_route.spef
+read_spef [block_build]/6_route.spef
+remove_fillers
+set cells [cell_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+unroute_changed $cells
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
 detailed_route -output_drc [report_file 6_route.drc.rpt]
 check_antennas -report_file [report_file 6_route.antenna.rpt]
 

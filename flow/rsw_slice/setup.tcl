@@ -36,12 +36,22 @@ set bank_strap_offset 4.0
 
 # PLACEMENT
 set place_density 0.62
+set reset_synchronizer_pins {u_reset_sync.stage*/RESET_B}
+set reset_delay_cell sg13g2_dlygate4sd1_1
 
 # CLOCK TREE
 set clock_cluster 8              ;# the kit's fanout limit binds the tree's leaves too
 set clock_max_skew 0.3
 set hold_margin 0.1              ;# the SRAM data and address pins need it at the slow corner
+set bank_clock_pin A_CLK
+set bank_clock_offset -0.3       ;# from the mean register arrival, for the coefficient read into S2
+set bank_clock_buffer sg13g2_buf_4
+set bank_clock_buffer_delay 0.2  ;# buffer and its wire at the slow corner, to rank the taps
+set bank_clock_reach 600.0       ;# farthest tree driver, in um, that may feed a bank's buffer
+set bank_clock_trials 10
 
 # ROUTING
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10            ;# percent below the kit's ratios
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
