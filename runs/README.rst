@@ -114,5 +114,5 @@ Runs
      - 0
      - +0.126 ns func, +0.078 ns shift (fast)
      - 
-     - see record
+     - 0 (extra rules off)
      - 259,782 um2 of cells

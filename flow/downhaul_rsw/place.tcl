@@ -136,7 +136,39 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
 }
 
 # PORT BUFFERS
+# scan_clk is held low by case analysis in the functional constraints, which
+# buffer_ports skips, so its buffer is inserted by hand beside the port.
 buffer_ports
+set scan_clock_port [[ord::get_db_block] findBTerm $scan_clock]
+set port_box [$scan_clock_port getBBox]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -net [[$scan_clock_port getNet] getName] -buffer_cell $scan_clock_buffer \
+  -location [list [expr {double([$port_box xMin]) / $units}] [expr {double([$port_box yMax]) / $units + 10.0}]] \
+  -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered
+
+# SLICE OUTPUT BUFFERS
+# A slice output that fans out gets a strong buffer beside its pin. The timing view
+# drives the long route to the queues weakly (fetch_req_valid reached eight loads
+# with a slew of 1.15 ns), and the repair below would leave the first stretch unbuffered.
+set block [ord::get_db_block]
+set slice_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_cell} continue
+  set west [expr {double([[$inst getBBox] xMin]) / $units - $slice_buffer_offset}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads < $slice_fanout_limit} continue
+    set pin_box [$iterm getBBox]
+    set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $units}]
+    set name [string map {[ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    insert_buffer -net [$net getName] -buffer_cell $slice_buffer -location [list $west $y] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+    incr slice_buffers
+  }
+}
+puts "slice outputs: $slice_buffers buffered"
 
 # REPAIR
 # scan_en is held by case analysis in the functional constraints, so its buffer

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 open_top_stage 5_clock 1
 
+set block [ord::get_db_block]
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustment {
@@ -8,12 +10,55 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -congestion_report_file [report_file 6_route.congestion.rpt]
 
+# REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+
+# SLICE ANTENNAS
+# The router cannot see the gates behind a slice's pins, nor the length of wire
+# inside a slice that reaches a gate of the top. A diode goes beside every slice
+# input and beside every gate that a slice output drives.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc place_diode {net x y} {
+  set name antenna_slice_$::diodes
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diodes
+}
 global_route -start_incremental
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne $slice_cell} continue
+  set outline [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$iterm isInputSignal]} {
+      if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+        place_diode $net [expr {[$outline xMin] - [dbu $antenna_offset] - [$diode_master getWidth]}] $y
+      } else {
+        place_diode $net [expr {[$outline xMax] + [dbu $antenna_offset]}] $y
+      }
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      set box [[$load getInst] getBBox]
+      place_diode $net [$box xMax] [$box yMin]
+    }
+  }
+}
+puts "antennas: $diodes diodes at the slices"
+detailed_placement
 global_route -end_incremental
+
+# ANTENNA REPAIR
+repair_antennas -ratio_margin $antenna_margin
 
 # FILL
 # Fill cells alone go in before the detailed route; decap cells break the kit's Metal1 rules.
@@ -24,9 +69,39 @@ global_connect
 detailed_route -output_drc [report_file 6_route.drc.rpt]
 check_antennas -report_file [report_file 6_route.antenna.rpt]
 
+# EXTRACTED ROUND
+# The long bank clock branches come out faster on their routes than estimated,
+# hold into the banks is tight at the slow corner, and sign-off times slew at
+# maximum RC. All three are judged once more on extracted parasitics.
+require_constrained 6_route $asynchronous_inputs
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef [block_build]/6_route.spef
+read_spef [block_build]/6_route.spef
+remove_fillers
+global_route -start_incremental
+tune_bank_branches routed none 0
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT MODE HOLD
+# In shift mode every domain runs on scan_clk through its own tree, so chain hops
+# and the bridge's crossings between the early clk_ring tree and the late clk_core
+# tree need hold repair that the functional constraints never ask for. The
+# session's constraints are replaced by the shift mode's for this step alone.
+set_mode shift
+read_constraints $shift_constraints
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $shift_hold_margin
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc [report_file 6_route.drc.rpt]
+check_antennas -report_file [report_file 6_route.antenna.rpt]
+
 # CHECKS
 require_legal_macros
 require_supplies
-require_constrained 6_route $asynchronous_inputs
 
 save_stage 6_route

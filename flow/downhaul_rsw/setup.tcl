@@ -36,6 +36,8 @@ set signal_layers Metal2-TopMetal1
 
 # SCAN
 set scan_enable scan_en
+set scan_clock scan_clk
+set scan_clock_buffer sg13g2_buf_16
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
 set synchronizer_first_stage {*.stage1$*}
@@ -54,15 +56,39 @@ set bank_strap_offset 4.0
 
 # PLACEMENT
 set place_density 0.55
+set slice_buffer sg13g2_buf_8
+set slice_fanout_limit 2         ;# slice outputs with this many loads or more get a buffer
+set slice_buffer_offset 14.0     ;# west of the slice edge, clear of its halo
 
 # CLOCK TREE
 set clock_cluster 8              ;# the kit's fanout limit binds the tree's leaves too
 set clock_max_skew 0.4
+set clock_gate sg13g2_slgcp_1
+set clock_port_buffer sg13g2_buf_16
+set clock_tolerance 0.04         ;# aim for slice and bank clock arrivals
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_steps 16         ;# most delay buffers on one branch or slice pin
+set branch_buffer sg13g2_buf_16  ;# root of a bank clock branch, beside the clock mux
+set band_buffer sg13g2_buf_8     ;# drives the clock pins of a band's two banks
+# Offsets from the mean register arrival of the pin's clock
+set clock_schedule {B_CLK clk_core -0.4 A_CLK clk_adc -0.5}
+set clock_muxes {clk_core u_core_clock_mux.u_cell clk_adc u_adc_clock_mux.u_cell}
 set hold_margin 0.1              ;# the SRAM data and address pins need it at the slow corner
+set shift_constraints {constraints/downhaul_rsw.shift.sdc}
+set shift_hold_margin 0.05
 
 # ROUTING
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_offset 12.0          ;# diodes at slice inputs sit this far outside the slice
+set antenna_margin 20            ;# percent below the kit's ratio that repair aims for
+set slew_margin 20               ;# percent, for sign-off's maximum RC
+set cap_margin 15
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
 
 # The slice abstract goes in behind the kit, and its Liberty views on both
 # corners when the slice build has them.
@@ -92,5 +118,178 @@ proc open_top_stage {previous {tree 0}} {
   read_constraints $::block_constraints
   if {$tree} {
     set_propagated_clock [all_clocks]
+  }
+}
+
+# CLOCK ARRIVALS
+# The slice's registers lie behind its clock pin by the insertion delay of its slow
+# timing view, read at the slew that reaches the pin.
+proc slice_insertion {slew} {
+  set channel [open $::slice_lib(slow)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\("clk_core"\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path\s*;.*?cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
+      $text -> template values]} {
+    flow_fail "the slice's timing view gives no insertion delay on clk_core"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    flow_fail "no index for the slice's table $template"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $slew > [lindex $index $i+1]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index $i+1]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values $i+1]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc pin_arrival {name} {
+  get_property [get_pins $name] arrival_max_rise
+}
+
+# Late rising arrivals of the top's own registers on one clock, standard cells only.
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_property $pin instance] liberty_cell]
+    if {![string match sg13g2_* [get_name $cell]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Writes the arrivals behind the clock tree: the top's registers, each slice's
+# registers (pin plus insertion) and the scheduled macro pins against their plan.
+proc report_clock_schedule {file} {
+  set channel [open $file w]
+  set all {}
+  foreach clock {clk_core clk_adc clk_ring} {
+    set arrivals [register_arrivals $clock]
+    set reference [mean $arrivals]
+    dict set ::clock_reference $clock $reference
+    puts $channel [format "%-10s top registers %5d  %.3f to %.3f ns, mean %.3f ns" $clock [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $reference]
+    dict set all $clock $arrivals
+  }
+  set core [dict get $all clk_core]
+  foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::slice_cell} continue
+      $inst getName }]] {
+    set pin $inst/clk_core
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    set arrival [pin_arrival $pin]
+    set inside [slice_insertion $slew]
+    lappend core [expr {$arrival + $inside}]
+    puts $channel [format "clk_core   %-8s pin %.3f ns, slew %.3f ns, insertion %.3f ns, registers %.3f ns" \
+      $inst $arrival $slew $inside [expr {$arrival + $inside}]]
+  }
+  puts $channel [format "clk_core   through the hierarchy %.3f to %.3f ns, skew %.3f ns" \
+    [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core] \
+    [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}]]
+  foreach {pin clock offset} $::clock_schedule {
+    set planned [expr {[dict get $::clock_reference $clock] + $offset}]
+    foreach name [lsort [lmap object [get_pins -quiet */$pin] { get_full_name $object }]] {
+      set arrival [pin_arrival $name]
+      puts $channel [format "%-10s %-26s planned %.3f ns, arrival %.3f ns, difference %+.3f ns" $clock $name \
+        $planned $arrival [expr {$arrival - $planned}]]
+    }
+  }
+  close $channel
+}
+
+# BANK CLOCK BRANCHES
+# Each scheduled pin group hangs on a branch of its own from its clock's mux, with
+# a buffer in each band's channel (named PIN_BAND) that drives both banks' pins.
+proc ring_banks {} {
+  set banks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::ring_bank} continue
+    regexp {u_bank_([a-z0-9]+)_([01])} [$inst getName] -> band index
+    dict set banks $band $index $inst
+  }
+  return $banks
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc branch_errors {pin clock offset} {
+  set banks [ring_banks]
+  set target [expr {[mean [register_arrivals $clock]] + $offset}]
+  set errors {}
+  foreach band $::bands {
+    set arrivals [lmap index {0 1} { pin_arrival [iterm_name [[dict get $banks $band $index] findITerm $pin]] }]
+    dict set errors $band [expr {[mean $arrivals] - $target}]
+  }
+  return $errors
+}
+
+# The tree builder may copy a clock mux to split its load. Copies take the same
+# inputs as the mux.
+proc clock_mux_copies {mux} {
+  set copies [list $mux]
+  set input [[$mux findITerm A0] getNet]
+  foreach iterm [$input getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $mux && [[$iterm getMTerm] getName] eq "A0" &&
+        [[$inst getMaster] getName] eq [[$mux getMaster] getName] &&
+        [[$inst findITerm A1] getNet] eq [[$mux findITerm A1] getNet]} {
+      lappend copies $inst
+    }
+  }
+  return $copies
+}
+
+# Early bands get buffers in front of their channel buffer. With tree_delay, a
+# late branch delays the clock's register tree at its root instead. Parasitics are
+# estimated again after each step, or with "none" left as they are, so that the
+# short new nets count as ideal.
+proc tune_bank_branches {stage parasitics tree_delay} {
+  set block [ord::get_db_block]
+  foreach {pin clock offset} $::clock_schedule {
+    set mux [$block findInst [dict get $::clock_muxes $clock]]
+    for {set step 1} {$step <= $::clock_delay_steps} {incr step} {
+      set errors [branch_errors $pin $clock $offset]
+      set name ${stage}_${pin}_delay_$step
+      if {$tree_delay && [tcl::mathfunc::max {*}[dict values $errors]] > $::clock_tolerance} {
+        foreach root [clock_mux_copies $mux] {
+          set tree_loads [lmap iterm [[[$root findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${pin}_branch"} continue
+            get_pins [iterm_name $iterm]
+          }]
+          if {![llength $tree_loads]} continue
+          insert_buffer -load_pins $tree_loads -buffer_cell $::clock_delay_buffer \
+            -buffer_name ${name}_[$root getName] -net_name ${name}_[$root getName]
+        }
+      } else {
+        set settled 1
+        dict for {band error} $errors {
+          if {$error >= -$::clock_tolerance} continue
+          set settled 0
+          set buffer [$block findInst ${pin}_$band]
+          insert_buffer -load_pins [get_pins [iterm_name [$buffer findITerm A]]] -buffer_cell $::clock_delay_buffer \
+            -buffer_name ${name}_$band -net_name ${name}_$band
+        }
+        if {$settled} break
+      }
+      if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+      }
+    }
+    dict for {band error} [branch_errors $pin $clock $offset] {
+      puts [format "clock: %s of band %s %+.3f ns from plan" $pin $band $error]
+    }
   }
 }
