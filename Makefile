@@ -2,8 +2,17 @@ BUILD = build
 
 include tools/tools.mk
 include flow/flow.mk
+-include scripts/checks.mk
 
 .DELETE_ON_ERROR:
 
 .PHONY: all
 all: rsw_slice-ci
+
+# LANDING CHECKS AND MODELS
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+model:
+	sh models/run.sh
