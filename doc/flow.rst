@@ -225,14 +225,25 @@ The tree is built with at most eight sinks to a cluster, since the kit's fanout 
 of 8 binds the tree's leaves too, and with its skew bounded at 0.3 ns. Behind the
 tree the constraints are read again, so that the port delays count from the mean
 arrival at the registers, before setup and hold are repaired. Hold is repaired with
-a 0.1 ns margin, which the bank inputs need at the slow corner. The planned early
-clocks at the banks are not built yet, and the bank data pins still miss hold at the
-slow corner once the wires are extracted.
+a 0.1 ns margin, which the bank inputs need at the slow corner.
+
+The coefficient banks' clock pins are left off the clock net while the tree is
+built. Each is then driven by a buffer beside its bank, fed from the tree net whose
+arrival lands nearest 0.3 ns ahead of the mean register arrival; up to ten
+candidate nets are tried on estimated wires and the best is kept. The routed
+offsets are -0.275 and -0.271 ns (runs table, ``rsw_slice_clock``).
+
+The layout tool's own extraction is not handed to its timer, so the route and finish
+stages write the SPEF and read it back. With the extracted wires the bank data pins
+still missed hold slightly, so the route stage repairs hold once more after detailed
+routing and reroutes only the nets it touched.
 
 Views
 -----
 
-The abstract (``rsw_slice.lef``) is written by the finish stage. The timing models
+The abstract (``rsw_slice.lef``) is written by the finish stage, and the GDS is
+merged by KLayout (``flow/lib/gds_merge.py``). One SPEF serves every corner, because
+the kit's extraction rules hold a single model; sign-off extracts its own corners. The timing models
 are written from the extracted layout, one corner per session, from the functional
 constraints without their driving cells, since the model would otherwise count the
 port's driving cell into every arc at the top.

@@ -159,9 +159,10 @@ The band columns give streams per band at the peak and at 1.75 words a cycle. Th
 slice columns give streams per slice at the request limit, the sample limit and
 the quarter share. At step 20 the word rate is taken at 3 words per output, and
 with 2.75 the band holds 36 streams and the quarter share 9. A slice holds ``CONTEXTS`` contexts
-(8), so the request and sample limits bind only at step 2. Thirty-two contexts at
-step 20 on one band need 196.4 Mword/s, within the 205.6 Mword/s that four slices
-get, and 49.1 Mword/s per slice, within the quarter share.
+(6 in this design), so the request and sample limits bind only at step 2. All 24
+contexts at step 20 on one band need 147.3 Mword/s, within the 205.6 Mword/s that
+four slices get, and 36.8 Mword/s per slice, within the quarter share. The review's
+case of 32 contexts (196.4 Mword/s) would also fit.
 
 The capacity rules are:
 
@@ -560,6 +561,17 @@ Contexts  Flops    Cell area     Slice outline        Die height
 8         6,330    509,000 um2   1,315 x 875 um       3,660 um
 10        7,650    603,000 um2   1,410 x 940 um       3,920 um
 ========= ======== ============= ==================== ================
+
+Trial synthesis set ``CONTEXTS`` to 6. At the slow corner the slice came out at
+19,987 cells and 4,173 registers with six contexts, 22,706 cells with seven and
+25,082 with eight, so six is the count nearest the 17,000 cells of the estimate,
+and the slice is still about 18% above it. Each context holds 486 flops, 288 of
+them window-slot data, which is more than the plan's count allowed for. The layout
+sizes the core from the synthesized area with flops counted as scan cells:
+53.00% gives a core of 1,202.88 x 805.14 um (aspect 1.494, within half a row of
+1.5). The top then measures 2,222.88 x 3,447.36 um, and its own logic came out at
+about 8,800 cells against the 14,000 estimated. These figures are from the layout
+runs recorded in the runs table.
 
 Coefficient bank 0 lies along the north edge (R0, pins facing south) and bank 1
 along the south edge (MX, pins facing north), both centered on the FIR datapath
