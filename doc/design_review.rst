@@ -33,15 +33,15 @@ below was accepted and the plan changed as stated. Bench runs are named by their
      - Serious
      - Nine slots (three under the taps, six in flight), and the conditions for one
        sample per cycle are stated.
-     - bench run test=single_stream at steps 2 and 4 (a pick every cycle after
+     - bench run test=single at steps 2 and 4 (a pick every cycle after
        warm-up), and the throughput figure of test=workload
    * - R3
      - A step-20 context that reaches the writer lands five words ahead, reads
        d = 2043 with 11-bit pointers, and was stopped as overrun.
      - Serious
      - Three ranges of d: readable, ahead by up to the largest step, and overrun.
-     - bench run test=pointer_ranges (a context that catches up and keeps
-       streaming, and one that falls behind and stops)
+     - bench run test=single (a context that catches up and keeps
+       streaming) and test=contention (streams that fall behind and stop)
    * - R4
      - A clk_adc reset in mid-traffic drops the synchronized pointer to 0 or garbles
        it, and a context near the old writer position fetches 100 us old or
@@ -59,8 +59,8 @@ below was accepted and the plan changed as stated. Bench runs are named by their
      - Serious
      - Either reset clears both halves of the bridge through synchronized clears,
        and the ring node answers the lost access with 0x02.
-     - bench runs test=config_resets (each reset in every cycle of a transfer) and
-       test=ring_frames
+     - bench runs test=ring_reset and test=core_reset (each reset in every
+       cycle of a transfer, and malformed and foreign frames)
    * - R6
      - A context's pointer was rewritten with three words in flight, which then
        filled the new window with old samples. The 37-bit position also took two
@@ -68,7 +68,7 @@ below was accepted and the plan changed as stated. Bench runs are named by their
      - Serious
      - Shadow registers, one commit at a pick boundary, and a generation bit in the
        fetch tag so that old words are dropped.
-     - bench run test=commit (a context issuing every cycle reprogrammed with
+     - bench run test=coef (a context issuing every cycle reprogrammed with
        fetches in flight)
    * - R7
      - At the top, Metal1, Metal5 and TopMetal2 all run horizontally, so nothing
@@ -91,7 +91,7 @@ below was accepted and the plan changed as stated. Bench runs are named by their
        eight-cycle loop stall the slice on any wait.
      - Minor
      - Six queue entries and ten FIFO entries, with the loops stated.
-     - bench runs test=workload (one new word per output) and test=ready_toggle
+     - bench runs test=workload (one new word per output) and test=ready
    * - R10
      - The grant path was budgeted for a 400 um route, but the banks lie 1.2 to
        1.6 mm from the queues.
@@ -104,7 +104,7 @@ below was accepted and the plan changed as stated. Bench runs are named by their
        masks are tied high.
      - Minor
      - A staging register that collects both halves before one write.
-     - bench run test=coefficients (load and swap)
+     - bench run test=coef (load and swap)
    * - R12
      - SRAM input hold is largest at the slow corner (0.89 and 1.02 ns), which the
        hold budget left out.
@@ -125,7 +125,7 @@ below was accepted and the plan changed as stated. Bench runs are named by their
        phase and the pointer as well, so the running stream jumped.
      - Serious
      - A rate commit that loads only the increment.
-     - bench run test=commit (rate commits in mid-stream keep the code phase and
+     - bench run test=coef (rate commits in mid-stream keep the code phase and
        the epoch count)
    * - C2
      - A reset of one domain cleared logic in another domain asynchronously, so live
@@ -134,7 +134,7 @@ below was accepted and the plan changed as stated. Bench runs are named by their
      - The other domain's reset is synchronized on both edges and used as a
        synchronous clear, crossing payloads have no reset, and the request path is
        one flop longer than the clear.
-     - bench runs test=config_resets, test=adc_reset and test=reset_lengths, and
+     - bench runs test=ring_reset, test=core_reset, test=adc_reset and test=resets, and
        the sign-off clock-domain crossing check
    * - C3
      - After a clk_adc reset the distance rule alone accepted words that had not
@@ -142,7 +142,7 @@ below was accepted and the plan changed as stated. Bench runs are named by their
      - Serious
      - A band-filled flag. Until it is set, every distance above the write pointer
        is an overrun.
-     - bench runs test=adc_reset and test=pointer_ranges
+     - bench runs test=adc_reset and test=single
    * - C4
      - Round-robin by slice gave a slice with many streams too small a share while
        streams of other slices caught up, and its streams overran.
