@@ -59,7 +59,7 @@ The simulator of the team (``tools/``) runs the same files four-state.
 Status
 ------
 
-The bench does not pass yet. ``tb/pending`` lists each failing run with what it
+The bench does not pass yet. ``signoff/pending`` lists each failing run with what it
 printed, and the README's table says what is therefore not measured (throughput,
 coverage, mutants, power and IR drop). The runs ``ring_reset`` and ``core_reset``
 stop advancing simulated time soon after the first ring reset of a transfer and end
