@@ -59,9 +59,8 @@ The simulator of the team (``tools/``) runs the same files four-state.
 Status
 ------
 
-The bench does not pass yet. ``signoff/pending`` lists each failing run with what it
-printed, and the README's table says what is therefore not measured (throughput,
-coverage, mutants, power and IR drop). The runs ``ring_reset`` and ``core_reset``
-stop advancing simulated time soon after the first ring reset of a transfer and end
-only at sign-off's time-out; the cause has not been found. Coverage and mutants have
-not been run, because they need every run to pass.
+In the landing check on commit 19660db, 14 of the 15 sign-off items of the bench pass,
+and the workload prints ``FIGURE slice_samples_per_kcycle 1000``. The ``core_reset``
+run stops with the simulator's timing error ("Encountered process that should've been
+resumed at an earlier simulation time") before its verdict. It is listed in
+``signoff/pending``. Coverage and mutants have not been run on this bench yet.
