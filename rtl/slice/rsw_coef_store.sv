@@ -127,7 +127,15 @@ module rsw_coef_store (
     s2_coefficients <= bank_data[s1_bank];
   end
 
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(branch_write && write_pending));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(branch_write && write_pending));
 
 endmodule

@@ -367,10 +367,18 @@ module rsw_context (
     assign slot_data[s] = word_data;
   end
 
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(head) && $onehot(tail));
-  assert property (@(posedge clk) disable iff (!rst_n) return_hit |-> (return_slot & (slot_valid | slot_free)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) slot_written != '0 |-> return_generation == generation);
-  assert property (@(posedge clk) disable iff (!rst_n) fetch_grant |-> fetch_want);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot(head) && $onehot(tail));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) return_hit |-> (return_slot & (slot_valid | slot_free)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) slot_written != '0 |-> return_generation == generation);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) fetch_grant |-> fetch_want);
 
 endmodule

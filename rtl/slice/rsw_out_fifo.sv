@@ -122,9 +122,17 @@ module rsw_out_fifo (
     end
   end
 
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> (occupied & write_pointer) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) issue |-> credit != 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDITS);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) write_valid |-> (occupied & write_pointer) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> credit != 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credit <= CREDITS);
 
 endmodule

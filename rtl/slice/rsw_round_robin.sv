@@ -25,7 +25,15 @@ module rsw_round_robin #(
     end
   end
 
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant) && (grant & ~request) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(grant) && (grant & ~request) == '0);
 
 endmodule

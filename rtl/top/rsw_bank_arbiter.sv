@@ -23,8 +23,15 @@ module rsw_bank_arbiter (
   logic [3:0][8:0] head_tag;
   logic [3:0][3:0] head_priority;
   logic [3:0]      pop;
+  logic [3:0]      alternate_valid;
+  logic [3:0][2:0] alternate_target;
+  logic [3:0][8:0] alternate_address;
+  logic [3:0][8:0] alternate_tag;
+  logic [3:0]      pop_alternate;
   logic [7:0][3:0] bank_request;
   logic [7:0][3:0] bank_grant;
+  logic [7:0][3:0] alternate_request;
+  logic [7:0][3:0] alternate_grant;
 
   // SLICE QUEUES
   // The logical band is routed to its physical band as the request is queued.
@@ -39,44 +46,66 @@ module rsw_bank_arbiter (
       .push_address (request_word[slice][9:1]),
       .push_tag     (request_tag[slice]),
       .push_urgency (request_urgency[slice]),
-      .pop          (pop[slice]),
-      .head_valid   (head_valid[slice]),
-      .head_target  (head_target[slice]),
-      .head_address (head_address[slice]),
-      .head_tag     (head_tag[slice]),
-      .head_priority(head_priority[slice]),
-      .credit       (request_credit[slice])
+      .pop              (pop[slice]),
+      .pop_alternate    (pop_alternate[slice]),
+      .head_valid       (head_valid[slice]),
+      .head_target      (head_target[slice]),
+      .head_address     (head_address[slice]),
+      .head_tag         (head_tag[slice]),
+      .head_priority    (head_priority[slice]),
+      .alternate_valid  (alternate_valid[slice]),
+      .alternate_target (alternate_target[slice]),
+      .alternate_address(alternate_address[slice]),
+      .alternate_tag    (alternate_tag[slice]),
+      .credit           (request_credit[slice])
     );
   end
 
   // BANK GRANTS
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    // A slice whose head lost at its own bank offers its alternate here.
     for (genvar slice = 0; slice < 4; slice++) begin : g_request
       assign bank_request[bank][slice] = head_valid[slice] && head_target[slice] == 3'(bank);
+      assign alternate_request[bank][slice] = alternate_valid[slice] && alternate_target[slice] == 3'(bank)
+                                           && !pop[slice];
     end
 
     rsw_bank_grant u_grant (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .request      (bank_request[bank]),
-      .head_priority(head_priority),
-      .head_address (head_address),
-      .head_tag     (head_tag),
-      .grant        (bank_grant[bank]),
-      .bank_read    (bank_read[bank]),
-      .bank_address (bank_address[bank]),
-      .read_valid   (read_valid[bank]),
-      .read_slice   (read_slice[bank]),
-      .read_tag     (read_tag[bank])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .request          (bank_request[bank]),
+      .head_priority    (head_priority),
+      .head_address     (head_address),
+      .head_tag         (head_tag),
+      .alternate_request(alternate_request[bank]),
+      .alternate_address(alternate_address),
+      .alternate_tag    (alternate_tag),
+      .grant            (bank_grant[bank]),
+      .alternate_grant  (alternate_grant[bank]),
+      .bank_read        (bank_read[bank]),
+      .bank_address     (bank_address[bank]),
+      .read_valid       (read_valid[bank]),
+      .read_slice       (read_slice[bank]),
+      .read_tag         (read_tag[bank])
     );
   end
 
   // DEQUEUE
   always_comb begin
     pop = '0;
+    pop_alternate = '0;
     for (int bank = 0; bank < 8; bank++) begin
       pop = pop | bank_grant[bank];
+      pop_alternate = pop_alternate | alternate_grant[bank];
     end
+  end
+
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
   end
 
   // CHECKS
@@ -84,10 +113,10 @@ module rsw_bank_arbiter (
     logic [7:0] granted_banks;
 
     for (genvar bank = 0; bank < 8; bank++) begin : g_bit
-      assign granted_banks[bank] = bank_grant[bank][slice];
+      assign granted_banks[bank] = bank_grant[bank][slice] | alternate_grant[bank][slice];
     end
 
-    one_bank_per_slice: assert property (@(posedge clk) disable iff (!rst_n) (granted_banks & (granted_banks - 8'd1)) == 8'd0);
+    one_bank_per_slice: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (granted_banks & (granted_banks - 8'd1)) == 8'd0);
   end
 
 endmodule

@@ -55,6 +55,14 @@ module rsw_crossbar (
     end
   end
 
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // SLICE OUTPUT
   for (genvar slice = 0; slice < 4; slice++) begin : g_output
     logic        output_clock;
@@ -98,7 +106,7 @@ module rsw_crossbar (
     assign word_tag[slice] = tag_held;
 
     // CHECKS
-    one_word_per_slice: assert property (@(posedge clk) disable iff (!rst_n) (match[slice] & (match[slice] - 8'd1)) == 8'd0);
+    one_word_per_slice: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (match[slice] & (match[slice] - 8'd1)) == 8'd0);
   end
 
 endmodule

@@ -8,11 +8,16 @@ module rsw_request_queue (
   input  logic [8:0] push_tag,
   input  logic [2:0] push_urgency,
   input  logic       pop,             // head granted in this cycle
+  input  logic       pop_alternate,   // alternate granted in this cycle
   output logic       head_valid,
   output logic [2:0] head_target,
   output logic [8:0] head_address,
   output logic [8:0] head_tag,
   output logic [3:0] head_priority,   // aged head above every urgency
+  output logic       alternate_valid,
+  output logic [2:0] alternate_target,
+  output logic [8:0] alternate_address,
+  output logic [8:0] alternate_tag,
   output logic       credit
 );
 
@@ -20,6 +25,8 @@ module rsw_request_queue (
   localparam int WIDTH = 24;
 
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] alternate;
+  logic [DEPTH-1:0] shift;
   logic [DEPTH-1:0] valid_shifted;
   logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] load;
@@ -33,10 +40,43 @@ module rsw_request_queue (
 
   assign push_entry = {push_urgency, push_tag, push_address, push_target};  // [23:21] [20:12] [11:3] [2:0]
 
+  // ALTERNATE
+  // The alternate is the oldest entry behind the head that targets another bank.
+  // A bank that no head asks for may grant it, and the entries above it close up.
+  always_comb begin
+    alternate = '0;
+    for (int index = DEPTH - 1; index > 0; index--) begin
+      if (valid[index] && entry[index][2:0] != entry[0][2:0]) begin
+        alternate = '0;
+        alternate[index] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    alternate_valid = 1'b0;
+    alternate_target = '0;
+    alternate_address = '0;
+    alternate_tag = '0;
+    for (int index = 1; index < DEPTH; index++) begin
+      alternate_valid = alternate_valid | alternate[index];
+      alternate_target = alternate_target | (entry[index][2:0] & {3{alternate[index]}});
+      alternate_address = alternate_address | (entry[index][11:3] & {9{alternate[index]}});
+      alternate_tag = alternate_tag | (entry[index][20:12] & {9{alternate[index]}});
+    end
+  end
+
   // SHIFT AND LOAD
-  // The whole queue moves down on a pop, so the head is always a register and
-  // the grant path starts at flops.
-  assign valid_shifted = pop ? {1'b0, valid[DEPTH-1:1]} : valid;
+  // The queue moves down from the granted entry, so the head is always a register
+  // and the grant path starts at flops.
+  always_comb begin
+    shift[0] = pop;
+    for (int index = 1; index < DEPTH; index++) begin
+      shift[index] = shift[index-1] | (pop_alternate & alternate[index]);
+    end
+  end
+
+  assign valid_shifted = ({1'b0, valid[DEPTH-1:1]} & shift) | (valid & ~shift);
   assign load = {valid_shifted[DEPTH-2:0], 1'b1} & ~valid_shifted & {DEPTH{push}};
   assign valid_next = valid_shifted | load;
 
@@ -46,7 +86,7 @@ module rsw_request_queue (
     if (index == DEPTH - 1) begin : g_last
       assign entry_shifted = entry[index];
     end else begin : g_inner
-      assign entry_shifted = pop ? entry[index+1] : entry[index];
+      assign entry_shifted = shift[index] ? entry[index+1] : entry[index];
     end
 
     assign entry_next[index] = load[index] ? push_entry : entry_shifted;
@@ -59,7 +99,8 @@ module rsw_request_queue (
   // QUEUE PRIORITY
   // The slice competes with the highest urgency anywhere in its queue, and a
   // head that lost a grant outranks every urgency until it is served. Both
-  // maxima come from registers, so the late pop only picks one of them.
+  // maxima come from registers, so the late pop only picks one of them. A granted
+  // alternate may leave its urgency counted for one more cycle.
   always_comb begin
     urgency_tail = push ? push_urgency : 3'd0;
     for (int index = 1; index < DEPTH; index++) begin
@@ -84,7 +125,7 @@ module rsw_request_queue (
     end else begin
       valid <= valid_next;
       head_priority <= aged_next ? 4'b1000 : {1'b0, urgency_next};
-      credit <= pop;
+      credit <= pop | pop_alternate;
     end
   end
 
@@ -94,8 +135,16 @@ module rsw_request_queue (
   assign head_address = entry[0][11:3];
   assign head_tag = entry[0][20:12];
 
+  // CHECK ENABLE
+  // The checks start once a reset has acted, because a random start can hold any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && valid[DEPTH-1]));
-  pop_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push && valid[DEPTH-1]));
+  pop_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(pop && !head_valid));
 
 endmodule
