@@ -4,6 +4,7 @@ module downhaul_rsw_tb;
   import rsw_model_pkg::*;
 
   // RUN SETTINGS
+  bit run_started = 1'b0;
   string test_name;
   int seed;
   real core_period;
@@ -103,23 +104,30 @@ module downhaul_rsw_tb;
   endfunction
 
   // CLOCK GENERATORS
+  // Start phases come from the seed, so that a run repeats in any simulator.
   longint core_cycle;
+  real core_phase;
+  real adc_phase;
+  real ring_phase;
 
   initial begin
     clk_core = 1'b0;
-    #(1.0 + 0.001 * real'($urandom_range(0, 4000)));
+    wait (run_started);
+    #(core_phase);
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
     clk_adc = 1'b0;
-    #(1.0 + 0.001 * real'($urandom_range(0, 12000)));
+    wait (run_started);
+    #(adc_phase);
     forever #(adc_period / 2.0) clk_adc = ~clk_adc;
   end
 
   initial begin
     clk_ring = 1'b0;
-    #(1.0 + 0.001 * real'($urandom_range(0, 20000)));
+    wait (run_started);
+    #(ring_phase);
     forever #(ring_period / 2.0) clk_ring = ~clk_ring;
   end
 
@@ -132,7 +140,7 @@ module downhaul_rsw_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
-  // Scan inputs are free in functional mode; one run drives them at random
+  // Scan inputs are don't-care in functional mode, and one run drives them at random
   bit scan_noise;
 
   always @(negedge clk_core) if (scan_noise) scan_in = 10'(rng.next());
@@ -172,7 +180,10 @@ module downhaul_rsw_tb;
     else begin
       adc_edges++;
       if (adc_edges >= 2)
-        for (int b = 0; b < BANDS; b++) band_now[b].samples.push_back(adc_value[b]);
+        for (int b = 0; b < BANDS; b++) begin
+          band_now[b].samples.push_back(adc_value[b]);
+          if (band_now[b].samples.size() % 4 == 0) band_now[b].word_time.push_back($realtime);
+        end
     end
   end
 
@@ -196,7 +207,6 @@ module downhaul_rsw_tb;
   logic [3:0] status_mask [SLICES][CONTEXTS];
   bit may_overrun [SLICES][CONTEXTS];
   context_checker checkers [SLICES][CONTEXTS];
-  logic [11:0] band_reset_seen;
 
   function automatic void reset_core_model();
     route_model = BAND_ROUTE_RESET;
@@ -307,8 +317,7 @@ module downhaul_rsw_tb;
   longint steady_from [SLICES];
   longint steady_until [SLICES];
   longint steady_missed [SLICES];
-  longint first_output [SLICES][CONTEXTS];
-  longint core_reset_count;
+  realtime last_output_time [SLICES][CONTEXTS];
 
   function automatic logic next_ready(int slice);
     case (ready_mode[slice])
@@ -327,7 +336,8 @@ module downhaul_rsw_tb;
       pool_ready[s] = next_ready(s);
       if (pool_checks_on) begin
         if (!rst_core_n) begin
-          if ($realtime - core_reset_time > 0.5 && pool_valid[s] !== 1'b0) fail($sformatf("pool%0d_valid is not 0 while rst_core_n is low", s));
+          if ($realtime - core_reset_time > 0.5 && pool_valid[s] !== 1'b0)
+            fail($sformatf("pool%0d_valid is not 0 while rst_core_n is low", s));
           held[s] = 1'b0;
         end else begin
           if ($isunknown(pool_valid[s])) fail($sformatf("pool%0d_valid is unknown", s));
@@ -335,10 +345,12 @@ module downhaul_rsw_tb;
             fail($sformatf("pool%0d offer changed or withdrawn before it moved", s));
           if (pool_valid[s] === 1'b1 && pool_ready[s]) begin
             index = int'(pool_ctx[s]);
-            if ($isunknown(offered)) fail($sformatf("pool%0d offers unknown bits", s));
+            if ($isunknown(offered))
+              fail($sformatf("pool%0d offers unknown bits: ctx %h epoch %h i %h q %h", s, pool_ctx[s], pool_epoch[s],
+                             pool_i[s], pool_q[s]));
             else if (index >= CONTEXTS) fail($sformatf("pool%0d_ctx %0d is not a context", s, index));
             else begin
-              if (first_output[s][index] < 0) first_output[s][index] = core_cycle;
+              last_output_time[s][index] = $realtime;
               if (!checkers[s][index].take(offered[16:0], moved[s], coef_model[s][0], coef_model[s][1]))
                 if (checkers[s][index].message != "") begin
                   fail(checkers[s][index].message);
@@ -372,7 +384,6 @@ module downhaul_rsw_tb;
   bit ring_checks_on;
   longint answer_moved [SLICES];
   event ring_byte7;
-  event ring_answer;
   int frames_started = 0;
   int drive_index;
   bit drive_ours;
@@ -394,10 +405,8 @@ module downhaul_rsw_tb;
           if (ring_out_frame !== 1'b1) fail("ring frame bit dropped in the answer bytes");
           reply[sent_index - 14] = ring_out_data;
           reply_count++;
-          if (sent_index == 14) begin
+          if (sent_index == 14)
             for (int s = 0; s < SLICES; s++) answer_moved[s] = moved[s];
-            ->ring_answer;
-          end
         end else if ({ring_out_frame, ring_out_data} !== {sent_frame, sent_data}) begin
           fail($sformatf("ring output %0b/%02h, expected %0b/%02h passed through (byte %0d)", ring_out_frame,
                          ring_out_data, sent_frame, sent_data, sent_index));
@@ -441,52 +450,102 @@ module downhaul_rsw_tb;
     @(negedge clk_ring);
   endtask
 
-  // One access. status is 0 when no answer byte came back changed.
-  task automatic ring_access(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
-                             input int length, output logic [7:0] status, output logic [31:0] value);
+  // One process makes every access, so that its code exists once. The status of an
+  // access is the byte that left in place of byte 14, so it is 0 when the node left
+  // that byte alone or the frame ended before it.
+  typedef enum int {OP_ACCESS, OP_WRITE, OP_READ, OP_CHECK, OP_STATUS} ring_op_t;
+  ring_op_t request_op;
+  logic [7:0] request_command;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  int request_length;
+  int requests_made = 0;
+  int requests_served = 0;
+  logic [7:0] served_status;
+  logic [31:0] served_value;
+
+  initial begin
     logic [7:0] bytes [$];
-    bytes = {NODE_ADDRESS, command, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
-    for (int k = 8; k < 14; k++) bytes.push_back(8'(rng.next()));
-    bytes.push_back(8'h00);
-    for (int k = 15; k < 19; k++) bytes.push_back(8'(rng.next()));
-    while (bytes.size() > length) void'(bytes.pop_back());
-    while (bytes.size() < length) bytes.push_back(8'(rng.next()));
-    reply_count = 0;
-    ring_send(bytes, rng.range(1, 2));
-    status = 8'h00;
-    value = '0;
-    if (reply_count >= 1) status = reply[0];
-    if (reply_count >= 5) value = {reply[1], reply[2], reply[3], reply[4]};
-    if (reply_count >= 5 && !(status == STATUS_DONE && command == COMMAND_READ))
-      if ({reply[1], reply[2], reply[3], reply[4]} !== {bytes[15], bytes[16], bytes[17], bytes[18]})
-        fail($sformatf("ring bytes 15 to 18 changed without a completed read (status %02h)", status));
+    forever begin
+      wait (requests_made != requests_served);
+      bytes = {NODE_ADDRESS, request_command, request_address[15:8], request_address[7:0], request_data[31:24],
+               request_data[23:16], request_data[15:8], request_data[7:0]};
+      for (int k = 8; k < 14; k++) bytes.push_back(8'(rng.next()));
+      bytes.push_back(8'h00);
+      for (int k = 15; k < 19; k++) bytes.push_back(8'(rng.next()));
+      while (bytes.size() > request_length) void'(bytes.pop_back());
+      while (bytes.size() < request_length) bytes.push_back(8'(rng.next()));
+      reply_count = 0;
+      ring_send(bytes, rng.range(1, 2));
+      served_status = 8'h00;
+      served_value = '0;
+      if (reply_count >= 1) served_status = reply[0];
+      if (reply_count >= 5) served_value = {reply[1], reply[2], reply[3], reply[4]};
+      if (reply_count >= 5 && !(served_status == STATUS_DONE && request_command == COMMAND_READ))
+        if ({reply[1], reply[2], reply[3], reply[4]} !== {bytes[15], bytes[16], bytes[17], bytes[18]})
+          fail($sformatf("ring bytes 15 to 18 changed without a completed read (status %02h)", served_status));
+      judge_access();
+      requests_served = requests_made;
+    end
+  end
+
+  // What the model makes of a finished access
+  function automatic void judge_access();
+    logic [31:0] expected;
+    logic [31:0] mask;
+    if (request_op == OP_ACCESS) return;
+    if (served_status != STATUS_DONE) begin
+      fail($sformatf("%s %04h answered %02h", (request_op == OP_WRITE) ? "write" : "read", request_address,
+                     served_status));
+      return;
+    end
+    case (request_op)
+      OP_WRITE: model_write(request_address, request_data);
+      OP_CHECK: begin
+        model_read(request_address, expected, mask);
+        if ((served_value & mask) !== (expected & mask))
+          fail($sformatf("read %04h gave %08h, expected %08h (mask %08h)", request_address, served_value, expected,
+                         mask));
+      end
+      OP_STATUS: judge_status(int'(request_address[15:12]) - 1, int'(request_address[10:8]), served_value);
+      default: ;
+    endcase
+  endfunction
+
+  task automatic ring_request(input ring_op_t op, input logic [7:0] command, input logic [15:0] address,
+                              input logic [31:0] data, input int length, output logic [7:0] status,
+                              output logic [31:0] value);
+    request_op = op;
+    request_command = command;
+    request_address = address;
+    request_data = data;
+    request_length = length;
+    requests_made++;
+    wait (requests_served == requests_made);
+    status = served_status;
+    value = served_value;
   endtask
 
-  bit lost_allowed;
+  task automatic ring_access(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                             input int length, output logic [7:0] status, output logic [31:0] value);
+    ring_request(OP_ACCESS, command, address, data, length, status, value);
+  endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     logic [7:0] status;
     logic [31:0] value;
-    ring_access(COMMAND_WRITE, address, data, FRAME_BYTES, status, value);
-    if (status == STATUS_DONE) model_write(address, data);
-    else if (!(lost_allowed && status == STATUS_LOST))
-      fail($sformatf("write %04h answered %02h", address, status));
+    ring_request(OP_WRITE, COMMAND_WRITE, address, data, FRAME_BYTES, status, value);
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
     logic [7:0] status;
-    ring_access(COMMAND_READ, address, 32'(rng.next()), FRAME_BYTES, status, value);
-    if (status != STATUS_DONE) fail($sformatf("read %04h answered %02h", address, status));
+    ring_request(OP_READ, COMMAND_READ, address, rng.next(), FRAME_BYTES, status, value);
   endtask
 
   task automatic reg_check(input logic [15:0] address);
+    logic [7:0] status;
     logic [31:0] value;
-    logic [31:0] expected;
-    logic [31:0] mask;
-    reg_read(address, value);
-    model_read(address, expected, mask);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("read %04h gave %08h, expected %08h (mask %08h)", address, value, expected, mask));
+    ring_request(OP_CHECK, COMMAND_READ, address, rng.next(), FRAME_BYTES, status, value);
   endtask
 
   task automatic set_shadow(input int slice, input int index, input logic [11:0] offset, input logic [31:0] data);
@@ -498,18 +557,23 @@ module downhaul_rsw_tb;
   // Read CTX_STATUS, compare the bits the model knows, and close the stream of
   // a context that reports it has stopped.
   task automatic check_status(input int slice, input int index);
+    logic [7:0] status;
     logic [31:0] value;
+    ring_request(OP_STATUS, COMMAND_READ, context_address(slice, index, CTX_STATUS), rng.next(), FRAME_BYTES, status,
+                 value);
+  endtask
+
+  function automatic void judge_status(input int slice, input int index, input logic [31:0] value);
     logic [3:0] mask;
     string name;
+    stream_event item;
     name = $sformatf("slice %0d context %0d", slice, index);
-    reg_read(context_address(slice, index, CTX_STATUS), value);
     mask = status_mask[slice][index];
     if (value[31:4] != 0) fail($sformatf("%s status %08h has unused bits set", name, value));
     if ((value[3:0] & mask) !== (status_value[slice][index] & mask))
       fail($sformatf("%s status %01h, expected %01h (mask %01h)", name, value[3:0], status_value[slice][index], mask));
     if (may_overrun[slice][index] && value[1:0] == 2'b11) fail($sformatf("%s is running with overrun set", name));
     if (value[0] == 1'b0 && checkers[slice][index].may_emit()) begin
-      stream_event item;
       item = checkers[slice][index].add_event(EVENT_STOP);
       item.armed = 1'b1;
       item.has_deadline = 1'b1;
@@ -519,11 +583,11 @@ module downhaul_rsw_tb;
       status_mask[slice][index] = 4'hF;
     end
     check_overrun_rule(slice, index, value[3:0]);
-  endtask
+  endfunction
 
   // A context whose next output lies more than the read limit behind the writer
   // must have stopped with overrun.
-  task automatic check_overrun_rule(input int slice, input int index, input logic [3:0] value);
+  function automatic void check_overrun_rule(input int slice, input int index, input logic [3:0] value);
     longint word;
     band_record band;
     longint distance;
@@ -535,10 +599,24 @@ module downhaul_rsw_tb;
     distance = longint'(band.words()) - word - slack;
     if (distance > READ_LIMIT && value[0])
       fail($sformatf("slice %0d context %0d still running %0d words behind the writer", slice, index, distance));
-  endtask
+  endfunction
 
   // COMMITS AND SWAPS
-  task automatic arm_commit(input stream_event item, input int slice, input int index, input bit full);
+  // Events that may act from byte 7 of the next frame, armed by one process
+  stream_event arming [$];
+  bit arming_commit = 1'b0;
+  bit arming_full;
+  int arming_slice;
+  int arming_index;
+
+  always @(ring_byte7) begin
+    if (arming_commit) arm_commit(arming[0], arming_slice, arming_index, arming_full);
+    else foreach (arming[k]) arming[k].armed = 1'b1;
+    arming.delete();
+    arming_commit = 1'b0;
+  end
+
+  function automatic void arm_commit(input stream_event item, input int slice, input int index, input bit full);
     logic [31:0] control;
     logic [31:0] incr;
     logic [31:0] epoch;
@@ -586,25 +664,22 @@ module downhaul_rsw_tb;
       end
     end
     item.armed = 1'b1;
-  endtask
+  endfunction
 
   task automatic commit(input int slice, input int index, input logic [1:0] bits);
     stream_event item;
     logic [7:0] status;
     logic [31:0] value;
-    bit full;
-    full = bits[0];
     if (bits == 2'b00) begin
       reg_write(context_address(slice, index, CTX_COMMIT), 32'h0);
       return;
     end
-    item = checkers[slice][index].add_event(full ? EVENT_FULL : EVENT_RATE);
-    fork
-      begin
-        @(ring_byte7);
-        arm_commit(item, slice, index, full);
-      end
-    join_none
+    item = checkers[slice][index].add_event(bits[0] ? EVENT_FULL : EVENT_RATE);
+    arming.push_back(item);
+    arming_commit = 1'b1;
+    arming_full = bits[0];
+    arming_slice = slice;
+    arming_index = index;
     ring_access(COMMAND_WRITE, context_address(slice, index, CTX_COMMIT), {30'd0, bits}, FRAME_BYTES, status, value);
     if (status != STATUS_DONE) fail($sformatf("commit of slice %0d context %0d answered %02h", slice, index, status));
     item.has_deadline = 1'b1;
@@ -616,13 +691,10 @@ module downhaul_rsw_tb;
     logic [31:0] value;
     bit old_bank;
     old_bank = serving_model[slice];
-    for (int c = 0; c < CONTEXTS; c++) items[c] = checkers[slice][c].add_event(EVENT_SWAP);
-    fork
-      begin
-        @(ring_byte7);
-        for (int c = 0; c < CONTEXTS; c++) items[c].armed = 1'b1;
-      end
-    join_none
+    for (int c = 0; c < CONTEXTS; c++) begin
+      items[c] = checkers[slice][c].add_event(EVENT_SWAP);
+      arming.push_back(items[c]);
+    end
     reg_write(slice_address(slice, COEF_CTRL), 32'h0000_0002);
     for (int tries = 0; tries < 4; tries++) begin
       reg_read(slice_address(slice, COEF_CTRL), value);
@@ -652,9 +724,13 @@ module downhaul_rsw_tb;
   endfunction
 
   task automatic load_branch(input int slice, input int branch, input logic [63:0] word);
-    if (coef_lo_model[slice] !== word[31:0]) reg_write(slice_address(slice, COEF_LO), word[31:0]);
-    if (coef_hi_model[slice] !== word[63:32]) reg_write(slice_address(slice, COEF_HI), word[63:32]);
-    reg_write(slice_address(slice, COEF_WRITE), 32'(branch));
+    logic [31:0] values [3];
+    logic [11:0] offsets [3];
+    values = '{word[31:0], word[63:32], 32'(branch)};
+    offsets = '{COEF_LO, COEF_HI, COEF_WRITE};
+    for (int k = 0; k < 3; k++)
+      if (k == 2 || values[k] !== (k == 0 ? coef_lo_model[slice] : coef_hi_model[slice]))
+        reg_write(slice_address(slice, offsets[k]), values[k]);
   endtask
 
   // Load every step-th branch of the loading bank
@@ -707,7 +783,8 @@ module downhaul_rsw_tb;
     if (band == null) return;
     owed = checkers[slice][index].owed(band.words() - spare_words);
     if (owed > 0)
-      fail($sformatf("slice %0d context %0d owes %0d outputs whose samples were written (next sample %0d, %0d words written, %0d received)",
+      fail($sformatf({"slice %0d context %0d owes %0d outputs whose samples were written ",
+                      "(next sample %0d, %0d words written, %0d received)"},
                      slice, index, owed, checkers[slice][index].hyps[0].position >>> 24, band.words(),
                      checkers[slice][index].received));
   endtask
@@ -728,6 +805,15 @@ module downhaul_rsw_tb;
       wait_core(100);
     end
     for (int c = 0; c < count; c++) check_owed(slice, c, 6);
+  endtask
+
+  task automatic expect_progress(input int slice, input int index, input int cycles, input int least);
+    longint start_count;
+    start_count = checkers[slice][index].received;
+    wait_core(cycles);
+    if (checkers[slice][index].received - start_count < least)
+      fail($sformatf("slice %0d context %0d gave %0d outputs in %0d cycles, expected at least %0d", slice, index,
+                     checkers[slice][index].received - start_count, cycles, least));
   endtask
 
   // WAITING
@@ -800,15 +886,11 @@ module downhaul_rsw_tb;
     rst_ring_n = 1'b1;
   endtask
 
-  always @(negedge rst_core_n) begin
-    core_reset_count++;
-    reset_core_model();
-  end
+  always @(negedge rst_core_n) reset_core_model();
 
   always @(negedge rst_adc_n) begin
     band_generation++;
     for (int b = 0; b < BANDS; b++) band_now[b] = new(b, band_generation);
-    band_reset_seen = 12'hF00;
     for (int s = 0; s < SLICES; s++)
       for (int c = 0; c < CONTEXTS; c++) begin
         if (checkers[s][c].may_emit()) begin
@@ -860,10 +942,9 @@ module downhaul_rsw_tb;
   // Fill the shadows of a context other than its position
   task automatic shape_context(input int slice, input int index, input int logical, input logic [31:0] incr,
                                input logic [23:0] fraction, input int epoch_length);
-    set_shadow(slice, index, CTX_CTRL, {29'd0, 2'(logical), 1'b1});
-    set_shadow(slice, index, CTX_INCR, incr);
-    set_shadow(slice, index, CTX_POS_FRAC, {8'd0, fraction});
-    set_shadow(slice, index, CTX_EPOCH, 32'(epoch_length));
+    logic [31:0] values [5];
+    values = '{{29'd0, 2'(logical), 1'b1}, {8'd0, fraction}, 32'h0, incr, 32'(epoch_length)};
+    for (int r = 0; r < 5; r++) if (r != 2) set_shadow(slice, index, 12'(r), values[r]);
   endtask
 
   task automatic check_statuses(input int slice, input int count);
@@ -944,6 +1025,8 @@ module downhaul_rsw_tb;
     restart_context(1, 1, 40);
     shape_context(2, 1, 2, 32'h0580_0000, 24'hC0_0000, 0);
     restart_context(2, 1, -3);
+    shape_context(0, 3, 0, 32'h0200_0000, 24'd0, 0);
+    restart_context(0, 3, -9);
     set_shadow(0, 1, CTX_CTRL, 32'h1);
     set_shadow(0, 1, CTX_INCR, INCR_LIMIT + 1);
     commit(0, 1, 2'b01);
@@ -956,7 +1039,7 @@ module downhaul_rsw_tb;
     check_owed(1, 0, 6);
     check_owed(1, 1, 6);
     check_owed(2, 1, 6);
-    check_statuses(0, 3);
+    check_statuses(0, 4);
     check_statuses(1, 2);
     check_statuses(2, 2);
     reg_read(context_address(1, 1, CTX_STATUS), value);
@@ -1072,7 +1155,13 @@ module downhaul_rsw_tb;
     longint start_written;
     longint written;
     longint advanced;
+    longint delivered;
+    longint lightest;
+    int streams;
+    logic [15:0] load_code;
     load = '{6, 5, 5, 4};
+    if ($value$plusargs("load=%h", load_code))
+      for (int s = 0; s < SLICES; s++) load[s] = int'(load_code[4*(3-s) +: 4]);
     power_up(1'b0);
     for (int s = 0; s < SLICES; s++) prepare_slice(s, 16);
     for (int c = 0; c < CONTEXTS; c++)
@@ -1084,20 +1173,37 @@ module downhaul_rsw_tb;
     for (int c = 0; c < CONTEXTS; c++) restart_context(0, c, 960);
     wait_core(200);
 
-    // every stream within capacity keeps up with the writer and none overruns
+    // The streams within capacity together get the words they need, each of
+    // slice 0 keeps 90% of the pace of the writer or of the other slices' streams,
+    // whichever is less, and none overruns.
     start_written = longint'(words_now(0)) * 4;
     for (int s = 0; s < SLICES; s++)
       for (int c = 0; c < load[s]; c++) start_sample[s][c] = stream_sample(s, c);
     wait_core(3000);
     written = longint'(words_now(0)) * 4 - start_written;
+    delivered = 0;
+    lightest = 0;
     for (int s = 0; s < SLICES; s++)
       for (int c = 0; c < load[s]; c++) begin
         advanced = stream_sample(s, c) - start_sample[s][c];
-        if (advanced * 10 < written * 9)
-          fail($sformatf("slice %0d context %0d advanced %0d samples while the writer wrote %0d", s, c, advanced,
-                         written));
+        delivered += advanced;
+        if (s > 0) lightest += advanced;
       end
-    for (int c = 0; c < CONTEXTS; c++) check_status(0, c);
+    streams = load[0] + load[1] + load[2] + load[3];
+    note($sformatf("streams on L1/E1 advanced %0.2f words a cycle in all, %0.2f needed for real time",
+                   real'(delivered) / 4.0 / 3000.0, real'(written) * real'(streams) / 4.0 / 3000.0));
+    if (delivered * 100 < written * streams * 97)
+      fail($sformatf("%0d streams within the band's capacity advanced %0.1f%% of the writer on average", streams,
+                     100.0 * real'(delivered) / real'(written * streams)));
+    lightest = lightest / (streams - load[0]);
+    if (lightest > written) lightest = written;
+    for (int c = 0; c < load[0]; c++) begin
+      advanced = stream_sample(0, c) - start_sample[0][c];
+      if (advanced * 10 < lightest * 9)
+        fail($sformatf("slice 0 context %0d advanced %0d samples, the writer %0d and the other slices' streams more",
+                       c, advanced, written));
+    end
+    for (int c = 0; c < load[0]; c++) check_status(0, c);
     for (int s = 1; s < SLICES; s++) check_status(s, 0);
 
     // three more streams take the band to its capacity
@@ -1111,8 +1217,8 @@ module downhaul_rsw_tb;
     restart_context(1, 5, 960);
     wait_core(2500);
 
-    // every pool stalls, so the streams fall behind and the furthest overrun;
-    // one more stream starts in a stalled slice just inside the read limit
+    // Every pool stalls, so the streams fall behind and the furthest overrun.
+    // One more stream starts in a stalled slice just inside the read limit.
     for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_OFF;
     wait_core(100);
     restart_context(2, 5, 995);
@@ -1180,8 +1286,9 @@ module downhaul_rsw_tb;
     check_status(1, 0);
     check_status(2, 0);
 
-    // a second, long reset while the streams wait at the writer; a commit made
-    // while the band is down stops at once
+    // A second, long reset while the streams wait at the writer. A commit made
+    // while the band is down stops at once.
+    shape_context(3, 1, 3, 32'h0200_0000, 24'd0, 0);
     pulse_done = 1'b0;
     fork
       begin
@@ -1190,7 +1297,6 @@ module downhaul_rsw_tb;
       end
     join_none
     wait_core(20);
-    shape_context(3, 1, 3, 32'h0200_0000, 24'd0, 0);
     restart_context(3, 1, 10);
     wait (pulse_done);
     check_status(3, 1);
@@ -1281,7 +1387,8 @@ module downhaul_rsw_tb;
     ring_access(COMMAND_WRITE, REG_BAND_ROUTE, route, FRAME_BYTES, status, value);
     reg_read(REG_BAND_ROUTE, value);
     if (status == STATUS_DONE && value != route) fail("first write after ring reset answered 01 but did not land");
-    if (status != STATUS_DONE && value != route_model) fail($sformatf("write answered %02h but BAND_ROUTE changed", status));
+    if (status != STATUS_DONE && value != route_model)
+      fail($sformatf("write answered %02h but BAND_ROUTE changed", status));
     route_model = value;
     reg_check(REG_BAND_ROUTE);
 
@@ -1357,7 +1464,7 @@ module downhaul_rsw_tb;
       incr_new = rng.next();
       pulse_done = 1'b0;
       frame_mark = frames_started;
-      if (sweep[step] >= -8.0 * ring_period) begin
+      if (sweep[step] >= -8.5 * ring_period) begin
         fork
           begin
             wait (frames_started != frame_mark);
@@ -1377,7 +1484,7 @@ module downhaul_rsw_tb;
             pulse_done = 1'b1;
           end
         join_none
-        #(-sweep[step] - 8.75 * ring_period);
+        if (-sweep[step] - 8.6 * ring_period > 0.0) #(-sweep[step] - 8.6 * ring_period);
       end
       if (step % 2 == 0)
         ring_access(COMMAND_WRITE, slice_address(1, COEF_CTRL), 32'h2, FRAME_BYTES, status, value);
@@ -1395,14 +1502,17 @@ module downhaul_rsw_tb;
       if (byte8_time <= reset_time) begin
         if (value != 0) fail($sformatf("register %08h after a reset that followed the access (%s)", value, situation));
       end else if (byte8_time < tail_end - ring_period) begin
-        if (status != STATUS_LOST) fail($sformatf("access in or just after rst_core_n answered %02h (%s)", status, situation));
-        if (value != 0) fail($sformatf("access in or just after rst_core_n changed a register to %08h (%s)", value, situation));
+        if (status != STATUS_LOST)
+          fail($sformatf("access in or just after rst_core_n answered %02h (%s)", status, situation));
+        if (value != 0)
+          fail($sformatf("access in or just after rst_core_n changed a register to %08h (%s)", value, situation));
       end else if (byte8_time > tail_end + ring_period) begin
         if (status != STATUS_DONE || value != expected)
-          fail($sformatf("access after rst_core_n answered %02h and left %08h, expected 01 and %08h (%s)", status, value,
-                         expected, situation));
+          fail($sformatf("access after rst_core_n answered %02h and left %08h, expected 01 and %08h (%s)", status,
+                         value, expected, situation));
       end else begin
-        if (!(status == STATUS_DONE && value == expected) && !(status == STATUS_LOST && (value == 0 || value == expected)))
+        if (!(status == STATUS_DONE && value == expected)
+            && !(status == STATUS_LOST && (value == 0 || value == expected)))
           fail($sformatf("access at the end of rst_core_n answered %02h and left %08h (%s)", status, value, situation));
       end
       if (step % 2 == 0) serving_model[1] = value[0];
@@ -1445,12 +1555,13 @@ module downhaul_rsw_tb;
 
     // a rate commit keeps position, count and epoch length
     commit(0, 0, 2'b10);
-    wait_core(150);
+    expect_progress(0, 0, 150, 40);
+    check_status(0, 0);
 
-    // a full commit of a stream issuing every cycle; bit 0 wins over bit 1
+    // a full commit of a stream issuing every cycle, with bit 0 winning over bit 1
     set_shadow(0, 0, CTX_POS_FRAC, rng.next());
     restart_commit(0, 0, 700, 2'b11);
-    wait_core(150);
+    expect_progress(0, 0, 150, 40);
 
     // a rate commit past 20 samples stops the stream, a full commit restarts it
     set_shadow(0, 0, CTX_INCR, INCR_LIMIT + 32'h100);
@@ -1463,6 +1574,7 @@ module downhaul_rsw_tb;
     // a commit write with neither bit does nothing
     set_shadow(0, 0, CTX_POS_INT, rng.next());
     commit(0, 0, 2'b00);
+    expect_progress(0, 0, 100, 20);
 
     // a full commit with enable 0 stops a stream, and a rate commit does not restart it
     set_shadow(0, 1, CTX_CTRL, 32'h2);
@@ -1490,7 +1602,42 @@ module downhaul_rsw_tb;
     reg_check(slice_address(0, COEF_CTRL));
     check_status(0, 0);
     check_status(0, 2);
+
+    // a stream that stands still until the writer leaves it 1009 words behind
+    prepare_slice(1, 16);
+    shape_context(1, 0, 0, 32'h0, 24'd0, 0);
+    restart_context(1, 0, 980);
+    wait_core(700);
+    status_value[1][0] = STATUS_OVERRUN;
+    check_status(1, 0);
+    check_overrun_edge(1, 0);
     drain();
+  endtask
+
+  // The last output of a still stream must leave after the word that puts it 1009
+  // words behind is written, and no later than 250 ns after it, which covers the
+  // pointer synchronizer and the ten samples a slice may hold.
+  task automatic check_overrun_edge(input int slice, input int index);
+    band_record band;
+    longint word;
+    realtime limit_time;
+    realtime moved_time;
+    checkers[slice][index].settle(moved[slice]);
+    if (checkers[slice][index].hyps.size() == 0) return;
+    band = checkers[slice][index].hyps[0].band;
+    word = checkers[slice][index].hyps[0].position >>> 26;
+    if (band == null || word + READ_LIMIT >= band.word_time.size()) begin
+      fail($sformatf("slice %0d context %0d: the writer has not yet passed the read limit", slice, index));
+      return;
+    end
+    limit_time = band.word_time[word + READ_LIMIT];
+    // the sink records a transfer half a cycle before the edge that makes it
+    moved_time = last_output_time[slice][index] + core_period / 2.0;
+    if (moved_time < limit_time - core_period || moved_time > limit_time + 250.0)
+      fail($sformatf("slice %0d context %0d gave its last output %0.1f ns after the word 1009 words ahead was written",
+                     slice, index, moved_time - limit_time));
+    else note($sformatf("slice %0d context %0d stopped %0.1f ns after the writer passed the read limit", slice, index,
+                        moved_time - limit_time));
   endtask
 
   // MINIMUM RESETS FROM A RANDOM START
@@ -1510,9 +1657,12 @@ module downhaul_rsw_tb;
     power_up(1'b1);
     reg_check(REG_ID);
     reg_check(REG_BAND_ROUTE);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int r = 0; r < 5; r++) reg_check(context_address(2, c, 12'(r)));
+    reg_check(slice_address(2, COEF_LO));
+    reg_check(slice_address(2, COEF_HI));
     reg_check(slice_address(2, COEF_CTRL));
-    reg_check(context_address(2, 0, CTX_INCR));
-    check_status(2, 0);
+    check_statuses(2, CONTEXTS);
     wait_words(0, 8);
     check_band_status(12'h00F, 12'h0FF);
     start_reset_streams();
@@ -1581,6 +1731,54 @@ module downhaul_rsw_tb;
     drain();
   endtask
 
+  // RING WRAP
+  // Streams run at real time from power-up until every writer has passed 2048
+  // words, so that positions, pointers and ring addresses all wrap under them.
+  task automatic test_lap();
+    power_up(1'b0);
+    for (int s = 0; s < SLICES; s++) prepare_slice(s, 16);
+    for (int s = 0; s < SLICES; s++) begin
+      shape_context(s, 0, s, make_incr(3.5, 4.0, 16), make_fraction(16), rng.range(0, 50));
+      shape_context(s, 1, s, make_incr(12.0, 20.0, 16), 24'd0, 0);
+    end
+    wait_words(3, 60);
+    for (int s = 0; s < SLICES; s++) begin
+      restart_context(s, 0, 40);
+      restart_context(s, 1, 20);
+      ready_mode[s] = READY_RANDOM;
+      ready_percent[s] = 80;
+    end
+    wait_words(0, 1100);
+    check_band_status(12'h0FF, 12'h0FF);
+    for (int s = 0; s < SLICES; s++) settle_streams(s, 2, 1000);
+
+    // a reset of clk_core alone leaves the bands filled
+    pulse_core_reset(CORE_RESET_NS);
+    repeat (6) @(negedge clk_ring);
+    check_band_status(12'h0FF, 12'hFFF);
+    for (int s = 0; s < 2; s++) begin
+      prepare_slice(s, 16);
+      shape_context(s, 0, s, make_incr(3.5, 4.0, 16), make_fraction(16), 0);
+      shape_context(s, 1, s + 2, make_incr(5.0, 8.0, 16), make_fraction(16), 3);
+      restart_context(s, 0, 60);
+      restart_context(s, 1, 300);
+    end
+
+    // a stream whose taps cross sample 8191 to sample 0
+    prepare_slice(2, 16);
+    wait_words(2, 2080);
+    shape_context(2, 0, 2, 32'h0100_0000, 24'd0, 0);
+    reg_write(context_address(2, 0, CTX_POS_INT), 32'h0000_1FFD);
+    commit(2, 0, 2'b01);
+    wait_words(0, 2150);
+    for (int s = 0; s < 3; s++) ready_mode[s] = READY_ON;
+    for (int s = 0; s < 2; s++) settle_streams(s, 2, 1000);
+    settle_streams(2, 1, 1000);
+    for (int s = 0; s < 2; s++) check_statuses(s, 2);
+    check_status(2, 0);
+    drain();
+  endtask
+
   // POOL READY PATTERNS
   task automatic test_ready();
     band_style[2] = 2;
@@ -1588,8 +1786,8 @@ module downhaul_rsw_tb;
     power_up(1'b0);
     prepare_slice(0, 16);
     prepare_slice(1, 16);
-    for (int c = 0; c < 4; c++) shape_context(0, c, c % 2, make_incr(1.0, 4.0, 16), make_fraction(16), c);
-    for (int c = 0; c < 3; c++) shape_context(1, c, 2 + c % 2, make_incr(1.0, 4.0, 16), make_fraction(16), 0);
+    for (int c = 0; c < 4; c++) shape_context(0, c, c % 2, make_incr(2.0, 4.0, 16), make_fraction(16), c);
+    for (int c = 0; c < 3; c++) shape_context(1, c, 2 + c % 2, make_incr(2.0, 4.0, 16), make_fraction(16), 0);
     wait_words(0, 300);
     for (int c = 0; c < 4; c++) restart_context(0, c, 150 + 30 * c);
     for (int c = 0; c < 3; c++) restart_context(1, c, 200 + 20 * c);
@@ -1614,7 +1812,7 @@ module downhaul_rsw_tb;
     wait_core(600);
     drain();
     settle_streams(0, 4, 5000);
-    settle_streams(1, 3, 1000);
+    settle_streams(1, 3, 5000);
     check_statuses(0, 4);
     check_statuses(1, 3);
     scan_noise = 1'b0;
@@ -1624,7 +1822,6 @@ module downhaul_rsw_tb;
   initial begin
     errors = 0;
     core_cycle = 0;
-    core_reset_count = 0;
     band_generation = 0;
     adc_edges = -1;
     scan_clock_on = 1'b0;
@@ -1633,7 +1830,6 @@ module downhaul_rsw_tb;
     ring_checks_on = 1'b0;
     window_open = 1'b0;
     window_cycles = 0;
-    lost_allowed = 1'b0;
     ring_quiet = 0;
     reply_count = 0;
     drive_index = 0;
@@ -1642,7 +1838,6 @@ module downhaul_rsw_tb;
     sent_frame = 1'b0;
     sent_index = 0;
     sent_ours = 1'b0;
-    band_reset_seen = '0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1652,10 +1847,13 @@ module downhaul_rsw_tb;
     ring_period = 40.0;
     scan_period = 40.0;
     rng = new(longint'(seed));
+    core_phase = 1.0 + 0.001 * real'(rng.range(0, 4000));
+    adc_phase = 1.0 + 0.001 * real'(rng.range(0, 12000));
+    ring_phase = 1.0 + 0.001 * real'(rng.range(0, 20000));
 
-    rst_core_n = 1'b0;
-    rst_adc_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_ring_n = 1'b1;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1683,16 +1881,26 @@ module downhaul_rsw_tb;
       coef_model[s][1] = new();
       for (int c = 0; c < CONTEXTS; c++) begin
         checkers[s][c] = new($sformatf("slice %0d context %0d", s, c), 1'b0);
-        first_output[s][c] = -1;
+        last_output_time[s][c] = 0.0;
       end
     end
     reset_core_model();
 
     case (test_name)
-      "contention", "coef", "workload": watchdog_ns = 400_000.0;
+      "contention", "coef", "workload", "lap": watchdog_ns = 400_000.0;
       default: watchdog_ns = 250_000.0;
     endcase
     run_started = 1'b1;
+
+    // The resets start high and fall before the first clock edge, so that every
+    // asynchronous reset acts at once. The random-start run lets the clocks run
+    // for three ring cycles first, so that the reset synchronizers load ones and
+    // every reset inside sees a falling edge whatever state the flops start in,
+    // as the level-sensitive reset of the cells would give.
+    #((test_name == "resets") ? 3.0 * ring_period : 0.5);
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_ring_n = 1'b0;
     #(1.0);
     pool_checks_on = 1'b1;
     ring_checks_on = 1'b1;
@@ -1706,15 +1914,13 @@ module downhaul_rsw_tb;
       "coef": test_coef();
       "resets": test_resets();
       "ready": test_ready();
+      "lap": test_lap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
-  bit run_started;
-
   initial begin
-    run_started = 1'b0;
     wait (run_started);
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));

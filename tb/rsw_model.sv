@@ -42,7 +42,8 @@ package rsw_model_pkg;
   localparam logic [11:0] SLICE_INFO = 12'hB00;
 
   // Bits kept by each shadow register, indexed by offset
-  localparam logic [31:0] SHADOW_MASK [5] = '{32'h0000_0007, 32'h00FF_FFFF, 32'h0000_1FFF, 32'hFFFF_FFFF, 32'h0000_FFFF};
+  localparam logic [31:0] SHADOW_MASK [5] = '{32'h0000_0007, 32'h00FF_FFFF, 32'h0000_1FFF, 32'hFFFF_FFFF,
+                                             32'h0000_FFFF};
 
   // STATUS BITS
   localparam logic [3:0] STATUS_RUNNING = 4'h1;
@@ -94,6 +95,7 @@ package rsw_model_pkg;
     int physical;
     int generation;
     byte unsigned samples[$];
+    realtime word_time[$];  // completion time of each word
 
     function new(int physical, int generation);
       this.physical = physical;
@@ -174,7 +176,7 @@ package rsw_model_pkg;
   // RING POSITION
   // Maps a 13-bit ring position onto the absolute sample count of a band, as the
   // pointer ranges decide at a commit. Returns 0 readable, 1 ahead, 2 overrun.
-  // margin reports how far the distance lies from the nearest range edge, in words.
+  // margin is how far, in words, the distance lies from the edge that would change the outcome.
   function automatic int place_position(band_record band, logic [12:0] position_int,
                                         output longint absolute_word, output int margin);
     int written;
@@ -210,7 +212,7 @@ package rsw_model_pkg;
     bit armed;
     bit has_deadline;
     longint deadline;  // slice output count after which the event must have acted
-    bit runs;  // full commit: the new stream emits
+    bit runs;  // whether the stream of a full commit emits
     band_record band;
     longint position;  // absolute, 24 fraction bits
     logic [31:0] incr;
@@ -341,12 +343,6 @@ package rsw_model_pkg;
       return 1'b0;
     endfunction
 
-    function bit surely_active();
-      foreach (hyps[h]) if (!hyps[h].active) return 1'b0;
-      foreach (events[e]) if (events[e].kind != EVENT_SWAP) return 1'b0;
-      return hyps.size() > 0;
-    endfunction
-
     // Events still open for hypothesis h, in order
     function int first_open(hypothesis h);
       for (int e = 0; e < events.size(); e++) if (events[e].serial >= h.applied) return e;
@@ -366,7 +362,7 @@ package rsw_model_pkg;
       return 1'b1;
     endfunction
 
-    // Take one output; slice_count is its index in the slice's output stream
+    // Take one output, slice_count being its index in the slice's output stream
     function bit take(logic [16:0] observed, longint slice_count, coef_bank bank0, coef_bank bank1);
       hypothesis kept[$];
       hypothesis trial;
