@@ -60,15 +60,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=single",
-      "+test=contention",
-      "+test=adc_reset",
-      "+test=ring_reset",
-      "+test=core_reset",
-      "+test=coef",
-      "+test=resets",
-      "+test=ready"
+      "+test=workload +seed=1",
+      "+test=single +seed=2",
+      "+test=contention +seed=3",
+      "+test=adc_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=coef +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=ready +seed=9",
+      "+test=lap +seed=10",
+      "+test=coef +seed=11",
+      "+test=adc_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
