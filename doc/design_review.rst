@@ -23,7 +23,9 @@ below was accepted and the plan changed as stated. Bench runs are named by their
      - Serious
      - Fetch only the words under a coming tap, and state the per-band capacity by
        step with the fairness rule and the lag argument (Downhaul-RSW plan, Stream
-       capacity and fairness).
+       capacity and fairness). A bank that no queue head targets grants a queued
+       alternate, because with heads alone the contention run delivered 1.54 words
+       a cycle where its streams needed 1.74.
      - bench run test=contention, at and just over the capacity, and
        test=workload
    * - R2

@@ -509,7 +509,10 @@ The slice is placed four times. Its ports, all on ``clk_core`` or static, are:
 Requests from one slice are answered in any order. Each bank of a band grants one
 request a cycle. Among the slices whose queue head targets the bank, a head that has already lost
 a grant at that bank goes first. Otherwise the bank grants the slice whose queue holds
-the highest urgency in any of its entries, round-robin among equal urgencies, so two slices that meet on one bank are served in turn. Without contention
+the highest urgency in any of its entries, round-robin among equal urgencies, so two slices that meet on one bank are served in turn. A bank
+that no queue head targets grants instead the oldest request behind a head of another
+bank, from a slice whose head was not granted in that cycle. A slice receives at most
+one word a cycle. Without contention
 a word arrives on ``fetch_word_*`` four cycles after its request leaves the slice, and
 the slice drops every word that returns for a window that a commit or stop has
 discarded. Its slot stays reserved until that word has returned.

@@ -44,7 +44,8 @@ ring pointer ranges of the interface (Ring pointer ranges) are kept at that size
 
 The slice under test has one context with two slots and a queue of two entries. Requests may
 skip a word, as the requester does for words that no tap uses. Either bank grants whenever
-a queue head targets it. Full and rate commits, overrun stops, band resets and the writer
+a queue head targets it, and a bank that no head targets may grant either slice's
+alternate, its oldest entry for that bank behind a head of the other bank. Full and rate commits, overrun stops, band resets and the writer
 move at any step. A bank read returns the ring word together with a flag saying whether
 it was written since the band's reset.
 
@@ -100,8 +101,8 @@ Results
      - Result
    * - ``fetch_messages.m``
      - 1 context, 2 slots, queue of 2, 2 requesters, 2 banks
-     - 6,915,948
-     - 35 s
+     - 9,021,288
+     - 57 s
      - no error
    * - ``window_pipeline.m``
      - 1 context, 9 slots, 3 tap words, queue of 6
@@ -111,6 +112,10 @@ Results
 
 What the models leave out
 -------------------------
+
+* The pipeline model grants the queue head only. Alternates reorder the words of one
+  context only under contention, which the throughput check excludes, and the message
+  model checks ownership and data with returns in any order.
 
 * Two contexts per slice in the message model. With two contexts of two slots each and a
   queue of three, the run passed 48 million states without error when it was cut at five

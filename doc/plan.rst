@@ -86,10 +86,10 @@ Edge Event
 E0   ``fetch_req_*`` launches. The request uses one of the slice's six credits.
 E1   The request lands in the slice's queue with its physical band
      (``BAND_ROUTE``), bank (word[0]), bank address (word[9:1]), tag and urgency.
-     Between E1 and E2 each bank grants one queue head and drives ``B_ADDR``,
-     ``B_MEN`` and ``B_REN`` from it.
-E2   The bank read starts. The head leaves its queue, a credit pulse is registered
-     for its slice, and the bank's slice and tag are registered beside it.
+     Between E1 and E2 each bank grants one queue head, or an alternate when no
+     head targets it, and drives ``B_ADDR``, ``B_MEN`` and ``B_REN`` from it.
+E2   The bank read starts. The granted entry leaves its queue, a credit pulse is
+     registered for its slice, and the bank's slice and tag are registered beside it.
 E3   ``B_DOUT`` is captured in the bank's register in its channel.
 E4   The crossbar loads the slice's ``fetch_word_*`` register.
 E5   The slice's input register captures the word.
@@ -100,8 +100,12 @@ E6   The word is written to its slot if its generation matches. The pick made at
 
 A request without contention is usable six cycles after it launches. A grant goes
 to the most urgent head at the bank, round-robin among equal urgencies, with one
-rotating pointer per bank. Each slice has one head, so it gets at most one grant
-and at most one returned word a cycle. Words return in any order, and the tag
+rotating pointer per bank. Each queue also offers an alternate, its oldest entry
+behind the head that targets another bank. A bank that no head targets grants the
+alternate of a slice whose head was not granted in that cycle, in the order of the
+bank's pointer, and the entries above the granted one close up. Alternates use only
+idle banks, so they never take a grant from a head. Each slice gets at most one
+grant and at most one returned word a cycle. Words return in any order, and the tag
 puts each into its slot.
 
 The queue credit loop is four cycles. A credit used at E0 is freed at E2, reaches
@@ -134,10 +138,15 @@ Bank collisions lower the peak. When each slice always has a head on the band,
 let k be the number of heads on bank 0. Each bank with a head grants one, and the
 granted slice's next head goes to either bank with equal chance, since successive
 requests of a slice come from different contexts. With four slices, k has the
-stationary distribution (1, 2, 2, 2, 1)/8 over 0 to 4, so one bank idles a quarter
-of the time and the band gives 2 x 3/4 + 1 x 1/4 = 1.75 words a cycle
-(205.6 Mword/s). Three slices give 1.67 and two give 1.5. We plan on 1.75, which
-rests on random bank parity and is confirmed by the contention run.
+stationary distribution (1, 2, 2, 2, 1)/8 over 0 to 4, so with heads alone one bank
+idles a quarter of the time and the band gives 2 x 3/4 + 1 x 1/4 = 1.75 words a
+cycle (205.6 Mword/s). Three slices give 1.67 and two give 1.5. The parity is not
+random in practice. A slice's contexts often sit on words of one parity, and runs of
+requests to one bank then left the other idle: the contention run measured 1.54 words
+a cycle with heads alone (1.38 to 1.91 over seeds). The alternate fills the idle bank
+whenever another slice has queued a request for it, and the same run then measured
+2.00. We keep 1.75 words a cycle as the planned capacity, which the alternate makes
+independent of the parity.
 
 A slice also sends at most one request and picks at most one sample a cycle
 (117.5 Mword/s and 117.5 Msa/s). In the highest urgency class a bank rotates among

@@ -167,14 +167,37 @@ begin
   queues[r].count := queues[r].count + 1;
 end;
 
-procedure dequeue(r: requester_t);
+procedure remove(r: requester_t; first: entry_t);
 begin
   for e: 0..QUEUE-2 do
-    queues[r].entries[e] := queues[r].entries[e+1];
+    if e >= first then
+      queues[r].entries[e] := queues[r].entries[e+1];
+    endif;
   endfor;
   undefine queues[r].entries[QUEUE-1];
   queues[r].count := queues[r].count - 1;
+end;
+
+procedure dequeue(r: requester_t);
+begin
+  remove(r, 0);
   queues[r].passed := 0;
+end;
+
+-- The alternate is the oldest entry behind the head that targets the other bank.
+-- QUEUE stands for no alternate.
+function alternate(r: requester_t; b: bank_t): 0..QUEUE;
+var found: 0..QUEUE;
+begin
+  found := QUEUE;
+  if queues[r].count > 0 & queues[r].entries[0].word % 2 != b then
+    for e: entry_t do
+      if found = QUEUE & e > 0 & e < queues[r].count & queues[r].entries[e].word % 2 = b then
+        found := e;
+      endif;
+    endfor;
+  endif;
+  return found;
 end;
 
 -- WINDOW
@@ -378,6 +401,24 @@ endruleset;
 
 -- GRANTS AND RETURNS
 
+procedure serve(r: requester_t; request: request_r);
+begin
+  if r = 1 then
+    competitor_credits := competitor_credits + 1;
+  else
+    assert credit_returns < QUEUE "credit return overflow";
+    credit_returns := credit_returns + 1;
+    words[returns].context := request.context;
+    words[returns].slot := request.slot;
+    words[returns].generation := request.generation;
+    words[returns].written := ring[request.word % RING].written;
+    if ring[request.word % RING].written then
+      words[returns].data := ring[request.word % RING].data;
+    endif;
+    returns := returns + 1;
+  endif;
+end;
+
 ruleset b: bank_t do
   rule "bank grant"
     targets(0, b) | targets(1, b)
@@ -393,21 +434,23 @@ ruleset b: bank_t do
     round_robin[b] := 1 - r;
     request := queues[r].entries[0];
     dequeue(r);
+    serve(r, request);
+  end;
+endruleset;
 
-    if r = 1 then
-      competitor_credits := competitor_credits + 1;
-    else
-      assert credit_returns < QUEUE "credit return overflow";
-      credit_returns := credit_returns + 1;
-      words[returns].context := request.context;
-      words[returns].slot := request.slot;
-      words[returns].generation := request.generation;
-      words[returns].written := ring[request.word % RING].written;
-      if ring[request.word % RING].written then
-        words[returns].data := ring[request.word % RING].data;
-      endif;
-      returns := returns + 1;
-    endif;
+-- A bank that no head targets may serve either slice's alternate. The choice is
+-- left open, which covers the rotation of the design.
+ruleset b: bank_t; r: requester_t do
+  rule "alternate grant"
+    !targets(0, b) & !targets(1, b) & alternate(r, b) < QUEUE
+  ==>
+  var request: request_r;
+  var e: entry_t;
+  begin
+    e := alternate(r, b);
+    request := queues[r].entries[e];
+    remove(r, e);
+    serve(r, request);
   end;
 endruleset;
 
