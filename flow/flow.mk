@@ -174,7 +174,8 @@ $(TOP_BUILD)/7_finish.odb: $(TOP_BUILD)/7_finish.stamp
 # Copies drawn exactly as the kit's cell are folded back into it.
 $(TOP_BUILD)/7_finish.gds: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/7_finish.gds flow/lib/gds_merge.py flow/downhaul_rsw/gds_unify.py
 	$(call gds_merge,$(TOP_BUILD)/7_finish.def,$@,$(TOP_LEF),$(TOP_GDS),$(TOP))
-	klayout -b -r flow/downhaul_rsw/gds_unify.py -rd source_file=$@ -rd gds_file=$@ > $@.unify.log 2>&1 \
+	klayout -b -r flow/downhaul_rsw/gds_unify.py -rd source_file=$@ -rd gds_file=$@ \
+	  -rd block_file=$(SLICE_BUILD)/7_finish.gds -rd block=$(SLICE) > $@.unify.log 2>&1 \
 	  || { tail -5 $@.unify.log; exit 1; }
 
 .PHONY: downhaul_rsw-synth downhaul_rsw-floorplan downhaul_rsw-pdn downhaul_rsw-place downhaul_rsw-clock \
