@@ -578,9 +578,9 @@ and the slice is still about 18% above it. Each context holds 486 flops, 288 of
 them window-slot data, which is more than the plan's count allowed for. The layout
 sizes the core from the synthesized area with flops counted as scan cells:
 53.00% gives a core of 1,202.88 x 805.14 um (aspect 1.494, within half a row of
-1.5). The top then measures 2,222.88 x 3,447.36 um, and its own logic came out at
-about 8,800 cells against the 14,000 estimated. These figures are from the layout
-runs recorded in the runs table.
+1.5). The top's own logic came out at about 8,800 cells against the 14,000
+estimated. These figures are from the layout runs recorded in the runs table, and
+the outlines at RTL freeze are derived below.
 
 Coefficient bank 0 lies along the north edge (R0, pins facing south) and bank 1
 along the south edge (MX, pins facing north), both centered on the FIR datapath
@@ -610,6 +610,28 @@ With a 20 um margin on each side, the die is 20 + 685.49 + 250 + 1,314 + 20 =
 of the height, so they are spread at a pitch of about 905 um, one beside each
 slice. From the queues at mid-height, the farthest grant stage lies about 1.4 mm
 away.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines below follow from the frozen RTL and are what the hand-off views give.
+Rows are 3.78 um high and sites 0.48 um wide.
+
+The slice's synthesized cells, with every flop counted as its scan cell, take
+412,348 um2, and the two coefficient banks 100,978 um2. At 53% the core needs
+513,326 / 0.53 = 968,540 um2. At 1.5:1 the height is sqrt(968,540 / 1.5) = 803.6 um,
+rounded to 213 rows, 805.14 um. The width is then 968,540 / 805.14 = 1,202.95 um,
+rounded to 2,506 sites, 1,202.88 um, so the core is 1,202.88 x 805.14 um (aspect
+1.494, utilization 53.00%). A margin of 16 sites and two rows on each side gives a
+die of 1,218.24 x 820.26 um. Clock tree, hold and port buffers then raise the
+slice's utilization to 57.7% in the routed layout.
+
+The top's core is as wide as a ring bank (685.49 um), the middle column (250 um),
+a slice (1,218.24 um) and a 24 um strip east of the slices for the pool-link pins,
+2,177.73 um, rounded to 4,537 sites, 2,177.76 um. It is as high as four slices and
+three 40 um channels, 3,401.04 um, rounded to 900 rows, 3,402.00 um. A margin of
+42 sites (20.16 um) and six rows (22.68 um) on each side gives a die of
+2,218.08 x 3,447.36 um, 7.65 mm2.
 
 Power grid
 ----------
