@@ -179,7 +179,7 @@ $(TOP_BUILD)/7_finish.gds: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/7_finish.gds
 	  || { tail -5 $@.unify.log; exit 1; }
 
 .PHONY: downhaul_rsw-synth downhaul_rsw-floorplan downhaul_rsw-pdn downhaul_rsw-place downhaul_rsw-clock \
-  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-early downhaul_rsw-ci
+  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-views downhaul_rsw-early downhaul_rsw-ci
 downhaul_rsw-synth: $(TOP_BUILD)/synth/$(TOP).v
 downhaul_rsw-floorplan: $(TOP_BUILD)/2_floorplan.odb
 downhaul_rsw-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -193,6 +193,45 @@ downhaul_rsw-early: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/downhaul_rsw.toml --early $(TOP_BUILD)/4_place.def
 
 downhaul_rsw-ci: downhaul_rsw-place downhaul_rsw-early
+
+# The abstract comes from the slow session. The timing models see the slices
+# through the slice's view of their own corner.
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/$(SLICE)_slow.lib \
+  $(wildcard $(SLICE_BUILD)/$(SLICE)_typ.lib) $(TOP_FLOW) flow/downhaul_rsw/views.tcl $(TOP_SDC) FORCE
+	$(content_stamp)
+$(TOP_BUILD)/$(TOP)_slow.lib: $(TOP_BUILD)/views.stamp
+	$(foreach corner,slow typ fast,$(call layout,flow/downhaul_rsw/views.tcl,$(TOP_BUILD)/logs/views_$(corner).log,$(TOP_LAYOUT) VIEW_CORNER=$(corner)) &&) true
+
+# Hand-off: GDS with the slices merged, abstract, timing views, final netlist and SPEF
+downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
+
+# HAND-OFF
+# Each level's finished files go to $(HANDOFF)/LEVEL under the level's name, with
+# the constraints of both modes and a SHA256 manifest. The files are gathered in a
+# folder of their own and take the level's place only when every one is there.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typ fast
+handoff_names = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
+  $(1).func.sdc $(1).shift.sdc
+
+# $(call handoff_level,LEVEL,LEVEL_BUILD)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1).partial
+	mkdir -p $(HANDOFF)/$(1).partial
+	cp $(2)/7_finish.gds $(HANDOFF)/$(1).partial/$(1).gds
+	cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1).partial/
+	cp $(2)/7_finish.v $(HANDOFF)/$(1).partial/$(1).v
+	cp $(2)/7_finish.spef $(HANDOFF)/$(1).partial/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1).partial/
+	cd $(HANDOFF)/$(1).partial && sha256sum $(call handoff_names,$(1)) > SHA256SUMS
+	rm -rf $(HANDOFF)/$(1)
+	mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
+endef
+
+.PHONY: handoff
+handoff: rsw_slice-views downhaul_rsw-views
+	$(call handoff_level,$(SLICE),$(SLICE_BUILD))
+	$(call handoff_level,$(TOP),$(TOP_BUILD))
 
 # SIGN-OFF
 # Each level is built from its sources to GDS and judged by the sign-off command,
