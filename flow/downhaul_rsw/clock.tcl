@@ -157,4 +157,62 @@ report_clock_skew > [report_file 5_clock.skew.txt]
 report_clock_schedule [report_file 5_clock.schedule.txt]
 report_timing_summary 5_clock
 
+# SLICE SCAN CLOCK
+# scan_clk is held low in the functional constraints, so the tree builder left it on
+# the port buffer's long net, and in shift mode u_slice3's registers ran 0.5 ns
+# ahead of u_slice0's. The four slice pins get a balanced tree of their own, fed
+# from the port buffer through repeaters: a root midway between the pins, a buffer
+# midway within each pair and a driver beside each pin. It goes in behind the
+# repair, which rebuilds buffers on nets that are constant in functional mode. It is
+# balanced against the top's registers in the route stage, because the estimate
+# here puts the port buffer's net to the top's clock muxes about 1.5 ns late.
+set scan_pins [lmap slice [slice_names] { [$block findInst $slice] findITerm $scan_clock }]
+set trunk [[lindex $scan_pins 0] getNet]
+foreach pin $scan_pins {
+  if {[$pin getNet] ne $trunk} {
+    flow_fail "the slices' $scan_clock pins lie on different nets"
+  }
+}
+set scan_x [expr {[[[[lindex $scan_pins 0] getInst] getBBox] xMin] - [dbu $slice_buffer_offset]}]
+proc pin_y {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+set root_y [expr {round([mean [lmap pin $scan_pins { pin_y $pin }]])}]
+set source [lindex [lmap iterm [$trunk getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  $iterm getInst
+}] 0]
+lassign [$source getLocation] source_x source_y
+set repeaters [expr {int(ceil((abs($scan_x - $source_x) + abs($root_y - $source_y)) / double([dbu $scan_feed_spacing]))) - 1}]
+set feed $trunk
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set repeater [clock_buffer $scan_branch_buffer scan_clk_feed_$index \
+    [list [expr {round($source_x + $fraction * ($scan_x - $source_x))}] [expr {round($source_y + $fraction * ($root_y - $source_y))}]] $feed]
+  set feed [[$repeater findITerm X] getNet]
+}
+set root [clock_buffer $scan_branch_buffer scan_clk_slices [list $scan_x $root_y] $feed]
+foreach pair {{0 1} {2 3}} {
+  set pins [lmap index $pair { lindex $scan_pins $index }]
+  set branch [clock_buffer $scan_branch_buffer scan_clk_slices_[join $pair _] \
+    [list $scan_x [expr {round([mean [lmap pin $pins { pin_y $pin }]])}]] [[$root findITerm X] getNet]]
+  foreach pin $pins {
+    set name [[$pin getInst] getName]_$scan_clock
+    $pin disconnect
+    set driver [clock_buffer $scan_pin_buffer $name [list $scan_x [pin_y $pin]] [[$branch findITerm X] getNet]]
+    $pin connect [[$driver findITerm X] getNet]
+  }
+}
+detailed_placement
+global_connect
+check_placement -verbose
+
+# SHIFT MODE
+# The shift constraints replace the functional ones for this report.
+set_mode shift
+read_constraints $shift_constraints
+set_propagated_clock [all_clocks]
+report_scan_schedule [report_file 5_clock.scan_schedule.txt]
+
 save_stage 5_clock

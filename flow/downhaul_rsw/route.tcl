@@ -92,6 +92,9 @@ repair_timing -hold -hold_margin $hold_margin
 set_mode shift
 read_constraints $shift_constraints
 set_propagated_clock [all_clocks]
+# The slices' scan_clk tree is balanced against the top's registers on the
+# extracted wires.
+tune_scan_clock routed none
 repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 global_route -end_incremental

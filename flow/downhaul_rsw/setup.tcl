@@ -70,6 +70,10 @@ set clock_delay_buffer sg13g2_buf_2
 set clock_delay_steps 16         ;# most delay buffers on one branch or slice pin
 set branch_buffer sg13g2_buf_16  ;# root of a bank clock branch, beside the clock mux
 set band_buffer sg13g2_buf_8     ;# drives the clock pins of a band's two banks
+set scan_branch_buffer sg13g2_buf_16  ;# root and pair buffers of the slices' scan_clk tree
+set scan_pin_buffer sg13g2_buf_8      ;# beside each slice's scan_clk pin
+set scan_feed_spacing 400.0           ;# um between repeaters from the scan_clk port buffer to that tree
+set scan_clock_muxes {u_core_clock_mux.u_cell u_adc_clock_mux.u_cell u_ring_clock_mux.u_cell}  ;# scan_clk into the top's trees
 # Offsets from the mean register arrival of the pin's clock
 set clock_schedule {B_CLK clk_core -0.4 A_CLK clk_adc -0.5}
 set clock_muxes {clk_core u_core_clock_mux.u_cell clk_adc u_adc_clock_mux.u_cell}
@@ -292,4 +296,109 @@ proc tune_bank_branches {stage parasitics tree_delay} {
       puts [format "clock: %s of band %s %+.3f ns from plan" $pin $band $error]
     }
   }
+}
+
+# SLICE SCAN CLOCK
+proc slice_names {} {
+  lsort [lmap inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_cell} continue
+    $inst getName
+  }]
+}
+
+# In shift mode a slice's registers lie behind its scan_clk pin by the insertion of
+# its timing view. The view is written from the functional constraints and has no
+# scan_clk insertion, so that of clk_core stands in. Both clocks share the slice's
+# tree below its clock mux, but clk_core passes one more buffer on the way, so the
+# slices come out about 0.13 ns early. Each lag is the time by which a slice's
+# registers come before the mean of the top's own.
+proc scan_lags {} {
+  set target [mean [register_arrivals $::scan_clock]]
+  set lags [dict create]
+  foreach slice [slice_names] {
+    set pin $slice/$::scan_clock
+    set arrival [expr {[pin_arrival $pin] + [slice_insertion [get_property [get_pins $pin] slew_max_rise]]}]
+    dict set lags $slice [expr {$target - $arrival}]
+  }
+  return $lags
+}
+
+# The top's registers take scan_clk through its clock muxes. Each mux, with the
+# copies that share its inputs, is one entry.
+proc scan_clock_entries {} {
+  lmap name $::scan_clock_muxes {
+    lmap mux [clock_mux_copies [[ord::get_db_block] findInst $name]] {
+      get_pins [$mux getName]/A1
+    }
+  }
+}
+
+# Where every slice comes early, buffers go in front of the tree's root, and where
+# every slice comes late, one goes beside each of the top's clock muxes, so that
+# the top's own clocks keep their relation. A slice that is still early then gets
+# buffers in front of its pin driver. With "none" the parasitics are left as they
+# are, so that the short new nets count as ideal.
+proc tune_scan_clock {stage parasitics} {
+  set lags [scan_lags]
+  dict for {slice lag} $lags {
+    puts [format "clock: %s scan_clk registers %+.3f ns from the top's before tuning" $slice [expr {-$lag}]]
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step 0
+  if {[tcl::mathfunc::min {*}[dict values $lags]] > $::clock_tolerance} {
+    while {[tcl::mathfunc::min {*}[dict values [scan_lags]]] > $::clock_tolerance && [incr step] <= $::clock_delay_steps} {
+      set name ${stage}_scan_clk_delay_$step
+      insert_buffer -load_pins [get_pins scan_clk_slices/A] -buffer_cell $::clock_delay_buffer \
+        -buffer_name $name -net_name $name
+      if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+      }
+    }
+  } elseif {[tcl::mathfunc::max {*}[dict values $lags]] < -$::clock_tolerance} {
+    while {[tcl::mathfunc::max {*}[dict values [scan_lags]]] < -$::clock_tolerance && [incr step] <= $::clock_delay_steps} {
+      foreach pins [scan_clock_entries] {
+        set mux [get_property [lindex $pins 0] instance]
+        lassign [[[ord::get_db_block] findInst [get_full_name $mux]] getLocation] x y
+        set name ${stage}_scan_clk_top_delay_${step}_[string map {. _} [get_full_name $mux]]
+        insert_buffer -load_pins $pins -buffer_cell $::clock_delay_buffer -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name $name -net_name $name
+      }
+      if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+      }
+    }
+  }
+  for {set step 1} {$step <= $::clock_delay_steps} {incr step} {
+    set settled 1
+    dict for {slice lag} [scan_lags] {
+      if {$lag <= $::clock_tolerance} continue
+      set settled 0
+      set name ${stage}_scan_clk_delay_${slice}_$step
+      insert_buffer -load_pins [get_pins ${slice}_$::scan_clock/A] -buffer_cell $::clock_delay_buffer \
+        -buffer_name $name -net_name $name
+    }
+    if {$settled} break
+    if {$parasitics ne "none"} {
+      estimate_parasitics -$parasitics
+    }
+  }
+  dict for {slice lag} [scan_lags] {
+    puts [format "clock: %s scan_clk registers %+.3f ns from the top's" $slice [expr {-$lag}]]
+  }
+}
+
+proc report_scan_schedule {file} {
+  set channel [open $file w]
+  set arrivals [register_arrivals $::scan_clock]
+  puts $channel [format "%-10s top registers %5d  %.3f to %.3f ns, mean %.3f ns" $::scan_clock [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+  foreach slice [slice_names] {
+    set pin $slice/$::scan_clock
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    set arrival [pin_arrival $pin]
+    set inside [slice_insertion $slew]
+    puts $channel [format "%-10s %-8s pin %.3f ns, slew %.3f ns, insertion %.3f ns, registers %.3f ns" $::scan_clock \
+      $slice $arrival $slew $inside [expr {$arrival + $inside}]]
+  }
+  close $channel
 }
