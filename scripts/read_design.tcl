@@ -51,13 +51,6 @@ if {$database ne "none"} {
   link_design -hier [setting CHECK_TOP]
 }
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-foreach sdc [setting CHECK_SDC] {
-  read_sdc [require_file $sdc]
-}
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # Each entry is a file for the top or INSTANCE=FILE for a block copy. Without any,
 # a database is estimated from placement, which only suits a look before routing.
@@ -119,3 +112,12 @@ if {$parasitics eq "none"} {
     check_fail "[llength $missing] loaded nets lack parasitics, first [lrange $missing 0 4]"
   }
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off does, so that a budget counted from the
+# mean register arrival takes that mean from the extracted clock tree.
+set ::clock_tree_built 1
+foreach sdc [setting CHECK_SDC] {
+  read_sdc [require_file $sdc]
+}
+set_propagated_clock [all_clocks]
