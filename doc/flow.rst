@@ -251,3 +251,121 @@ port's driving cell into every arc at the top.
 The coefficient bank's views come from the kit's SRAM library. The flow platform's
 copy of its Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 in a library of
 picofarads, a limit that no load meets, and is otherwise the same.
+
+Top floorplan
+-------------
+
+The die of ``downhaul_rsw`` follows from the slice's outline as laid out, which the
+floorplan reads from the slice abstract. The core is the west column of ring banks,
+the middle column and the slice stack, with a strip of rows east of the slices for the
+pool link's port buffers. Its width and height are rounded up to whole sites
+(0.48 um) and rows (3.78 um), and the die adds about 20 um all round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+     - Height (um)
+   * - Margin, die to core
+     - 20.16 each side
+     - 22.68 each side
+   * - Ring banks (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
+     - 685.49
+     -
+   * - Middle column
+     - 250
+     -
+   * - Slices, four stacked with three 40 um channels
+     - 1,218.24
+     - 4 x 820.26 + 3 x 40 = 3,401.04
+   * - Strip for the pool port buffers
+     - 24
+     -
+   * - Core, rounded to sites and rows
+     - 2,177.76
+     - 3,402.00
+   * - Die
+     - 2,218.08
+     - 3,447.36
+
+Each band pair sits beside its slice, centred on it, bank 0 above its channel (R0) and
+bank 1 below (MX), so that both rows of bank pins face the channel. The channel is
+70 um rounded up to 19 rows (71.82 um). The rows keep 10 um from the macros sideways
+and 4 um above and below, so the channel keeps 16 rows for the packer, the port A
+registers and the DOUT capture registers. No cell is placed in the channels between
+slices (a placement blockage), which carry only wires. The register-ring node, its clock
+mux and its reset synchronizer are held to the northernmost 250 um of the middle
+column by a placement region.
+
+The grid is Metal1 rails, Metal5 straps across the banks' Metal4 supply pins, TopMetal1
+straps in VDD and VSS pairs every 50.4 um and TopMetal2 straps every 50.4 um across the
+whole die, which are the top's supply pins. The slices' TopMetal1 abstract blocks the
+top's TopMetal1 straps over them, and one pair is placed in the port buffer strip,
+which no other strap reaches. The TopMetal2 straps join the slices' TopMetal1 pins
+where they cross.
+
+Top clock tree
+--------------
+
+Before the tree is built, each clock gate is moved to the centre of the registers it
+drives, since a gate left far from its registers made its branch 0.8 ns deeper than
+the rest. Each functional clock then gets one tree from its mux. The ``clk_core`` tree reaches the
+top's registers behind ``u_core_clock_mux`` and the four slices' clock pins straight
+from the port. The tree builder ignores latencies set on pins, so the ring banks'
+``B_CLK`` and ``A_CLK`` pins are taken off their nets before the tree is built. Each
+of the two groups then gets a branch of its own: a ``sg13g2_buf_16`` beside its clock
+mux and a ``sg13g2_buf_8`` in each band's channel that drives the pins of both banks.
+A band that comes early gets ``sg13g2_buf_2`` delay buffers in front of its channel
+buffer, and a branch that cannot come early enough delays the register tree at its
+root instead, behind the mux and behind every copy of it that the tree builder made.
+That happened on ``clk_adc``, whose registers now sit at about 2.07 ns
+with ``A_CLK`` 0.5 ns before them.
+
+Each slice's registers lie behind its clock pin by the insertion delay in the slice's
+slow timing view (``max_clock_tree_path`` of ``clk_core``, read at the pin's slew).
+Delay buffers in front of each slice's clock pin bring that sum to the mean arrival of
+the top's ``clk_core`` registers, within 40 ps on the placement.
+
+The routed branch wires are faster than the placement estimate, so the routing stage
+extracts, adds delay buffers to early bands again, repairs slew and hold on the
+extracted parasitics, and repairs hold once more with the shift-mode constraints in
+place of the functional ones. In shift mode every domain runs on ``scan_clk`` through
+its own tree, and the ``clk_ring`` tree (about 0.94 ns) launches into the ``clk_core``
+tree (about 3.0 ns) at the chain hops and the bridge.
+
+The functional constraints hold ``scan_clk`` low, so the tree builder leaves it on the
+port buffer's net. Left so, one buffer drove a 3.3 mm net to the four slices'
+``scan_clk`` pins, and in shift mode ``u_slice3``'s registers ran 0.5 ns ahead of
+``u_slice0``'s, which flat timing showed as a hold miss of -0.255 ns at the fast
+corner on the pool outputs. After the clock stage's repair, which would rebuild
+buffers on nets that are constant in functional mode, the slices' pins get a tree of
+their own: repeaters every 400 um from the port buffer, a ``sg13g2_buf_16`` root
+midway between the pins, one per pair of slices, and a ``sg13g2_buf_8`` beside each
+pin. The routing stage then balances it on the extracted wires against the mean
+arrival of the top's ``scan_clk`` registers, with delay buffers in front of the root
+when the slices come early, or beside each of the top's clock muxes when they come
+late. ``7_finish.scan_schedule.txt`` gives the result. The slice's timing view has no
+``scan_clk`` insertion, so that of ``clk_core`` stands in, which leaves the slices
+about 0.13 ns early. For the same reason the top's own shift-mode timing does not see
+paths through a slice, and only flat timing (``make check-flat-timing-downhaul_rsw``)
+times them.
+
+Slice boundary
+--------------
+
+A slice output with two or more loads gets a ``sg13g2_buf_8`` 14 um west of the
+slice's edge before the repair. The slice abstract carries no antenna figures for
+the gates behind its pins, so a ``sg13g2_antennanp`` goes 12 um outside the slice
+beside each slice input and beside each gate that a slice output drives, before the
+detailed route. The merged GDS holds the slice's own copies of the kit's cells,
+which ``flow/downhaul_rsw/gds_unify.py`` folds into the kit's cells of the same name.
+
+Top views
+---------
+
+The top's abstract and timing views are written like the slice's, one corner a
+session, from the functional constraints without driving cells, and see the slices
+through the slice's view of the same corner (``make downhaul_rsw-views``).
+``make handoff`` gathers both levels' files with a SHA256 manifest, as the
+integration notes describe.
