@@ -28,7 +28,8 @@ The bench is built from these parts:
   drawn at random. They check that an offer stays unchanged until it moves and
   that ``poolN_valid`` is 0 during ``rst_core_n``.
 * One scoreboard per context.
-* A watchdog of 250 us (400 us for the long runs).
+* A watchdog of 250 us (400 us for the single, contention, coefficient, workload
+  and lap runs).
 
 All three resets fall before the first clock edge and are then released after
 their lengths, so every asynchronous reset acts at once. The random-start run
@@ -54,7 +55,8 @@ closed clock gate whose reset starts low keeps its random value in RTL simulatio
      -
    * - ``scan_clk``
      - 40 ns
-     - toggled in the workload run only, with ``scan_mode`` at 0
+     - toggled in the workload run with ``scan_mode`` at 0, and at the end of the
+       ready run with ``scan_mode`` at 1
 
 A run ends with ``BENCH PASS`` when no check failed, else ``BENCH FAIL``. Each
 failure prints an ``ERROR`` line with the time, the place and the expected and
@@ -113,14 +115,20 @@ parameters, coefficients, sample data and clock phases.
        per slice at steps of 2 to 4 samples, committed 700 words behind a filled
        ring. Prints ``FIGURE slice_samples_per_kcycle``, the least over the slices
        of samples moved in a 2000-cycle window with every pool ready, and fails if
-       any slice misses a cycle. Toggles ``scan_clk``.
+       any slice misses a cycle or any context gives less than half of an equal
+       share of its slice's samples in the window. Toggles ``scan_clk``.
      - R2, R9
    * - ``+test=single +seed=2``
      - One stream alone per slice at steps 4.0, 2.0 and 3.75, each of which must
        move a sample in every one of 300 cycles after warm-up. Then a step-20
        stream that catches up and waits, one placed 3 words ahead of the writer,
        one 9 words ahead (overrun), an increment above 20.0 and a disabled
-       context. Before them, the register-ring cases: foreign frames, long frames,
+       context. Streams of whole-word steps (12 and 16 samples) from sample 0 of a
+       word, which skip words on every output, in contexts 2, 4 and 5. A rate
+       commit above 20.0 on a running stream, a full commit above 20.0 that stops
+       one, a stream 9 words ahead in another context, a shadow band change without
+       a commit under a running stream, and two later full commits that restart its
+       epoch count. Before them, the register-ring cases: foreign frames, long frames,
        unknown commands (0x03), frames that end before byte 8 or between bytes 8
        and 18, unmapped and read-only addresses, and random values through the
        shadow and staging registers.
@@ -130,16 +138,18 @@ parameters, coefficients, sample data and clock phases.
        slices 1 to 3 fourteen streams 400 words behind, 1.74 words a cycle at
        real time. Over 3000 cycles the streams must together advance at least 97%
        as far as the writer, each stream of slice 0 at least 90% of the pace of
-       the writer or of the other slices' streams, whichever is less, and none may
+       the writer or of the other slices' streams, whichever is less, each stream of
+       the other slices at least 90% of the writer's pace, and none may
        overrun. Three more streams then take the band to 23, after which every
        pool stalls for 600 cycles and a stream started 995 words behind in a
        stalled slice must overrun.
      - R1, R3, C4
    * - ``+test=adc_reset +seed=4``
      - ``rst_adc_n`` alone at its minimum length under traffic on all bands with
-       random and toggling ``ready``. Every stream stops with status 0x4 and moves
-       at most fourteen more samples, ``BAND_STATUS`` shows the reset and clears on
-       a write of ones. A context restarted 100 words behind the writer just after
+       random and toggling ``ready``, three streams per slice. Every stream stops
+       with status 0x4 and moves at most fourteen more samples. ``BAND_STATUS``
+       shows the reset, keeps it through writes of ones to ``ID`` and to unmapped
+       top addresses, and clears on a write of ones. A context restarted 100 words behind the writer just after
        the reset must overrun. Streams restarted at sample 0 check the first
        sample after the reset, and a commit made during a long second reset must
        stop with status 0x4.
@@ -168,7 +178,9 @@ parameters, coefficients, sample data and clock phases.
        count and epoch length are kept), a full commit with both bits set, a rate
        commit above 20.0 (status 0x8), a commit with neither bit, a rate commit
        that must not restart a stopped context, then loads of the loading bank and
-       two swaps under running streams, and the overrun edge of a still stream.
+       two swaps under running streams, and the overrun edges of three still
+       streams in three slices, two of them in context 2 and placed on word
+       phases 1 and 2 of four.
      - R6, R11, C1, R3
    * - ``+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8``
      - From a random start state, all three resets together at their minimum
@@ -179,7 +191,11 @@ parameters, coefficients, sample data and clock phases.
    * - ``+test=ready +seed=9``
      - Toggling, random (10% to 90%) and stalled ``ready`` on two slices. After a
        300-cycle stall the slice must move a sample in each of the next 100
-       cycles. Counting samples on one band, random ``scan_in``.
+       cycles. Counting samples on one band, random ``scan_in``. Then every pool
+       holds samples of a stream that a ``clk_adc`` reset stopped, and
+       ``scan_mode`` is raised for 30 ``scan_clk`` cycles with ``scan_en`` and
+       the resets high: every pool must empty on ``scan_clk``, and ``BAND_STATUS``
+       must show no band reset afterwards.
      - R9
    * - ``+test=lap +seed=10``
      - Streams at real time from power-up until every writer has written 2150
@@ -245,7 +261,8 @@ process, which keeps the generated code of the test sequences small.
 Results
 -------
 
-The twelve runs on the RTL, built with Verilator 5.046, at ``+period_ns=8.5106``:
+The twelve runs on the RTL, built with Verilator 5.046, at ``+period_ns=8.5106``
+(sign-off run ``build/signoff/bench-verif-2``):
 
 .. list-table::
    :header-rows: 1
@@ -255,47 +272,177 @@ The twelve runs on the RTL, built with Verilator 5.046, at ``+period_ns=8.5106``
      - Time
    * - ``+test=workload +seed=1``
      - pass, ``FIGURE slice_samples_per_kcycle 1000``
-     - 1.5 s
+     - 1.4 s
    * - ``+test=single +seed=2``
      - pass
-     - 1.1 s
+     - 1.9 s
    * - ``+test=contention +seed=3``
-     - fail: the 20 streams got 1.54 words a cycle of the 1.74 they need (88.4%)
-     - 1.6 s
+     - pass, the 20 streams advanced 2.00 words a cycle, 1.74 needed
+     - 2.1 s
    * - ``+test=adc_reset +seed=4``
      - pass
      - 1.0 s
    * - ``+test=ring_reset +seed=5``
      - pass
-     - 1.2 s
+     - 0.8 s
    * - ``+test=core_reset +seed=6``
      - pass
-     - 1.1 s
+     - 0.9 s
    * - ``+test=coef +seed=7``
-     - pass, the still stream stopped 169 ns after the writer passed the limit
-     - 1.4 s
+     - pass, the still streams stopped 168 to 175 ns after the writer passed the
+       limit
+     - 2.3 s
    * - ``+test=resets +seed=8 ...``
-     - fail: RTL assertions (``rsw_context`` line 371, ``rsw_fetch_requester``
-       line 94 from all ones) fire at the first clock edge, before the reset
-     - 0.0 s
-   * - ``+test=ready +seed=9``
-     - pass
-     - 0.5 s
-   * - ``+test=lap +seed=10``
-     - pass
-     - 1.1 s
-   * - ``+test=coef +seed=11``
-     - pass
-     - 1.3 s
-   * - ``+test=adc_reset +seed=12``
      - pass
      - 0.7 s
+   * - ``+test=ready +seed=9``
+     - pass
+     - 0.6 s
+   * - ``+test=lap +seed=10``
+     - pass
+     - 1.3 s
+   * - ``+test=coef +seed=11``
+     - pass, the still streams stopped 173 to 175 ns after the writer passed the
+       limit
+     - 1.5 s
+   * - ``+test=adc_reset +seed=12``
+     - pass
+     - 0.9 s
 
-All twelve take about 12.5 seconds. The contention result depends on how the
-streams' words fall on the two banks. Over the seeds we tried in the simulator the
-band gave between 1.38 and 1.91 words a cycle, and with some of them two streams of
-slice 0 overran in the first phase. With the assertions set aside, the
-random-start run passes every check of the bench.
+All twelve take 15 to 20 seconds, depending on the load of the machine. The slice's
+configuration runs the same list with the slices in place and passes as well
+(``build/signoff/bench-verif-slice-2``).
+
+Coverage
+--------
+
+Sign-off's coverage check runs the twelve runs on the RTL and counts lines and
+branches over all of them, each module once. Both levels reach every line and
+every branch, so no exclusion is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Sign-off run
+   * - ``downhaul_rsw``
+     - 789 of 789 (100%)
+     - 288 of 288 (100%)
+     - ``build/signoff/cov-downhaul_rsw-3``
+   * - ``rsw_slice``
+     - 450 of 450 (100%)
+     - 164 of 164 (100%)
+     - ``build/signoff/cov-rsw_slice-3``
+
+Before the scan-mode step was added to the ``ready`` run, the scan-mode arm of the
+reset synchronizer's output select was the one branch left (99.7% and 99.4%).
+
+Mutants
+-------
+
+The bars are 26 of 30 mutants drawn over all modules and 14 of 20 drawn in the
+control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Sign-off run
+   * - ``downhaul_rsw``, first run
+     - 22 of 30
+     - 12 of 20
+     - ``build/signoff/mut-downhaul_rsw-1``
+   * - ``downhaul_rsw``
+     - 26 of 30
+     - 18 of 20
+     - ``build/signoff/mut-downhaul_rsw-2``
+   * - ``rsw_slice``, first run
+     - 24 of 30
+     - 20 of 20
+     - ``build/signoff/mut-rsw_slice-1``
+   * - ``rsw_slice``
+     - 28 of 30
+     - 20 of 20
+     - ``build/signoff/mut-rsw_slice-2``
+
+The survivors of the first runs showed these gaps, each closed by the run named:
+
+* Skipping streams, which need a whole-word step from sample 0 of a word, ran in
+  few contexts. Streams of steps 12 and 16 now run in contexts 2, 4 and 5 (single).
+* Rate and full commits above 20.0, a commit 9 words ahead and a shadow band
+  change without a commit were each made in one context only. They are now also
+  made in the contexts that the mutants named (single).
+* A second full commit of a running stream with an epoch length above 1 was never
+  made (single).
+* Context 4 did not run across a ``clk_adc`` reset (adc_reset), and no write to
+  another top register was made while ``BAND_STATUS`` showed a reset (adc_reset).
+* The overrun edge was measured on one stream at a random word phase. Two more
+  still streams start on word phases 1 and 2, where a wrong bit 1 of the pointer
+  moves the edge two words early (coef).
+* A context of slice 1 that stopped moving went unseen, because the contention run
+  checked only slice 0's streams each and the others in sum. Each stream of the
+  other slices must now keep 90% of the writer's pace (contention).
+* The picker's rotation was not checked. Each context of the workload must give half
+  of an equal share in the measured window (workload).
+* ``scan_mode`` was never raised, so a clock multiplexer or reset bypass stuck in
+  scan mode went unseen (ready).
+
+The survivors of the last runs, and why no test within the limits catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Reason
+   * - ``downhaul_rsw`` 3
+     - ``rsw_bank_grant.sv`` line 62, bank 2 (L2, bank 0) grants no alternate
+     - An alternate only brings a word forward by the few cycles that its queue
+       head waits, and the aged-head rule bounds that wait. Words and samples are
+       unchanged, and no port shows the grant order. No run loads L2 near its
+       capacity, and on L1/E1 the same loss at one bank (mutant 12) costs only
+       0.01 words a cycle.
+   * - ``downhaul_rsw`` 12
+     - ``rsw_bank_arbiter.sv`` line 69, bank 0 (L1/E1, bank 0) is never offered an
+       alternate
+     - As for mutant 3. The contention run measures 1.99 words a cycle with it
+       against 2.00 without.
+   * - ``downhaul_rsw`` 4
+     - ``rsw_context.sv`` line 175, the band of slice 3, context 2 is not reset
+     - Before its first full commit the band is read only as the live flag at that
+       commit. All four bands go live and down together, since one ``rst_adc_n``
+       drives four identical pointer synchronizers, so any band gives the same flag.
+   * - ``downhaul_rsw`` 11
+     - ``rsw_wptr_sync.sv`` line 68, L5/E5a may show filled before live
+     - This happens only in the two cycles after a ``clk_core`` reset alone, while
+       no context runs and every access answers 0x02.
+   * - ``downhaul_rsw`` 90 (control)
+     - ``rsw_sync.sv`` line 13, the acknowledge synchronizer inverts its first stage
+     - The ring half sees one extra acknowledge as it leaves its clear. Only an
+       access that starts in that ring cycle can take it, and its own access still
+       completes before bytes 15 to 18 leave, so status and value are the same.
+   * - ``downhaul_rsw`` 104 (control)
+     - ``rsw_context.sv`` line 209, slice 1, context 5 sets band reset on a rate
+       commit that lands as its band goes down
+     - The rate commit must land in the one core cycle in which the running
+       context first sees its band down. A ring write and a ``clk_adc`` reset each
+       cross a synchronizer from another clock, so the bench cannot aim them at one
+       core cycle.
+   * - ``rsw_slice`` 7
+     - ``rsw_fetch_requester.sv`` line 61, urgency bit 2 is set on the requests of
+       contexts 1 to 5 and inverted on those of context 0
+     - The urgency only orders queue heads that have not yet lost a grant, because
+       a head that has lost goes first. The capacity and fairness checks of the
+       contention run hold either way, and no port shows the grant order.
+   * - ``rsw_slice`` 22
+     - ``rsw_context.sv`` line 110, context 4 takes the live flag of band 2 or 3
+       for band 0 or 1
+     - In place in the top all four bands go live and down together, as for
+       mutant 4 above.
 
 Not covered
 -----------
@@ -312,6 +459,21 @@ Not covered
   (status 0x02 without a reset) is not provoked either.
 * ``BAND_ROUTE`` is never changed while a context of the affected slice runs,
   because the interface forbids it.
-* Scan shift, the four-state check of control outputs after reset and gate-level
+* The sweep of ``rst_core_n`` across a write has no point with byte 8 between 87
+  and 130 ns after the release. A read sweep through that gap (seed 6) found
+  accesses answered 0x02 up to 92 ns and 0x01, with the right value, from 101 ns,
+  which is 2.5 ``clk_ring`` cycles. The interface asks for 0x02 for four
+  ``clk_ring`` cycles after the release, and the bench's own rule for 0x02 ends one
+  cycle earlier, at 120 ns. The sweep is not part of the bench, since it would fail
+  until the design or the interface changes.
+* ``scan_mode`` is raised once, for 30 cycles with ``scan_en`` at 0, and only
+  the emptying of the pool FIFOs and the band status are checked. Scan shift,
+  the four-state check of control outputs after reset and gate-level
   runs are made by their own scripts and by sign-off.
+* The top's gate-level runs (``build/signoff/gate-downhaul_rsw-1``) pass 2 of 24,
+  as they did before the changes above. From a random start the slices, which
+  that run simulates from their RTL inside the top's netlist, keep random values
+  in flops behind closed clock gates whose reset net starts low, such as a
+  context's ``CTX_INCR`` shadow. The slice's own gate-level runs pass 24 of 24
+  (``build/signoff/gate-rsw_slice-1``).
 * Only ``CONTEXTS`` = 6 is run.

@@ -772,6 +772,18 @@ module downhaul_rsw_tb;
     restart_commit(slice, index, distance, 2'b01);
   endtask
 
+  // Full commit with the first word on a given phase of four and a given sample in it
+  task automatic restart_phased(input int slice, input int index, input int distance, input int phase,
+                                input int sample);
+    int band;
+    int word;
+    band = physical_band(slice, int'(shadow_model[slice][index][0][2:1]));
+    word = words_now(band) + int'(29.0 * words_per_ring_cycle()) - distance;
+    word = word - ((word - phase) & 3);
+    reg_write(context_address(slice, index, CTX_POS_INT), {19'd0, 11'(word), 2'(sample)});
+    commit(slice, index, 2'b01);
+  endtask
+
   // Outputs owed by a context once its band has written all but a few words
   task automatic check_owed(input int slice, input int index, input int spare_words);
     longint owed;
@@ -783,8 +795,7 @@ module downhaul_rsw_tb;
     if (band == null) return;
     owed = checkers[slice][index].owed(band.words() - spare_words);
     if (owed > 0)
-      fail($sformatf({"slice %0d context %0d owes %0d outputs whose samples were written ",
-                      "(next sample %0d, %0d words written, %0d received)"},
+      fail($sformatf("slice %0d context %0d owes %0d outputs (next sample %0d, %0d words written, %0d received)",
                      slice, index, owed, checkers[slice][index].hyps[0].position >>> 24, band.words(),
                      checkers[slice][index].received));
   endtask
@@ -957,6 +968,7 @@ module downhaul_rsw_tb;
   task automatic test_workload();
     logic [31:0] route;
     longint least;
+    longint start_count [SLICES][CONTEXTS];
     scan_clock_on = 1'b1;
     power_up(1'b0);
     reg_check(REG_ID);
@@ -983,6 +995,8 @@ module downhaul_rsw_tb;
       for (int s = 0; s < SLICES; s++) restart_context(s, c, 700);
     wait_core(300);
 
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < context_count; c++) start_count[s][c] = checkers[s][c].received;
     measure_window(2000);
     least = window_moved[0];
     for (int s = 1; s < SLICES; s++) if (window_moved[s] < least) least = window_moved[s];
@@ -990,6 +1004,14 @@ module downhaul_rsw_tb;
       note($sformatf("slice %0d moved %0d samples in %0d cycles", s, window_moved[s], window_cycles));
     $display("FIGURE slice_samples_per_kcycle %0d", (least * 1000) / window_cycles);
     if (least != window_cycles) fail("a slice missed a cycle in the measured window");
+
+    // The picker rotates among ready contexts, so each catching-up context gets
+    // about an equal share. Half of it is required.
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < context_count; c++)
+        if ((checkers[s][c].received - start_count[s][c]) * 2 * context_count < window_cycles)
+          fail($sformatf("slice %0d context %0d gave %0d of %0d samples in the measured window", s, c,
+                         checkers[s][c].received - start_count[s][c], window_cycles));
 
     for (int s = 0; s < SLICES; s++) check_status(s, context_count - 1);
     drain();
@@ -1033,6 +1055,28 @@ module downhaul_rsw_tb;
     set_shadow(0, 2, CTX_CTRL, 32'h0);
     set_shadow(0, 2, CTX_INCR, 32'h0100_0000);
     commit(0, 2, 2'b01);
+
+    // Whole-word steps of 16 and 12 samples from sample 0 of a word, so that
+    // every output skips words, and a rate commit past 20.0 that stops a stream
+    prepare_slice(3, 16);
+    shape_context(3, 2, 3, 32'h1000_0000, 24'd0, 0);
+    shape_context(3, 5, 3, 32'h0C00_0000, 24'd0, 2);
+    shape_context(3, 4, 3, 32'h0300_0000, 24'd0, 0);
+    shape_context(0, 4, 0, 32'h0C00_0000, 24'd0, 0);
+    restart_phased(3, 2, 50, 0, 0);
+    restart_phased(3, 5, 30, 1, 0);
+    restart_phased(0, 4, 40, 2, 0);
+    restart_context(3, 4, 100);
+    wait_core(200);
+    set_shadow(3, 4, CTX_INCR, INCR_LIMIT + 32'h0000_0100);
+    commit(3, 4, 2'b10);
+
+    // a full commit with too large an increment stops a running stream, and a
+    // stream placed 9 words ahead overruns at once
+    set_shadow(2, 0, CTX_INCR, INCR_LIMIT + 32'h0000_0001);
+    commit(2, 0, 2'b01);
+    shape_context(1, 4, 1, 32'h0200_0000, 24'd0, 0);
+    restart_context(1, 4, -9);
     wait_core(1500);
 
     check_owed(0, 0, 6);
@@ -1042,6 +1086,28 @@ module downhaul_rsw_tb;
     check_statuses(0, 4);
     check_statuses(1, 2);
     check_statuses(2, 2);
+    check_owed(3, 2, 6);
+    check_owed(3, 5, 6);
+    check_owed(0, 4, 6);
+    check_statuses(3, CONTEXTS);
+    check_status(0, 4);
+    check_status(1, 4);
+
+    // A shadow band change without a commit leaves the step-20 stream on its band.
+    // Full commits made later restart its epoch count wherever it stood.
+    restart_context(1, 4, 40);
+    set_shadow(1, 1, CTX_CTRL, 32'h0000_0005);
+    set_shadow(1, 1, CTX_EPOCH, 32'd50);
+    wait_core(800);
+    check_owed(1, 1, 6);
+    restart_context(1, 1, 40);
+    wait_core(600);
+    set_shadow(1, 1, CTX_EPOCH, 32'd7);
+    restart_context(1, 1, 40);
+    wait_core(600);
+    check_owed(1, 1, 6);
+    check_owed(1, 4, 6);
+    check_statuses(1, CONTEXTS);
     reg_read(context_address(1, 1, CTX_STATUS), value);
     drain();
   endtask
@@ -1195,6 +1261,13 @@ module downhaul_rsw_tb;
     if (delivered * 100 < written * streams * 97)
       fail($sformatf("%0d streams within the band's capacity advanced %0.1f%% of the writer on average", streams,
                      100.0 * real'(delivered) / real'(written * streams)));
+    for (int s = 1; s < SLICES; s++)
+      for (int c = 0; c < load[s]; c++) begin
+        advanced = stream_sample(s, c) - start_sample[s][c];
+        if (advanced * 10 < written * 9)
+          fail($sformatf("slice %0d context %0d advanced %0d samples while the writer wrote %0d", s, c, advanced,
+                         written));
+      end
     lightest = lightest / (streams - load[0]);
     if (lightest > written) lightest = written;
     for (int c = 0; c < load[0]; c++) begin
@@ -1250,6 +1323,10 @@ module downhaul_rsw_tb;
       restart_context(s, 0, 150);
       restart_context(s, 1, 60);
     end
+    for (int s = 0; s < SLICES; s++) begin
+      shape_context(s, 4, (s + 2) % 4, make_incr(2.0, 4.0, 16), make_fraction(16), 0);
+      restart_context(s, 4, 100);
+    end
     ready_mode[0] = READY_RANDOM;
     ready_percent[0] = 70;
     ready_mode[1] = READY_TOGGLE;
@@ -1266,7 +1343,14 @@ module downhaul_rsw_tb;
     restart_context(0, 2, 100);
     wait_core(300);
     check_status(0, 2);
-    for (int s = 0; s < SLICES; s++) check_statuses(s, 2);
+    for (int s = 0; s < SLICES; s++) begin
+      check_statuses(s, 2);
+      check_status(s, 4);
+    end
+    check_band_status(12'hF0F, 12'hFFF);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(16'h0003, 32'hFFFF_FFFF);
+    reg_write(16'h0FFF, 32'hFFFF_FFFF);
     check_band_status(12'hF0F, 12'hFFF);
     reg_write(REG_BAND_STATUS, 32'h0000_0F00);
     check_band_status(12'h00F, 12'hFFF);
@@ -1603,14 +1687,26 @@ module downhaul_rsw_tb;
     check_status(0, 0);
     check_status(0, 2);
 
-    // a stream that stands still until the writer leaves it 1009 words behind
-    prepare_slice(1, 16);
+    // Streams that stand still until the writer leaves them 1009 words behind. Those
+    // in context 2 of slices 2 and 3 start on word phases 1 and 2, so that a pointer
+    // bit 1 taken wrongly moves their edge by two words.
+    for (int s = 1; s < SLICES; s++) prepare_slice(s, 16);
     shape_context(1, 0, 0, 32'h0, 24'd0, 0);
+    shape_context(2, 2, 0, 32'h0, 24'd0, 0);
+    shape_context(3, 2, 0, 32'h0, 24'd0, 0);
     restart_context(1, 0, 980);
+    restart_phased(2, 2, 980, 1, 0);
+    restart_phased(3, 2, 980, 2, 0);
     wait_core(700);
     status_value[1][0] = STATUS_OVERRUN;
+    status_value[2][2] = STATUS_OVERRUN;
+    status_value[3][2] = STATUS_OVERRUN;
     check_status(1, 0);
+    check_status(2, 2);
+    check_status(3, 2);
     check_overrun_edge(1, 0);
+    check_overrun_edge(2, 2);
+    check_overrun_edge(3, 2);
     drain();
   endtask
 
@@ -1816,6 +1912,45 @@ module downhaul_rsw_tb;
     check_statuses(0, 4);
     check_statuses(1, 3);
     scan_noise = 1'b0;
+    scan_capture();
+  endtask
+
+  // SCAN MODE
+  // With scan_mode at 1 every flop runs on scan_clk and the reset synchronizers are
+  // bypassed. Samples held in each pool's FIFO must then move on scan_clk, and the
+  // bands must run on with rst_adc_n high. The samples that move are not checked.
+  task automatic scan_capture();
+    // every pool holds samples of a stream that a band reset has stopped
+    for (int s = 0; s < SLICES; s++) begin
+      ready_mode[s] = READY_OFF;
+      shape_context(s, 5, s, 32'h0400_0000, 24'd0, 0);
+    end
+    for (int s = 0; s < SLICES; s++) restart_context(s, 5, 60);
+    wait_core(100);
+    pulse_adc_reset(ADC_RESET_NS);
+    wait_core(100);
+    for (int s = 0; s < SLICES; s++)
+      if (pool_valid[s] !== 1'b1) fail($sformatf("pool%0d holds no sample before scan mode", s));
+    reg_write(REG_BAND_STATUS, 32'h0000_0F00);
+    check_band_status(12'h00F, 12'hF0F);
+
+    // scan mode with the resets high
+    pool_checks_on = 1'b0;
+    ring_checks_on = 1'b0;
+    for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_ON;
+    scan_clock_on = 1'b1;
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    repeat (30) @(posedge scan_clk);
+    @(negedge scan_clk);
+    for (int s = 0; s < SLICES; s++)
+      if (pool_valid[s] !== 1'b0) fail($sformatf("pool%0d still offers a sample after 30 scan_clk cycles", s));
+    scan_mode = 1'b0;
+    repeat (3) @(negedge clk_ring);
+    ring_checks_on = 1'b1;
+    for (int s = 0; s < SLICES; s++) held[s] = 1'b0;
+    pool_checks_on = 1'b1;
+    check_band_status(12'h00F, 12'hF0F);
   endtask
 
   // MAIN
@@ -1887,7 +2022,7 @@ module downhaul_rsw_tb;
     reset_core_model();
 
     case (test_name)
-      "contention", "coef", "workload", "lap": watchdog_ns = 400_000.0;
+      "single", "contention", "coef", "workload", "lap": watchdog_ns = 400_000.0;
       default: watchdog_ns = 250_000.0;
     endcase
     run_started = 1'b1;
