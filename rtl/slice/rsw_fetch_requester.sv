@@ -91,11 +91,14 @@ module rsw_fetch_requester #(
   end
 
   // CHECK ENABLE
-  // The checks start once a reset has acted, because a random start can hold any state.
-  logic checks_armed = 1'b0;
+  // The checks start once a reset has been seen low for four cycles, because a
+  // random start can hold any state, the reset synchronizer's own flops included.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) checks_armed <= 1'b1;
+    reset_cycles <= rst_n ? 2'd0 : reset_cycles + {1'b0, reset_cycles != 2'd3};
+    if (!rst_n && reset_cycles == 2'd3) checks_armed <= 1'b1;
   end
 
   // CHECKS
