@@ -243,9 +243,10 @@ Frames for other addresses pass unchanged. Frames follow one another at a gap of
 least one cycle.
 
 While ``rst_ring_n`` is low, ``reg_ring_out_data`` and ``reg_ring_out_frame`` are 0.
-A frame that is cut by the reset is dropped. While ``rst_core_n`` is low, and for four ``clk_ring``
-cycles after it rises, frames still pass, and an access to this block answers 0x02
-and changes nothing.
+A frame that is cut by the reset is dropped. While ``rst_core_n`` is low, frames still pass, and an
+access to this block answers 0x02 and changes nothing. An access whose byte 8 arrives
+within four ``clk_ring`` cycles after ``rst_core_n`` rises either answers 0x02 and
+changes nothing, or is carried out. A later access is carried out.
 
 Registers
 ---------
