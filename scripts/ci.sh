@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function and constraint checks, the slice flow through
-# placement with its floorplan check and equivalence proof, and early sign-off of
-# both levels. Each step runs even when an earlier one failed.
+# Landing checks: sign-off's function checks (bench, coverage and mutants) at both
+# levels, the slice flow through placement with its floorplan check and equivalence
+# proof, and early sign-off of both levels. Each step runs even when an earlier one
+# failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,8 +32,8 @@ signoff_step() {
 }
 
 step lock signoff lock
-step slice-design signoff_step signoff/rsw_slice.toml --only lock,design --out build/signoff/ci-rsw_slice-design
-step top-function signoff_step signoff/downhaul_rsw.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw-function
+step slice-function signoff_step signoff/rsw_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice-function
+step top-function signoff_step signoff/downhaul_rsw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw-function
 step slice-placement make rsw_slice-place
 step slice-floorplan make rsw_slice-check-floorplan
 step slice-equivalence make rsw_slice-equiv
