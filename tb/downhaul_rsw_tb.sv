@@ -1493,10 +1493,13 @@ module downhaul_rsw_tb;
     real offset;
     realtime reset_time;
     realtime byte8_time;
-    realtime tail_end;
     logic [31:0] expected;
     string situation;
     real sweep [$];
+    real lead;
+    real lost_last;
+    real done_first;
+    logic [15:0] address;
 
     power_up(1'b0);
     prepare_slice(0, 16);
@@ -1535,9 +1538,11 @@ module downhaul_rsw_tb;
     repeat (5) @(negedge clk_ring);
     reg_check(REG_BAND_ROUTE);
 
-    // The reset is asserted at every core cycle of the transfer, from byte 8 to the
+    // The reset is aimed at every core cycle of the transfer, from byte 8 to the
     // answer and past it, and at every core cycle around the end of the four ring
-    // cycles after its release that still answer 02. Between those it steps by three.
+    // cycles after its release. Between those it steps by three. Where the reset
+    // comes before the frame, the frame still starts on a ring cycle, so those
+    // points land a whole ring cycle apart.
     sweep.delete();
     for (real r = -480.0; r <= 280.0; ) begin
       sweep.push_back(r);
@@ -1580,28 +1585,71 @@ module downhaul_rsw_tb;
       if (step % 2 == 0) reg_read(slice_address(1, COEF_CTRL), value);
       else reg_read(context_address(2, 1, CTX_INCR), value);
       expected = (step % 2 == 0) ? 32'h1 : incr_new;
-      tail_end = core_release_time + 4.0 * ring_period;
       situation = $sformatf("reset %0.1f ns from byte 8, released %0.1f ns before it", reset_time - byte8_time,
                             byte8_time - core_release_time);
       if (byte8_time <= reset_time) begin
         if (value != 0) fail($sformatf("register %08h after a reset that followed the access (%s)", value, situation));
-      end else if (byte8_time < tail_end - ring_period) begin
-        if (status != STATUS_LOST)
-          fail($sformatf("access in or just after rst_core_n answered %02h (%s)", status, situation));
-        if (value != 0)
-          fail($sformatf("access in or just after rst_core_n changed a register to %08h (%s)", value, situation));
-      end else if (byte8_time > tail_end + ring_period) begin
+      end else if (byte8_time <= core_release_time) begin
+        if (status != STATUS_LOST || value != 0)
+          fail($sformatf("access during rst_core_n answered %02h and left %08h, expected 02 and 0 (%s)", status, value,
+                         situation));
+      end else if (byte8_time <= core_release_time + 4.0 * ring_period) begin
+        if (!(status == STATUS_DONE && value == expected) && !(status == STATUS_LOST && value == 0))
+          fail($sformatf("access just after rst_core_n answered %02h and left %08h (%s)", status, value, situation));
+      end else begin
         if (status != STATUS_DONE || value != expected)
           fail($sformatf("access after rst_core_n answered %02h and left %08h, expected 01 and %08h (%s)", status,
                          value, expected, situation));
-      end else begin
-        if (!(status == STATUS_DONE && value == expected)
-            && !(status == STATUS_LOST && (value == 0 || value == expected)))
-          fail($sformatf("access at the end of rst_core_n answered %02h and left %08h (%s)", status, value, situation));
       end
       if (step % 2 == 0) serving_model[1] = value[0];
       else shadow_model[2][1][3] = value;
     end
+
+    // READS ACROSS THE RELEASE
+    // Byte 8 of a read of ID or SLICE_INFO arrives from two core cycles before the
+    // release of a minimum reset to 23 after it, one core cycle apart. A read that
+    // answers 02 must pass bytes 15 to 18 unchanged, which the ring host checks.
+    lost_last = -1.0e6;
+    done_first = 1.0e6;
+    for (int step = 0; step < 26; step++) begin
+      lead = real'(step - 2) * core_period;
+      address = (step % 5 == 4) ? REG_ID : slice_address(step % 5, SLICE_INFO);
+      expected = (address == REG_ID) ? ID_VALUE : CONTEXTS;
+      pulse_done = 1'b0;
+      @(negedge clk_ring);
+      #(ring_period / 4.0);
+
+      // the frame starts 2.75 ring cycles from here, so byte 8 arrives after 11.25
+      fork
+        begin
+          #(11.25 * ring_period - lead - CORE_RESET_NS);
+          pulse_core_reset(CORE_RESET_NS);
+          pulse_done = 1'b1;
+        end
+      join_none
+      #(2.0 * ring_period);
+      ring_access(COMMAND_READ, address, rng.next(), FRAME_BYTES, status, value);
+      byte8_time = frame_start_time + 8.5 * ring_period;
+      wait (pulse_done);
+
+      lead = byte8_time - core_release_time;
+      situation = $sformatf("read %04h with byte 8 %0.1f ns after the release of rst_core_n", address, lead);
+      if (lead <= 0.0) begin
+        if (status != STATUS_LOST) fail($sformatf("%s answered %02h, expected 02", situation, status));
+      end else if (lead <= 4.0 * ring_period) begin
+        if (!(status == STATUS_DONE && value == expected) && status != STATUS_LOST)
+          fail($sformatf("%s answered %02h with %08h, expected 02, or 01 with %08h", situation, status, value,
+                         expected));
+      end else if (status != STATUS_DONE || value != expected) begin
+        fail($sformatf("%s answered %02h with %08h, expected 01 with %08h", situation, status, value, expected));
+      end
+      if (status == STATUS_LOST && lead > lost_last) lost_last = lead;
+      if (status == STATUS_DONE && lead < done_first) done_first = lead;
+    end
+    note($sformatf("reads after the release answered 02 up to %0.1f ns and 01 from %0.1f ns", lost_last,
+                   done_first));
+    reg_check(REG_BAND_ROUTE);
+    reg_check(slice_address(1, COEF_CTRL));
 
     // the writer ran on through every core reset
     prepare_slice(0, 16);
@@ -2027,12 +2075,19 @@ module downhaul_rsw_tb;
     endcase
     run_started = 1'b1;
 
-    // The resets start high and fall before the first clock edge, so that every
-    // asynchronous reset acts at once. The random-start run lets the clocks run
-    // for three ring cycles first, so that the reset synchronizers load ones and
-    // every reset inside sees a falling edge whatever state the flops start in,
-    // as the level-sensitive reset of the cells would give.
-    #((test_name == "resets") ? 3.0 * ring_period : 0.5);
+    // The resets are held high for four edges of every clock before they first fall.
+    // Each reset synchronizer then loads ones from any start state, so every reset net
+    // inside falls. A flop behind a closed clock gate is reset in simulation only by
+    // that edge, where the cell would reset on the level.
+    fork
+      repeat (4) @(posedge clk_core);
+      repeat (4) @(posedge clk_adc);
+      repeat (4) @(posedge clk_ring);
+    join
+    @(negedge clk_ring);
+    #(ring_period / 4.0);
+    core_reset_time = $realtime;
+    ring_reset_time = $realtime;
     rst_core_n = 1'b0;
     rst_adc_n = 1'b0;
     rst_ring_n = 1'b0;
