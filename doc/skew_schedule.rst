@@ -27,65 +27,65 @@ Reference arrivals
      - ``clk_core``
      - all
      - 4190
-     - 1.562
-     - 1.760
-     - 1.680
+     - 1.496
+     - 1.653
+     - 1.585
    * - downhaul_rsw
      - ``clk_core``
      - all
      - 18630
-     - 2.889
-     - 3.189
-     - 3.054
+     - 3.098
+     - 3.403
+     - 3.265
    * - downhaul_rsw
      - ``clk_core``
      - top
      - 1870
-     - 2.921
-     - 3.103
-     - 2.991
+     - 3.098
+     - 3.334
+     - 3.211
    * - downhaul_rsw
      - ``clk_core``
      - u_slice0
      - 4190
-     - 2.889
-     - 3.086
-     - 3.007
+     - 3.245
+     - 3.403
+     - 3.335
    * - downhaul_rsw
      - ``clk_core``
      - u_slice1
      - 4190
-     - 2.934
-     - 3.131
-     - 3.052
+     - 3.187
+     - 3.344
+     - 3.276
    * - downhaul_rsw
      - ``clk_core``
      - u_slice2
      - 4190
-     - 2.992
-     - 3.189
-     - 3.109
+     - 3.138
+     - 3.296
+     - 3.228
    * - downhaul_rsw
      - ``clk_core``
      - u_slice3
      - 4190
-     - 2.957
-     - 3.154
-     - 3.075
+     - 3.155
+     - 3.312
+     - 3.244
    * - downhaul_rsw
      - ``clk_adc``
      - all
      - 259
-     - 1.982
-     - 2.114
-     - 2.064
+     - 1.476
+     - 1.637
+     - 1.543
    * - downhaul_rsw
      - ``clk_ring``
      - all
      - 129
-     - 0.932
-     - 0.966
-     - 0.941
+     - 1.020
+     - 1.052
+     - 1.037
 
 Offsets
 -------
@@ -114,9 +114,9 @@ within 150 ps.
      - ``u_coef.g_bank*.u_bank.u_sram/A_CLK``
      - 2
      - -0.30
-     - 1.380
-     - 1.385 (1.380 to 1.391)
-     - +0.011
+     - 1.285
+     - 1.312 (1.310 to 1.314)
+     - +0.029
      - yes
      - coefficient read into S2
    * - downhaul_rsw
@@ -124,9 +124,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/B_CLK``
      - 8
      - -0.40
-     - 2.591
-     - 2.626 (2.604 to 2.686)
-     - +0.095
+     - 2.811
+     - 2.791 (2.785 to 2.796)
+     - -0.026
      - yes
      - bank read to the capture register
    * - downhaul_rsw
@@ -134,9 +134,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/A_CLK``
      - 8
      - -0.50
-     - 1.564
-     - 1.581 (1.525 to 1.642)
-     - +0.078
+     - 1.043
+     - 1.079 (1.076 to 1.085)
+     - +0.042
      - yes
      - hold on the port A inputs
    * - downhaul_rsw
@@ -144,9 +144,9 @@ within 150 ps.
      - ``u_slice*/u_coef.g_bank*.u_bank.u_sram/A_CLK``
      - 8
      - -0.30
-     - 2.761
-     - 2.766 (2.706 to 2.820)
-     - +0.011
+     - 2.971
+     - 2.998 (2.953 to 3.064)
+     - +0.029
      - yes
      - coefficient read into S2
 
