@@ -179,7 +179,7 @@ $(TOP_BUILD)/7_finish.gds: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/7_finish.gds
 	  || { tail -5 $@.unify.log; exit 1; }
 
 .PHONY: downhaul_rsw-synth downhaul_rsw-floorplan downhaul_rsw-pdn downhaul_rsw-place downhaul_rsw-clock \
-  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-views downhaul_rsw-early downhaul_rsw-ci
+  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-views downhaul_rsw-final-picture downhaul_rsw-early downhaul_rsw-ci
 downhaul_rsw-synth: $(TOP_BUILD)/synth/$(TOP).v
 downhaul_rsw-floorplan: $(TOP_BUILD)/2_floorplan.odb
 downhaul_rsw-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -188,6 +188,9 @@ downhaul_rsw-clock: $(TOP_BUILD)/5_clock.odb
 downhaul_rsw-route: $(TOP_BUILD)/6_route.odb
 downhaul_rsw-finish: $(TOP_BUILD)/7_finish.odb
 downhaul_rsw-gds: $(TOP_BUILD)/7_finish.gds
+
+downhaul_rsw-final-picture: $(TOP_BUILD)/7_finish.odb
+	$(call picture,$(TOP_BUILD)/7_finish.def,$(TOP_BUILD)/7_finish.png,$(TOP_LEF))
 
 downhaul_rsw-early: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/downhaul_rsw.toml --early $(TOP_BUILD)/4_place.def

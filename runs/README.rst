@@ -116,3 +116,30 @@ Runs
      - 
      - 0 (extra rules off)
      - 259,782 um2 of cells
+   * - ``downhaul_rsw_scan_clock`` (alternate grant, slices' scan clock tree)
+     - finish, GDS, sign-off layout checks
+     - +0.247 ns (slow)
+     - 0
+     - +0.113 ns (shift, fast); flat +0.031 ns
+     - 502 edges over adjusted capacity, none over physical
+     - 0
+     - 282,830 um2 of cells, 74%
+   * - ``rsw_slice_signoff`` (recorded, commit 726fa8e)
+     - SIGNOFF PASS
+     - +0.486 ns
+     - 0
+     - +0.110 ns (shift, fast)
+     - 0
+     - 0
+     - 457,441 um2 of cells, 57.7%
+   * - ``downhaul_rsw_signoff`` (recorded, commit 726fa8e)
+     - SIGNOFF PASS
+     - +0.247 ns
+     - 0
+     - +0.113 ns (shift, fast)
+     - 0
+     - 0
+     - 282,830 um2 of cells, 74%
+
+``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
+runs above. Each record names the commit it ran on.

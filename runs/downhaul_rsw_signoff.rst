@@ -97,3 +97,60 @@ Not checked
   layout. ``levels`` cannot pass while the slice's own run fails.
 - The supply drop was measured only by the flow's estimate (0.21% on VDD, 0.18% on
   VSS, against 1.5%), since sign-off's power needs a passing workload.
+
+Recorded sign-off
+-----------------
+
+The top of ``runs/downhaul_rsw_scan_clock`` (alternate grant, slices' scan clock
+tree) was judged by ``make signoff`` on commit 726fa8e, after the slice's own run
+had passed. The run recorded its figures in ``runs/signoff.csv``, and the project's
+own checks that followed all passed.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 180 s
+   PASS  gatesim      24 of 24 items passed, 394 s
+   PASS  mutants      2 of 2 items passed, 721 s
+   PASS  power        6 of 6 items passed, 304 s
+   PASS  ir           2 of 2 items passed, 384 s
+   PASS  drc          3 of 3 items passed, 465 s
+   PASS  lvs          11 of 11 items passed, 491 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS downhaul_rsw: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Slack at sign-off's extraction, worst over all paths, in ns:
+
+====== ======================== ======== ======== ========
+Mode   Check                    Slow     Typical  Fast
+====== ======================== ======== ======== ========
+func   setup                    +0.247   +1.345   +1.811
+func   hold                     +0.348   +0.217   +0.115
+shift  setup                    +13.053  +15.446  +16.625
+shift  hold                     +0.348   +0.217   +0.113
+====== ======================== ======== ======== ========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Workload, least samples per 1000 cycles over the slices
+     - 1000
+   * - Lines and branches covered
+     - 100%, 100%
+   * - Mutants caught, all and control logic
+     - 26 of 30, 17 of 20
+   * - Power on the workload, slow corner
+     - 78.56 mW, of which 64.75 mW in the ring banks and slices as macros
+   * - Static IR drop at the top
+     - 0.97 mV (0.081%)
+   * - Cell area, utilization with macros
+     - 282,830 um2, 74.0%
+
+The top is timed through the slice's Liberty views. Sign-off notes that the slices'
+power is only what those views state, so the top's power and drop are estimates;
+the slice's own run measures its power on the same workload. The kit's extra DRC
+rules were not run at the top (over 10,000 cells). Flat timing across the
+hierarchy, which sign-off does not judge, is the project's own check and passed in
+both modes at slow and fast (``runs/downhaul_rsw_scan_clock``).

@@ -153,3 +153,46 @@ Not checked
   0.11%), against the 18 mV of the slice's share.
 - The kit's extraction rules hold one model, so the flow's SPEF serves every
   corner. Sign-off extracts its own corners.
+
+Recorded sign-off
+-----------------
+
+The same layout was judged again by ``make signoff`` on commit 726fa8e, after the
+testbench had been reworked into twelve seeded runs and the design's checks armed
+only after a reset. The slice's netlist and layout were unchanged. The run recorded
+its figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 496 s
+   PASS  coverage     3 of 3 items passed, 452 s
+   PASS  gatesim      24 of 24 items passed, 581 s
+   PASS  mutants      2 of 2 items passed, 692 s
+   PASS  power        4 of 4 items passed, 472 s
+   PASS  ir           2 of 2 items passed, 555 s
+   PASS  drc          3 of 3 items passed, 1022 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS rsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Workload, least samples per 1000 cycles over the slices
+     - 1000
+   * - Lines and branches covered
+     - 100%, 100%
+   * - Mutants caught, all and control logic
+     - 28 of 30, 20 of 20
+   * - Power on the workload, slow corner
+     - 15.93 mW
+   * - Static IR drop
+     - 0.41 mV (0.034%)
+   * - Setup and hold slack, worst
+     - +0.486 ns (func, slow), +0.110 ns (shift, fast)
+
+Both bench misses listed above were closed by the testbench rework, and the
+gate-level failure by arming the checks after a reset. The power and drop figures
+are from the workload on the final netlist without cell delays, so glitch power is
+left out.
