@@ -68,3 +68,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_slice_samples_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: the ring-bank column, the middle column and four stacked
+# slices with 40 um channels, 2,218.08 x 3,447.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7650000

@@ -24,3 +24,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_slice_samples_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 53% utilization of the synthesized cells and the two
+# coefficient SRAMs in a 1.5:1 core of 1,202.88 x 805.14 um, plus the die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 1000000
