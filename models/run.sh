@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: models/run.sh [model.m ...]   (default: every model in models/)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)

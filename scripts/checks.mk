@@ -1,6 +1,4 @@
 # OWN CHECKS
-# The checks read what the flow has built and rebuild none of it, so a missing
-# netlist, database or report fails the check instead of starting the flow.
 CHECKS = $(BUILD)/checks
 CHECK_STAGE = 7_finish
 CHECK_THREADS = 4

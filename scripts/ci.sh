@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks (bench, coverage and mutants) at both
-# levels, the slice flow through placement with its floorplan check and equivalence
-# proof, and early sign-off of both levels. Each step runs even when an earlier one
-# failed.
 set -u
 cd "$(dirname "$0")/.."
 

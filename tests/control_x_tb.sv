@@ -1,4 +1,3 @@
-// Resets each domain in turn and flags any unknown control output after the reset.
 `timescale 1ns/1ps
 
 module control_x_tb;

@@ -1,4 +1,3 @@
-// Holds the top in scan shift and brings out its ten chains.
 module scan_dut (
   input  logic       scan_clk,
   input  logic       scan_mode,

@@ -1,4 +1,3 @@
-// Holds the slice in scan shift and brings out its two chains.
 module scan_dut (
   input  logic       scan_clk,
   input  logic       scan_mode,

@@ -1,4 +1,3 @@
-// Shifts a pseudo-random pattern through every scan chain and expects it back after exactly the stitched length.
 `timescale 1ns/1ps
 
 module scan_shift_tb;

@@ -1,4 +1,3 @@
-// Clock gate with scan enable, as the kit's Liberty describes it, for simulation with generated cell models.
 module sg13g2_slgcp_1 (
   input  CLK,
   input  GATE,

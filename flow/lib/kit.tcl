@@ -1,7 +1,3 @@
-# IHP SG13G2 views. Standard cells come from the flow's platform folder, which the sign-off
-# reads too. Macros come from the kit's SRAM library first: the platform's copy of the
-# 64x64 bank writes the DOUT capacitance limit in farads (6.4e-14) into a library of
-# picofarads, a limit that no load meets.
 set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -16,6 +12,9 @@ set macro_corner(slow) slow_1p08V_125C
 set macro_corner(fast) fast_1p32V_m55C
 set macro_corner(typ) typ_1p20V_25C
 
+# Macros come from the kit's SRAM library first. The platform's copy of the 64x64
+# bank writes the DOUT capacitance limit in farads (6.4e-14) into a library of
+# picofarads, a limit that no load meets.
 proc macro_view {name kind {corner ""}} {
   set file [expr {$kind eq "lef" ? "lef/$name.lef" : "lib/${name}_$::macro_corner($corner).lib"}]
   foreach folder [list $::sram_dir $::kit_dir] {

@@ -1,4 +1,4 @@
-# Flip-flops and their scan twins; the pins of the plain cell keep their names.
+# SCAN TWINS
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
