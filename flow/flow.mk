@@ -90,7 +90,7 @@ $(SLICE_BUILD)/equiv/proved: $(SLICE_BUILD)/equiv.stamp
 
 .PHONY: rsw_slice-synth rsw_slice-floorplan rsw_slice-pdn rsw_slice-place rsw_slice-clock \
   rsw_slice-route rsw_slice-finish rsw_slice-equiv rsw_slice-check-floorplan rsw_slice-early \
-  rsw_slice-gds rsw_slice-views rsw_slice-picture rsw_slice-final-picture rsw_slice-ci
+  rsw_slice-gds rsw_slice-views rsw_slice-picture rsw_slice-final-picture rsw_slice-unit-picture rsw_slice-ci
 rsw_slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
 rsw_slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 rsw_slice-pdn: $(SLICE_BUILD)/3_pdn.odb
@@ -116,6 +116,10 @@ rsw_slice-picture: $(SLICE_BUILD)/4_place.odb
 
 rsw_slice-final-picture: $(SLICE_BUILD)/7_finish.odb
 	$(call picture,$(SLICE_BUILD)/7_finish.def,$(SLICE_BUILD)/7_finish.png,$(SLICE_LEF))
+
+# Cells coloured by unit, with a legend
+rsw_slice-unit-picture: $(SLICE_BUILD)/7_finish.odb
+	python3 scripts/unit_image.py $(SLICE_BUILD)/7_finish.def runs/rsw_slice_units.png $(SLICE_LEF)
 
 rsw_slice-ci: rsw_slice-place rsw_slice-check-floorplan rsw_slice-equiv rsw_slice-early
 
@@ -179,7 +183,7 @@ $(TOP_BUILD)/7_finish.gds: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/7_finish.gds
 	  || { tail -5 $@.unify.log; exit 1; }
 
 .PHONY: downhaul_rsw-synth downhaul_rsw-floorplan downhaul_rsw-pdn downhaul_rsw-place downhaul_rsw-clock \
-  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-views downhaul_rsw-final-picture downhaul_rsw-early downhaul_rsw-ci
+  downhaul_rsw-route downhaul_rsw-finish downhaul_rsw-gds downhaul_rsw-views downhaul_rsw-final-picture downhaul_rsw-unit-picture downhaul_rsw-early downhaul_rsw-ci
 downhaul_rsw-synth: $(TOP_BUILD)/synth/$(TOP).v
 downhaul_rsw-floorplan: $(TOP_BUILD)/2_floorplan.odb
 downhaul_rsw-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -191,6 +195,9 @@ downhaul_rsw-gds: $(TOP_BUILD)/7_finish.gds
 
 downhaul_rsw-final-picture: $(TOP_BUILD)/7_finish.odb
 	$(call picture,$(TOP_BUILD)/7_finish.def,$(TOP_BUILD)/7_finish.png,$(TOP_LEF))
+
+downhaul_rsw-unit-picture: $(TOP_BUILD)/7_finish.odb
+	python3 scripts/unit_image.py $(TOP_BUILD)/7_finish.def runs/downhaul_rsw_units.png $(TOP_LEF)
 
 downhaul_rsw-early: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/downhaul_rsw.toml --early $(TOP_BUILD)/4_place.def
