@@ -76,10 +76,17 @@ $(SLICE_BUILD)/7_finish.odb: $(SLICE_BUILD)/7_finish.stamp
 $(SLICE_BUILD)/7_finish.gds: $(SLICE_BUILD)/7_finish.odb flow/lib/gds_merge.py
 	$(call gds_merge,$(SLICE_BUILD)/7_finish.def,$@,$(SLICE_LEF),$(SLICE_GDS),$(SLICE))
 
-$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/7_finish.odb $(SLICE_FLOW) flow/rsw_slice/views.tcl $(SLICE_SDC) FORCE
+# One session for each corner and mode; the modes' views are then merged, so that
+# each corner's view carries the arcs of clk_core and of scan_clk.
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/7_finish.odb $(SLICE_FLOW) flow/rsw_slice/views.tcl flow/lib/merge_views.py \
+  $(foreach mode,$(VIEW_MODES),constraints/$(SLICE).$(mode).sdc) FORCE
 	$(content_stamp)
 $(SLICE_BUILD)/$(SLICE)_slow.lib: $(SLICE_BUILD)/views.stamp
-	$(foreach corner,slow typ fast,$(call layout,flow/rsw_slice/views.tcl,$(SLICE_BUILD)/logs/views_$(corner).log,$(SLICE_LAYOUT) VIEW_CORNER=$(corner)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call layout,flow/rsw_slice/views.tcl,$(SLICE_BUILD)/logs/views_$(mode)_$(corner).log,$(SLICE_LAYOUT) VIEW_CORNER=$(corner) VIEW_MODE=$(mode)) &&) \
+	  python3 flow/lib/merge_views.py $(foreach mode,$(VIEW_MODES),$(SLICE_BUILD)/views/$(SLICE)_$(mode)_$(corner).lib) $(SLICE_BUILD)/$(SLICE)_$(corner).lib \
+	  > $(SLICE_BUILD)/logs/views_merge_$(corner).log &&) true
 
 $(SLICE_BUILD)/equiv.stamp: $(SLICE_BUILD)/4_place.odb $(SLICE_RTL) tools/equivalence.sh FORCE
 	$(content_stamp)

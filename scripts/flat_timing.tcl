@@ -15,6 +15,25 @@ foreach value [list $setup $hold $setup_total $hold_total] {
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > [file join $out $mode.$corner.setup.txt]
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > [file join $out $mode.$corner.hold.txt]
 
+# SLICE SCAN PINS
+# The worst path into and out of the slices' scan pins, beside the hierarchical
+# figures that sign-off reads from the slice's timing views.
+set channel [open [file join $out $mode.$corner.slice_scan.tsv] w]
+foreach {direction pins} {into scan_in* out_of scan_out*} {
+  foreach kind {max min} {
+    set paths [find_timing_paths -through [get_pins -hierarchical u_slice*/$pins] -path_delay $kind -sort_by_slack]
+    if {![llength $paths]} {
+      check_fail "no path $direction the slices' $pins pins in $mode at $corner"
+    }
+    set path [lindex $paths 0]
+    puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%s" $mode $corner $direction $kind \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    report_checks -through [get_pins -hierarchical u_slice*/$pins] -path_delay $kind -format full_clock_expanded \
+      -fields {slew cap input_pins} -digits 3 > [file join $out $mode.$corner.slice_scan_${direction}_$kind.txt]
+  }
+}
+close $channel
+
 set channel [open [file join $out $mode.$corner.tsv] w]
 puts $channel [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $mode $corner $setup $setup_total $hold $hold_total]
 close $channel

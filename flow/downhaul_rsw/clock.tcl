@@ -117,7 +117,7 @@ set slices [lsort [lmap inst [$block getInsts] {
 }]]
 proc slice_lag {slice} {
   set pin $slice/clk_core
-  set arrival [expr {[pin_arrival $pin] + [slice_insertion [get_property [get_pins $pin] slew_max_rise]]}]
+  set arrival [expr {[pin_arrival $pin] + [slice_insertion clk_core [get_property [get_pins $pin] slew_max_rise]]}]
   expr {[mean [register_arrivals clk_core]] - $arrival}
 }
 set lags [lmap slice $slices { slice_lag $slice }]

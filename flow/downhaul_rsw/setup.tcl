@@ -14,6 +14,7 @@ set asynchronous_inputs {rst_core_n rst_adc_n rst_ring_n
 # The slice's abstract and timing views come from its own build. Without the
 # Liberty views the slices are black boxes to the timer.
 set slice_cell rsw_slice
+set held_clock_pins {u_slice*/scan_clk}  ;# the functional constraints hold scan_clk low
 set slice_views [expr {[info exists env(SLICE_VIEWS)] ? $env(SLICE_VIEWS) : "[file dirname [block_build]]/rsw_slice"}]
 set slice_lef $slice_views/rsw_slice.lef
 set slice_lib(slow) $slice_views/rsw_slice_slow.lib
@@ -126,15 +127,18 @@ proc open_top_stage {previous {tree 0}} {
 }
 
 # CLOCK ARRIVALS
-# The slice's registers lie behind its clock pin by the insertion delay of its slow
-# timing view, read at the slew that reaches the pin.
-proc slice_insertion {slew} {
+# The slice's registers lie behind a clock pin by that clock's insertion delay in
+# the slow timing view, read at the slew that reaches the pin.
+proc slice_insertion {clock slew} {
   set channel [open $::slice_lib(slow)]
   set text [read $channel]
   close $channel
-  if {![regexp {pin\("clk_core"\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path\s*;.*?cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
-      $text -> template values]} {
-    flow_fail "the slice's timing view gives no insertion delay on clk_core"
+  set start [string first "pin(\"$clock\")" $text]
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set block [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  if {$start < 0 || ![regexp {timing_type\s*:\s*max_clock_tree_path\s*;.*?cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
+      $block -> template values]} {
+    flow_fail "the slice's timing view gives no insertion delay on $clock"
   }
   set values [split [string map {" " ""} $values] ,]
   if {$template eq "scalar"} {
@@ -193,7 +197,7 @@ proc report_clock_schedule {file} {
     set pin $inst/clk_core
     set slew [get_property [get_pins $pin] slew_max_rise]
     set arrival [pin_arrival $pin]
-    set inside [slice_insertion $slew]
+    set inside [slice_insertion clk_core $slew]
     lappend core [expr {$arrival + $inside}]
     puts $channel [format "clk_core   %-8s pin %.3f ns, slew %.3f ns, insertion %.3f ns, registers %.3f ns" \
       $inst $arrival $slew $inside [expr {$arrival + $inside}]]
@@ -306,18 +310,15 @@ proc slice_names {} {
   }]
 }
 
-# In shift mode a slice's registers lie behind its scan_clk pin by the insertion of
-# its timing view. The view is written from the functional constraints and has no
-# scan_clk insertion, so that of clk_core stands in. Both clocks share the slice's
-# tree below its clock mux, but clk_core passes one more buffer on the way, so the
-# slices come out about 0.13 ns early. Each lag is the time by which a slice's
-# registers come before the mean of the top's own.
+# In shift mode a slice's registers lie behind its scan_clk pin by the scan_clk
+# insertion of its timing view. Each lag is the time by which a slice's registers
+# come before the mean of the top's own.
 proc scan_lags {} {
   set target [mean [register_arrivals $::scan_clock]]
   set lags [dict create]
   foreach slice [slice_names] {
     set pin $slice/$::scan_clock
-    set arrival [expr {[pin_arrival $pin] + [slice_insertion [get_property [get_pins $pin] slew_max_rise]]}]
+    set arrival [expr {[pin_arrival $pin] + [slice_insertion $::scan_clock [get_property [get_pins $pin] slew_max_rise]]}]
     dict set lags $slice [expr {$target - $arrival}]
   }
   return $lags
@@ -396,7 +397,7 @@ proc report_scan_schedule {file} {
     set pin $slice/$::scan_clock
     set slew [get_property [get_pins $pin] slew_max_rise]
     set arrival [pin_arrival $pin]
-    set inside [slice_insertion $slew]
+    set inside [slice_insertion $::scan_clock $slew]
     puts $channel [format "%-10s %-8s pin %.3f ns, slew %.3f ns, insertion %.3f ns, registers %.3f ns" $::scan_clock \
       $slice $arrival $slew $inside [expr {$arrival + $inside}]]
   }

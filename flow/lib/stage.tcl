@@ -118,9 +118,41 @@ proc unread_input {name} {
   expr {$net eq "NULL" || ![llength [$net getITerms]]}
 }
 
+# A hardened block's timing view carries the arcs of every mode, and each mode holds
+# the other modes' clocks low. The timer then warns of the held clock pins, lists them
+# as unclocked, and lists every block pin with a check on them as an open endpoint,
+# even where a running clock times that pin. Held pins that match held_clock_pins are
+# accepted, and so is an open endpoint at a block pin that has a timed path.
+set held_clock_pins {}
+
+proc held_clock_pin {name} {
+  foreach pattern $::held_clock_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc timed_block_pin {name} {
+  if {[string first / $name] < 0} {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    return 0
+  }
+  expr {[llength [find_timing_paths -to $pin -path_delay min_max]] > 0}
+}
+
 # Ports and block pins in the asynchronous list may go without an input delay, since
 # the constraints bound them by set_max_delay instead. The count lines above the
-# missing delays and open endpoints are skipped; every name below them still counts.
+# missing delays, unclocked pins and open endpoints are skipped; every name below
+# them still counts.
 proc require_constrained {stage asynchronous_inputs} {
   set file [report_file $stage.check_setup.txt]
   check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
@@ -131,8 +163,12 @@ proc require_constrained {stage asynchronous_inputs} {
   foreach line [split [read $channel] \n] {
     set line [string trim $line]
     if {$line eq "" ||
-        [regexp {^Warning: There (is|are) [0-9]+ (input ports? missing|unconstrained endpoints?)} $line] ||
-        $line in $asynchronous_inputs || [unread_input $line]} {
+        [regexp {^Warning: There (is|are) [0-9]+ (input ports? missing|unconstrained endpoints?|unclocked register/latch pins?)} $line] ||
+        $line in $asynchronous_inputs || [unread_input $line] || [held_clock_pin $line] || [timed_block_pin $line]} {
+      continue
+    }
+    if {[regexp {^\[WARNING [^]]*\] [^:]*: (.*)\.$} $line -> pins] &&
+        [llength [lmap pin [split $pins ,] { if {[held_clock_pin [string trim $pin]]} continue; set pin }]] == 0} {
       continue
     }
     lappend gaps $line
