@@ -224,14 +224,18 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 
 # HAND-OFF
 # Each level's finished files go to $(HANDOFF)/LEVEL under the level's name, with
-# the constraints of both modes and a SHA256 manifest. The files are gathered in a
-# folder of their own and take the level's place only when every one is there.
+# the constraints of both modes, and the top's folder also takes the skew schedule.
+# MANIFEST.tsv names each file's source and the make target and log that made it,
+# under the commit of the checkout. The files are gathered in a folder of their own
+# and take the level's place only when every one is there.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-handoff_names = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-  $(1).func.sdc $(1).shift.sdc
+handoff_views_log_rsw_slice = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
+handoff_views_log_downhaul_rsw = logs/views_$(1).log
+handoff_lef_target_rsw_slice = rsw_slice-finish, log $(SLICE_BUILD)/logs/7_finish.log
+handoff_lef_target_downhaul_rsw = downhaul_rsw-views, log $(TOP_BUILD)/logs/views_slow.log
 
-# $(call handoff_level,LEVEL,LEVEL_BUILD)
+# $(call handoff_level,LEVEL,LEVEL_BUILD[,EXTRA_FILES,EXTRA_ENTRIES])
 define handoff_level
 	rm -rf $(HANDOFF)/$(1).partial
 	mkdir -p $(HANDOFF)/$(1).partial
@@ -239,16 +243,29 @@ define handoff_level
 	cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1).partial/
 	cp $(2)/7_finish.v $(HANDOFF)/$(1).partial/$(1).v
 	cp $(2)/7_finish.spef $(HANDOFF)/$(1).partial/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1).partial/
-	cd $(HANDOFF)/$(1).partial && sha256sum $(call handoff_names,$(1)) > SHA256SUMS
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3) $(HANDOFF)/$(1).partial/
+	python3 flow/lib/handoff_manifest.py $(HANDOFF)/$(1).partial \
+	  '$(1).gds|$(2)/7_finish.gds|make $(1)-gds, log $(2)/7_finish.gds.log' \
+	  '$(1).lef|$(2)/$(1).lef|make $(handoff_lef_target_$(1))' \
+	  $(foreach corner,$(HANDOFF_CORNERS),'$(1)_$(corner).lib|$(2)/$(1)_$(corner).lib|make $(1)-views, logs under $(2): $(call handoff_views_log_$(1),$(corner))') \
+	  '$(1).v|$(2)/7_finish.v|make $(1)-finish, log $(2)/logs/7_finish.log' \
+	  '$(1).spef|$(2)/7_finish.spef|make $(1)-finish, log $(2)/logs/7_finish.log' \
+	  '$(1).func.sdc|constraints/$(1).func.sdc|committed' \
+	  '$(1).shift.sdc|constraints/$(1).shift.sdc|committed' $(4)
 	rm -rf $(HANDOFF)/$(1)
 	mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 endef
 
+# The skew schedule is written again from the clock checks of the layouts handed off.
+HANDOFF_SCHEDULE = $(HANDOFF)/skew_schedule.rst
+HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(CHECKS)'
 .PHONY: handoff
 handoff: rsw_slice-views downhaul_rsw-views
 	$(call handoff_level,$(SLICE),$(SLICE_BUILD))
-	$(call handoff_level,$(TOP),$(TOP_BUILD))
+	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw
+	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
+	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
+	$(call handoff_level,$(TOP),$(TOP_BUILD),$(HANDOFF_SCHEDULE),$(HANDOFF_SCHEDULE_ENTRY))
 
 # SIGN-OFF
 # Each level is built from its sources to GDS and judged by the sign-off command,
