@@ -358,6 +358,11 @@ A running context stops, and clears ``running``, on an overrun (bit 1) or when i
 band goes down for a reset of ``clk_adc`` (bit 2). A context committed with enable 1 and a legal
 increment while its band is down stops at once with bit 2. It stays stopped until a full commit.
 
+A rate commit with an increment above 20.0 samples that lands in the first core cycle
+in which a running context sees its band down acts first. It alone stops the context,
+and the status reads 0x8. A later rate commit finds the context already stopped by the
+band, and bits 0 to 2 read 0x4.
+
 Coefficient registers
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -441,7 +446,8 @@ so live logic in a running domain never changes in the middle of a cycle.
 Slice ports
 -----------
 
-The slice is placed four times. Its ports, all on ``clk_core`` or static, are:
+The slice is placed four times. Its ports are on ``clk_core`` or static in
+functional mode, and on ``scan_clk`` in scan shift. They are:
 
 .. list-table::
    :header-rows: 1

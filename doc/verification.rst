@@ -28,8 +28,8 @@ The bench is built from these parts:
   drawn at random. They check that an offer stays unchanged until it moves and
   that ``poolN_valid`` is 0 during ``rst_core_n``.
 * One scoreboard per context.
-* A watchdog of 250 us (400 us for the single, contention, coefficient, workload
-  and lap runs).
+* A watchdog of 250 us (400 us for the single, ``clk_adc`` reset, coefficient,
+  workload and lap runs, 600 us for the contention run).
 
 Every run starts with the three resets high while each clock gives four rising
 edges. The two-flop reset synchronizers then load ones from any start state, and
@@ -144,7 +144,8 @@ parameters, coefficients, sample data and clock phases.
        the other slices at least 90% of the writer's pace, and none may
        overrun. Three more streams then take the band to 23, after which every
        pool stalls for 600 cycles and a stream started 995 words behind in a
-       stalled slice must overrun.
+       stalled slice must overrun. Last, on L1/E1 and then on L2, streams that
+       lean on one bank (below the table) must give slice 0 its floor of words.
      - R1, R3, C4
    * - ``+test=adc_reset +seed=4``
      - ``rst_adc_n`` alone at its minimum length under traffic on all bands with
@@ -154,7 +155,9 @@ parameters, coefficients, sample data and clock phases.
        top addresses, and clears on a write of ones. A context restarted 100 words behind the writer just after
        the reset must overrun. Streams restarted at sample 0 check the first
        sample after the reset, and a commit made during a long second reset must
-       stop with status 0x4.
+       stop with status 0x4. Last, five rate commits above 20.0 to slice 1,
+       context 5, aimed from two core cycles before a ``clk_adc`` reset to two
+       after it (below the table).
      - R4, C3, R9
    * - ``+test=ring_reset +seed=5``
      - ``rst_ring_n`` at its minimum length at every core cycle from byte 5 to
@@ -235,6 +238,26 @@ The core reset sweeps judge an access by the time its byte 8 arrives at the node
 A read that answers anything but 0x01 must pass bytes 15 to 18 unchanged, which the
 ring host checks for every access.
 
+The leaning streams of the contention run have a step of 16 samples and start inside
+a word, so each output reads three words out of every four, two of them on the bank of
+its first word. Slice 0 carries six streams that lean on bank 0, and slices 1 to 3
+carry two streams each that lean on bank 1, all 920 to 960 words behind the writer.
+Heads then wait at bank 1 with bank-0 words queued behind them. We derive the floor
+from the alternate rule. While slice 0's head waits at either bank, bank 0 serves
+slice 0 unless it serves another slice in that cycle, and the other slices read one
+bank-0 word per output. Over the 3000-cycle window, three words per slice 0 output
+plus the outputs of slices 1 to 3 must therefore reach 3000.
+
+The rate commits of the ``clk_adc`` reset run use the depths of two paths. A write
+and the band loss each reach a context through a two-flop synchronizer and three
+registers. A commit whose byte 8 arrives in the core cycle in which ``rst_adc_n``
+falls therefore lands in the first cycle that shows the band down. The bench aims the
+reset at the middle of a core cycle, between two core cycles before and two after
+the one that holds byte 8, and keeps both events at least 0.5 ns from a core edge. It
+then finds the two cycles from the core edges that it saw. A commit that lands in or
+before that first cycle stops a running context, so the status must be 0x8. A later
+commit finds the context already stopped by the band, so bits 0 to 2 must read 0x4.
+
 The review items map to runs as follows:
 
 .. list-table::
@@ -287,7 +310,9 @@ Results
 -------
 
 The twelve runs on the RTL, built with Verilator 5.046, at ``+period_ns=8.5106``
-(sign-off run ``build/signoff/edge-bench-top``):
+(sign-off run ``build/signoff/edge-bench-top``, with the contention and ``clk_adc``
+reset rows from the sign-off run ``build/signoff/cm-top-3`` that added the leaning streams and the
+aimed rate commits):
 
 .. list-table::
    :header-rows: 1
@@ -302,11 +327,15 @@ The twelve runs on the RTL, built with Verilator 5.046, at ``+period_ns=8.5106``
      - pass
      - 2.9 s
    * - ``+test=contention +seed=3``
-     - pass, the 20 streams advanced 1.99 words a cycle, 1.74 needed
-     - 2.3 s
+     - pass, the 20 streams advanced 1.99 words a cycle, 1.74 needed. Leaning
+       streams on L1/E1: slice 0 read 2250 words and the others had 1125 bank-0
+       words (floor 3000, 3375 reached), 1.88 words a cycle in all. On L2: 2106
+       and 1029 (3135), 1.73 words a cycle
+     - 2.1 s
    * - ``+test=adc_reset +seed=4``
-     - pass
-     - 1.6 s
+     - pass, one rate commit in each of the five core cycles from two before the
+       reset to two after it
+     - 1.1 s
    * - ``+test=ring_reset +seed=5``
      - pass
      - 1.0 s
@@ -332,10 +361,11 @@ The twelve runs on the RTL, built with Verilator 5.046, at ``+period_ns=8.5106``
        limit
      - 2.9 s
    * - ``+test=adc_reset +seed=12``
-     - pass
-     - 1.4 s
+     - pass, as for seed 4
+     - 1.0 s
 
-All twelve take 16 to 21 seconds, depending on the load of the machine. The slice's
+All twelve take 16 to 21 seconds, depending on the load of the machine. The sign-off
+run ``build/signoff/cm-top-3`` measured 15.3 s for the twelve in all. The slice's
 configuration runs the same list with the slices in place and passes as well
 (``build/signoff/edge-bench-slice``).
 
@@ -414,10 +444,14 @@ control logic.
      - 26 of 30
      - 18 of 20
      - ``build/signoff/mut-downhaul_rsw-2``
-   * - ``downhaul_rsw``
+   * - ``downhaul_rsw``, before the leaning streams and aimed rate commits
      - 26 of 30
      - 17 of 20
      - ``build/signoff/edge-cm-top``, ``build/signoff/edge-mut-top-2``
+   * - ``downhaul_rsw``
+     - 28 of 30
+     - 18 of 20
+     - ``build/signoff/cm-top-3``
    * - ``rsw_slice``, first run
      - 24 of 30
      - 20 of 20
@@ -428,8 +462,9 @@ control logic.
      - ``build/signoff/edge-cm-slice``
 
 Control mutant 99 of the top was proved to change no output in the second run. In
-the last two runs its proof ran out of time on a larger cone and it stands as a
-survivor, with the same bench result as before.
+the later runs its proof ran out of time on a larger cone and it stands as a
+survivor, with the same bench result as before. Run ``build/signoff/cm-top-3`` also reached 807 of 807
+lines and 306 of 306 branches of the top.
 
 The survivors of the first runs showed these gaps, each closed by the run named:
 
@@ -452,6 +487,15 @@ The survivors of the first runs showed these gaps, each closed by the run named:
   of an equal share in the measured window (workload).
 * ``scan_mode`` was never raised, so a clock multiplexer or reset bypass stuck in
   scan mode went unseen (ready).
+* No run left a bank idle while words for it waited behind heads at the other bank,
+  so a lost alternate at L2 bank 0 (mutant 3) or at L1/E1 bank 0 (mutant 12) went
+  unseen. The leaning streams catch both. With the first, bank 2 returns a word
+  that no request was granted to slice 0, whose outputs on L2 then go wrong. The
+  second, which removes slice 0's alternate at bank 0, leaves slice 0 1710 words
+  against a floor of 1824 (contention).
+* A rate commit above 20.0 never landed in the cycle in which its context first saw
+  the band down, where a band-reset bit set by the commit (mutant 104) gives 0xC in
+  place of 0x8. The aimed rate commits catch it in both ``clk_adc`` reset runs.
 
 The survivors of the last runs, and why no test within the limits catches them:
 
@@ -461,18 +505,6 @@ The survivors of the last runs, and why no test within the limits catches them:
    * - Level, mutant
      - Change
      - Reason
-   * - ``downhaul_rsw`` 3
-     - ``rsw_bank_grant.sv`` line 62, bank 2 (L2, bank 0) grants no alternate
-     - An alternate only brings a word forward by the few cycles that its queue
-       head waits, and the aged-head rule bounds that wait. Words and samples are
-       unchanged, and no port shows the grant order. No run loads L2 near its
-       capacity, and on L1/E1 the same loss at one bank (mutant 12) costs only
-       0.01 words a cycle.
-   * - ``downhaul_rsw`` 12
-     - ``rsw_bank_arbiter.sv`` line 69, bank 0 (L1/E1, bank 0) is never offered an
-       alternate
-     - As for mutant 3. The contention run measures 2.00 words a cycle with it
-       and 1.99 without, so the loss is below what the run resolves.
    * - ``downhaul_rsw`` 4
      - ``rsw_context.sv`` line 175, the band of slice 3, context 2 is not reset
      - Before its first full commit the band is read only as the live flag at that
@@ -491,13 +523,6 @@ The survivors of the last runs, and why no test within the limits catches them:
      - ``rsw_context.sv`` line 110, slice 2, context 3 takes the live flag of band 0
        or 1 for band 2 or 3
      - As for mutant 4.
-   * - ``downhaul_rsw`` 104 (control)
-     - ``rsw_context.sv`` line 209, slice 1, context 5 sets band reset on a rate
-       commit that lands as its band goes down
-     - The rate commit must land in the one core cycle in which the running
-       context first sees its band down. A ring write and a ``clk_adc`` reset each
-       cross a synchronizer from another clock, so the bench cannot aim them at one
-       core cycle.
    * - ``rsw_slice`` 7
      - ``rsw_fetch_requester.sv`` line 61, urgency bit 2 is set on the requests of
        contexts 1 to 5 and inverted on those of context 0
@@ -534,4 +559,6 @@ Not covered
   the emptying of the pool FIFOs and the band status are checked. Scan shift,
   the four-state check of control outputs after reset and gate-level
   runs are made by their own scripts and by sign-off.
+* The aimed rate commits of the ``clk_adc`` reset run rest on the write and the
+  band loss having paths of the same depth to the context.
 * Only ``CONTEXTS`` = 6 is run.

@@ -140,6 +140,14 @@ module downhaul_rsw_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  realtime core_rise_time = 0.0;
+  realtime core_rise_period = 0.0;
+
+  always @(posedge clk_core) begin
+    if (core_rise_time > 0.0) core_rise_period = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
   // Scan inputs are don't-care in functional mode, and one run drives them at random
   bit scan_noise;
 
@@ -1306,7 +1314,55 @@ module downhaul_rsw_tb;
       end
     note($sformatf("%0d streams stopped with overrun", overruns));
     if (status_value[2][5] != STATUS_OVERRUN) fail("the stream started in a stalled slice did not overrun");
+
+    // the same band, then L2, with heads held at one bank
+    for (int s = 1; s < SLICES; s++)
+      for (int c = 2; c < CONTEXTS; c++)
+        if (status_value[s][c][0] || status_mask[s][c][0] == 1'b0) begin
+          set_shadow(s, c, CTX_CTRL, 32'h0);
+          commit(s, c, 2'b01);
+        end
+    lean_on_banks(0, "L1/E1");
+    lean_on_banks(1, "L2");
     drain();
+  endtask
+
+  // Streams of step 16 whose first tap is not sample 0 of a word read three words
+  // of every four, two of them on the bank of the first word. Slice 0 carries six
+  // streams that lean on bank 0 and slices 1 to 3 two each that lean on bank 1, so
+  // heads wait at bank 1 with words for bank 0 behind them. While slice 0's head
+  // waits at either bank, the alternate rule gives it bank 0 unless another slice
+  // takes that bank, so slice 0 misses a word only in a cycle in which bank 0 serves
+  // another slice. Those slices read one bank-0 word per output.
+  task automatic lean_on_banks(input int logical, input string name);
+    int count [SLICES];
+    longint start_count [SLICES][CONTEXTS];
+    longint outputs [SLICES];
+    longint others;
+    count = '{6, 2, 2, 2};
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < count[s]; c++) shape_context(s, c, logical, 32'h1000_0000, 24'd0, 0);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int s = 0; s < SLICES; s++)
+        if (c < count[s]) restart_phased(s, c, 960 - 8 * c, (s == 0) ? 0 : 1, 1 + c % 3);
+    wait_core(300);
+
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < count[s]; c++) start_count[s][c] = checkers[s][c].received;
+    wait_core(3000);
+    others = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      outputs[s] = 0;
+      for (int c = 0; c < count[s]; c++) outputs[s] += checkers[s][c].received - start_count[s][c];
+      if (s > 0) others += outputs[s];
+    end
+    note($sformatf("%s streams leaning on one bank read %0.2f words a cycle, slice 0 %0d words, bank 0 %0d words", name,
+                   3.0 * real'(outputs[0] + others) / 3000.0, 3 * outputs[0], 2 * outputs[0] + others));
+    if (3 * outputs[0] + others < 3000)
+      fail($sformatf("%s: slice 0 read %0d words in 3000 cycles while bank 0 served the other slices %0d times", name,
+                     3 * outputs[0], others));
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < count[s]; c++) check_status(s, c);
   endtask
 
   // CLK_ADC RESET
@@ -1393,7 +1449,72 @@ module downhaul_rsw_tb;
     wait_core(600);
     check_owed(1, 0, 6);
     check_status(1, 0);
+
+    for (int cycles = -2; cycles <= 2; cycles++) rate_commit_at_band_loss(cycles);
     drain();
+  endtask
+
+  // RATE COMMIT AS THE BAND GOES DOWN
+  // A write and a clk_adc reset each reach a context through a two-flop synchronizer
+  // and three registers. A rate commit whose byte 8 arrives in the core cycle in which
+  // rst_adc_n falls therefore lands in the first cycle that shows the band down. The
+  // commit acts first there, so the increment alone stops the context. Byte 8 and the
+  // reset are kept 0.5 ns from every core edge, so that the cycle is not a race.
+  task automatic rate_commit_at_band_loss(input int cycles);
+    realtime byte8_time;
+    realtime reset_time;
+    longint byte8_cycle;
+    longint reset_cycle;
+    real phase;
+    int apart;
+
+    wait_words(1, 40);
+    shape_context(1, 5, 1, make_incr(2.0, 4.0, 16), 24'd0, 0);
+    restart_context(1, 5, 20);
+    wait_core(100);
+    set_shadow(1, 5, CTX_INCR, INCR_LIMIT + 32'(rng.range(1, 4096)));
+
+    // a frame whose byte 8 falls at least 1.5 ns inside a core cycle
+    do begin
+      @(negedge clk_ring);
+      byte8_time = $realtime + 9.5 * ring_period;
+      phase = byte8_time - core_rise_time;
+      phase = phase - core_rise_period * real'(longint'($floor(phase / core_rise_period)));
+    end while (phase < 1.5 || phase > core_rise_period - 1.5);
+    #(1.0);
+    reset_time = byte8_time - phase + core_rise_period * (real'(cycles) + 0.5);
+
+    pulse_done = 1'b0;
+    fork
+      begin
+        #(byte8_time - $realtime);
+        byte8_cycle = core_cycle;
+        if ($realtime - core_rise_time < 0.5 || core_rise_time + core_rise_period - $realtime < 0.5)
+          byte8_cycle = -1;
+      end
+      begin
+        #(reset_time - $realtime);
+        reset_cycle = core_cycle;
+        if ($realtime - core_rise_time < 0.5 || core_rise_time + core_rise_period - $realtime < 0.5)
+          reset_cycle = -1;
+        pulse_adc_reset(ADC_RESET_NS);
+        pulse_done = 1'b1;
+      end
+    join_none
+    commit(1, 5, 2'b10);
+    wait (pulse_done);
+    wait_core(200);
+
+    if (byte8_cycle < 0 || reset_cycle < 0 || frame_start_time + 8.5 * ring_period - byte8_time > 0.01
+        || byte8_time - frame_start_time - 8.5 * ring_period > 0.01) begin
+      fail($sformatf("bench missed its aim for a rate commit %0d cycles from a clk_adc reset", cycles));
+      return;
+    end
+    apart = int'(reset_cycle - byte8_cycle);
+    status_value[1][5] = (apart >= 0) ? STATUS_TOO_LARGE : STATUS_BAND_RESET;
+    status_mask[1][5] = (apart >= 0) ? 4'hF : 4'h7;
+    note($sformatf("rate commit with rst_adc_n falling %0d core cycles after byte 8", apart));
+    check_status(1, 5);
   endtask
 
   // CLK_RING RESET ACROSS A TRANSFER
@@ -2070,7 +2191,8 @@ module downhaul_rsw_tb;
     reset_core_model();
 
     case (test_name)
-      "single", "contention", "coef", "workload", "lap": watchdog_ns = 400_000.0;
+      "contention": watchdog_ns = 600_000.0;
+      "single", "coef", "workload", "lap", "adc_reset": watchdog_ns = 400_000.0;
       default: watchdog_ns = 250_000.0;
     endcase
     run_started = 1'b1;
