@@ -51,7 +51,7 @@ constraints and the result of the stage before), never for a new date alone.
    * - views
      - ``flow/rsw_slice/views.tcl``
      - ``rsw_slice_slow.lib``, ``_typ``, ``_fast``
-     - one timing model per corner, each in a session of its own
+     - a functional and a shift timing model per corner, each in a session of its own, merged into one Liberty
    * - ECO
      - ``flow/rsw_slice/eco.tcl``
      - ``8_eco``
@@ -243,10 +243,29 @@ Views
 
 The abstract (``rsw_slice.lef``) is written by the finish stage, and the GDS is
 merged by KLayout (``flow/lib/gds_merge.py``). One SPEF serves every corner, because
-the kit's extraction rules hold a single model; sign-off extracts its own corners. The timing models
-are written from the extracted layout, one corner per session, from the functional
-constraints without their driving cells, since the model would otherwise count the
-port's driving cell into every arc at the top.
+the kit's extraction rules hold a single model; sign-off extracts its own corners.
+
+The timing models are written from the extracted layout in one session for each
+corner and mode, six in all (``make rsw_slice-views``). With several corners loaded,
+every view would get the slow corner's clock-to-output. The functional session
+reads the functional constraints and gives the ``clk_core`` arcs, and the shift
+session reads the shift constraints and gives the ``scan_clk`` arcs (``scan_in``
+setup and hold, ``scan_out`` and the data outputs, ``rst_core_n`` and the data
+inputs, and the ``scan_clk`` insertion). Both sessions drop the driving cells, since
+the model would otherwise count the port's driving cell into every arc at the top.
+``flow/lib/merge_views.py`` then merges the two into one Liberty for each corner.
+It keeps the functional view's pins, adds the shift view's timing groups and its
+``clock`` attribute on ``scan_clk``, renames the shift view's table templates, and
+fails if an arc is lost or a group is found in the shift view alone.
+
+The merged arcs carry no mode condition, so the top holds the other mode's clock
+low at the slice pins: ``scan_clk`` in the functional constraints and ``clk_core``
+in the shift constraints. The timer then warns of the held clock pins, lists them as
+unclocked, and lists the slice pins that have checks on them as open endpoints, even
+where the running clock times them. The flow's constraint check accepts exactly
+these, the held pins by name (``held_clock_pins``) and an open endpoint at a slice
+pin only where a timed path reaches it. Sign-off's own constraint check passes the
+top as it stands.
 
 The coefficient bank's views come from the kit's SRAM library. The flow platform's
 copy of its Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 in a library of
@@ -345,18 +364,19 @@ midway between the pins, one per pair of slices, and a ``sg13g2_buf_8`` beside e
 pin. The routing stage then balances it on the extracted wires against the mean
 arrival of the top's ``scan_clk`` registers, with delay buffers in front of the root
 when the slices come early, or beside each of the top's clock muxes when they come
-late. ``7_finish.scan_schedule.txt`` gives the result. The slice's timing view has no
-``scan_clk`` insertion, so that of ``clk_core`` stands in, which leaves the slices
-about 0.13 ns early. For the same reason the top's own shift-mode timing does not see
-paths through a slice, and only flat timing (``make check-flat-timing-downhaul_rsw``)
-times them.
+late. ``7_finish.scan_schedule.txt`` gives the result. A slice's registers lie behind
+its ``scan_clk`` pin by the ``scan_clk`` insertion of the slice's slow view, read at
+the pin's slew as for ``clk_core``. The top's shift-mode timing times the paths into
+the slices' ``scan_in`` pins and out of their ``scan_out`` pins through the same
+views, and flat timing (``make check-flat-timing-downhaul_rsw``) reports the worst
+path through those pins beside its own figures.
 
 Slice boundary
 --------------
 
 A slice output with two or more loads gets a ``sg13g2_buf_8`` 14 um west of the
-slice's edge before the repair. The slice abstract carries no antenna figures for
-the gates behind its pins, so a ``sg13g2_antennanp`` goes 12 um outside the slice
+slice's edge before the repair. The slice abstract gives gate areas for only 151 of
+its 233 pins and the router cannot see the wire inside the slice, so a ``sg13g2_antennanp`` goes 12 um outside the slice
 beside each slice input and beside each gate that a slice output drives, before the
 detailed route. The merged GDS holds the slice's own copies of the kit's cells,
 which ``flow/downhaul_rsw/gds_unify.py`` folds into the kit's cells of the same name.
@@ -364,8 +384,10 @@ which ``flow/downhaul_rsw/gds_unify.py`` folds into the kit's cells of the same 
 Top views
 ---------
 
-The top's abstract and timing views are written like the slice's, one corner a
-session, from the functional constraints without driving cells, and see the slices
-through the slice's view of the same corner (``make downhaul_rsw-views``).
-``make handoff`` gathers both levels' files with a SHA256 manifest, as the
-integration notes describe.
+The top's abstract and timing views are written one corner a session, from the
+functional constraints alone without driving cells, and see the slices through the
+slice's view of the same corner (``make downhaul_rsw-views``). ``make handoff``
+gathers both levels' files, writes the skew schedule again from the clock checks of
+the layouts handed off, and lists every file in ``MANIFEST.tsv`` with its SHA256
+sum, its source, and the make target and log that made it, under the commit of the
+checkout. The integration notes describe the files.

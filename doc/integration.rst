@@ -18,14 +18,24 @@ We hand off both levels. The chip needs the top's views to place and time the
 block. The slice's views are included because the top's views and flat timing are
 built on them.
 
+The README gives the sign-off status of each level. Measured figures below name the
+run record they come from. The recorded sign-offs (commit 726fa8e) judged the
+layouts before the slice's views gained their shift-mode arcs and before the top's
+``scan_clk`` tree to the slices was balanced against those views.
+
 Hand-off views
 --------------
 
-``make handoff`` copies the finished files of each level into
-``build/handoff/<level>/`` under the level's name and writes a ``SHA256SUMS``
-manifest beside them. It first makes whatever is out of date through the targets
-below. The views described here are those of the layouts in ``build/`` at the time
-of writing. The README gives the sign-off status of each level.
+``make handoff`` gathers the finished files of each level in
+``build/handoff/<level>/`` under the level's name. It first makes whatever is out of
+date through the targets below. Each level is gathered in a folder of its own, which
+takes the level's place only when every file is there. Beside the files it writes
+``SHA256SUMS`` and ``MANIFEST.tsv``. The manifest gives, for each file, its sha256,
+its source and the make target and log that made it, under the commit of the
+checkout. A checkout with uncommitted changes is marked so on the manifest's commit
+line, and such a hand-off should not go to the chip. Before the top's folder is
+written, the clock checks of both levels run again on the layouts being handed off,
+and the skew schedule is written from them into the top's folder.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +53,10 @@ of writing. The README gives the sign-off status of each level.
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw-views``
+     - ``downhaul_rsw-views`` (slow session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
-     - timing model of one corner each, functional mode
+     - timing view of one corner each, functional mode only
      - ``downhaul_rsw-views``
    * - ``downhaul_rsw.v``
      - top
@@ -60,6 +70,11 @@ of writing. The README gives the sign-off status of each level.
      - top
      - constraints of the functional and the shift mode
      - ``constraints/``
+   * - ``skew_schedule.rst``
+     - top
+     - scheduled clock offsets of both levels, planned and routed, measured on the
+       handed-off layouts
+     - ``handoff``, from the clock checks
    * - ``rsw_slice.gds``
      - slice
      - the slice's layout with its coefficient banks and cells
@@ -70,7 +85,7 @@ of writing. The README gives the sign-off status of each level.
      - ``rsw_slice-finish``
    * - ``rsw_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slice
-     - timing model of one corner each, functional mode
+     - timing view of one corner each, with the arcs of both modes
      - ``rsw_slice-views``
    * - ``rsw_slice.v``, ``rsw_slice.spef``
      - slice
@@ -80,93 +95,152 @@ of writing. The README gives the sign-off status of each level.
      - slice
      - constraints of both modes
      - ``constraints/``
+   * - ``SHA256SUMS``, ``MANIFEST.tsv``
+     - both
+     - checksums, and each file's source, target and log under the commit
+     - ``handoff``
 
 The corners are those of the kit's views: slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C). Each timing model is
+25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C). Each timing view is
 written in a session that loads only its own corner, because with several corners
-loaded the fast model takes the slow clock-to-output and hides hold misses. The
-models are written from the functional constraints without their
-``set_driving_cell`` lines, so that no driving cell is counted into the arcs, and
-the top's models see the slices through the slice model of the same corner.
-Neither model covers shift mode. Exceptions given with ``-to`` or ``-through`` are
-not carried into a model.
+loaded the fast view takes the slow clock-to-output and hides hold misses. Every
+view is written from the constraints without their ``set_driving_cell`` lines, so
+that no driving cell is counted into the arcs.
 
-One SPEF serves every corner, because the kit's extraction rules hold a single model
-(Downhaul-RSW physical flow, Views). To time the block flat, read
-``downhaul_rsw.v`` with ``rsw_slice.v``, the top's SPEF at the top and the slice's
-SPEF once for each of ``u_slice0`` to ``u_slice3``. The Downhaul-RSW skew schedule was
-measured that way.
+For each corner the slice's view is written twice, in two sessions, once from the
+functional and once from the shift constraints. ``flow/lib/merge_views.py`` then
+merges the two into one Liberty per corner. It keeps the functional view's pins,
+adds the shift view's timing groups to them and marks ``scan_clk`` as a clock. Each
+slice view therefore has:
 
-Pins
-----
+* ``clk_core`` arcs of functional mode on the fetch, pointer, configuration, pool,
+  scan and reset pins,
+* ``scan_clk`` arcs of scan shift: setup and hold on ``scan_in``, ``rst_core_n`` and
+  the data inputs, and clock to output on ``scan_out`` and the data outputs,
+* the clock-tree insertion of both ``clk_core`` and ``scan_clk``.
 
-Pin positions are taken from the top's abstract. Positions along the west and east
-edges are y values, and those along the north and south edges are x values.
+``scan_mode`` and ``scan_en`` have no arcs, since both modes hold them by case
+analysis. The top's views are written from the functional constraints alone and see
+the slices through the slice view of the same corner. They carry arcs and
+clock-tree insertion of ``clk_core``, ``clk_adc`` and ``clk_ring`` only, and model
+nothing of shift mode.
+
+The views leave out the following:
+
+* Mode. No arc carries a mode condition, so the timer applies every arc whose clock
+  runs. The requirement that follows for chip-level constraints is given under
+  Clocks.
+* Exceptions given with ``-to`` or ``-through``, which are not carried into a view.
+* Power. The views hold no internal or leakage power, so the block's power must be
+  taken from the figures under Supplies and power grid.
+* Corners of the parasitics. One SPEF serves every corner, because the kit's
+  extraction rules hold a single model (Downhaul-RSW physical flow, Views).
+
+To time the block flat, read ``downhaul_rsw.v`` with ``rsw_slice.v``, the top's SPEF
+at the top and the slice's SPEF once for each of ``u_slice0`` to ``u_slice3``. The
+Downhaul-RSW skew schedule was measured that way, and so is the project's flat
+timing check.
+
+Ports and budgets
+-----------------
+
+Pins are on the edges below. Positions along the west and east edges are y values,
+and those along the north and south edges are x values. The positions were read
+from an earlier build of the top's abstract, which no run record holds. The
+handed-off abstract is the reference.
+
+The budgets are those of ``constraints/downhaul_rsw.func.sdc``. Each delay is the
+part of the cycle that lies outside the block, counted from the mean register
+arrival of its clock. The chip must fit its own launch or capture and its route
+into that part.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 28 22 10 14 14
 
-   * - Edge
-     - Layer
-     - Pins
+   * - Edge, layer
+     - Ports
      - Position (um)
-   * - west
-     - Metal3
+     - Clock
+     - Input delay max, min (ns)
+     - Output delay max, min (ns)
+   * - west, Metal3
      - ``adc_l1``, ``adc_l2``, ``adc_l5``, ``adc_e6``, each at its band's bank channel
      - 2,993 to 2,999, 2,136 to 2,142, 1,292 to 1,298, 448 to 454
-   * - west
-     - Metal3
+     - ``clk_adc``
+     - 11.0, 0.0
+     -
+   * - west, Metal3
      - ``clk_adc``, ``rst_adc_n``
      - 1,743.4, 1,735.9
-   * - east
-     - Metal3
-     - ``pool0_*`` to ``pool3_*``, each group beside its slice
+     -
+     -
+     -
+   * - east, Metal3
+     - ``poolN_valid``, ``_ctx``, ``_epoch``, ``_i``, ``_q`` (N = 0 to 3), each
+       pool's group beside its slice
      - 2,955 to 2,973, 2,095 to 2,113, 1,234 to 1,253, 374 to 393
-   * - north
-     - Metal4
-     - ``reg_ring_in_*``, ``reg_ring_out_*``, ``clk_ring``, ``rst_ring_n``
-     - 847 to 884
-   * - south
-     - Metal4
-     - ``clk_core``, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 706 to 955
+     - ``clk_core``
+     -
+     - 5.53, 0.0
+   * - east, Metal3
+     - ``poolN_ready``, in its pool's group
+     -
+     - ``clk_core``
+     - 5.53, 0.0
+     -
+   * - north, Metal4
+     - ``reg_ring_in_data``, ``reg_ring_in_frame``
+     - 847 to 884, the whole north group
+     - ``clk_ring``
+     - 16.0, 0.0
+     -
+   * - north, Metal4
+     - ``reg_ring_out_data``, ``reg_ring_out_frame``
+     -
+     - ``clk_ring``
+     -
+     - 16.0, 0.0
+   * - north, Metal4
+     - ``clk_ring``, ``rst_ring_n``
+     -
+     -
+     -
+     -
+   * - south, Metal4
+     - ``clk_core``, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 706 to 955, the whole south group
+     -
+     -
+     -
+   * - south, Metal4
+     - ``scan_in``, ``scan_out``
+     -
+     - ``clk_core``
+     - 2.0, 0.0
+     - 2.0, 0.0
 
-Supplies and power grid
------------------------
+In shift mode (``constraints/downhaul_rsw.shift.sdc``) every input but the clocks,
+``scan_mode`` and ``scan_en`` has an input delay of 20.0 ns maximum and 0.0 ns
+minimum against ``scan_clk``, the resets included, and every output has an output
+delay of 20.0 and 0.0 ns.
 
-The block has one supply domain. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are
-joined to VDD inside it, and ``VSS!`` to VSS. The chip connects to the top's
-TopMetal2 straps, which are its supply pins in the abstract. They run horizontally
-across the core, 5.0 um wide, and the straps of each net repeat every 50.4 um, so
-VDD and VSS alternate 25.2 um apart. Nothing of the chip may be routed over the block
-on any other layer, since the abstract blocks Metal1 to TopMetal2 over the whole
-outline.
+In functional mode the resets carry no input delay. Each is bounded from its port by
+one period of its own clock without clock latency (8.5106 ns for ``rst_core_n``,
+24.4379 ns for ``rst_adc_n`` and 40.0 ns for ``rst_ring_n``) and has no hold check.
 
-Inside the block the layers are used as follows (Downhaul-RSW plan, Power grid):
+All inputs are driven by ``sg13g2_buf_4`` and all outputs load 20 fF in both modes,
+with a 5% derate on cell and net delays. A minimum delay of 0 ns means that an input
+must not change before the block's registers have taken the edge, and that the block
+holds each output until they have.
 
-* Metal1 rails on the rows of both levels, joined to TopMetal1 through via stacks.
-* Metal5 straps over the ring and coefficient banks, across their Metal4 supply pins.
-* TopMetal1 straps over the west and middle columns at the top, and over each slice,
-  where they are the slice's supply pins.
-* TopMetal2 straps over the whole die, which join the slices' TopMetal1 straps.
+The constraints take the reference of each budget from ``at_mean_arrival``, a
+procedure that they load with the sign-off command's SDC helper, so a chip timing run
+that reads them needs that helper too. The slice's own budgets are derived in the
+Downhaul-RSW physical flow, Port budgets.
 
-Static IR drop is limited to 3% of 1.2 V (36 mV) per rail for the block, shared as
-1.5% (18 mV) for each level. The top's drop is counted from its TopMetal2 straps down
-to the slice pins. The layout's own estimate, taken with every TopMetal2 strap as a
-source, is 1.84 mV on VDD and 1.53 mV on VSS at the top
-(``build/downhaul_rsw/logs/7_finish.log``), but sign-off has not measured it. Any
-drop in the chip's grid ahead of the straps is outside the block's budget, and a
-chip that feeds the straps from fewer points than that estimate assumes must allow
-for the higher drop.
-
-The same layout estimate gives 19.1 mW for the top's own cells and ring banks, and
-19.0 mW for each slice, at the slow corner with the inputs toggling in a tenth of the
-cycles (``reports/7_finish.power.txt`` of each level's build). Sign-off has not
-measured power either.
-
-Clock and reset hookup
-----------------------
+Clocks
+------
 
 The block has four clock ports, and no clock is divided or generated inside it.
 
@@ -200,9 +274,19 @@ three functional clocks are synchronized inside the block and bounded by one
 ``clk_core`` period, so the chip needs no phase relation among them.
 
 In functional mode ``scan_mode`` and ``scan_en`` must be held at 0 and ``scan_clk``
-low, since the functional constraints time the block only under those values. In
-shift mode ``scan_mode`` and ``scan_en`` are 1 and ``clk_core``, ``clk_adc`` and
-``clk_ring`` must be held low, so that every clock mux passes ``scan_clk``.
+low. In shift mode ``scan_mode`` and ``scan_en`` are 1 and ``clk_core``, ``clk_adc``
+and ``clk_ring`` must be held low, so that every clock mux passes ``scan_clk``. The
+block's constraints set these values by case analysis at its ports, and chip-level
+constraints must do the same in each mode (``scan_clk`` at 0 in functional mode, the
+three functional clocks at 0 in shift). The timer carries the held values through
+the top's buffer trees to the slices' ``clk_core`` and ``scan_clk`` pins. Because the
+slice's arcs carry no mode condition, a run with both clocks running at a slice pin
+would apply the arcs of both modes at once. This holds for every run that reads the
+slice's views, such as flat timing of the block or a chip run that reads
+``downhaul_rsw.v``.
+
+Resets
+------
 
 Each reset is active low, asserts asynchronously and is released through a
 two-flop synchronizer in every domain that it reaches. The minimum lengths below
@@ -218,10 +302,12 @@ while the reset is held (Downhaul-RSW interface, Resets).
    * - ``rst_core_n``
      - 240 ns
      - clears the slices, arbiter, crossbar, pointer synchronizers, registers and the
-       core half of the bridge. The pool links offer nothing (``poolN_valid`` is 0),
-       and the ring node answers 0x02 to accesses to this block while the reset lasts
-       and for four ``clk_ring`` cycles after it. The band writers keep running, and
-       each band is live again within a few cycles after release
+       core half of the bridge. The pool links offer nothing (``poolN_valid`` is 0).
+       Frames still pass the ring node, and an access to this block answers 0x02
+       and changes nothing while the reset lasts. An access whose byte 8 arrives
+       within four ``clk_ring`` cycles after release either answers 0x02 and changes
+       nothing, or is carried out. The band writers keep running, and each band is
+       live again within a few cycles after release
    * - ``rst_adc_n``
      - 100 ns
      - clears the four packers, their write pointers and filled flags, and
@@ -238,37 +324,154 @@ Each reset may be asserted and released on its own while the other domains run. 
 detail of each case is in the Downhaul-RSW plan, Resets. In scan mode the reset
 synchronizers are bypassed, and the tester drives the resets like any other input.
 
+Supplies and power grid
+-----------------------
+
+The block has one supply domain. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are
+joined to VDD inside it, and ``VSS!`` to VSS. The chip connects to the top's
+TopMetal2 straps, which are its supply pins in the abstract. They run horizontally
+across the core, 5.0 um wide, and the straps of each net repeat every 50.4 um, so
+VDD and VSS alternate 25.2 um apart. Nothing of the chip may be routed over the block
+on any other layer, since the abstract blocks Metal1 to TopMetal2 over the whole
+outline.
+
+Inside the block the layers are used as follows (Downhaul-RSW plan, Power grid):
+
+* Metal1 rails on the rows of both levels, joined to TopMetal1 through via stacks.
+* Metal5 straps over the ring and coefficient banks, across their Metal4 supply pins.
+* TopMetal1 straps over the west and middle columns at the top, and over each slice,
+  where they are the slice's supply pins.
+* TopMetal2 straps over the whole die, which join the slices' TopMetal1 straps.
+
+The specification's static IR drop of 3% of 1.2 V (36 mV) per rail covers the whole
+block. The drops of the two levels add, so each level has 1.5% (18 mV) of it, the
+``ir_drop_pct`` limit of both levels' sign-off and the share derived in the
+Downhaul-RSW plan, Power grid. The slice's drop is counted from its TopMetal1 pins,
+and the top's from its TopMetal2 straps down to the slice pins. Sign-off measured
+the drop on the workload run as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured drop
+     - Record
+   * - ``rsw_slice``
+     - 1.5% (18 mV)
+     - 0.41 mV (0.034%)
+     - ``runs/rsw_slice_signoff``
+   * - ``downhaul_rsw``
+     - 1.5% (18 mV)
+     - 0.97 mV (0.081%)
+     - ``runs/downhaul_rsw_signoff``
+
+The top's figure counts the slices only as their Liberty views state, so it is an
+estimate. Any drop in the chip's grid ahead of the TopMetal2 straps is outside the
+block's 3% and must be budgeted by the chip.
+
+Power on the workload at the slow corner is 15.93 mW for the slice, measured in its
+own run, and 78.56 mW for the top with the slices as their views state, an estimate
+(``runs/signoff.csv``, figure ``power_mw``, from the recorded sign-offs
+``runs/rsw_slice_signoff`` and ``runs/downhaul_rsw_signoff``). The slice's record
+notes that its power and drop come from the workload on the final netlist without
+cell delays, so glitch power is left out.
+
 Scan
-~~~~
+----
 
 The block has ten scan chains, ``scan_in[n]`` to ``scan_out[n]``, shifted by
-``scan_clk`` with ``scan_en`` at 1. Chains 0 and 1 hold the top's own flops, with a
-lockup latch wherever a chain changes functional clock domain. Slice n holds chains
-2n+2 and 2n+3. The project's scan shift check counted 1,127 cells on each of chains 0
-and 1 and 2,095 on each of chains 2 to 9 (``make own-checks``,
-``build/checks/downhaul_rsw/scan_lengths.f``). The longest chain therefore takes 2,095
+``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` makes every clock
+mux of both levels pass ``scan_clk`` and bypasses the reset synchronizers.
+``scan_en`` selects the scan input of every scan flop and enables every clock gate,
+and reaches them through a buffer tree at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Cells each
+     - Contents
+     - Record
+   * - 0
+     - 1,127
+     - the top's flops, through the ``clk_adc`` domain, with two lockup latches
+     - ``runs/downhaul_rsw_place``
+   * - 1
+     - 1,127
+     - the top's flops, through the ``clk_ring`` domain, with two lockup latches
+     - ``runs/downhaul_rsw_place``
+   * - 2n+2, 2n+3
+     - 2,095
+     - slice ``u_slice<n>`` (n = 0 to 3), through its ``scan_in`` and ``scan_out`` pins
+     - ``runs/rsw_slice_place``
+
+A lockup latch stands wherever a top chain changes functional clock domain. The
+project's scan shift check on the signed-off layouts also found the longest chain
+at 2,095 cells (Downhaul-RSW README, Targets and results). That chain takes 2,095
 shift cycles, 83.8 us per load at 25 MHz. In the layout the chains are stitched, and
 each ``scan_out`` is driven from the last cell of its chain in functional mode too.
-Both modes hold ``scan_en`` by case analysis, so the block's constraints do not time
-its change between shift and capture.
 
-Skew schedule
+The top's shift-mode sign-off times the paths from the ``scan_in`` ports into the
+slices' ``scan_in`` pins and from the slices' ``scan_out`` pins to the ``scan_out``
+ports, through the ``scan_clk`` arcs of the slice's views. The top's ``scan_clk``
+tree to the four slice pins is balanced against the slices' own ``scan_clk``
+insertion in those views. Earlier builds used the insertion of ``clk_core`` in its
+place, which left the slices' registers about 0.13 ns early.
+
+Both modes hold ``scan_en`` by case analysis, so the block's constraints do not time
+its change between shift and capture, and no constraint times a capture cycle
+(``scan_mode`` at 1, ``scan_en`` at 0). The chip's test constraints must cover both.
+
+Clock offsets
 -------------
 
 Every clock is expected as a plain clock at its port, with no offset from the chip.
-The block schedules its own offsets inside, on the SRAM clock pins (the ring banks'
-``B_CLK`` on ``clk_core`` and ``A_CLK`` on ``clk_adc``, and the coefficient banks'
-``A_CLK`` in each slice). They need nothing from the integrator. The planned offsets
-are given in the Downhaul-RSW plan, Clocking, and the planned and routed latencies in
-the Downhaul-RSW skew schedule.
+The block schedules its own offsets inside, on SRAM clock pins, each counted from the
+mean arrival of the registers of its clock in the same level or slice copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - Clock
+     - Planned offset (ns)
+     - Reason
+   * - ``rsw_slice``, each copy
+     - ``u_coef.g_bank*.u_bank.u_sram/A_CLK``
+     - ``clk_core``
+     - -0.30
+     - coefficient read into S2
+   * - ``downhaul_rsw``
+     - ``u_bank_*.u_sram/B_CLK``
+     - ``clk_core``
+     - -0.40
+     - bank read to the capture register
+   * - ``downhaul_rsw``
+     - ``u_bank_*.u_sram/A_CLK``
+     - ``clk_adc``
+     - -0.50
+     - hold on the port A inputs
+
+Chip-level clock balancing must leave these offsets in place. It should treat each
+clock port of the block as one sink with the insertion of the top's views, and must
+not rebuild, resize or rebalance the block's own trees, for example by reading
+``downhaul_rsw.v`` flat into a clock-tree step. A flat timing run must propagate the
+clocks through the block's own trees, with no latency set on the block's pins. Each
+routed latency must stay within 150 ps of its planned latency. The planned and
+routed latencies of the handed-off layouts are in ``skew_schedule.rst`` in the top's
+hand-off folder, and those of the signed-off layouts in the Downhaul-RSW skew
+schedule.
 
 Every port budget counts from the mean clock arrival at the top's registers of the
 port's clock, so the chip must clock the registers at the other end of each link
-as if they lay on the block's own tree. The top's timing models give each clock pin
+as if they lay on the block's own tree. The top's timing views give each clock pin
 its insertion delay from the port to the registers as a clock-tree path, with the
-slices read through their own models, so that the chip's tree builder can balance
+slices read through their own views, so that the chip's tree builder can balance
 the block against its neighbours. At the smallest input slew of the tables they
-read as follows in the top's timing views.
+read as follows in the top's timing views. These figures were read from an earlier
+build of the top's views, which no run record holds.
 
 .. list-table::
    :header-rows: 1
@@ -290,79 +493,9 @@ read as follows in the top's timing views.
      - 0.582 to 0.601
      - 0.383 to 0.401
 
-The register arrivals measured on the flat layout, and the mean that the budgets
-count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
-
-Port timing budgets
--------------------
-
-The budgets below are those of ``constraints/downhaul_rsw.func.sdc`` and
-``constraints/downhaul_rsw.shift.sdc``. Each delay is the part of the cycle that
-lies outside the block, counted from the mean register arrival of its clock. The
-chip must fit its own launch or capture and its route into that part.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Mode
-     - Clock
-     - Input delay max, min (ns)
-     - Output delay max, min (ns)
-   * - ``adc_l1``, ``adc_l2``, ``adc_l5``, ``adc_e6``
-     - func
-     - ``clk_adc``
-     - 11.0, 0.0
-     -
-   * - ``poolN_ready``
-     - func
-     - ``clk_core``
-     - 5.53, 0.0
-     -
-   * - ``poolN_valid``, ``_ctx``, ``_epoch``, ``_i``, ``_q``
-     - func
-     - ``clk_core``
-     -
-     - 5.53, 0.0
-   * - ``reg_ring_in_data``, ``reg_ring_in_frame``
-     - func
-     - ``clk_ring``
-     - 16.0, 0.0
-     -
-   * - ``reg_ring_out_data``, ``reg_ring_out_frame``
-     - func
-     - ``clk_ring``
-     -
-     - 16.0, 0.0
-   * - ``scan_in``, ``scan_out``
-     - func
-     - ``clk_core``
-     - 2.0, 0.0
-     - 2.0, 0.0
-   * - every input but the clocks, ``scan_mode`` and ``scan_en``
-     - shift
-     - ``scan_clk``
-     - 20.0, 0.0
-     -
-   * - every output
-     - shift
-     - ``scan_clk``
-     -
-     - 20.0, 0.0
-
-The resets carry no input delay. Each is bounded from its port by one period of its
-own clock without clock latency (8.5106 ns for ``rst_core_n``, 24.4379 ns for
-``rst_adc_n`` and 40.0 ns for ``rst_ring_n``) and has no hold check.
-
-All inputs are driven by ``sg13g2_buf_4`` and all outputs load 20 fF in both modes,
-with a 5% derate on cell and net delays. A minimum delay of 0 ns means that an input
-must not change before the block's registers have taken the edge, and that the block
-holds each output until they have.
-
-The constraints take the reference of each budget from ``at_mean_arrival``, a
-procedure that they load with the sign-off command's SDC helper, so a chip timing run
-that reads them needs that helper too.
-The slice's own budgets are derived in the Downhaul-RSW physical flow, Port budgets.
+The top's views give no insertion for ``scan_clk``, since they model functional mode
+only. The register arrivals measured on the flat layout, and the mean that the
+budgets count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
 
 Register ring
 -------------
@@ -377,3 +510,20 @@ Register addresses count 32-bit registers. Bits [15:12] select the unit, 0 for t
 top's registers and 1 to 4 for slices 0 to 3. The top's ``ID`` register at 0x0000
 reads 0x52535701, which makes a simple first access on a new chip. The whole map is
 in the Downhaul-RSW interface, Registers.
+
+Known limits
+------------
+
+* The top's timing views model functional mode only, so a chip run on them cannot
+  time the block in shift mode. The top's shift-mode sign-off times the paths
+  through the slices' scan pins on the slice's views, and flat timing, the
+  project's own check, times shift mode across the whole hierarchy.
+* The slice's views carry both modes' arcs without a mode condition, so they are
+  correct only under the case analysis given under Clocks.
+* The top's power and drop count the slices only as their Liberty views state, and
+  the views hold no power.
+* The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass
+  in the slice (``runs/downhaul_rsw_signoff``, ``runs/rsw_slice_signoff``).
+* The top meets the control-logic mutant bar with 17 of 20, the slice with 20 of
+  20 (``runs/downhaul_rsw_signoff``, ``runs/rsw_slice_signoff``). The Downhaul-RSW
+  verification lists each survivor and why no test reaches it.

@@ -266,6 +266,7 @@ handoff: rsw_slice-views downhaul_rsw-views
 	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
 	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
 	$(call handoff_level,$(TOP),$(TOP_BUILD),$(HANDOFF_SCHEDULE),$(HANDOFF_SCHEDULE_ENTRY))
+	rm $(HANDOFF_SCHEDULE)
 
 # SIGN-OFF
 # Each level is built from its sources to GDS and judged by the sign-off command,
