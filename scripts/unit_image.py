@@ -52,7 +52,8 @@ UNITS = {
 }
 TIE_UNIT = "tie cells"
 UNATTRIBUTED = "unattributed"
-ANONYMOUS = re.compile(r"^_\d+_$")
+# Gates that synthesis names by number, and logic that timing repair remapped.
+ANONYMOUS = re.compile(r"^(_\d+_|remap\d+)$")
 UNDRAWN_MASTER = re.compile(r"^sg13g2_(fill|decap|antenna)")
 TIE_MASTER = re.compile(r"^sg13g2_tie(lo|hi)")
 
