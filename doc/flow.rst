@@ -384,9 +384,12 @@ which ``flow/downhaul_rsw/gds_unify.py`` folds into the kit's cells of the same 
 Top views
 ---------
 
-The top's abstract and timing views are written one corner a session, from the
-functional constraints alone without driving cells, and see the slices through the
-slice's view of the same corner (``make downhaul_rsw-views``). ``make handoff``
+The top's timing views are written as the slice's are: one corner and mode a
+session, from each mode's constraints without driving cells, and merged into one
+Liberty per corner by ``flow/lib/merge_views.py``. They see the slices through the
+slice's view of the same corner, and the abstract comes from the slow functional
+session (``make downhaul_rsw-views``). ``scripts/view_figures.py`` prints the
+abstract's pin spans and each clock pin's insertion from the views. ``make handoff``
 gathers both levels' files, writes the skew schedule again from the clock checks of
 the layouts handed off, and lists every file in ``MANIFEST.tsv`` with its SHA256
 sum, its source, and the make target and log that made it, under the commit of the

@@ -53,10 +53,10 @@ and the skew schedule is written from them into the top's folder.
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw-views`` (slow session)
+     - ``downhaul_rsw-views`` (slow functional session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
-     - timing view of one corner each, functional mode only
+     - timing view of one corner each, with the arcs of both modes
      - ``downhaul_rsw-views``
    * - ``downhaul_rsw.v``
      - top
@@ -107,7 +107,7 @@ loaded the fast view takes the slow clock-to-output and hides hold misses. Every
 view is written from the constraints without their ``set_driving_cell`` lines, so
 that no driving cell is counted into the arcs.
 
-For each corner the slice's view is written twice, in two sessions, once from the
+For each corner each level's view is written twice, in two sessions, once from the
 functional and once from the shift constraints. ``flow/lib/merge_views.py`` then
 merges the two into one Liberty per corner. It keeps the functional view's pins,
 adds the shift view's timing groups to them and marks ``scan_clk`` as a clock. Each
@@ -120,10 +120,15 @@ slice view therefore has:
 * the clock-tree insertion of both ``clk_core`` and ``scan_clk``.
 
 ``scan_mode`` and ``scan_en`` have no arcs, since both modes hold them by case
-analysis. The top's views are written from the functional constraints alone and see
-the slices through the slice view of the same corner. They carry arcs and
-clock-tree insertion of ``clk_core``, ``clk_adc`` and ``clk_ring`` only, and model
-nothing of shift mode.
+analysis. The top's views see the slices through the slice view of the same corner.
+Each top view has:
+
+* arcs of ``clk_core``, ``clk_adc`` and ``clk_ring`` in functional mode, on the ports
+  that the functional constraints time against each clock,
+* ``scan_clk`` arcs of scan shift: setup and hold on every input that the tester
+  drives (``scan_in``, the resets and the data inputs), and clock to output on
+  every output,
+* the clock-tree insertion of all four clocks.
 
 The views leave out the following:
 
@@ -145,9 +150,10 @@ Ports and budgets
 -----------------
 
 Pins are on the edges below. Positions along the west and east edges are y values,
-and those along the north and south edges are x values. The positions were read
-from an earlier build of the top's abstract, which no run record holds. The
-handed-off abstract is the reference.
+and those along the north and south edges are x values. They were printed by
+``scripts/view_figures.py`` from the abstract of the top's layout built at commit
+d9f3151, the layout that ``runs/downhaul_rsw_signoff`` records. The handed-off
+abstract is the reference.
 
 The budgets are those of ``constraints/downhaul_rsw.func.sdc``. Each delay is the
 part of the cycle that lies outside the block, counted from the mean register
@@ -166,13 +172,13 @@ into that part.
      - Output delay max, min (ns)
    * - west, Metal3
      - ``adc_l1``, ``adc_l2``, ``adc_l5``, ``adc_e6``, each at its band's bank channel
-     - 2,993 to 2,999, 2,136 to 2,142, 1,292 to 1,298, 448 to 454
+     - 2,992 to 2,998, 2,132 to 2,138, 1,280 to 1,286, 449 to 455
      - ``clk_adc``
      - 11.0, 0.0
      -
    * - west, Metal3
      - ``clk_adc``, ``rst_adc_n``
-     - 1,743.4, 1,735.9
+     - 1,734.2, 1,735.9
      -
      -
      -
@@ -191,7 +197,7 @@ into that part.
      -
    * - north, Metal4
      - ``reg_ring_in_data``, ``reg_ring_in_frame``
-     - 847 to 884, the whole north group
+     - 842 to 911, the whole north group
      - ``clk_ring``
      - 16.0, 0.0
      -
@@ -280,10 +286,11 @@ block's constraints set these values by case analysis at its ports, and chip-lev
 constraints must do the same in each mode (``scan_clk`` at 0 in functional mode, the
 three functional clocks at 0 in shift). The timer carries the held values through
 the top's buffer trees to the slices' ``clk_core`` and ``scan_clk`` pins. Because the
-slice's arcs carry no mode condition, a run with both clocks running at a slice pin
-would apply the arcs of both modes at once. This holds for every run that reads the
-slice's views, such as flat timing of the block or a chip run that reads
-``downhaul_rsw.v``.
+views' arcs carry no mode condition, a run with both kinds of clock running at a
+slice pin or at the block's ports would apply the arcs of both modes at once. This
+holds for every run that reads the views: a chip run that reads the top's views,
+and one that reads ``downhaul_rsw.v`` with the slice's views, such as flat timing of
+the block.
 
 Resets
 ------
@@ -470,8 +477,8 @@ as if they lay on the block's own tree. The top's timing views give each clock p
 its insertion delay from the port to the registers as a clock-tree path, with the
 slices read through their own views, so that the chip's tree builder can balance
 the block against its neighbours. At the smallest input slew of the tables they
-read as follows in the top's timing views. These figures were read from an earlier
-build of the top's views, which no run record holds.
+read as follows in the top's timing views of that layout, as printed by
+``scripts/view_figures.py``.
 
 .. list-table::
    :header-rows: 1
@@ -481,21 +488,24 @@ build of the top's views, which no run record holds.
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk_core``
-     - 2.594 to 3.184
-     - 1.667 to 2.030
-     - 1.151 to 1.375
+     - 1.998 to 2.471
+     - 1.281 to 1.587
+     - 0.878 to 1.079
    * - ``clk_adc``
-     - 0.953 to 1.495
-     - 0.604 to 0.950
-     - 0.404 to 0.645
+     - 0.863 to 1.365
+     - 0.547 to 0.873
+     - 0.366 to 0.591
    * - ``clk_ring``
-     - 0.919 to 0.948
-     - 0.582 to 0.601
-     - 0.383 to 0.401
+     - 0.874 to 0.917
+     - 0.550 to 0.577
+     - 0.360 to 0.378
+   * - ``scan_clk``
+     - 2.143 to 2.915
+     - 1.399 to 1.899
+     - 0.986 to 1.323
 
-The top's views give no insertion for ``scan_clk``, since they model functional mode
-only. The register arrivals measured on the flat layout, and the mean that the
-budgets count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
+The register arrivals measured on the flat layout, and the mean that the budgets
+count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
 
 Register ring
 -------------
@@ -514,12 +524,10 @@ in the Downhaul-RSW interface, Registers.
 Known limits
 ------------
 
-* The top's timing views model functional mode only, so a chip run on them cannot
-  time the block in shift mode. The top's shift-mode sign-off times the paths
-  through the slices' scan pins on the slice's views, and flat timing, the
-  project's own check, times shift mode across the whole hierarchy.
-* The slice's views carry both modes' arcs without a mode condition, so they are
+* Both levels' views carry both modes' arcs without a mode condition, so they are
   correct only under the case analysis given under Clocks.
+* No constraint times a capture cycle (``scan_mode`` at 1, ``scan_en`` at 0), and no
+  view carries its arcs.
 * The top's power and drop count the slices only as their Liberty views state, and
   the views hold no power.
 * The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass

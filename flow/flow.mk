@@ -211,13 +211,17 @@ downhaul_rsw-early: $(TOP_BUILD)/4_place.odb
 
 downhaul_rsw-ci: downhaul_rsw-place downhaul_rsw-early
 
-# The abstract comes from the slow session. The timing models see the slices
-# through the slice's view of their own corner.
+# The abstract comes from the slow functional session. The timing models see the
+# slices through the slice's view of their own corner, and each corner's two modes
+# are merged as the slice's are.
 $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/7_finish.odb $(SLICE_BUILD)/$(SLICE)_slow.lib \
-  $(wildcard $(SLICE_BUILD)/$(SLICE)_typ.lib) $(TOP_FLOW) flow/downhaul_rsw/views.tcl $(TOP_SDC) FORCE
+  $(wildcard $(SLICE_BUILD)/$(SLICE)_typ.lib $(SLICE_BUILD)/$(SLICE)_fast.lib) $(TOP_FLOW) flow/downhaul_rsw/views.tcl \
+  flow/lib/merge_views.py $(foreach mode,$(VIEW_MODES),constraints/$(TOP).$(mode).sdc) FORCE
 	$(content_stamp)
 $(TOP_BUILD)/$(TOP)_slow.lib: $(TOP_BUILD)/views.stamp
-	$(foreach corner,slow typ fast,$(call layout,flow/downhaul_rsw/views.tcl,$(TOP_BUILD)/logs/views_$(corner).log,$(TOP_LAYOUT) VIEW_CORNER=$(corner)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call layout,flow/downhaul_rsw/views.tcl,$(TOP_BUILD)/logs/views_$(mode)_$(corner).log,$(TOP_LAYOUT) VIEW_CORNER=$(corner) VIEW_MODE=$(mode)) &&) \
+	  python3 flow/lib/merge_views.py $(foreach mode,$(VIEW_MODES),$(TOP_BUILD)/views/$(TOP)_$(mode)_$(corner).lib) $(TOP_BUILD)/$(TOP)_$(corner).lib \
+	  > $(TOP_BUILD)/logs/views_merge_$(corner).log &&) true
 
 # Hand-off: GDS with the slices merged, abstract, timing views, final netlist and SPEF
 downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
@@ -231,9 +235,9 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
 handoff_views_log_rsw_slice = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
-handoff_views_log_downhaul_rsw = logs/views_$(1).log
+handoff_views_log_downhaul_rsw = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
 handoff_lef_target_rsw_slice = rsw_slice-finish, log $(SLICE_BUILD)/logs/7_finish.log
-handoff_lef_target_downhaul_rsw = downhaul_rsw-views, log $(TOP_BUILD)/logs/views_slow.log
+handoff_lef_target_downhaul_rsw = downhaul_rsw-views, log $(TOP_BUILD)/logs/views_func_slow.log
 
 # $(call handoff_level,LEVEL,LEVEL_BUILD[,EXTRA_FILES,EXTRA_ENTRIES])
 define handoff_level

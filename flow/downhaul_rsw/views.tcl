@@ -1,8 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 
 # DESIGN
-# One corner a session, the slice's timing view of that corner included.
+# One corner and mode a session, the slice's timing view of that corner included.
 set corner $env(VIEW_CORNER)
+set mode $env(VIEW_MODE)
 set slice_timing $slice_views/${slice_cell}_$corner.lib
 foreach file [list $slice_lef $slice_timing] {
   if {![file exists $file]} {
@@ -17,28 +18,26 @@ set_kit_rc
 read_spef [block_build]/7_finish.spef
 
 # CONSTRAINTS
-# The views are written from the constraints without their driving cells, which the
-# timing model would otherwise count into every arc at the chip level.
+# Each mode's view is written from that mode's constraints, and the two are merged
+# afterwards, so that the chip can time scan shift through the block. The driving
+# cells are left out, since the timing model would otherwise count them into every
+# arc at the chip level.
 file mkdir [block_build]/views
-set view_constraints {}
-foreach file $block_constraints {
-  set channel [open $file]
-  set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell}]
-  close $channel
-  set copy [block_build]/views/[file tail $file]
-  set channel [open $copy w]
-  puts $channel [join $lines \n]
-  close $channel
-  lappend view_constraints $copy
-}
+set channel [open constraints/$block_top.$mode.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell}]
+close $channel
+set view_constraints [block_build]/views/${block_top}.${mode}_$corner.sdc
+set channel [open $view_constraints w]
+puts $channel [join $lines \n]
+close $channel
 set ::clock_tree_built 1
 read_constraints $view_constraints
 set_propagated_clock [all_clocks]
 
 # ABSTRACT
 # The TopMetal2 straps are the top's supply pins. The abstract does not depend on
-# the corner, so only the slow session writes it.
-if {$corner eq "slow"} {
+# the corner or mode, so only the slow functional session writes it.
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers [block_build]/$block_top.lef
   set channel [open [block_build]/$block_top.lef]
   set abstract [read $channel]
@@ -52,4 +51,4 @@ if {$corner eq "slow"} {
 }
 
 # TIMING MODEL
-write_timing_model -library_name ${block_top}_$corner [block_build]/${block_top}_$corner.lib
+write_timing_model -library_name ${block_top}_$corner [block_build]/views/${block_top}_${mode}_$corner.lib
