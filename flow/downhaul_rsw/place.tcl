@@ -7,6 +7,15 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SLICE INPUT DIODES
+# The strips where the diodes beside the slice inputs go before routing are kept
+# free of cells until then.
+lassign [slice_input_diodes] diode_sites diode_strips
+foreach strip $diode_strips {
+  odb::dbBlockage_create [ord::get_db_block] {*}$strip
+}
+puts "slice inputs: [llength $diode_strips] rows kept free for [llength $diode_sites] diodes"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

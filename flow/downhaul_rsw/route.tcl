@@ -18,34 +18,57 @@ repair_timing -hold -hold_margin $hold_margin
 # SLICE ANTENNAS
 # The router cannot see the gates behind a slice's pins, nor the length of wire
 # inside a slice that reaches a gate of the top. A diode goes beside every slice
-# input and beside every gate that a slice output drives.
+# input, in the strip that placement kept free for it, and beside every gate that a
+# slice output drives. Stacked at the pins' own heights among placed cells, the
+# input diodes were spread up to 140 um along the slice's edge, too far to guard
+# the wire at the pin, and the legalizer moved some out of their free strips too,
+# so they are fixed where they go.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
 proc place_diode {net x y} {
   set name antenna_slice_$::diodes
   set diode [odb::dbInst_create $::block $::diode_master $name]
+  if {[dict exists $::row_orient $y]} {
+    $diode setOrient [dict get $::row_orient $y]
+  }
   $diode setLocation [expr {round($x)}] [expr {round($y)}]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
   incr ::diodes
+  return $diode
 }
 global_route -start_incremental
+lassign [slice_input_diodes] diode_sites diode_strips
+set kept 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $diode_strips} {
+    odb::dbBlockage_destroy $blockage
+    incr kept
+  }
+}
+if {$kept != [llength $diode_strips]} {
+  flow_fail "placement kept $kept of [llength $diode_strips] diode strips free"
+}
+set input_diodes {}
+foreach site $diode_sites {
+  lassign $site slice pin x y
+  set iterm [$slice findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set diode [place_diode $net $x $y]
+  $diode setPlacementStatus FIRM
+  lappend input_diodes [list $diode $iterm]
+}
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne $slice_cell} continue
-  set outline [$slice getBBox]
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set pin [$iterm getBBox]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {[$iterm isInputSignal]} {
-      if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
-        place_diode $net [expr {[$outline xMin] - [dbu $antenna_offset] - [$diode_master getWidth]}] $y
-      } else {
-        place_diode $net [expr {[$outline xMax] + [dbu $antenna_offset]}] $y
-      }
-      continue
-    }
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach load [$net getITerms] {
       if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
       set box [[$load getInst] getBBox]
@@ -53,8 +76,25 @@ foreach slice [$block getInsts] {
     }
   }
 }
-puts "antennas: $diodes diodes at the slices"
+puts "antennas: $diodes diodes at the slices, [llength $input_diodes] at their inputs"
 detailed_placement
+set farthest 0
+foreach entry $input_diodes {
+  lassign $entry diode iterm
+  if {[[$diode findITerm A] getNet] ne [$iterm getNet]} {
+    flow_fail "[$diode getName] no longer shares its net with [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set box [$diode getBBox]
+  set pin [$iterm getBBox]
+  set distance [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2
+    + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+set farthest [expr {double($farthest) / [dbu 1.0]}]
+puts [format "antennas: the farthest slice-input diode is %.1f um from its pin" $farthest]
+if {$farthest > $antenna_reach} {
+  flow_fail [format "a slice-input diode lies %.1f um from its pin, over %.1f um" $farthest $antenna_reach]
+}
 global_route -end_incremental
 
 # ANTENNA REPAIR

@@ -59,7 +59,7 @@ set bank_strap_offset 4.0
 set place_density 0.55
 set slice_buffer sg13g2_buf_8
 set slice_fanout_limit 2         ;# slice outputs with this many loads or more get a buffer
-set slice_buffer_offset 14.0     ;# west of the slice edge, clear of its halo
+set slice_buffer_offset 26.0     ;# west of the slice edge, clear of its halo and input diodes
 
 # CLOCK TREE
 set clock_cluster 8              ;# the kit's fanout limit binds the tree's leaves too
@@ -86,6 +86,8 @@ set shift_hold_margin 0.05
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_offset 12.0          ;# diodes at slice inputs sit this far outside the slice
+set antenna_reach 30.0           ;# and no farther from their pins than this after legalizing
+set slice_clock_pins {clk_core scan_clk}
 set antenna_margin 20            ;# percent below the kit's ratio that repair aims for
 set slew_margin 20               ;# percent, for sign-off's maximum RC
 set cap_margin 15
@@ -93,6 +95,61 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 proc dbu {value} {
   expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# SLICE INPUT DIODES
+# Each slice input gets a diode antenna_offset outside the slice, in the row of its
+# pin. The pins stand closer than a row's height, so one row's diodes go side by
+# side, outwards from the slice. Returns {slice pin x y} for each diode's lower
+# left corner, and the strip of each row that the diodes fill as {x0 y0 x1 y1}.
+proc slice_input_diodes {} {
+  set block [ord::get_db_block]
+  set width [[[ord::get_db] findMaster $::antenna_cell] getWidth]
+  set first_row [lindex [$block getRows] 0]
+  set row_height [[$first_row getSite] getHeight]
+  set site_width [[$first_row getSite] getWidth]
+  set core [$block getCoreArea]
+  set diodes {}
+  set strips [dict create]
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne $::slice_cell} continue
+    set outline [$slice getBBox]
+    foreach iterm [$slice getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin in $::slice_clock_pins} continue
+      set box [$iterm getBBox]
+      set y [expr {[$core yMin] + (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height * $row_height}]
+      set west [expr {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]}]
+      set key [$slice getName],$west,$y
+      set column [expr {[dict exists $strips $key] ? [dict get $strips $key] : 0}]
+      dict set strips $key [expr {$column + 1}]
+      if {$west} {
+        set edge [expr {[$outline xMin] - [dbu $::antenna_offset]}]
+        set edge [expr {[$core xMin] + ($edge - [$core xMin]) / $site_width * $site_width}]
+        set x [expr {$edge - ($column + 1) * $width}]
+      } else {
+        set edge [expr {[$outline xMax] + [dbu $::antenna_offset]}]
+        set edge [expr {[$core xMin] + ($edge - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+        set x [expr {$edge + $column * $width}]
+      }
+      lappend diodes [list $slice $pin $x $y]
+    }
+  }
+  set boxes {}
+  foreach {key count} $strips {
+    lassign [split $key ,] name west y
+    set outline [[$block findInst $name] getBBox]
+    if {$west} {
+      set edge [expr {[$outline xMin] - [dbu $::antenna_offset]}]
+      set edge [expr {[$core xMin] + ($edge - [$core xMin]) / $site_width * $site_width}]
+      lappend boxes [list [expr {$edge - $count * $width}] $y $edge [expr {$y + $row_height}]]
+    } else {
+      set edge [expr {[$outline xMax] + [dbu $::antenna_offset]}]
+      set edge [expr {[$core xMin] + ($edge - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+      lappend boxes [list $edge $y [expr {$edge + $count * $width}] [expr {$y + $row_height}]]
+    }
+  }
+  return [list $diodes $boxes]
 }
 
 # The slice abstract goes in behind the kit, and its Liberty views on both
