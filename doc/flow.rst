@@ -374,11 +374,19 @@ path through those pins beside its own figures.
 Slice boundary
 --------------
 
-A slice output with two or more loads gets a ``sg13g2_buf_8`` 14 um west of the
+A slice output with two or more loads gets a ``sg13g2_buf_8`` 26 um west of the
 slice's edge before the repair. The slice abstract gives gate areas for only 151 of
-its 233 pins and the router cannot see the wire inside the slice, so a ``sg13g2_antennanp`` goes 12 um outside the slice
-beside each slice input and beside each gate that a slice output drives, before the
-detailed route. The merged GDS holds the slice's own copies of the kit's cells,
+its 233 pins and the router cannot see the wire inside the slice, so a
+``sg13g2_antennanp`` goes beside each slice input and beside each gate that a slice
+output drives, before the detailed route. The slice's input pins stand 0.84 um apart,
+closer than a row's height, so the diodes of one row's inputs go side by side
+outwards from a point 12 um outside the slice. Placement keeps those strips free
+with placement blockages, and the route stage removes the blockages and fixes the
+diodes there. Without the strips, legalizing spread the diodes up to 150 um along
+the edge of ``u_slice0``, and sign-off's antenna check found one input at a ratio of
+206.45 against 200 (``runs/downhaul_rsw_signoff``). The route stage fails if an input's
+diode lies over 30 um from its pin; on the signed-off layout the farthest is 20.7 um.
+The merged GDS holds the slice's own copies of the kit's cells,
 which ``flow/downhaul_rsw/gds_unify.py`` folds into the kit's cells of the same name.
 
 Top views

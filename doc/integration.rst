@@ -19,9 +19,9 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The recorded sign-offs (commit 726fa8e) judged the
-layouts before the slice's views gained their shift-mode arcs and before the top's
-``scan_clk`` tree to the slices was balanced against those views.
+run record they come from. The recorded sign-offs (``runs/rsw_slice_signoff``,
+``runs/downhaul_rsw_signoff``) judged the layouts of commit 91232c8, from which the
+handed-off files are built.
 
 Hand-off views
 --------------
@@ -152,7 +152,7 @@ Ports and budgets
 Pins are on the edges below. Positions along the west and east edges are y values,
 and those along the north and south edges are x values. They were printed by
 ``scripts/view_figures.py`` from the abstract of the top's layout built at commit
-d9f3151, the layout that ``runs/downhaul_rsw_signoff`` records. The handed-off
+91232c8, the layout that ``runs/downhaul_rsw_signoff`` records. The handed-off
 abstract is the reference.
 
 The budgets are those of ``constraints/downhaul_rsw.func.sdc``. Each delay is the
@@ -370,7 +370,7 @@ the drop on the workload run as follows.
      - ``runs/rsw_slice_signoff``
    * - ``downhaul_rsw``
      - 1.5% (18 mV)
-     - 0.97 mV (0.081%)
+     - 0.93 mV (0.078%)
      - ``runs/downhaul_rsw_signoff``
 
 The top's figure counts the slices only as their Liberty views state, so it is an
@@ -378,7 +378,7 @@ estimate. Any drop in the chip's grid ahead of the TopMetal2 straps is outside t
 block's 3% and must be budgeted by the chip.
 
 Power on the workload at the slow corner is 15.93 mW for the slice, measured in its
-own run, and 78.56 mW for the top with the slices as their views state, an estimate
+own run, and 78.05 mW for the top with the slices as their views state, an estimate
 (``runs/signoff.csv``, figure ``power_mw``, from the recorded sign-offs
 ``runs/rsw_slice_signoff`` and ``runs/downhaul_rsw_signoff``). The slice's record
 notes that its power and drop come from the workload on the final netlist without
@@ -488,21 +488,21 @@ read as follows in the top's timing views of that layout, as printed by
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk_core``
-     - 1.998 to 2.471
-     - 1.281 to 1.587
-     - 0.878 to 1.079
+     - 2.254 to 2.834
+     - 1.440 to 1.807
+     - 0.988 to 1.221
    * - ``clk_adc``
-     - 0.863 to 1.365
-     - 0.547 to 0.873
-     - 0.366 to 0.591
+     - 0.832 to 1.343
+     - 0.527 to 0.856
+     - 0.351 to 0.573
    * - ``clk_ring``
-     - 0.874 to 0.917
-     - 0.550 to 0.577
-     - 0.360 to 0.378
+     - 0.767 to 0.786
+     - 0.487 to 0.498
+     - 0.324 to 0.331
    * - ``scan_clk``
-     - 2.143 to 2.915
-     - 1.399 to 1.899
-     - 0.986 to 1.323
+     - 1.715 to 3.002
+     - 1.228 to 2.080
+     - 0.942 to 1.543
 
 The register arrivals measured on the flat layout, and the mean that the budgets
 count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
@@ -528,10 +528,15 @@ Known limits
   correct only under the case analysis given under Clocks.
 * No constraint times a capture cycle (``scan_mode`` at 1, ``scan_en`` at 0), and no
   view carries its arcs.
+* Shift-mode hold at the fast corner has the least margin: +0.016 ns at the top's
+  sign-off, on the paths from the slices' ``fetch_req_*`` outputs into the request
+  queues, and +0.039 ns flat (``runs/downhaul_rsw_signoff``). A chip run that adds
+  skew between ``scan_clk`` at the block's port and the tester's data should keep
+  this in mind.
 * The top's power and drop count the slices only as their Liberty views state, and
   the views hold no power.
 * The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass
   in the slice (``runs/downhaul_rsw_signoff``, ``runs/rsw_slice_signoff``).
-* The top meets the control-logic mutant bar with 17 of 20, the slice with 20 of
+* The top meets the control-logic mutant bar with 18 of 20, the slice with 20 of
   20 (``runs/downhaul_rsw_signoff``, ``runs/rsw_slice_signoff``). The Downhaul-RSW
   verification lists each survivor and why no test reaches it.

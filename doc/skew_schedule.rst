@@ -34,58 +34,58 @@ Reference arrivals
      - ``clk_core``
      - all
      - 18630
-     - 3.098
-     - 3.403
-     - 3.265
+     - 2.759
+     - 3.043
+     - 2.934
    * - downhaul_rsw
      - ``clk_core``
      - top
      - 1870
-     - 3.098
-     - 3.334
-     - 3.211
+     - 2.759
+     - 2.978
+     - 2.863
    * - downhaul_rsw
      - ``clk_core``
      - u_slice0
      - 4190
-     - 3.245
-     - 3.403
-     - 3.335
+     - 2.885
+     - 3.043
+     - 2.975
    * - downhaul_rsw
      - ``clk_core``
      - u_slice1
      - 4190
-     - 3.187
-     - 3.344
-     - 3.276
+     - 2.840
+     - 2.998
+     - 2.930
    * - downhaul_rsw
      - ``clk_core``
      - u_slice2
      - 4190
-     - 3.138
-     - 3.296
-     - 3.228
+     - 2.838
+     - 2.996
+     - 2.928
    * - downhaul_rsw
      - ``clk_core``
      - u_slice3
      - 4190
-     - 3.155
-     - 3.312
-     - 3.244
+     - 2.848
+     - 3.005
+     - 2.937
    * - downhaul_rsw
      - ``clk_adc``
      - all
      - 259
-     - 1.476
-     - 1.637
-     - 1.543
+     - 1.295
+     - 1.469
+     - 1.383
    * - downhaul_rsw
      - ``clk_ring``
      - all
      - 129
-     - 1.020
-     - 1.052
-     - 1.037
+     - 0.856
+     - 0.876
+     - 0.866
 
 Offsets
 -------
@@ -124,9 +124,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/B_CLK``
      - 8
      - -0.40
-     - 2.811
-     - 2.791 (2.785 to 2.796)
-     - -0.026
+     - 2.463
+     - 2.439 (2.434 to 2.443)
+     - -0.030
      - yes
      - bank read to the capture register
    * - downhaul_rsw
@@ -134,9 +134,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/A_CLK``
      - 8
      - -0.50
-     - 1.043
-     - 1.079 (1.076 to 1.085)
-     - +0.042
+     - 0.883
+     - 0.935 (0.933 to 0.938)
+     - +0.055
      - yes
      - hold on the port A inputs
    * - downhaul_rsw
@@ -144,8 +144,8 @@ within 150 ps.
      - ``u_slice*/u_coef.g_bank*.u_bank.u_sram/A_CLK``
      - 8
      - -0.30
-     - 2.971
-     - 2.998 (2.953 to 3.064)
+     - 2.642
+     - 2.669 (2.652 to 2.703)
      - +0.029
      - yes
      - coefficient read into S2

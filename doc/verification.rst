@@ -452,6 +452,10 @@ control logic.
      - 28 of 30
      - 18 of 20
      - ``build/signoff/cm-top-3``
+   * - ``downhaul_rsw``, recorded sign-off (``runs/downhaul_rsw_signoff``)
+     - 28 of 30
+     - 18 of 20
+     - ``build/signoff/downhaul_rsw``
    * - ``rsw_slice``, first run
      - 24 of 30
      - 20 of 20
@@ -460,6 +464,10 @@ control logic.
      - 28 of 30
      - 20 of 20
      - ``build/signoff/edge-cm-slice``
+   * - ``rsw_slice``, recorded sign-off (``runs/rsw_slice_signoff``)
+     - 28 of 30
+     - 20 of 20
+     - ``build/signoff/rsw_slice``
 
 Control mutant 99 of the top was proved to change no output in the second run. In
 the later runs its proof ran out of time on a larger cone and it stands as a

@@ -141,5 +141,38 @@ Runs
      - 0
      - 282,830 um2 of cells, 74%
 
+   * - ``downhaul_rsw_scan_views`` (two-mode slice views, commit d9f3151)
+     - finish, GDS, sign-off timing checks
+     - +0.485 ns (slow)
+     - 0
+     - +0.081 ns (shift, fast); flat +0.091 ns
+     - 
+     - 0
+     - 276,186 um2 of cells
+   * - ``rsw_slice_signoff`` (recorded, outline goals, work tree at 5439c81)
+     - SIGNOFF PASS
+     - +0.486 ns
+     - 0
+     - +0.110 ns (shift, fast)
+     - 0
+     - 0
+     - 457,441 um2 of cells, 57.7%
+   * - ``downhaul_rsw_signoff`` (outline goals, work tree at 5439c81)
+     - sign-off, stopped after the antenna check failed (ratio 206.45 at a slice input)
+     - met
+     - 0
+     - met
+     - 
+     - 
+     - 
+   * - ``downhaul_rsw_signoff`` (recorded, slice-input diode strips, commit 91232c8)
+     - SIGNOFF PASS
+     - +0.274 ns
+     - 0
+     - +0.016 ns (shift, fast); flat +0.039 ns
+     - 291 edges over adjusted capacity, none over physical
+     - 0
+     - 284,244 um2 of cells, 74%
+
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

@@ -154,3 +154,107 @@ the slice's own run measures its power on the same workload. The kit's extra DRC
 rules were not run at the top (over 10,000 cells). Flat timing across the
 hierarchy, which sign-off does not judge, is the project's own check and passed in
 both modes at slow and fast (``runs/downhaul_rsw_scan_clock``).
+
+Sign-off with the outline goals and the two-mode slice views
+------------------------------------------------------------
+
+The top was rebuilt on the slice's two-mode views (``runs/downhaul_rsw_scan_views``)
+and judged by ``make signoff`` in a work tree at commit 5439c81, after the slice's
+own run had passed. The run was stopped after the checks below; all of them passed
+but the antenna check (lock, size, design, structure, crossings, placement, equiv,
+grid, parasitics, electrical and slack passed):
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 59 s
+           fail nets: 1 nets break an antenna rule: u_pointer_route0.band_wptr_value[8]
+           on Metal4 at u_slice0/band_wptr_value[8] (ratio 206.45, at most 200.00)
+
+The layout flow's own check read 181 on the same pin. The diode beside that slice
+input stood 90 um south of the pin: the route stage put each slice-input diode at
+its pin's height, but the pins stand 0.84 um apart, and legalizing spread the diodes
+of one slice's edge up to 150 um. 85 of the 588 slice-input diodes lay over 30 um
+from their pins. The fix: placement keeps a strip free in each row beside the
+slice's input pins, wide enough for that row's diodes side by side, and the route
+stage places the diodes there and fixes them. The farthest diode now lies 20.7 um
+from its pin, and the route stage fails over 30 um. The slice outputs' buffers moved
+from 14 to 26 um west of the slice, clear of the strips. Sign-off's antenna check
+then passed (``--only antenna``).
+
+The rebuilt layout (commit 91232c8) was judged by ``make signoff-downhaul_rsw`` and
+the project's own checks (``make own-checks``), which all passed. The run recorded
+its figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 137 s
+   PASS  slack        48 of 48 items passed, 96 s
+   PASS  bench        18 of 18 items passed, 232 s
+   PASS  gatesim      24 of 24 items passed, 355 s
+   PASS  lvs          11 of 11 items passed, 381 s
+   PASS  drc          3 of 3 items passed, 382 s
+   PASS  mutants      2 of 2 items passed, 569 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS downhaul_rsw: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Slack at sign-off's extraction, worst over all paths, in ns, against the recorded
+sign-off of commit 726fa8e above:
+
+====== ======================== ================= ================= =================
+Mode   Check                    Slow              Typical           Fast
+====== ======================== ================= ================= =================
+func   setup                    +0.274 (+0.247)   +1.331 (+1.345)   +1.823 (+1.811)
+func   hold                     +0.338 (+0.348)   +0.216 (+0.217)   +0.122 (+0.115)
+shift  setup                    +9.270 (+13.053)  +12.701 (+15.446) +14.742 (+16.625)
+shift  hold                     +0.338 (+0.348)   +0.216 (+0.217)   +0.016 (+0.113)
+====== ======================== ================= ================= =================
+
+Shift mode now times the paths through the slices' scan pins and their ``scan_clk``
+arcs, which the earlier views left out. Its worst hold, +0.016 ns, is on the paths
+from ``u_slice2``'s ``fetch_req_urgency`` and ``fetch_req_tag`` outputs, launched by
+``scan_clk`` through the slice's view, into the request queues. The layout flow's
+shift-mode hold repair aims at +0.05 ns. A trial with a repair margin of 0.08 ns
+made it +0.004 ns and setup at the slow corner +0.197 ns, so it was not kept; the
+difference between the flow's estimate and sign-off on these paths was not settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Goals: die area, workload samples per 1000 cycles
+     - 7.6465e+06 um2 (at most 7.65e+06), 1000 (at least 1000)
+   * - Cells over all levels (``all_levels_cells``)
+     - 83,806
+   * - Synthesized and placed cells at the top
+     - 10,380 and 17,741
+   * - Mutants caught, all and control logic
+     - 28 of 30, 18 of 20 (survivors 4, 11, 90 and 99)
+   * - Power on the workload, slow corner
+     - 78.05 mW, of which 64.75 mW in the ring banks and slices as macros
+   * - Static IR drop at the top
+     - 0.93 mV (0.078%)
+   * - Cell area, utilization with macros
+     - 284,244 um2, 74.1%
+
+The project's own checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, worst setup / hold (ns)
+     - func slow +0.378 / +0.318, func fast +1.750 / +0.127, shift slow +9.844 /
+       +0.318, shift fast +15.084 / +0.039
+   * - ``clk_core`` through the hierarchy
+     - insertion 3.043 ns (limit 5.1), skew 0.283 ns (limit 0.8)
+   * - ``clk_adc``, ``clk_ring``
+     - insertion 1.469 and 0.876 ns, skew 0.174 and 0.020 ns
+   * - Hold buffers at the top
+     - 1,330 cells, 16,417 um2, 5.78% of cell area (limit 10%)
+   * - Skew schedule, worst difference from plan
+     - +0.055 ns on the ring banks' ``A_CLK`` (limit 0.150)
+   * - Scan shift
+     - 10 chains, longest 2,095 cells, 960 bits compared, 0 wrong

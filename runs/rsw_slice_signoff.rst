@@ -196,3 +196,28 @@ Both bench misses listed above were closed by the testbench rework, and the
 gate-level failure by arming the checks after a reset. The power and drop figures
 are from the workload on the final netlist without cell delays, so glitch power is
 left out.
+
+Sign-off with the outline goals
+-------------------------------
+
+The locked limits gained a goal on die area, and the slice's timing views gained the
+``scan_clk`` arcs of shift mode. The slice's netlist and layout were unchanged. The
+same layout was judged by ``make signoff`` in a work tree at commit 5439c81, and the
+run recorded the same figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 28 s
+   PASS  slack        42 of 42 items passed, 296 s
+   PASS  bench        16 of 16 items passed, 397 s
+   PASS  lvs          10 of 10 items passed, 448 s
+   PASS  gatesim      24 of 24 items passed, 575 s
+   PASS  mutants      2 of 2 items passed, 651 s
+   PASS  drc          3 of 3 items passed, 942 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS rsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals read ``die_area_um2`` 9.9927e+05 (at most 1e+06) and
+``bench_slice_samples_per_kcycle`` 1000 (at least 1000). Mutants: survivors 7 and 22
+(all modules), 28 of 30 and 20 of 20 caught.
