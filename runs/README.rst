@@ -174,5 +174,14 @@ Runs
      - 0
      - 284,244 um2 of cells, 74%
 
+   * - ``release`` (clean clone of c142fb6, ``--release`` at both levels)
+     - SIGNOFF PASS at both levels
+     - +0.274 ns (top), +0.486 ns (slice)
+     - 0
+     - +0.016 ns (top), +0.110 ns (slice)
+     - 
+     - 0
+     - as recorded above
+
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

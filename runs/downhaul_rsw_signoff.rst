@@ -258,3 +258,16 @@ The project's own checks on the same layouts:
      - +0.055 ns on the ring banks' ``A_CLK`` (limit 0.150)
    * - Scan shift
      - 10 chains, longest 2,095 cells, 960 bits compared, 0 wrong
+
+A stricter antenna probe
+------------------------
+
+Sign-off's antenna check reads the slice as its abstract. As a probe of the real
+geometry, the kit's KLayout antenna deck was run on the top's merged GDS of commit
+91232c8 (``build/downhaul_rsw/7_finish.gds``, slices included) in a stricter
+form: a run-time copy of the deck, edited so that a net's gates count as protected
+only by a diode of over 0.16 um2, and not by a driver that the stock deck credits
+even where only a higher metal joins it. It reported no violation in any category,
+in 13 minutes (``klayout -b``, one thread). The same probe on the layout before the diode strips also
+reported none. The probe is not part of ``make signoff``, and the edited deck is
+not kept in the project.

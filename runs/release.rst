@@ -1,0 +1,86 @@
+Release 1.0
+===========
+
+Release 1.0 is commit c142fb6. Every run below started from a clean clone of that
+commit with an empty ``build/``.
+
+Clean-clone sign-off
+--------------------
+
+``make signoff`` built both levels from their sources to GDS, ran ``signoff run
+--record`` on each, slice first, and then the project's own checks. It passed in
+1,692 s (28.2 minutes, on this machine's 15 cores, with ``signoff run -j 8``).
+
+.. code-block:: text
+
+   SIGNOFF PASS rsw_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS downhaul_rsw: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   own checks passed
+   signoff passed at every level
+
+The clone stood outside the project's usual folder, where the locked limits that
+``lock`` compares against cannot be found, so ``lock`` was not applicable in this
+run; it passed in the release runs below. ``git status`` was empty afterwards: the
+figures that the run wrote to ``runs/signoff.csv`` equal the committed ones, which
+the README's table gives. Both levels' final DEF and netlists equal, byte for byte,
+those of the work tree whose runs the README cites, and the own checks printed the
+same figures (flat timing, clock insertion and skew, hold buffers, scan shift).
+
+Release runs
+------------
+
+``signoff run --release`` on each level, in the same clone after ``make signoff``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 76 s
+   PASS  drc          3 of 3 items passed, 319 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        48 of 48 items passed, 64 s
+   PASS  drc          3 of 3 items passed, 466 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          11 of 11 items passed, 474 s
+   PASS  mutants      2 of 2 items passed, 480 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS downhaul_rsw: 31 passed; not applicable: frozen, rebuilt, faults
+
+The slice's run took 323 s and the top's 486 s. ``signoff/pending`` is empty, so
+nothing was open. The record check compared each level's main figures with
+``runs/signoff.csv`` and found them within its tolerance.
+
+Hand-off
+--------
+
+``make handoff`` in the same clone took 17 s, since every input was up to date, and
+wrote ``build/handoff/rsw_slice`` (10 files and ``SHA256SUMS``, ``MANIFEST.tsv``) and
+``build/handoff/downhaul_rsw`` (10 files, with ``skew_schedule.rst``). ``git
+status`` was empty afterwards. The manifests name commit
+c142fb608bdc367375153713a3bd1121ceb1fe2e with no uncommitted change. The top's
+files:
+
+.. code-block:: text
+
+   1ad1fd40e5d2dd1f  downhaul_rsw.gds
+   6e5155005af70aab  downhaul_rsw.lef
+   f4b2bd07e1818162  downhaul_rsw_slow.lib
+   022d9bf30fb0be72  downhaul_rsw_typ.lib
+   3c5a158284889450  downhaul_rsw_fast.lib
+   201e9b9d1a83035c  downhaul_rsw.v
+   a26b273d47e80dc8  downhaul_rsw.spef
+   4d32e73049dcf254  downhaul_rsw.func.sdc
+   fb5f0b779e42f108  downhaul_rsw.shift.sdc
+   5a01aa63d60943ad  skew_schedule.rst
+
+(the first 16 hex digits of each sha256). The handed-off ``skew_schedule.rst`` holds
+the same tables as ``doc/skew_schedule.rst``, and the handed-off timing views and
+abstract equal those from which the integration notes' figures were printed.
