@@ -164,8 +164,7 @@ report_timing_summary 5_clock
 # from the port buffer through repeaters: a root midway between the pins, a buffer
 # midway within each pair and a driver beside each pin. It goes in behind the
 # repair, which rebuilds buffers on nets that are constant in functional mode. It is
-# balanced against the top's registers in the route stage, because the estimate
-# here puts the port buffer's net to the top's clock muxes about 1.5 ns late.
+# balanced against the top's registers in the route stage, on the routed wires.
 set scan_pins [lmap slice [slice_names] { [$block findInst $slice] findITerm $scan_clock }]
 set trunk [[lindex $scan_pins 0] getNet]
 foreach pin $scan_pins {
@@ -204,6 +203,32 @@ foreach pair {{0 1} {2 3}} {
     $pin connect [[$driver findITerm X] getNet]
   }
 }
+
+# TOP SCAN CLOCK FEEDS
+# The port buffer's net also reaches the scan inputs of the clock muxes, up to
+# 3.3 mm away. Left as one long wire, its delay read 0.64 ns here and 0.93 ns at
+# sign-off's fast corner, and shift-mode hold from the slices into the request
+# queues came out 0.25 ns thinner at sign-off than the repair saw. Each of those
+# loads gets a chain of repeaters of its own from the port buffer.
+set feeds 0
+foreach load [$trunk getITerms] {
+  if {[$load isOutputSignal] || [[$load getInst] getName] eq "scan_clk_feed_1"} continue
+  lassign [[$load getInst] getLocation] load_x load_y
+  set count [expr {int(ceil((abs($load_x - $source_x) + abs($load_y - $source_y)) / double([dbu $scan_feed_spacing]))) - 1}]
+  if {$count < 1} continue
+  set feed $trunk
+  set name [string map {. _ [ _ ] _} [[$load getInst] getName]]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set repeater [clock_buffer $scan_branch_buffer scan_clk_feed_${name}_$index \
+      [list [expr {round($source_x + $fraction * ($load_x - $source_x))}] [expr {round($source_y + $fraction * ($load_y - $source_y))}]] $feed]
+    set feed [[$repeater findITerm X] getNet]
+    incr feeds
+  }
+  $load disconnect
+  $load connect $feed
+}
+puts "clock: $feeds repeaters from the scan_clk port buffer to the clock muxes"
 detailed_placement
 global_connect
 check_placement -verbose
