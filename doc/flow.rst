@@ -361,7 +361,15 @@ corner on the pool outputs. After the clock stage's repair, which would rebuild
 buffers on nets that are constant in functional mode, the slices' pins get a tree of
 their own: repeaters every 400 um from the port buffer, a ``sg13g2_buf_16`` root
 midway between the pins, one per pair of slices, and a ``sg13g2_buf_8`` beside each
-pin. The routing stage then balances it on the extracted wires against the mean
+pin. The same port buffer's net also reached the scan inputs of the three clock
+muxes, up to 3.3 mm away, with no buffer. Its wire delay read 0.64 ns in the flow's
+estimate and 0.93 ns at sign-off's fast corner, so the top's registers were clocked
+later at sign-off than the repair saw, and shift-mode hold from the slices'
+``fetch_req_*`` outputs into the request queues read +0.016 ns at sign-off where the
+flow had +0.265 ns. Each of those loads now gets its own chain of repeaters every
+400 um from the port buffer (17 ``sg13g2_buf_16`` in all), and the same hold reads
++0.130 ns at sign-off (``runs/downhaul_rsw_signoff``). The routing stage then
+balances the slices' tree on the extracted wires against the mean
 arrival of the top's ``scan_clk`` registers, with delay buffers in front of the root
 when the slices come early, or beside each of the top's clock muxes when they come
 late. ``7_finish.scan_schedule.txt`` gives the result. A slice's registers lie behind

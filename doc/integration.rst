@@ -20,8 +20,8 @@ built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
 run record they come from. The recorded sign-offs (``runs/rsw_slice_signoff``,
-``runs/downhaul_rsw_signoff``) judged the layouts of commit 91232c8, from which the
-handed-off files are built.
+``runs/downhaul_rsw_signoff``) judged the slice's layout of commit 91232c8 and the
+top's of commit 3cfac48, from which the handed-off files are built.
 
 Hand-off views
 --------------
@@ -152,7 +152,7 @@ Ports and budgets
 Pins are on the edges below. Positions along the west and east edges are y values,
 and those along the north and south edges are x values. They were printed by
 ``scripts/view_figures.py`` from the abstract of the top's layout built at commit
-91232c8, the layout that ``runs/downhaul_rsw_signoff`` records. The handed-off
+3cfac48, the layout that ``runs/downhaul_rsw_signoff`` records. The handed-off
 abstract is the reference.
 
 The budgets are those of ``constraints/downhaul_rsw.func.sdc``. Each delay is the
@@ -488,21 +488,21 @@ read as follows in the top's timing views of that layout, as printed by
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk_core``
-     - 2.254 to 2.834
-     - 1.440 to 1.807
-     - 0.988 to 1.221
+     - 2.248 to 2.834
+     - 1.438 to 1.811
+     - 0.988 to 1.227
    * - ``clk_adc``
-     - 0.832 to 1.343
-     - 0.527 to 0.856
-     - 0.351 to 0.573
+     - 0.840 to 1.341
+     - 0.531 to 0.855
+     - 0.354 to 0.572
    * - ``clk_ring``
-     - 0.767 to 0.786
-     - 0.487 to 0.498
-     - 0.324 to 0.331
+     - 0.765 to 0.785
+     - 0.486 to 0.498
+     - 0.323 to 0.329
    * - ``scan_clk``
-     - 1.715 to 3.002
-     - 1.228 to 2.080
-     - 0.942 to 1.543
+     - 1.462 to 2.813
+     - 0.936 to 1.807
+     - 0.643 to 1.235
 
 The register arrivals measured on the flat layout, and the mean that the budgets
 count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
@@ -528,11 +528,6 @@ Known limits
   correct only under the case analysis given under Clocks.
 * No constraint times a capture cycle (``scan_mode`` at 1, ``scan_en`` at 0), and no
   view carries its arcs.
-* Shift-mode hold at the fast corner has the least margin: +0.016 ns at the top's
-  sign-off, on the paths from the slices' ``fetch_req_*`` outputs into the request
-  queues, and +0.039 ns flat (``runs/downhaul_rsw_signoff``). A chip run that adds
-  skew between ``scan_clk`` at the block's port and the tester's data should keep
-  this in mind.
 * The top's power and drop count the slices only as their Liberty views state, and
   the views hold no power.
 * The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass

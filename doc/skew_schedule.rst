@@ -34,16 +34,16 @@ Reference arrivals
      - ``clk_core``
      - all
      - 18630
-     - 2.759
+     - 2.755
      - 3.043
-     - 2.934
+     - 2.933
    * - downhaul_rsw
      - ``clk_core``
      - top
      - 1870
-     - 2.759
-     - 2.978
-     - 2.863
+     - 2.755
+     - 2.986
+     - 2.867
    * - downhaul_rsw
      - ``clk_core``
      - u_slice0
@@ -55,37 +55,37 @@ Reference arrivals
      - ``clk_core``
      - u_slice1
      - 4190
-     - 2.840
-     - 2.998
-     - 2.930
+     - 2.838
+     - 2.995
+     - 2.927
    * - downhaul_rsw
      - ``clk_core``
      - u_slice2
      - 4190
-     - 2.838
+     - 2.839
      - 2.996
      - 2.928
    * - downhaul_rsw
      - ``clk_core``
      - u_slice3
      - 4190
-     - 2.848
-     - 3.005
-     - 2.937
+     - 2.840
+     - 2.998
+     - 2.929
    * - downhaul_rsw
      - ``clk_adc``
      - all
      - 259
-     - 1.295
-     - 1.469
-     - 1.383
+     - 1.299
+     - 1.468
+     - 1.389
    * - downhaul_rsw
      - ``clk_ring``
      - all
      - 129
-     - 0.856
-     - 0.876
-     - 0.866
+     - 0.854
+     - 0.875
+     - 0.863
 
 Offsets
 -------
@@ -124,9 +124,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/B_CLK``
      - 8
      - -0.40
-     - 2.463
-     - 2.439 (2.434 to 2.443)
-     - -0.030
+     - 2.467
+     - 2.505 (2.428 to 2.532)
+     - +0.065
      - yes
      - bank read to the capture register
    * - downhaul_rsw
@@ -134,9 +134,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/A_CLK``
      - 8
      - -0.50
-     - 0.883
-     - 0.935 (0.933 to 0.938)
-     - +0.055
+     - 0.889
+     - 0.943 (0.941 to 0.944)
+     - +0.056
      - yes
      - hold on the port A inputs
    * - downhaul_rsw
@@ -144,8 +144,8 @@ within 150 ps.
      - ``u_slice*/u_coef.g_bank*.u_bank.u_sram/A_CLK``
      - 8
      - -0.30
-     - 2.642
-     - 2.669 (2.652 to 2.703)
+     - 2.640
+     - 2.667 (2.652 to 2.704)
      - +0.029
      - yes
      - coefficient read into S2

@@ -165,7 +165,7 @@ Runs
      - 
      - 
      - 
-   * - ``downhaul_rsw_signoff`` (recorded, slice-input diode strips, commit 91232c8)
+   * - ``downhaul_rsw_signoff`` (slice-input diode strips, commit 91232c8)
      - SIGNOFF PASS
      - +0.274 ns
      - 0
@@ -174,7 +174,15 @@ Runs
      - 0
      - 284,244 um2 of cells, 74%
 
-   * - ``release`` (clean clone of c142fb6, ``--release`` at both levels)
+   * - ``downhaul_rsw_signoff`` (recorded, repeaters on the scan_clk feeds, commit 3cfac48)
+     - SIGNOFF PASS
+     - +0.497 ns
+     - 0
+     - +0.113 ns (func, fast), +0.130 ns (shift, fast); flat +0.128 ns
+     - 350 edges over adjusted capacity, none over physical
+     - 0
+     - 278,576 um2 of cells, 74%
+   * - ``release`` (first candidate: clean clone of c142fb6, ``--release`` at both levels)
      - SIGNOFF PASS at both levels
      - +0.274 ns (top), +0.486 ns (slice)
      - 0

@@ -183,7 +183,8 @@ then passed (``--only antenna``).
 
 The rebuilt layout (commit 91232c8) was judged by ``make signoff-downhaul_rsw`` and
 the project's own checks (``make own-checks``), which all passed. The run recorded
-its figures in ``runs/signoff.csv``.
+its figures in ``runs/signoff.csv``; the section after the antenna probe below
+replaced them.
 
 .. code-block:: text
 
@@ -271,3 +272,78 @@ even where only a higher metal joins it. It reported no violation in any categor
 in 13 minutes (``klayout -b``, one thread). The same probe on the layout before the diode strips also
 reported none. The probe is not part of ``make signoff``, and the edited deck is
 not kept in the project.
+
+Repeaters on the scan clock feeds
+---------------------------------
+
+The thin shift-mode hold of the layout of 91232c8 (+0.016 ns at the fast corner)
+was read against the flow's own timing of the same layout with its own extraction:
+the flow gave the same path +0.265 ns. Most of the difference lay in one net. The
+``scan_clk`` port buffer drove the scan inputs of the three clock muxes, up to
+3.3 mm away, over one unbuffered wire (0.61 pF), whose delay was 0.64 ns in the
+flow's estimate and 0.93 ns at sign-off's fast corner. The top's registers were
+therefore clocked about 0.3 ns later at sign-off than the repair saw, while the
+slices' ``scan_clk`` pins already came through repeaters. The clock stage now gives
+each of those loads its own chain of ``sg13g2_buf_16`` repeaters every 400 um from
+the port buffer (17 in all). The layout of commit 3cfac48 was judged by ``make
+signoff-downhaul_rsw`` and ``make own-checks``, which all passed, and the run
+recorded its figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 237 s
+   PASS  antenna      1 of 1 items passed, 145 s
+   PASS  drc          3 of 3 items passed, 418 s
+   PASS  lvs          11 of 11 items passed, 434 s
+   PASS  mutants      2 of 2 items passed, 615 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS downhaul_rsw: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Slack at sign-off's extraction, worst over all paths, in ns, with the layout of
+91232c8 in brackets:
+
+====== ======================== ================= ================= =================
+Mode   Check                    Slow              Typical           Fast
+====== ======================== ================= ================= =================
+func   setup                    +0.497 (+0.274)   +1.334 (+1.331)   +1.824 (+1.823)
+func   hold                     +0.319 (+0.338)   +0.216 (+0.216)   +0.113 (+0.122)
+shift  setup                    +10.769 (+9.270)  +13.797 (+12.701) +15.579 (+14.742)
+shift  hold                     +0.319 (+0.338)   +0.216 (+0.216)   +0.130 (+0.016)
+====== ======================== ================= ================= =================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 91232c8
+     - 3cfac48
+   * - Flat timing, shift fast, worst setup / hold (ns)
+     - +15.084 / +0.039
+     - +15.550 / +0.128
+   * - Flat timing, func slow, worst setup / hold (ns)
+     - +0.378 / +0.318
+     - +0.482 / +0.313
+   * - Hold buffers at the top
+     - 1,330 cells, 5.78% of cell area
+     - 1,025 cells, 4.29%
+   * - Cell area, placed cells at the top
+     - 284,244 um2, 17,741
+     - 278,576 um2, 17,196
+   * - ``clk_core`` through the hierarchy, insertion and skew
+     - 3.043 ns, 0.283 ns
+     - 3.043 ns, 0.288 ns
+   * - Skew schedule, worst difference from plan
+     - +0.055 ns
+     - +0.065 ns (ring banks' ``B_CLK``, limit 0.150)
+   * - Power on the workload, static IR drop
+     - 78.05 mW, 0.93 mV
+     - 78.06 mW, 0.93 mV (0.077%)
+   * - Mutants, all and control logic
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20 (survivors 4, 11, 90 and 99)
+
+The slices' ``scan_clk`` registers now lie +0.036 to +0.058 ns from the top's
+before and after the route stage's balancing, which added no buffer. Scan shift
+passed on all ten chains (960 bits compared, 0 wrong), and no control output was
+unknown.

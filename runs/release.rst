@@ -1,11 +1,17 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c142fb6. Every run below started from a clean clone of that
-commit with an empty ``build/``.
+First candidate: c142fb6
+------------------------
 
-Clean-clone sign-off
---------------------
+The first release candidate was commit c142fb6. It passed every run below, and was
+then superseded: its top had a shift-mode hold margin of only +0.016 ns, whose
+cause, an unbuffered ``scan_clk`` feed, was fixed in commit 3cfac48
+(``runs/downhaul_rsw_signoff``, Repeaters on the scan clock feeds). Every run below
+started from a clean clone of c142fb6 with an empty ``build/``.
+
+Clean-clone sign-off of c142fb6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` built both levels from their sources to GDS, ran ``signoff run
 --record`` on each, slice first, and then the project's own checks. It passed in
@@ -26,8 +32,8 @@ the README's table gives. Both levels' final DEF and netlists equal, byte for by
 those of the work tree whose runs the README cites, and the own checks printed the
 same figures (flat timing, clock insertion and skew, hold buffers, scan shift).
 
-Release runs
-------------
+Release runs of c142fb6
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` on each level, in the same clone after ``make signoff``:
 
@@ -58,8 +64,8 @@ The slice's run took 323 s and the top's 486 s. ``signoff/pending`` is empty, so
 nothing was open. The record check compared each level's main figures with
 ``runs/signoff.csv`` and found them within its tolerance.
 
-Hand-off
---------
+Hand-off of c142fb6
+~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` in the same clone took 17 s, since every input was up to date, and
 wrote ``build/handoff/rsw_slice`` (10 files and ``SHA256SUMS``, ``MANIFEST.tsv``) and
@@ -84,3 +90,9 @@ files:
 (the first 16 hex digits of each sha256). The handed-off ``skew_schedule.rst`` holds
 the same tables as ``doc/skew_schedule.rst``, and the handed-off timing views and
 abstract equal those from which the integration notes' figures were printed.
+
+CI of c142fb6
+~~~~~~~~~~~~~
+
+``make ci`` in a fresh clone of c142fb6, with an empty ``build/`` and an empty
+``HOME``, passed in 607 s (10.1 minutes, against the aim of 20).

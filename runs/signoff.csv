@@ -1,18 +1,18 @@
 name,figure,value
 downhaul_rsw,bench_slice_samples_per_kcycle,1000
-downhaul_rsw,cell_area_um2,284244
+downhaul_rsw,cell_area_um2,278576
 downhaul_rsw,core_area_um2,7.40874e+06
 downhaul_rsw,die_area_um2,7.64652e+06
 downhaul_rsw,excepted_endpoints,284
 downhaul_rsw,exceptions,21
-downhaul_rsw,hold_slack_ns,0.015509
+downhaul_rsw,hold_slack_ns,0.112545
 downhaul_rsw,max_delays_ns,76.4485
 downhaul_rsw,period_ns,8.5106
-downhaul_rsw,power_mw,78.0466
-downhaul_rsw,setup_slack_ns,0.273554
+downhaul_rsw,power_mw,78.0632
+downhaul_rsw,setup_slack_ns,0.496543
 downhaul_rsw,synth_cells,10380
 downhaul_rsw,timed_endpoints,12891
-downhaul_rsw,wire_length_um,2.26652e+06
+downhaul_rsw,wire_length_um,2.26727e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
