@@ -182,6 +182,14 @@ Runs
      - 350 edges over adjusted capacity, none over physical
      - 0
      - 278,576 um2 of cells, 74%
+   * - ``release`` (release 1.0: clean clone of 7ddf021, ``--release`` at both levels)
+     - SIGNOFF PASS at both levels
+     - +0.497 ns (top), +0.486 ns (slice)
+     - 0
+     - +0.113 ns (top), +0.110 ns (slice)
+     - 
+     - 0
+     - as recorded above
    * - ``release`` (first candidate: clean clone of c142fb6, ``--release`` at both levels)
      - SIGNOFF PASS at both levels
      - +0.274 ns (top), +0.486 ns (slice)

@@ -269,9 +269,10 @@ geometry, the kit's KLayout antenna deck was run on the top's merged GDS of comm
 form: a run-time copy of the deck, edited so that a net's gates count as protected
 only by a diode of over 0.16 um2, and not by a driver that the stock deck credits
 even where only a higher metal joins it. It reported no violation in any category,
-in 13 minutes (``klayout -b``, one thread). The same probe on the layout before the diode strips also
-reported none. The probe is not part of ``make signoff``, and the edited deck is
-not kept in the project.
+in 13 minutes (``klayout -b``, one thread). The same probe on the layout before the
+diode strips also reported none, and so did the probe on the top's GDS of commit
+3cfac48 (12 minutes). The probe is not part of ``make signoff``, and the edited deck is not
+kept in the project.
 
 Repeaters on the scan clock feeds
 ---------------------------------

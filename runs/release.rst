@@ -1,6 +1,97 @@
 Release 1.0
 ===========
 
+Release 1.0 is commit 7ddf021: the slice's layout of commit 91232c8 and the top's
+of commit 3cfac48, which 7ddf021 builds unchanged. Every run below started from a
+clean clone of 7ddf021 in the project's usual folder, with an empty ``build/``.
+
+Clean-clone sign-off
+--------------------
+
+``make signoff`` built both levels from their sources to GDS, ran ``signoff run
+--record`` on each, slice first, and then the project's own checks. It passed in
+1,423 s (23.7 minutes, on this machine's 15 cores, with ``signoff run -j 8``).
+
+.. code-block:: text
+
+   SIGNOFF PASS rsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS downhaul_rsw: 30 passed; not applicable: frozen, rebuilt, faults, record
+   own checks passed
+   signoff passed at every level
+
+``git status`` was empty afterwards: the figures that the run wrote to
+``runs/signoff.csv`` equal the committed ones, which the README's table gives. Both
+levels' final DEF and netlists equal, byte for byte, those of the work tree whose
+runs the README cites, and the own checks printed the same 24 figure lines (flat
+timing, clock insertion and skew, hold buffers, scan shift, unknown outputs).
+``signoff lock`` passed (``0 of 2 locked files are missing or changed``).
+
+Release runs
+------------
+
+``signoff run --release`` on each level, in the same clone after ``make signoff``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 56 s
+   PASS  drc          3 of 3 items passed, 287 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        48 of 48 items passed, 69 s
+   PASS  drc          3 of 3 items passed, 404 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          11 of 11 items passed, 431 s
+   PASS  mutants      2 of 2 items passed, 444 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS downhaul_rsw: 31 passed; not applicable: frozen, rebuilt, faults
+
+The slice's run took 291 s and the top's 447 s. ``signoff/pending`` is empty, so
+nothing was open. The record check compared each level's main figures with
+``runs/signoff.csv`` and found them within its tolerance.
+
+Hand-off
+--------
+
+``make handoff`` in the same clone took 14 s, since every input was up to date, and
+wrote ``build/handoff/rsw_slice`` (9 files, ``SHA256SUMS`` and ``MANIFEST.tsv``) and
+``build/handoff/downhaul_rsw`` (10 files with ``skew_schedule.rst``, and the same
+two). ``git status`` was empty afterwards, and both manifests name commit
+7ddf0211ba446bbcae60d052860f4967b6bca4dc with no uncommitted change. The top's
+files, by the first 16 hex digits of their sha256:
+
+.. code-block:: text
+
+   4f99ba33ee48afb9  downhaul_rsw.gds
+   d6130bcc1d8a2753  downhaul_rsw.lef
+   929e6f89b1383123  downhaul_rsw_slow.lib
+   edcde29299383d4a  downhaul_rsw_typ.lib
+   f1756c673d717747  downhaul_rsw_fast.lib
+   1708b0572cbd3ae8  downhaul_rsw.v
+   1bea360c5a3b0088  downhaul_rsw.spef
+   4d32e73049dcf254  downhaul_rsw.func.sdc
+   fb5f0b779e42f108  downhaul_rsw.shift.sdc
+   3c85b7b784ba56b7  skew_schedule.rst
+
+The handed-off ``skew_schedule.rst`` holds the same tables as
+``doc/skew_schedule.rst``, and the handed-off timing views equal those from which
+the integration notes' figures were printed.
+
+CI
+--
+
+``make ci`` in a fresh clone of 7ddf021, with an empty ``build/`` and an empty
+``HOME``, passed in 590 s (9.8 minutes, against the aim of 20), right after the
+runs above on an otherwise idle machine.
+
 First candidate: c142fb6
 ------------------------
 
@@ -68,7 +159,7 @@ Hand-off of c142fb6
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` in the same clone took 17 s, since every input was up to date, and
-wrote ``build/handoff/rsw_slice`` (10 files and ``SHA256SUMS``, ``MANIFEST.tsv``) and
+wrote ``build/handoff/rsw_slice`` (9 files and ``SHA256SUMS``, ``MANIFEST.tsv``) and
 ``build/handoff/downhaul_rsw`` (10 files, with ``skew_schedule.rst``). ``git
 status`` was empty afterwards. The manifests name commit
 c142fb608bdc367375153713a3bd1121ceb1fe2e with no uncommitted change. The top's
