@@ -2,6 +2,7 @@ BUILD = build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 -include scripts/checks.mk
 
 .DELETE_ON_ERROR:

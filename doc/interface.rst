@@ -270,7 +270,7 @@ Top registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x52535701
+     - 0x52535702
      - block identity and version
    * - 0x0001
      - ``BAND_ROUTE``
@@ -283,11 +283,63 @@ Top registers
      - RO, W1C
      - 0
      - [3:0] band live, [7:4] band filled, [11:8] band was reset (write 1 to clear)
+   * - 0x0004 to 0x0007
+     - ``BAND_WPTR_L1``, ``BAND_WPTR_L2``, ``BAND_WPTR_L5``, ``BAND_WPTR_E6``
+     - RO
+     - 0
+     - physical band b at 0x0004 + b: [10:0] write pointer (word pointer with lap
+       bit, as in ``CTX_POS_INT`` [12:2]), [16] band live, [17] band filled
 
 A band is live from the first write pointer published after its reset. A change of
 ``BAND_ROUTE`` takes effect in the cycle after the write. It must only be changed while
 no context of the affected slices is running, since a running context would see
 another band's pointer.
+
+Version 0x01 of the block has no ``BAND_WPTR`` registers, and reads of 0x0004 to
+0x0007 return 0 there.
+
+Band write pointers
+~~~~~~~~~~~~~~~~~~~
+
+``BAND_WPTR_*`` return the write pointer of a physical band as the core domain holds
+it, the same pointer that the slices compare their contexts with. Bits [16] and [17]
+read as the band's bits in ``BAND_STATUS`` [3:0] and [7:4] would in the same cycle.
+Every other bit reads 0.
+
+A read loads ``cfg_rdata`` at a rising edge T of ``clk_core``. The pointer in it is
+the one that the band's writer had published when edge T-5 sampled it. A pointer that
+changed within the sampling window of edge T-5 may be read as its earlier value, so
+the value read is at least 5 and less than 6 core cycles old at edge T. The writer
+publishes a new pointer at most once in four ``clk_adc`` cycles (11.5 core cycles),
+so the value read is the writer's pointer at edge T-5 or the one before it.
+
+``live`` is set one core cycle after the first non-zero pointer of the band since the
+last reset of ``clk_adc`` or ``clk_core``, and ``filled`` no earlier than one cycle
+after ``live``. A read can therefore return a non-zero pointer with ``live`` at 0
+once, right after a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``BAND_WPTR`` of the band
+   * - ``rst_adc_n`` falls
+     - in a ``cfg_rdata`` loaded from the fifth rising edge of ``clk_core`` after the
+       fall at the latest, the register reads 0 (pointer, ``live`` and ``filled``) until the writer publishes
+       its first word after the release
+   * - first word after ``rst_adc_n`` rises
+     - the pointer reads 1, then counts on, with the age above; ``live`` follows one
+       cycle later, and ``filled`` once 1008 words are written
+   * - ``rst_core_n`` low
+     - no access is carried out (the ring node answers 0x02)
+   * - ``rst_core_n`` rises
+     - the synchronizers restart from 0. The pointer is valid in a ``cfg_rdata``
+       loaded from the 8th rising edge of ``clk_core`` after the rise, ``live``
+       from the 9th and ``filled`` from the 10th. The bridge carries out no access
+       that loads ``cfg_rdata`` before the 12th edge, so every access that is
+       carried out after a reset of ``clk_core`` reads valid fields. ``filled``
+       reads 1 again if the writer had filled the band, since a reset of ``clk_core``
+       alone does not clear it
 
 Context registers
 ~~~~~~~~~~~~~~~~~

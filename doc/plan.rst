@@ -48,7 +48,7 @@ Unit                            Level     Clock      Work
 ``rsw_crossbar``                top       clk_core   DOUT capture per bank, return by tag
 ``rsw_reg_ring_node``           top       clk_ring   byte forwarding, frame decode, answers
 ``rsw_cfg_bridge``              top       both       toggle handshake, configuration bus
-``rsw_top_regs``                top       clk_core   ``ID``, ``BAND_ROUTE``, ``BAND_STATUS``
+``rsw_top_regs``                top       clk_core   ``ID``, ``BAND_ROUTE``, ``BAND_STATUS``, ``BAND_WPTR``
 ``rsw_context`` (x CONTEXTS)    slice     clk_core   shadows, position, fetch cursor, nine
                                                      slots, status
 ``rsw_fetch_requester``         slice     clk_core   request choice, queue credits, urgency

@@ -13,9 +13,10 @@ foreach file [list $slice_lef $slice_timing] {
 read_kit $block_macros [list $corner]
 read_lef $slice_lef
 read_liberty -corner $corner $slice_timing
-read_db [block_build]/7_finish.odb
+set stage [expr {[info exists env(VIEW_STAGE)] ? $env(VIEW_STAGE) : "7_finish"}]
+read_db [block_build]/$stage.odb
 set_kit_rc
-read_spef [block_build]/7_finish.spef
+read_spef [block_build]/$stage.spef
 
 # CONSTRAINTS
 # Each mode's view is written from that mode's constraints, and the two are merged
