@@ -518,8 +518,42 @@ an access are given in the Downhaul-RSW interface, Register ring.
 
 Register addresses count 32-bit registers. Bits [15:12] select the unit, 0 for the
 top's registers and 1 to 4 for slices 0 to 3. The top's ``ID`` register at 0x0000
-reads 0x52535701, which makes a simple first access on a new chip. The whole map is
-in the Downhaul-RSW interface, Registers.
+reads 0x52535702 (0x52535701 in release 1.0), which makes a simple first access on a
+new chip. The whole map is in the Downhaul-RSW interface, Registers.
+
+Starting a context behind the writer
+------------------------------------
+
+A context must be committed at most 992 words behind its band's writer (Downhaul-RSW
+plan, Fairness rules), and the ring wraps every 2048 words, or 200 us. The
+``BAND_WPTR`` registers give the writer's position, so the host can place a new
+context a chosen distance D behind it:
+
+1. Write the context's ``CTX_CTRL``, ``CTX_POS_FRAC``, ``CTX_INCR`` and
+   ``CTX_EPOCH`` shadows. They take effect only at the commit.
+2. Read ``BAND_WPTR`` of the physical band that ``BAND_ROUTE`` gives the context's
+   logical band. Go on only if ``live`` is 1. If ``filled`` is 0, D must also stay
+   below the pointer read, since only words written since the band's reset are
+   readable.
+3. Write ``CTX_POS_INT`` with ((pointer - D) mod 2048) in bits [12:2] and the sample
+   in bits [1:0], then ``CTX_COMMIT`` with bit 0 set, with nothing in between.
+
+The writer completes a word every 97.75 ns (four samples at 40.92 MSa/s). Between the
+read of step 2 and the commit it moves on by the turnaround time t of the host's
+ring: from the read's byte 8 at this node, through the answer's return to the host,
+to byte 8 of the commit frame back at this node, plus about 0.2 us for the bridge
+and the pick boundary. The value read is less than six core cycles old, which adds
+at most one word. The distance at commit is then at most D + 1 + t / 97.75 ns, so
+
+* D must be at most 991 - t / 97.75 ns, rounded down.
+
+On a ring of the host and this block alone, a host that sends the two frames of
+step 3 back to back as soon as the answer's last byte arrives has t of about 42
+``clk_ring`` cycles (1.7 us) plus the bridge, or 20 words, and may use D up to 971.
+Every further node on the ring adds one ``clk_ring`` cycle to t. A D of 0 is allowed: the context then
+waits for the writer, which is not an error. A reset of ``clk_adc`` between the read
+and the commit stops the context with status bit 2, and the host reads the pointer
+again once the band is live.
 
 Known limits
 ------------

@@ -74,7 +74,8 @@ $(ECO1_BUILD)/$(TOP)_slow.lib: $(ECO1_BUILD)/views.stamp
 	  python3 flow/lib/merge_views.py $(foreach mode,$(VIEW_MODES),$(ECO1_BUILD)/views/$(TOP)_$(mode)_$(corner).lib) $(ECO1_BUILD)/$(TOP)_$(corner).lib \
 	  > $(ECO1_BUILD)/logs/views_merge_$(corner).log &&) true
 
-.PHONY: downhaul_rsw_eco1-gds downhaul_rsw_eco1-views downhaul_rsw_eco1-final-picture signoff-downhaul_rsw_eco1
+.PHONY: downhaul_rsw_eco1-gds downhaul_rsw_eco1-views downhaul_rsw_eco1-final-picture downhaul_rsw_eco1-unit-picture \
+  signoff-downhaul_rsw_eco1
 downhaul_rsw_eco1-gds: $(ECO1_BUILD)/8_eco.gds
 downhaul_rsw_eco1-views: $(ECO1_BUILD)/$(TOP)_slow.lib $(ECO1_BUILD)/8_eco.gds
 
@@ -84,3 +85,7 @@ downhaul_rsw_eco1-final-picture: $(ECO1_BUILD)/8_eco.odb
 # SIGN-OFF
 signoff-downhaul_rsw_eco1: downhaul_rsw_eco1-gds downhaul_rsw_eco1-synth
 	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(ECO1).toml
+
+# Cells coloured by unit, the ECO's among them
+downhaul_rsw_eco1-unit-picture: $(ECO1_BUILD)/8_eco.odb
+	python3 scripts/unit_image.py $(ECO1_BUILD)/8_eco.def runs/downhaul_rsw_eco1_units.png $(TOP_LEF)

@@ -274,10 +274,11 @@ handoff: rsw_slice-views downhaul_rsw-views
 
 # SIGN-OFF
 # Each level is built from its sources to GDS and judged by the sign-off command,
-# the slice first, since the top reads its views. The project's own checks follow.
+# the slice first, since the top reads its views, then release 1.0's top and the
+# ECO on it. The project's own checks follow.
 # Every step runs, and the target fails if one of them failed. Each run adds its
 # figures to runs/signoff.csv.
-SIGNOFF_LEVELS = $(SLICE) $(TOP)
+SIGNOFF_LEVELS = $(SLICE) $(TOP) $(ECO1)
 SIGNOFF_THREADS = 8
 SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),own-checks)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

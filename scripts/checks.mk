@@ -15,10 +15,15 @@ check_run = mkdir -p $(dir $(3)) && ( $(1) $(2) > $(3) 2>&1; status=$$?; \
   if [ $$status -eq 124 ]; then echo "timed out"; fi; echo "log: $(3)"; exit $$status )
 
 # LEVELS
+# The top's checks read the layout of release 1.1, the ECO on the routed top of
+# release 1.0. TOP_CHECK_BUILD=$(BUILD)/downhaul_rsw TOP_CHECK_STAGE=7_finish reads
+# release 1.0 instead.
+TOP_CHECK_BUILD = $(ECO1_BUILD)
+TOP_CHECK_STAGE = 8_eco
 check_macros_rsw_slice = RM_IHPSG13_1P_64x64_c2_bm_bist
 check_macros_downhaul_rsw = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 check_netlists_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).v
-check_netlists_downhaul_rsw = $(BUILD)/downhaul_rsw/$(CHECK_STAGE).v $(BUILD)/rsw_slice/$(CHECK_STAGE).v
+check_netlists_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).v $(BUILD)/rsw_slice/$(CHECK_STAGE).v
 check_lefs_rsw_slice = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_1P_64x64_c2_bm_bist)
 check_lefs_downhaul_rsw = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_2P_512x32_c2_bm_bist) $(BUILD)/rsw_slice/rsw_slice.lef
 
@@ -26,7 +31,7 @@ check_lefs_downhaul_rsw = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_2P_512x32_c2_bm
 # Sign-off's own extraction can be named instead by redefining check_parasitics.
 check_parasitics = $(BUILD)/$(1)/$(CHECK_STAGE).spef
 check_spef_rsw_slice = $(call check_parasitics,rsw_slice,$(1))
-check_spef_downhaul_rsw = $(call check_parasitics,downhaul_rsw,$(1)) \
+check_spef_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).spef \
   $(foreach copy,$(SLICE_COPIES),$(copy)=$(call check_parasitics,rsw_slice,$(1)))
 
 # With CHECK_STAGE=5_clock the clock-tree database is read instead, with parasitics
@@ -48,10 +53,15 @@ skew-schedule:
 	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
 
 # HOLD BUFFERS
+# The top's repair logs are release 1.0's and the ECO's.
+hold_def_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).def
+hold_def_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).def
+hold_logs_rsw_slice = $(wildcard $(BUILD)/rsw_slice/logs/[5-8]_*.log)
+hold_logs_downhaul_rsw = $(sort $(wildcard $(BUILD)/downhaul_rsw/logs/[5-7]_*.log $(TOP_CHECK_BUILD)/logs/[5-8]_*.log))
 .PHONY: check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw
 check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw: check-hold-buffers-%:
-	@$(call check_run,HOLD_DEF=$(BUILD)/$*/$(CHECK_STAGE).def HOLD_LEFS='$(check_lefs_$*)' \
-	  HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_LOGS='$(wildcard $(BUILD)/$*/logs/[5-8]_*.log)',$(CHECK_LAYOUT) scripts/hold_buffers.tcl,$(CHECKS)/$*/hold_buffers.log)
+	@$(call check_run,HOLD_DEF=$(hold_def_$*) HOLD_LEFS='$(check_lefs_$*)' \
+	  HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_LOGS='$(hold_logs_$*)',$(CHECK_LAYOUT) scripts/hold_buffers.tcl,$(CHECKS)/$*/hold_buffers.log)
 
 # UTILIZATION
 # The floorplan check holds the placed slice to its utilization and outline.
@@ -76,6 +86,7 @@ CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+CHECK_TOP_RTL = $(if $(filter $(ECO1_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))
 
 # Models written from the kit's Liberty update on the clock edge alone, so a deep
 # clock tree cannot race the chain in a zero-delay run. The clock gate has no
@@ -90,14 +101,14 @@ file_list = mkdir -p $(dir $(1)) && printf '%s\n' -nospecify $(2) > $(1)
 # CONTROL OUTPUTS AFTER RESET
 .PHONY: check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw
 check-control-x-downhaul_rsw:
-	@$(call file_list,$(CHECKS)/downhaul_rsw/control_x_rtl.f,$(CHECK_RTL) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
+	@$(call file_list,$(CHECKS)/downhaul_rsw/control_x_rtl.f,$(CHECK_TOP_RTL) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
 	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/downhaul_rsw/control_x_rtl.f,control_x_tb,),$(CHECKS)/downhaul_rsw/control_x_rtl.log)
 
 check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw: check-control-x-%-downhaul_rsw:
 	@$(call file_list,$(CHECKS)/downhaul_rsw/control_x_$*.f,$(control_x_netlists_$*) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
 	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/downhaul_rsw/control_x_$*.f,control_x_tb,),$(CHECKS)/downhaul_rsw/control_x_$*.log)
 
-control_x_netlists_synth = $(BUILD)/downhaul_rsw/synth/downhaul_rsw.v $(BUILD)/rsw_slice/synth/rsw_slice.v
+control_x_netlists_synth = $(TOP_CHECK_BUILD)/synth/downhaul_rsw.v $(BUILD)/rsw_slice/synth/rsw_slice.v
 control_x_netlists_final = $(check_netlists_downhaul_rsw)
 
 # SCAN SHIFT
@@ -108,7 +119,7 @@ scan_log = $(BUILD)/$(1)/logs/4_place.log
 scan_chains_rsw_slice = 2
 scan_chains_downhaul_rsw = 10
 scan_netlists_rsw_slice = $(BUILD)/rsw_slice/$(SCAN_STAGE).v
-scan_netlists_downhaul_rsw = $(BUILD)/downhaul_rsw/$(SCAN_STAGE).v $(BUILD)/rsw_slice/$(SCAN_STAGE).v
+scan_netlists_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).v $(BUILD)/rsw_slice/$(SCAN_STAGE).v
 
 .PHONY: check-scan-rsw_slice check-scan-downhaul_rsw
 check-scan-rsw_slice check-scan-downhaul_rsw: check-scan-%: $(CHECK_CELL_MODELS)

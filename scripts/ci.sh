@@ -30,6 +30,8 @@ signoff_step() {
 step lock signoff lock
 step slice-function signoff_step signoff/rsw_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice-function
 step top-function signoff_step signoff/downhaul_rsw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw-function
+step eco-patch make downhaul_rsw_eco1-src
+step eco-function signoff_step signoff/downhaul_rsw_eco1.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_eco1-function
 step slice-placement make rsw_slice-place
 step slice-floorplan make rsw_slice-check-floorplan
 step slice-equivalence make rsw_slice-equiv

@@ -36,6 +36,7 @@ UNITS = {
         ("configuration bridge", r"u_bridge\."),
         ("top registers", r"u_top_regs\."),
         ("clock muxes and reset synchronizers", r"u_(core|adc|ring)_(clock_mux|reset_sync)\."),
+        ("release 1.1 ECO", r"eco1_"),
     ],
     "rsw_slice": [
         ("contexts", r"g_context\\\["),
@@ -62,6 +63,8 @@ COLOURS = [
     0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
     0xe377c2, 0x17becf, 0xbcbd22, 0x393b79, 0x637939,
 ]
+ECO_UNIT = "release 1.1 ECO"
+ECO_COLOUR = 0xff00ff
 FLOW_COLOUR = 0xa8a8a8
 TIE_COLOUR = 0x6b6b6b
 UNATTRIBUTED_COLOUR = 0x000000
@@ -191,8 +194,9 @@ for use, connections in nets:
                 drivers[sink].add(source)
                 loads[source].add(sink)
 
+# The ECO's gates hold no register, so they seed no unit.
 seeds = {name: unit for name, unit in unit_of.items()
-         if unit not in (FLOW_ADDED, TIE_UNIT, UNATTRIBUTED)}
+         if unit not in (FLOW_ADDED, TIE_UNIT, UNATTRIBUTED, ECO_UNIT)}
 anonymous = [name for name in components if ANONYMOUS.match(name) and name not in unit_of]
 
 
@@ -225,7 +229,7 @@ for name, unit in unit_of.items():
     count[unit] += 1
     area[unit] += width * height
 order = [unit for unit in order if count[unit]]
-colour = {FLOW_ADDED: FLOW_COLOUR, TIE_UNIT: TIE_COLOUR, UNATTRIBUTED: UNATTRIBUTED_COLOUR}
+colour = {FLOW_ADDED: FLOW_COLOUR, TIE_UNIT: TIE_COLOUR, UNATTRIBUTED: UNATTRIBUTED_COLOUR, ECO_UNIT: ECO_COLOUR}
 for index, unit in enumerate(unit for unit in order if unit not in colour):
     colour[unit] = COLOURS[index % len(COLOURS)]
 

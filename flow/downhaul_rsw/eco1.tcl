@@ -78,6 +78,7 @@ proc value_nets {net} {
 # through a buffer of the ECO beside that driver, so that the start net gains only a
 # short stub and the long wire is the ECO's own, free to be repaired.
 set tap_buffer sg13g2_buf_2
+set eco_setup_margin 1.2
 set tap_master [[ord::get_db] findMaster $tap_buffer]
 set tap_count 0
 proc tap {register_name target} {
@@ -212,7 +213,15 @@ foreach net $held_nets {
 
 # PLACEMENT
 # Each new cell starts at the mean of the pins it connects, a few rounds over, and
-# is then legalized in free sites with every start cell locked.
+# is then legalized in free sites with every start cell locked. The pins of the
+# released D nets and the new ones weigh ten times, so that the gates that merge
+# the new fields into a bit sit beside its flop, and the long wires are the taps'.
+set merge_nets {}
+dict for {port net} $port_nets {
+  if {[regexp {_(before|after)} $port]} {
+    dict set merge_nets [$net getName] 10
+  }
+}
 remove_fillers
 foreach inst $added_cells {
   $inst setLocation {*}$target
@@ -220,20 +229,24 @@ foreach inst $added_cells {
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $added_cells {
-    set points {}
+    set x 0
+    set y 0
+    set weights 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
+      set weight [expr {[dict exists $merge_nets [$net getName]] ? 10 : 1}]
       foreach other [$net getITerms] {
         if {[$other getInst] ne $inst} {
-          lappend points [iterm_location $other]
+          lassign [iterm_location $other] px py
+          set x [expr {$x + $weight * $px}]
+          set y [expr {$y + $weight * $py}]
+          incr weights $weight
         }
       }
     }
-    if {[llength $points]} {
-      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-      $inst setLocation $x $y
+    if {$weights} {
+      $inst setLocation [expr {$x / $weights}] [expr {$y / $weights}]
     }
   }
 }
@@ -247,8 +260,11 @@ estimate_parasitics -placement
 
 # REPAIR
 # Only the ECO's own nets and cells are free, so repair buffers and sizes them alone.
-repair_design
-repair_timing -setup
+# Setup repair works on failing paths alone and aims above the release's slack, since
+# the estimates here read the read paths 0.4 ns better than sign-off does. Without
+# that it sized the new gates down for area.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
