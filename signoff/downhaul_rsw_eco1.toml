@@ -18,6 +18,12 @@ start = "build/downhaul_rsw/7_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 adds the band write-pointer registers to the released top; placement, pins, outline and the clock tree stay as signed off"
 
+# The change adds 58 gates of read logic and a tap buffer on each of the 66 register
+# outputs that it reads, and repair may add a few buffers on the new nets.
+[[goal]]
+figure = "cells_added"
+max = 140
+
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -112,3 +118,10 @@ scheme = "other"
 from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed and the tester drives the resets on scan_clk"
+
+# The change makes 126 nets and gives a pin to or takes one from 79 start nets (the
+# 66 tapped register outputs and 13 released D nets). The detailed router may lay
+# at most as many neighbours again while it clears its violations.
+[[goal]]
+figure = "nets_rerouted"
+max = 410

@@ -293,11 +293,17 @@ foreach bit $rdata_bits flop $rdata_flops {
   }
 }
 global_route -end_incremental
-repair_antennas -ratio_margin $antenna_margin
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc [report_file 8_eco.drc.rpt]
-check_antennas -report_file [report_file 8_eco.antenna.rpt]
+# Antennas are checked on the routed wires, not repaired ahead: the repair's jumpers
+# on global routes made the router lay 90 more start nets again, and the routed
+# wires broke no rule.
+set antenna_violations [check_antennas -report_file [report_file 8_eco.antenna.rpt]]
+puts "ECO: check_antennas gave $antenna_violations"
+if {$antenna_violations ne "0"} {
+  flow_fail "ECO: antenna violations on the routed wires (see [report_file 8_eco.antenna.rpt])"
+}
 
 # CHANGES
 # Fill cells are taken out and placed again around the new cells, so they are
