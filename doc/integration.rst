@@ -47,29 +47,30 @@ and the skew schedule is written from them into the top's folder.
      - Made by
    * - ``downhaul_rsw.gds``
      - top
-     - the whole layout, with the slices, ring banks and the kit's cells merged in
-     - ``downhaul_rsw-gds``
+     - the whole layout of release 1.1, with the slices, ring banks and the kit's
+       cells merged in
+     - ``downhaul_rsw_eco1-gds``
    * - ``downhaul_rsw.lef``
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw-views`` (slow functional session)
+     - ``downhaul_rsw_eco1-views`` (slow functional session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
      - timing view of one corner each, with the arcs of both modes
-     - ``downhaul_rsw-views``
+     - ``downhaul_rsw_eco1-views``
    * - ``downhaul_rsw.v``
      - top
      - routed netlist, with the slices as four instances of ``rsw_slice``
-     - ``downhaul_rsw-finish``
+     - ``downhaul_rsw_eco1-eco``
    * - ``downhaul_rsw.spef``
      - top
      - parasitics of the top's own nets
-     - ``downhaul_rsw-finish``
+     - ``downhaul_rsw_eco1-eco``
    * - ``downhaul_rsw.func.sdc``, ``downhaul_rsw.shift.sdc``
      - top
-     - constraints of the functional and the shift mode
-     - ``constraints/``
+     - constraints of the functional and the shift mode, which load on their own
+     - ``handoff``, from ``constraints/``
    * - ``skew_schedule.rst``
      - top
      - scheduled clock offsets of both levels, planned and routed, measured on the
@@ -93,8 +94,8 @@ and the skew schedule is written from them into the top's folder.
      - ``rsw_slice-finish``
    * - ``rsw_slice.func.sdc``, ``rsw_slice.shift.sdc``
      - slice
-     - constraints of both modes
-     - ``constraints/``
+     - constraints of both modes, which load on their own
+     - ``handoff``, from ``constraints/``
    * - ``SHA256SUMS``, ``MANIFEST.tsv``
      - both
      - checksums, and each file's source, target and log under the commit
@@ -240,10 +241,36 @@ with a 5% derate on cell and net delays. A minimum delay of 0 ns means that an i
 must not change before the block's registers have taken the edge, and that the block
 holds each output until they have.
 
-The constraints take the reference of each budget from ``at_mean_arrival``, a
-procedure that they load with the sign-off command's SDC helper, so a chip timing run
-that reads them needs that helper too. The slice's own budgets are derived in the
-Downhaul-RSW physical flow, Port budgets.
+The project's constraints take the reference of each budget from
+``at_mean_arrival``, a procedure that they load with the sign-off command's SDC
+helper. The handed-off SDC files need no such procedure (see Hand-off constraints).
+The slice's own budgets are derived in the Downhaul-RSW physical flow, Port budgets.
+
+Hand-off constraints
+--------------------
+
+``make handoff`` writes each level's ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+itself (``scripts/handoff_sdc.tcl``). OpenROAD reads the handed-off netlist and SPEF
+at the slow, typical and fast corners together, reads the project's constraints
+behind the clock tree as the flow does, and writes them out with ``write_sdc``. Every
+port delay then names one register's clock pin as its reference
+(``-reference_pin``), the one nearest the mean arrival at all three corners, so that
+one file serves every corner. Clocks, uncertainties, case analysis, derates, driving
+cells, loads, the bounds on resets and clock crossings and the hold exceptions are
+written as the project sets them. The comments that give each exception's reason
+are not carried over, and the reasons stand in ``constraints/``.
+
+Before a level's files take their place, a check (``make check-handoff-sdc`` on its
+own, ``scripts/handoff_sdc_check.sh``) reads each file in a fresh OpenSTA session of
+one corner with nothing but the level's hand-off netlist, SPEF and slice views and
+the kit's Liberty. Any message of the SDC reader fails it. It then compares the worst
+setup and hold slack of every port and every timed endpoint with the project's own
+constraints on the same netlist and SPEF, and fails on a difference over 1 ps or on
+a slack that only one side has. ``runs/release`` gives the figures of the released
+files. Sign-off times each corner in a session of its own, where the SDC helper may
+pick another reference register. On the layouts of release 1.0 that moved a budget
+by at most 1.7 ps (``clk_core`` of the top at the fast corner), which the hand-off
+files do not follow.
 
 Clocks
 ------
@@ -531,29 +558,36 @@ context a chosen distance D behind it:
 
 1. Write the context's ``CTX_CTRL``, ``CTX_POS_FRAC``, ``CTX_INCR`` and
    ``CTX_EPOCH`` shadows. They take effect only at the commit.
-2. Read ``BAND_WPTR`` of the physical band that ``BAND_ROUTE`` gives the context's
-   logical band. Go on only if ``live`` is 1. If ``filled`` is 0, D must also stay
-   below the pointer read, since only words written since the band's reset are
-   readable.
-3. Write ``CTX_POS_INT`` with ((pointer - D) mod 2048) in bits [12:2] and the sample
-   in bits [1:0], then ``CTX_COMMIT`` with bit 0 set, with nothing in between.
+2. Find the physical band b that ``BAND_ROUTE`` gives the context's logical band,
+   and clear its reset flag by writing 1 to ``BAND_STATUS`` bit 8+b.
+3. Read ``BAND_WPTR`` of band b (0x0004 + b). Go on only if ``live`` is 1. If
+   ``filled`` is 0, D must also stay below the pointer read, since only words
+   written since the band's reset are readable.
+4. Write ``CTX_POS_INT`` with ((pointer - D) mod 2048) in bits [12:2], computed on
+   all eleven bits, and the sample in bits [1:0], then ``CTX_COMMIT`` with bit 0
+   set, with nothing in between.
+5. Read ``BAND_STATUS`` and ``CTX_STATUS``. If bit 8+b is set again or the status
+   is not 0x1, start again from step 2. A reset of ``clk_adc`` between steps 3 and
+   4 restarts the writer from 0. The context may then run on words written after
+   that reset, with its status still 0x1, and only the reset flag shows it.
 
 The writer completes a word every 97.75 ns (four samples at 40.92 MSa/s). Between the
-read of step 2 and the commit it moves on by the turnaround time t of the host's
+read of step 3 and the commit it moves on by the turnaround time t of the host's
 ring: from the read's byte 8 at this node, through the answer's return to the host,
 to byte 8 of the commit frame back at this node, plus about 0.2 us for the bridge
-and the pick boundary. The value read is less than six core cycles old, which adds
-at most one word. The distance at commit is then at most D + 1 + t / 97.75 ns, so
+and the pick boundary. The value read is at most six core cycles old, which adds at
+most one word. The distance at commit is then at most D + 1 + t / 97.75 ns, so
 
 * D must be at most 991 - t / 97.75 ns, rounded down.
 
 On a ring of the host and this block alone, a host that sends the two frames of
-step 3 back to back as soon as the answer's last byte arrives has t of about 42
+step 4 back to back as soon as the answer's last byte arrives has t of about 42
 ``clk_ring`` cycles (1.7 us) plus the bridge, or 20 words, and may use D up to 971.
-Every further node on the ring adds one ``clk_ring`` cycle to t. A D of 0 is allowed: the context then
-waits for the writer, which is not an error. A reset of ``clk_adc`` between the read
-and the commit stops the context with status bit 2, and the host reads the pointer
-again once the band is live.
+Every further node on the ring adds one ``clk_ring`` cycle to t. A D of 0 is
+allowed: the context then waits for the writer, which is not an error. A host that does not know t can check
+the distance afterwards instead: a second read of ``BAND_WPTR`` after step 5 gives a
+pointer W2, and (W2 - pointer + D) mod 2048 of at most 992, with ``CTX_STATUS`` at
+0x1, shows that the commit was within the rule.
 
 Known limits
 ------------

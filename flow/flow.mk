@@ -231,31 +231,92 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 # the constraints of both modes, and the top's folder also takes the skew schedule.
 # MANIFEST.tsv names each file's source and the make target and log that made it,
 # under the commit of the checkout. The files are gathered in a folder of their own
-# and take the level's place only when every one is there.
+# and take the level's place only when every one is there and their constraints
+# pass the check below.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
+# The top's files are those of release 1.1, the ECO on release 1.0's routed top.
+HANDOFF_TOP_BUILD = $(ECO1_BUILD)
+HANDOFF_TOP_STAGE = 8_eco
+HANDOFF_TOP_TARGET = downhaul_rsw_eco1
+handoff_stage_rsw_slice = 7_finish
+handoff_stage_downhaul_rsw = $(HANDOFF_TOP_STAGE)
+handoff_target_rsw_slice = rsw_slice
+handoff_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)
+handoff_layout_target_rsw_slice = rsw_slice-finish
+handoff_layout_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-eco
 handoff_views_log_rsw_slice = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
 handoff_views_log_downhaul_rsw = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
 handoff_lef_target_rsw_slice = rsw_slice-finish, log $(SLICE_BUILD)/logs/7_finish.log
-handoff_lef_target_downhaul_rsw = downhaul_rsw-views, log $(TOP_BUILD)/logs/views_func_slow.log
+handoff_lef_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-views, log $(HANDOFF_TOP_BUILD)/logs/views_func_slow.log
+
+# HAND-OFF CONSTRAINTS
+# The project's constraints take their port budgets from the sign-off command's
+# SDC helper, which a chip run does not have. The hand-off SDC of each mode is
+# written by the timer from a session of the handed-off netlist and SPEF at every
+# hand-off corner, with the reference registers resolved, so that the one file
+# holds at each corner. The check reads it in a fresh session of one corner with
+# the hand-off files and the kit's Liberty alone, fails on any message of the SDC
+# reader, and compares the slack of every port and timed endpoint with the
+# project's constraints on the same netlist and SPEF.
+HANDOFF_MODES = func shift
+HANDOFF_CHECKS = $(BUILD)/checks/handoff
+HANDOFF_JOBS = 4
+HANDOFF_TIMEOUT = timeout 1800
+handoff_macros_rsw_slice = $(SLICE_MACROS)
+handoff_macros_downhaul_rsw = $(TOP_MACROS)
+handoff_blocks_rsw_slice = none
+handoff_blocks_downhaul_rsw = $(HANDOFF)/$(SLICE)/$(SLICE)
+
+# $(call handoff_design,LEVEL,FOLDER): the session's inputs
+handoff_design = HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(2) HANDOFF_MACROS='$(handoff_macros_$(1))' \
+  HANDOFF_BLOCKS='$(handoff_blocks_$(1))' HANDOFF_SDC_CORNERS='$(HANDOFF_CORNERS)'
+
+# $(call handoff_sdc,LEVEL,LEVEL_BUILD): one session a mode, into the level's partial folder
+define handoff_sdc
+	mkdir -p $(2)/logs
+	@pids=""; for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_design,$(1),$(HANDOFF)/$(1).partial) HANDOFF_MODE=$$mode \
+	  HANDOFF_SDC_OUT=$(HANDOFF)/$(1).partial/$(1).$$mode.sdc $(HANDOFF_TIMEOUT) \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(2)/logs/handoff_sdc_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^reference\|^wrote\|FAIL\|Error" $(foreach mode,$(HANDOFF_MODES),$(2)/logs/handoff_sdc_$(mode).log); exit $$status
+endef
+
+# $(call handoff_sdc_check,LEVEL,FOLDER[,SETTINGS])
+handoff_sdc_check = $(call handoff_design,$(1),$(2)) HANDOFF_MODES='$(HANDOFF_MODES)' \
+  HANDOFF_CHECK_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_CHECK_OUT=$(HANDOFF_CHECKS)/$(1) HANDOFF_JOBS=$(HANDOFF_JOBS) \
+  $(3) scripts/handoff_sdc_check.sh
+
+handoff_sdc_entries = $(foreach mode,$(HANDOFF_MODES),'$(1).$(mode).sdc|constraints/$(1).$(mode).sdc on $(1).v and $(1).spef|make handoff, \
+  scripts/handoff_sdc.tcl, log $(2)/logs/handoff_sdc_$(mode).log; checked by scripts/handoff_sdc_check.sh, log $(HANDOFF_CHECKS)/$(1)/check.log')
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	@status=0; \
+	$(call handoff_sdc_check,$(SLICE),$(HANDOFF)/$(SLICE)) || status=1; \
+	$(call handoff_sdc_check,$(TOP),$(HANDOFF)/$(TOP)) || status=1; \
+	exit $$status
 
 # $(call handoff_level,LEVEL,LEVEL_BUILD[,EXTRA_FILES,EXTRA_ENTRIES])
 define handoff_level
 	rm -rf $(HANDOFF)/$(1).partial
 	mkdir -p $(HANDOFF)/$(1).partial
-	cp $(2)/7_finish.gds $(HANDOFF)/$(1).partial/$(1).gds
+	cp $(2)/$(handoff_stage_$(1)).gds $(HANDOFF)/$(1).partial/$(1).gds
 	cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1).partial/
-	cp $(2)/7_finish.v $(HANDOFF)/$(1).partial/$(1).v
-	cp $(2)/7_finish.spef $(HANDOFF)/$(1).partial/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3) $(HANDOFF)/$(1).partial/
+	cp $(2)/$(handoff_stage_$(1)).v $(HANDOFF)/$(1).partial/$(1).v
+	cp $(2)/$(handoff_stage_$(1)).spef $(HANDOFF)/$(1).partial/$(1).spef
+	$(if $(3),cp $(3) $(HANDOFF)/$(1).partial/)
+	$(call handoff_sdc,$(1),$(2))
+	$(call handoff_sdc_check,$(1),$(HANDOFF)/$(1).partial)
 	python3 flow/lib/handoff_manifest.py $(HANDOFF)/$(1).partial \
-	  '$(1).gds|$(2)/7_finish.gds|make $(1)-gds, log $(2)/7_finish.gds.log' \
+	  '$(1).gds|$(2)/$(handoff_stage_$(1)).gds|make $(handoff_target_$(1))-gds, log $(2)/$(handoff_stage_$(1)).gds.log' \
 	  '$(1).lef|$(2)/$(1).lef|make $(handoff_lef_target_$(1))' \
-	  $(foreach corner,$(HANDOFF_CORNERS),'$(1)_$(corner).lib|$(2)/$(1)_$(corner).lib|make $(1)-views, logs under $(2): $(call handoff_views_log_$(1),$(corner))') \
-	  '$(1).v|$(2)/7_finish.v|make $(1)-finish, log $(2)/logs/7_finish.log' \
-	  '$(1).spef|$(2)/7_finish.spef|make $(1)-finish, log $(2)/logs/7_finish.log' \
-	  '$(1).func.sdc|constraints/$(1).func.sdc|committed' \
-	  '$(1).shift.sdc|constraints/$(1).shift.sdc|committed' $(4)
+	  $(foreach corner,$(HANDOFF_CORNERS),'$(1)_$(corner).lib|$(2)/$(1)_$(corner).lib|make $(handoff_target_$(1))-views, logs under $(2): $(call handoff_views_log_$(1),$(corner))') \
+	  '$(1).v|$(2)/$(handoff_stage_$(1)).v|make $(handoff_layout_target_$(1)), log $(2)/logs/$(handoff_stage_$(1)).log' \
+	  '$(1).spef|$(2)/$(handoff_stage_$(1)).spef|make $(handoff_layout_target_$(1)), log $(2)/logs/$(handoff_stage_$(1)).log' \
+	  $(call handoff_sdc_entries,$(1),$(2)) $(4)
 	rm -rf $(HANDOFF)/$(1)
 	mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 endef
@@ -264,12 +325,12 @@ endef
 HANDOFF_SCHEDULE = $(HANDOFF)/skew_schedule.rst
 HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(CHECKS)'
 .PHONY: handoff
-handoff: rsw_slice-views downhaul_rsw-views
+handoff: rsw_slice-views $(HANDOFF_TOP_TARGET)-views
 	$(call handoff_level,$(SLICE),$(SLICE_BUILD))
 	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw
 	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
 	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
-	$(call handoff_level,$(TOP),$(TOP_BUILD),$(HANDOFF_SCHEDULE),$(HANDOFF_SCHEDULE_ENTRY))
+	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE),$(HANDOFF_SCHEDULE_ENTRY))
 	rm $(HANDOFF_SCHEDULE)
 
 # SIGN-OFF

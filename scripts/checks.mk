@@ -183,8 +183,16 @@ test-check-scan: $(CHECK_CELL_MODELS)
 	@$(call file_list,$(CHECKS)/tests/scan_shift.f,$(scan_netlists_rsw_slice) $(addprefix -v ,$(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)) tests/scan_dut_rsw_slice.sv tests/scan_shift_tb.sv)
 	@$(call expect_failure,$(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/tests/scan_shift.f,scan_shift_tb,-f $(CHECKS)/tests/scan_short_chain.f),chain 0: bit)
 
+# The slice's hand-off SDC with its reset bound 10 ps tighter, against the
+# project's constraints at the slow corner
+.PHONY: test-check-handoff-sdc
+test-check-handoff-sdc:
+	@$(call expect_failure,$(call handoff_sdc_check,$(SLICE),$(HANDOFF)/$(SLICE),HANDOFF_CHECK_OUT=$(CHECKS)/tests/handoff_sdc \
+	  HANDOFF_MODES=func HANDOFF_CHECK_CORNERS=slow \
+	  HANDOFF_SDC='$(HANDOFF)/$(SLICE)/$(SLICE).func.sdc tests/cases/handoff_reset_budget.sdc'),port rst_core_n: differs by 10.0)
+
 test-own-checks:
 	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
-	  test-check-flat-timing test-check-control-x test-check-scan; do \
+	  test-check-flat-timing test-check-control-x test-check-scan test-check-handoff-sdc; do \
 	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"
