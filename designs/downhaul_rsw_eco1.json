@@ -92,7 +92,7 @@
       "+test=ready +seed=9",
       "+test=lap +seed=10",
       "+test=coef +seed=11",
-      "+test=adc_reset +seed=12"
+      "+test=wptr +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,3 +77,404 @@
      endcase
    end
  
+--- a/tb/downhaul_rsw_tb.sv
++++ b/tb/downhaul_rsw_tb.sv
+@@ -157,6 +157,7 @@
+   // Each band is driven at the falling edge and recorded at the rising edge,
+   // counting sample 0 as the byte at the third edge after rst_adc_n rises.
+   band_record band_now [BANDS];
++  band_record band_before [BANDS];
+   int band_generation;
+   int band_style [BANDS];
+   int adc_edges;
+@@ -281,6 +282,8 @@
+         REG_ID[11:0]: value = ID_VALUE;
+         REG_BAND_ROUTE[11:0]: value = route_model;
+         REG_BAND_STATUS[11:0]: mask = '0;
++        REG_BAND_WPTR[11:0], REG_BAND_WPTR[11:0] + 12'd1, REG_BAND_WPTR[11:0] + 12'd2,
++        REG_BAND_WPTR[11:0] + 12'd3: mask = ~WPTR_FIELDS;
+         default: ;
+       endcase
+       return;
+@@ -909,7 +912,12 @@
+ 
+   always @(negedge rst_adc_n) begin
+     band_generation++;
+-    for (int b = 0; b < BANDS; b++) band_now[b] = new(b, band_generation);
++    for (int b = 0; b < BANDS; b++) begin
++      band_before[b] = band_now[b];
++      band_before[b].ended = $realtime;
++      band_now[b] = new(b, band_generation);
++      band_now[b].started = $realtime;
++    end
+     for (int s = 0; s < SLICES; s++)
+       for (int c = 0; c < CONTEXTS; c++) begin
+         if (checkers[s][c].may_emit()) begin
+@@ -2122,6 +2130,291 @@
+     check_band_status(12'h00F, 12'hF0F);
+   endtask
+ 
++  // BAND WRITE POINTERS
++  // A read loads its value at most BRIDGE_LATEST_NS after byte 8 reaches the node,
++  // and the pointer in it was sampled five to six core cycles before that. The
++  // writer publishes a word between PUBLISH_FIRST and PUBLISH_LAST clk_adc cycles
++  // after the edge that takes its last sample: the sample passes the input
++  // register, the word is written, and the pointer is registered in Gray code.
++  localparam real BRIDGE_LATEST_NS = 68.0;
++  localparam real PUBLISH_FIRST = 1.0;
++  localparam real PUBLISH_LAST = 3.0;
++  localparam int COMMIT_LIMIT = 992;
++  realtime adc_fall5_time = 1.0e15;
++  real load_low;  // bounds of the load offset that every read so far fits
++  real load_high;
++  int pointer_reads = 0;
++
++  always @(negedge rst_adc_n) begin
++    adc_fall5_time = 1.0e15;
++    repeat (5) @(posedge clk_core);
++    adc_fall5_time = $realtime;
++  end
++
++  function automatic logic [31:0] pointer_fields(longint count, bit live, bit filled);
++    return {14'd0, filled, live, 5'd0, 11'(count)};
++  endfunction
++
++  // Fields of every word count that a record shows from one time to another
++  function automatic void add_counts(input band_record record, input realtime from, input realtime to,
++                                     ref logic [31:0] allowed [$]);
++    int last;
++    last = record.words_at(to);
++    for (int n = record.words_at(from); n <= last; n++) begin
++      allowed.push_back(pointer_fields(n, n >= 1, n > READ_LIMIT));
++      // live follows the first pointer by a cycle, filled may trail its pointer step
++      if (n == 1) allowed.push_back(pointer_fields(n, 1'b0, 1'b0));
++      if (n == READ_LIMIT) allowed.push_back(pointer_fields(n, 1'b1, 1'b1));
++    end
++  endfunction
++
++  function automatic void judge_pointer(input int band, input realtime byte8, input logic [31:0] value);
++    logic [31:0] allowed [$];
++    band_record records [2];
++    band_record record;
++    realtime from;
++    realtime to;
++    realtime first;
++    realtime last;
++    bit found;
++    int n;
++    real low;
++    real high;
++    string list;
++
++    pointer_reads++;
++    from = byte8 - 6.0 * core_period - PUBLISH_LAST * adc_period;
++    to = byte8 + BRIDGE_LATEST_NS - 5.0 * core_period - PUBLISH_FIRST * adc_period;
++    records = '{band_before[band], band_now[band]};
++    foreach (records[k]) begin
++      record = records[k];
++      if (record == null) continue;
++      // From the fifth core edge after rst_adc_n falls the old pointer is gone. The
++      // band-down path is shorter than the pointer's, so 0 may be read at once.
++      if (record != band_now[band] && byte8 >= adc_fall5_time) continue;
++      first = (from > record.started) ? from : record.started;
++      last = (to < record.ended) ? to : record.ended;
++      if (record == band_now[band] && record.generation > 0 && byte8 + BRIDGE_LATEST_NS > record.started
++          && last < first)
++        last = first;
++      if (first <= last) add_counts(record, first, last, allowed);
++    end
++    found = 1'b0;
++    foreach (allowed[k]) if (allowed[k] === value) found = 1'b1;
++    if (!found) begin
++      list = "";
++      foreach (allowed[k]) if (k < 8) list = {list, $sformatf(" %08h", allowed[k])};
++      fail($sformatf("BAND_WPTR %0d read %08h with byte 8 at %0.1f ns, expected one of%s", band, value, byte8,
++                     list));
++      return;
++    end
++
++    // Every read must fit one load delay, within the two core cycles of sampling
++    record = band_now[band];
++    if (from < record.started || value[10:0] == 0) return;
++    n = record.words_at(from);
++    while (n <= record.words_at(to) && n % POINTER_WORDS != int'(value[10:0])) n++;
++    if (n > record.words_at(to) || n == 0) return;
++    low = record.word_time[n - 1] - byte8;
++    high = (n < record.word_time.size()) ? record.word_time[n] - byte8 : 1.0e9;
++    if (low - 2.0 * core_period > load_low) load_low = low - 2.0 * core_period;
++    if (high < load_high) load_high = high;
++    if (load_low >= load_high)
++      fail($sformatf("BAND_WPTR %0d read %08h with byte 8 at %0.1f ns fits no load delay of the earlier reads",
++                     band, value, byte8));
++  endfunction
++
++  task automatic read_pointer(input int band, output logic [7:0] status, output logic [31:0] value,
++                              output realtime byte8);
++    ring_access(COMMAND_READ, REG_BAND_WPTR + 16'(band), rng.next(), FRAME_BYTES, status, value);
++    byte8 = frame_start_time + 8.5 * ring_period;
++    if (status == STATUS_DONE) judge_pointer(band, byte8, value);
++  endtask
++
++  task automatic check_pointer(input int band);
++    logic [7:0] status;
++    logic [31:0] value;
++    realtime byte8;
++    read_pointer(band, status, value, byte8);
++    if (status != STATUS_DONE) fail($sformatf("read of BAND_WPTR %0d answered %02h", band, status));
++  endtask
++
++  // Reads of random bands at random phases until band 0 has written the given words
++  task automatic pointer_traffic(input int words);
++    while (words_now(0) < words) begin
++      repeat (rng.range(0, 3)) @(negedge clk_ring);
++      check_pointer(rng.range(0, BANDS - 1));
++    end
++  endtask
++
++  // A read whose byte 8 arrives offset ns after rst_adc_n falls, for a reset of
++  // the given length. Offsets up to 440 ns before byte 8 can be aimed.
++  task automatic pointer_at_adc_reset(input int band, input real offset, input real length);
++    logic [7:0] status;
++    logic [31:0] value;
++    realtime byte8;
++    realtime aim;
++    @(negedge clk_ring);
++    aim = $realtime + 12.5 * ring_period;
++    pulse_done = 1'b0;
++    fork
++      begin
++        #(aim - offset - $realtime);
++        pulse_adc_reset(length);
++        pulse_done = 1'b1;
++      end
++    join_none
++    repeat (3) @(negedge clk_ring);
++    #(1.0);
++    read_pointer(band, status, value, byte8);
++    if (status != STATUS_DONE) fail($sformatf("read of BAND_WPTR %0d across rst_adc_n answered %02h", band, status));
++    if (byte8 - aim > 0.01 || aim - byte8 > 0.01)
++      fail($sformatf("bench missed its aim for a pointer read %0.1f ns after rst_adc_n falls", offset));
++    wait (pulse_done);
++  endtask
++
++  // Start a context the given words behind the pointer read from its band: the other
++  // shadows are set, then the pointer is read, then the position and a full commit follow.
++  task automatic start_behind_pointer(input int slice, input int index, input int distance);
++    logic [7:0] status;
++    logic [31:0] value;
++    realtime byte8;
++    int band;
++    int written;
++    int word;
++    int landed;
++    band = physical_band(slice, int'(shadow_model[slice][index][0][2:1]));
++    read_pointer(band, status, value, byte8);
++    if (status != STATUS_DONE) fail($sformatf("read of BAND_WPTR %0d answered %02h", band, status));
++    written = band_now[band].words_at(byte8);
++    word = written - ((written - int'(value[10:0])) & (POINTER_WORDS - 1)) - distance;
++    reg_write(context_address(slice, index, CTX_POS_INT), {19'd0, 11'(word), 2'(rng.range(0, 3))});
++    commit(slice, index, 2'b01);
++    landed = band_now[band].words_at(frame_start_time + 8.5 * ring_period + BRIDGE_LATEST_NS) - word;
++    if (landed > COMMIT_LIMIT)
++      fail($sformatf("bench started slice %0d context %0d up to %0d words behind the writer", slice, index, landed));
++    note($sformatf("slice %0d context %0d started %0d words behind BAND_WPTR %0d, at most %0d behind the writer",
++                   slice, index, distance, band, landed));
++  endtask
++
++  task automatic test_wptr();
++    logic [7:0] status;
++    logic [31:0] value;
++    realtime byte8;
++    real lead;
++    real done_first;
++    int longest;
++    int distances [3];
++
++    load_low = -6.0 * core_period - PUBLISH_LAST * adc_period;
++    load_high = BRIDGE_LATEST_NS - 7.0 * core_period - PUBLISH_FIRST * adc_period;
++    power_up(1'b0);
++
++    // identity, read-only pointers and their unmapped neighbours
++    reg_check(REG_ID);
++    for (int b = 0; b < BANDS; b++) check_pointer(b);
++    for (int b = 0; b < BANDS; b++) reg_write(REG_BAND_WPTR + 16'(b), 32'hFFFF_FFFF);
++    reg_write(REG_ID, 32'hFFFF_FFFF);
++    reg_write(16'h0003, 32'hFFFF_FFFF);
++    reg_write(16'h0008, 32'hFFFF_FFFF);
++    reg_check(16'h0003);
++    reg_check(16'h0008);
++    reg_check(16'h000F);
++    reg_check(REG_ID);
++    for (int b = 0; b < BANDS; b++) check_pointer(b);
++
++    // Reads with byte 8 from three core cycles before rst_adc_n falls to 40 after it
++    // rises, one core cycle apart and each across its own minimum reset
++    for (int step = -3; step <= 52; step++) begin
++      wait_words(0, 3);
++      repeat (rng.range(0, 3)) @(negedge clk_ring);
++      pointer_at_adc_reset((step + 3) % BANDS, real'(step) * core_period + ((step > 8) ? ADC_RESET_NS - 12.0 *
++                           core_period : 0.0), ADC_RESET_NS);
++    end
++    check_band_status(12'hF0F, 12'hFFF);
++    reg_write(REG_BAND_STATUS, 32'h0000_0F00);
++
++    // streams on every band while the rings fill
++    for (int s = 0; s < SLICES; s++) prepare_slice(s, 16);
++    for (int s = 0; s < SLICES; s++) begin
++      shape_context(s, 0, s, make_incr(2.0, 4.0, 16), make_fraction(16), rng.range(0, 20));
++      shape_context(s, 1, (s + 1) % 4, make_incr(6.0, 12.0, 16), 24'd0, 0);
++    end
++    wait_words(0, 60);
++    for (int s = 0; s < SLICES; s++) begin
++      restart_context(s, 0, 40);
++      restart_context(s, 1, 20);
++      ready_mode[s] = READY_RANDOM;
++      ready_percent[s] = 60 + 10 * s;
++    end
++    pointer_traffic(1040);
++    check_band_status(12'h0FF, 12'hFFF);
++
++    // Contexts started behind the pointer read, the last of each slice as far back
++    // as the commit rule allows after two more frames. Every pool is ready, so that
++    // each slice's streams stay within its output rate while three catch up.
++    for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_ON;
++    longest = COMMIT_LIMIT - int'($ceil((2.0 * 24.0 * ring_period + BRIDGE_LATEST_NS + 6.0 * core_period
++                                         + PUBLISH_LAST * adc_period) / (4.0 * adc_period)));
++    for (int s = 0; s < SLICES; s++) begin
++      distances = '{s, 100 + 250 * s + rng.range(0, 99), longest};
++      for (int c = 0; c < 3; c++) begin
++        shape_context(s, 3 + c, (s + c) % 4, make_incr(3.0, 4.0, 16), make_fraction(16), rng.range(0, 9));
++        start_behind_pointer(s, 3 + c, distances[c]);
++      end
++    end
++
++    // reads while the streams catch up and the pointers wrap
++    pointer_traffic(POINTER_WORDS + 40);
++    for (int s = 0; s < SLICES; s++) settle_streams(s, CONTEXTS, 8000);
++    for (int s = 0; s < SLICES; s++) check_statuses(s, CONTEXTS);
++
++    // Reads with byte 8 from two core cycles before rst_core_n rises to 23 after it
++    done_first = 1.0e6;
++    for (int step = 0; step < 26; step++) begin
++      pulse_done = 1'b0;
++      @(negedge clk_ring);
++      #(ring_period / 4.0);
++      fork
++        begin
++          #(11.25 * ring_period - real'(step - 2) * core_period - CORE_RESET_NS);
++          pulse_core_reset(CORE_RESET_NS);
++          pulse_done = 1'b1;
++        end
++      join_none
++      #(2.0 * ring_period);
++      read_pointer(step % BANDS, status, value, byte8);
++      wait (pulse_done);
++      lead = byte8 - core_release_time;
++      if (lead <= 0.0 && status != STATUS_LOST)
++        fail($sformatf("read of BAND_WPTR with byte 8 %0.1f ns after rst_core_n rises answered %02h", lead, status));
++      if (lead > 0.0 && status != STATUS_DONE && (status != STATUS_LOST || lead > 4.0 * ring_period))
++        fail($sformatf("read of BAND_WPTR with byte 8 %0.1f ns after rst_core_n rises answered %02h", lead, status));
++      if (status == STATUS_DONE && lead < done_first) done_first = lead;
++    end
++    note($sformatf("pointer reads after the release of rst_core_n answered 01 from %0.1f ns", done_first));
++    reg_check(REG_ID);
++
++    // A read sent from the first to the fifth ring cycle after rst_ring_n rises. The
++    // node leaves its reset within three cycles, so the last must be answered.
++    for (int delay = 0; delay < 5; delay++) begin
++      wait_core(rng.range(0, 20));
++      pulse_ring_reset(RING_RESET_NS);
++      repeat (delay) @(negedge clk_ring);
++      read_pointer(delay % BANDS, status, value, byte8);
++      if (status != 8'h00 && status != STATUS_DONE || delay == 4 && status != STATUS_DONE)
++        fail($sformatf("read of BAND_WPTR %0d sent %0d ring cycles after rst_ring_n rises answered %02h", delay % BANDS,
++                       delay, status));
++    end
++
++    // a filled band goes down: the read after the fifth core edge shows none of it
++    pointer_at_adc_reset(3, 6.0 * core_period, ADC_RESET_NS);
++    pointer_at_adc_reset(2, 7.0 * core_period, ADC_RESET_NS);
++    check_band_status(12'hF0F, 12'hFFF);
++    note($sformatf("%0d pointer reads fit a load offset from %0.1f to %0.1f ns", pointer_reads, load_low, load_high));
++    drain();
++  endtask
++
+   // MAIN
+   initial begin
+     errors = 0;
+@@ -2193,6 +2486,7 @@
+     case (test_name)
+       "contention": watchdog_ns = 600_000.0;
+       "single", "coef", "workload", "lap", "adc_reset": watchdog_ns = 400_000.0;
++      "wptr": watchdog_ns = 600_000.0;
+       default: watchdog_ns = 250_000.0;
+     endcase
+     run_started = 1'b1;
+@@ -2227,6 +2521,7 @@
+       "resets": test_resets();
+       "ready": test_ready();
+       "lap": test_lap();
++      "wptr": test_wptr();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
+--- a/tb/rsw_model.sv
++++ b/tb/rsw_model.sv
+@@ -26,7 +26,8 @@
+   localparam logic [15:0] REG_ID = 16'h0000;
+   localparam logic [15:0] REG_BAND_ROUTE = 16'h0001;
+   localparam logic [15:0] REG_BAND_STATUS = 16'h0002;
+-  localparam logic [31:0] ID_VALUE = 32'h5253_5701;
++  localparam logic [15:0] REG_BAND_WPTR = 16'h0004;  // physical band b at REG_BAND_WPTR + b
++  localparam logic [31:0] ID_VALUE = 32'h5253_5702;
+   localparam logic [31:0] BAND_ROUTE_RESET = 32'hE4E4_E4E4;
+   localparam logic [11:0] CTX_CTRL = 12'h000;
+   localparam logic [11:0] CTX_POS_FRAC = 12'h001;
+@@ -51,6 +52,12 @@
+   localparam logic [3:0] STATUS_BAND_RESET = 4'h4;
+   localparam logic [3:0] STATUS_TOO_LARGE = 4'h8;
+ 
++  // BAND_WPTR FIELDS
++  localparam logic [31:0] WPTR_POINTER = 32'h0000_07FF;
++  localparam logic [31:0] WPTR_LIVE = 32'h0001_0000;
++  localparam logic [31:0] WPTR_FILLED = 32'h0002_0000;
++  localparam logic [31:0] WPTR_FIELDS = WPTR_POINTER | WPTR_LIVE | WPTR_FILLED;
++
+   function automatic logic [15:0] slice_address(int slice, logic [11:0] offset);
+     return {4'(slice + 1), offset};
+   endfunction
+@@ -96,15 +103,34 @@
+     int generation;
+     byte unsigned samples[$];
+     realtime word_time[$];  // completion time of each word
++    realtime started;  // fall of the rst_adc_n that began the record
++    realtime ended;  // fall of the next one
+ 
+     function new(int physical, int generation);
+       this.physical = physical;
+       this.generation = generation;
++      started = 0.0;
++      ended = 1.0e15;
+     endfunction
+ 
+     function int words();
+       return samples.size() / 4;
+     endfunction
++
++    // Words whose last sample was taken at or before time t
++    function int words_at(realtime t);
++      int low;
++      int high;
++      int middle;
++      low = 0;
++      high = word_time.size();
++      while (low < high) begin
++        middle = (low + high) / 2;
++        if (word_time[middle] <= t) low = middle + 1;
++        else high = middle;
++      end
++      return low;
++    endfunction
+   endclass
+ 
+   // COEFFICIENT BANK
