@@ -410,3 +410,52 @@ gathers both levels' files, writes the skew schedule again from the clock checks
 the layouts handed off, and lists every file in ``MANIFEST.tsv`` with its SHA256
 sum, its source, and the make target and log that made it, under the commit of the
 checkout. The integration notes describe the files.
+
+Functional ECO (release 1.1)
+----------------------------
+
+Release 1.1 adds the ``BAND_WPTR`` registers (Downhaul-RSW interface, Band write
+pointers) to the routed top of release 1.0 without touching what was signed off. The
+RTL, testbench and scripts of release 1.0 stay as they are, so ``make`` still
+rebuilds its database. The change itself lives in ``eco/``:
+
+* ``eco/downhaul_rsw_eco1.patch`` changes the RTL and the testbench. ``make
+  downhaul_rsw_eco1-src`` applies it to a copy in the build folder, which the ECO's
+  sign-off configuration simulates and ``make downhaul_rsw_eco1-synth`` synthesizes
+  as the reference of its equivalence check.
+* ``eco/rsw_eco1_read.sv`` is the logic that the change adds to the read path, as a
+  block of its own. Release 1.0 reads 0 at 0x0004 to 0x0007, so the new fields are
+  ORed into the released D inputs of ``cfg_rdata`` bits [10:0], [16] and [17], and
+  the two low bits of ``ID`` are turned from version 0x01 into 0x02. It is
+  synthesized alone (``make downhaul_rsw_eco1-read``, 58 gates).
+
+``flow/downhaul_rsw/eco1.tcl`` is the ECO stage (``make downhaul_rsw_eco1-eco``). It
+reads release 1.0's routed database and extraction, finds the registers that the
+logic reads by their RTL names, and stitches the gates in ahead of the thirteen
+``cfg_rdata`` flops. Each register output is taken from the copy of its buffer tree
+whose driver lies nearest the top registers, through a tap buffer beside that
+driver, so that a start net gains only a short stub and every long wire belongs to
+the ECO. Once the gates are connected, every start cell and net is held with
+``dont_touch``, and every start cell is locked for legalization, so that placement
+and repair can work only on what the ECO adds.
+
+The new cells start at the weighted mean of the pins they connect. The pins of the
+released and new D nets weigh ten times, so that the gates that merge a bit sit
+beside its flop. A first run without the weights put the bit-17 merge gates 700 um
+from the flop, and sign-off read +0.243 ns on that path. Repair then buffers the new
+nets and repairs their setup to a margin of 1.2 ns, because the estimates in the ECO
+session read the new paths about 0.4 ns better than sign-off; without a margin the
+repair only sized the new gates down. Routing is incremental: the wires of every net
+that reaches a new cell are removed, global routing runs on them, fill goes back in
+and the detailed router finishes. Antennas are checked on the routed wires and the
+stage fails on any. Repairing them on the global routes instead put jumpers on 90
+nets and had the router lay that many more start nets again. The stage also fails if
+any start cell was removed, moved or resized, and lists what it added in
+``reports/8_eco.changes.txt``.
+
+The stage writes ``8_eco.odb``, its DEF, netlist and extraction. ``make
+downhaul_rsw_eco1-gds`` and ``downhaul_rsw_eco1-views`` give its GDS and its views,
+as for the top, with the slices' views of release 1.0. Sign-off judges it with
+``signoff/downhaul_rsw_eco1.toml``: the top's locked limits, a ``[frozen]`` table
+whose start is release 1.0's routed DEF, and goals on what the change may add,
+remove, move and route again. ``runs/downhaul_rsw_eco1`` records the runs.

@@ -302,21 +302,31 @@ Band write pointers
 ~~~~~~~~~~~~~~~~~~~
 
 ``BAND_WPTR_*`` return the write pointer of a physical band as the core domain holds
-it, the same pointer that the slices compare their contexts with. Bits [16] and [17]
+it. The slices compare their contexts with the same pointer two core cycles later,
+through the pointer routing and their input registers. Bits [16] and [17]
 read as the band's bits in ``BAND_STATUS`` [3:0] and [7:4] would in the same cycle.
 Every other bit reads 0.
 
 A read loads ``cfg_rdata`` at a rising edge T of ``clk_core``. The pointer in it is
-the one that the band's writer had published when edge T-5 sampled it. A pointer that
-changed within the sampling window of edge T-5 may be read as its earlier value, so
-the value read is at least 5 and less than 6 core cycles old at edge T. The writer
-publishes a new pointer at most once in four ``clk_adc`` cycles (11.5 core cycles),
-so the value read is the writer's pointer at edge T-5 or the one before it.
+the one that the band's writer had published when the first synchronizer stage
+sampled it at edge T-5. The Gray pointer's wires to that stage are bounded to one
+core period by the constraints, so the value read is at least 5 and at most 6 core
+cycles old at edge T. The writer publishes a new pointer at most once in four
+``clk_adc`` cycles (11.5 core cycles), so the value read is the writer's pointer at
+edge T-5 or the one before it. Seen from the ring, the value read is the writer's
+pointer at the ``clk_ring`` edge that takes byte 8 of the read frame, give or take
+one word.
 
 ``live`` is set one core cycle after the first non-zero pointer of the band since the
 last reset of ``clk_adc`` or ``clk_core``, and ``filled`` no earlier than one cycle
 after ``live``. A read can therefore return a non-zero pointer with ``live`` at 0
 once, right after a reset.
+
+The edges in the table count from the first rising edge of ``clk_core`` that samples
+the reset's change at the synchronizer: the reset synchronizer of ``clk_core`` for
+``rst_core_n``, and the pointer synchronizer for ``rst_adc_n``, which the reset
+reaches through the writer's ``running`` flag. The reset's wires from its port can
+put that one to three edges after the port's change.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +334,9 @@ once, right after a reset.
    * - Event
      - ``BAND_WPTR`` of the band
    * - ``rst_adc_n`` falls
-     - in a ``cfg_rdata`` loaded from the fifth rising edge of ``clk_core`` after the
-       fall at the latest, the register reads 0 (pointer, ``live`` and ``filled``) until the writer publishes
-       its first word after the release
+     - in a ``cfg_rdata`` loaded from the fifth edge at the latest, the register
+       reads 0 (pointer, ``live`` and ``filled``) until the writer publishes its
+       first word after the release
    * - first word after ``rst_adc_n`` rises
      - the pointer reads 1, then counts on, with the age above; ``live`` follows one
        cycle later, and ``filled`` once 1008 words are written
@@ -334,12 +344,14 @@ once, right after a reset.
      - no access is carried out (the ring node answers 0x02)
    * - ``rst_core_n`` rises
      - the synchronizers restart from 0. The pointer is valid in a ``cfg_rdata``
-       loaded from the 8th rising edge of ``clk_core`` after the rise, ``live``
-       from the 9th and ``filled`` from the 10th. The bridge carries out no access
-       that loads ``cfg_rdata`` before the 12th edge, so every access that is
-       carried out after a reset of ``clk_core`` reads valid fields. ``filled``
-       reads 1 again if the writer had filled the band, since a reset of ``clk_core``
-       alone does not clear it
+       loaded from the 8th edge. ``live`` follows one cycle after the first
+       non-zero pointer and ``filled`` one cycle after ``live``, so from the 9th and
+       10th edge when the writer's pointer is not 0. When it is 0 (a multiple of 2048
+       words) they wait for the writer's next word, up to about the 22nd edge. The
+       bridge carries out no access that loads ``cfg_rdata`` before the 12th edge,
+       so such an access reads a valid pointer. ``filled`` reads 1 again if the
+       writer had filled the band, since a reset of ``clk_core`` alone does not
+       clear it
 
 Context registers
 ~~~~~~~~~~~~~~~~~
