@@ -156,3 +156,87 @@ below was accepted and the plan changed as stated. Bench runs are named by their
 Not a fault: the pool-link output budget, counted from the clock edge at the source
 with 4.0 ns of insertion ahead of it, seemed to have no room, but port budgets count
 from the mean clock arrival at the registers, so the 2.7 ns stands.
+
+Release 1.1: band write-pointer registers
+-----------------------------------------
+
+The change that adds the ``BAND_WPTR`` registers (Downhaul-RSW interface, Band write
+pointers) was reviewed in the same way, from the requirements, the plan and the
+specification's text for the change, without the patch. The review counted the
+synchronizer stages, simulated the release 1.0 packer, pointer synchronizer and
+bridge around each reset, and worked the host's arithmetic through. Findings W1 to
+W6 were accepted. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The host reads pointer 40 of a filled band and aims 30 words behind it. A
+       ``clk_adc`` reset between the read and the commit restarts the writer, which
+       is at about 18 when the commit lands. The context runs on words written
+       after the reset with status 0x1, and only the band's reset flag shows it.
+     - Medium
+     - The host procedure clears the band's reset flag before the read, and checks
+       it and ``CTX_STATUS`` after the commit, starting again if either shows a
+       problem (Downhaul-RSW integration notes, Starting a context behind the
+       writer).
+     - bench run test=wptr (a ``clk_adc`` reset between the read and the commit,
+       then the procedure again)
+   * - W2
+     - A core reset released within a word after the writer wraps to 0 gives
+       pointer 0 with ``live`` and ``filled`` at 0 up to about the 22nd core edge,
+       while the specification said ``live`` from the 9th and ``filled`` from the
+       10th for every access.
+     - Low
+     - The specification says that ``live`` and ``filled`` follow the first non-zero
+       pointer and wait for the writer's next word when the pointer is 0.
+     - bench run test=wptr (a core reset released just after a wrap)
+   * - W3
+     - The reset edge counts started at the port's change, but the reset's wires
+       may put the sampling edge one to three core edges later. With a 20 ns delay
+       on ``rst_adc_n`` zeros appear at the 7th edge, where the text said the 5th.
+     - Low
+     - The counts start at the first core edge that samples the change at the
+       synchronizer, and the text gives the one to three edges of the wires.
+     - bench run test=wptr (the zero reads count from the fifth core edge after
+       the fall at the port, with the bench's own zero wire delay); the sign-off
+       timing of the reset bounds
+   * - W4
+     - The age was given against an internal edge that the host cannot see, and
+       the Gray pointer's wire to the synchronizer, bounded to one core period, makes
+       it at most six core cycles, not less than six.
+     - Low
+     - The age is at least five and at most six core cycles, and the text also
+       states it against byte 8 of the read frame.
+     - bench run test=wptr (every read against the writer's count at byte 8)
+   * - W5
+     - The host procedure's arithmetic needed more rules: ``live`` before a commit,
+       D below the pointer in a band not yet filled, the position computed modulo
+       2048 on all eleven bits, the physical band through ``BAND_ROUTE``, and a
+       check after the commit that needs no timing figure.
+     - Low
+     - All five are in the procedure.
+     - bench run test=wptr (context starts at 0 to 3, 100 to 949 and 970 words
+       behind the pointer read, across ring wraps)
+   * - W6
+     - All four writers share ``clk_adc`` and ``rst_adc_n``, so their pointers are
+       always equal and a register that returned another band's fields, or a
+       decode of fewer address bits, would pass a black-box bench.
+     - Low
+     - More unmapped addresses in the bench, and writes to ``BAND_WPTR`` checked
+       against ``BAND_STATUS``. The band selection itself rests on the equivalence
+       of the ECO's netlist with the patched RTL, which sign-off proves.
+     - bench run test=wptr; sign-off check equiv of ``downhaul_rsw_eco1``
+
+Checked and found correct: the five flops from the synchronizer to ``cfg_rdata``,
+reads in the cycle that a pointer publishes (Gray code, registered conversion), the
+publish rate, the zero reads after a ``clk_adc`` reset and the first word after it,
+the order of ``live`` and ``filled``, the bridge's earliest load after a core reset
+(the 17th edge, against the 12th stated as a bound), the release 1.0 reads of 0 at
+0x0004 to 0x0007, and the margin 992 + 2 < 1008 of the fairness rule.

@@ -110,7 +110,7 @@
      for (int s = 0; s < SLICES; s++)
        for (int c = 0; c < CONTEXTS; c++) begin
          if (checkers[s][c].may_emit()) begin
-@@ -2122,6 +2130,291 @@
+@@ -2122,6 +2130,484 @@
      check_band_status(12'h00F, 12'hF0F);
    endtask
  
@@ -281,6 +281,111 @@
 +                   slice, index, distance, band, landed));
 +  endtask
 +
++  // HOST START ACROSS A CLK_ADC RESET
++  // Points between the pointer read of the host procedure and its commit: 100 ns
++  // after the read's byte 8, after its answer, at byte 8 of the position write,
++  // after that frame, and 200 ns before the commit's byte 8.
++  localparam int HOST_RESET_POINTS = 5;
++
++  task automatic host_reset_at(input int point, input int first_frame);
++    int frame;
++    real delay;
++    case (point)
++      0: begin frame = 1; delay = 8.5 * ring_period + 100.0; end
++      1: begin frame = 1; delay = 20.5 * ring_period; end
++      2: begin frame = 2; delay = 8.5 * ring_period; end
++      3: begin frame = 2; delay = 19.0 * ring_period; end
++      default: begin frame = 3; delay = 8.5 * ring_period - 200.0; end
++    endcase
++    wait (frames_started >= first_frame + frame);
++    #(frame_start_time + delay - $realtime);
++    pulse_adc_reset(ADC_RESET_NS);
++  endtask
++
++  // Steps 2 to 5 of the host procedure, with a clk_adc reset at the given point
++  // (none for -1). At point 0 the position is put 6 words into the ring that the
++  // reset restarts, so that the context runs with its status at 0x1.
++  task automatic host_start(input int slice, input int index, input int point, output bit flagged,
++                            output logic [3:0] state);
++    logic [7:0] status;
++    logic [31:0] value;
++    logic [31:0] band_status;
++    realtime byte8;
++    int band;
++    int pointer;
++    int distance;
++    int first_frame;
++
++    band = physical_band(slice, int'(shadow_model[slice][index][0][2:1]));
++    reg_write(REG_BAND_STATUS, 32'h0000_0100 << band);
++
++    first_frame = frames_started;
++    pulse_done = 1'b1;
++    if (point >= 0) begin
++      pulse_done = 1'b0;
++      fork
++        begin
++          host_reset_at(point, first_frame);
++          pulse_done = 1'b1;
++        end
++      join_none
++    end
++    read_pointer(band, status, value, byte8);
++    if (status != STATUS_DONE || value[16] != 1'b1)
++      fail($sformatf("host read of BAND_WPTR %0d answered %02h with %08h", band, status, value));
++    pointer = int'(value[10:0]);
++    if (value[17]) distance = rng.range(0, 900);
++    else if (point == 0) distance = pointer - 6;
++    else if (point > 0) distance = rng.range(0, pointer - 60);
++    else distance = rng.range(0, pointer - 8);
++    if (!value[17] && (distance < 0 || pointer - distance < ((point > 0) ? 60 : 6)))
++      fail($sformatf("bench read BAND_WPTR %0d too early for a start behind it (%08h)", band, value));
++
++    reg_write(context_address(slice, index, CTX_POS_INT), {19'd0, 11'(pointer - distance), 2'(rng.range(0, 3))});
++    commit(slice, index, 2'b01);
++    wait (pulse_done);
++
++    reg_read(REG_BAND_STATUS, band_status);
++    ring_request(OP_STATUS, COMMAND_READ, context_address(slice, index, CTX_STATUS), rng.next(), FRAME_BYTES, status,
++                 value);
++    flagged = band_status[8 + band];
++    state = value[3:0];
++  endtask
++
++  // Pointer reads after a release of rst_core_n that found the writer at a multiple
++  // of 2048 words: live and filled wait for its next word.
++  function automatic void judge_restart_pointer(input int band, input realtime byte8, input realtime release_at,
++                                                input logic [31:0] value);
++    logic [31:0] allowed [$];
++    band_record record;
++    realtime from;
++    realtime to;
++    bit late;
++    string list;
++
++    pointer_reads++;
++    record = band_now[band];
++    from = byte8 - 6.0 * core_period - PUBLISH_LAST * adc_period;
++    if (from < release_at - PUBLISH_LAST * adc_period) from = release_at - PUBLISH_LAST * adc_period;
++    to = byte8 + BRIDGE_LATEST_NS - 5.0 * core_period - PUBLISH_FIRST * adc_period;
++    // the 22nd edge, counted from a reset edge that may lie three edges late
++    late = byte8 - release_at > 26.0 * core_period;
++    for (int n = record.words_at(from); n <= record.words_at(to); n++) begin
++      if (n > POINTER_WORDS) allowed.push_back(pointer_fields(n, 1'b1, 1'b1));
++      else if (late) continue;
++      if (n == POINTER_WORDS) allowed.push_back(pointer_fields(n, 1'b0, 1'b0));
++      if (n == POINTER_WORDS + 1) begin
++        allowed.push_back(pointer_fields(n, 1'b0, 1'b0));
++        allowed.push_back(pointer_fields(n, 1'b1, 1'b0));
++      end
++    end
++    foreach (allowed[k]) if (allowed[k] === value) return;
++    list = "";
++    foreach (allowed[k]) if (k < 8) list = {list, $sformatf(" %08h", allowed[k])};
++    fail($sformatf("BAND_WPTR %0d read %08h with byte 8 %0.1f ns after rst_core_n rises at a wrap, expected one of%s",
++                   band, value, byte8 - release_at, list));
++  endfunction
++
 +  task automatic test_wptr();
 +    logic [7:0] status;
 +    logic [31:0] value;
@@ -289,7 +394,17 @@
 +    real done_first;
 +    int longest;
 +    int distances [3];
++    logic [15:0] unmapped [8];
++    bit flagged;
++    logic [3:0] state;
++    realtime wrap_time;
++    realtime release_at;
++    real word_period;
++    int carried;
++    logic [31:0] incr;
++    logic [23:0] fraction;
 +
++    unmapped = '{16'h0003, 16'h0008, 16'h000C, 16'h000F, 16'h0014, 16'h0104, 16'h0804, 16'h0F04};
 +    load_low = -6.0 * core_period - PUBLISH_LAST * adc_period;
 +    load_high = BRIDGE_LATEST_NS - 7.0 * core_period - PUBLISH_FIRST * adc_period;
 +    power_up(1'b0);
@@ -297,15 +412,21 @@
 +    // identity, read-only pointers and their unmapped neighbours
 +    reg_check(REG_ID);
 +    for (int b = 0; b < BANDS; b++) check_pointer(b);
++
++    // The reset flags are set first, so that a pointer write that reached
++    // BAND_STATUS as a write of 1s would show by clearing them.
++    pulse_adc_reset(ADC_RESET_NS);
++    wait_words(0, 2);
++    check_band_status(12'hF0F, 12'hFFF);
 +    for (int b = 0; b < BANDS; b++) reg_write(REG_BAND_WPTR + 16'(b), 32'hFFFF_FFFF);
 +    reg_write(REG_ID, 32'hFFFF_FFFF);
-+    reg_write(16'h0003, 32'hFFFF_FFFF);
-+    reg_write(16'h0008, 32'hFFFF_FFFF);
-+    reg_check(16'h0003);
-+    reg_check(16'h0008);
-+    reg_check(16'h000F);
++    foreach (unmapped[k]) reg_write(unmapped[k], 32'hFFFF_FFFF);
++    check_band_status(12'hF0F, 12'hFFF);
++    reg_check(REG_BAND_ROUTE);
++    foreach (unmapped[k]) reg_check(unmapped[k]);
 +    reg_check(REG_ID);
 +    for (int b = 0; b < BANDS; b++) check_pointer(b);
++    reg_write(REG_BAND_STATUS, 32'h0000_0F00);
 +
 +    // Reads with byte 8 from three core cycles before rst_adc_n falls to 40 after it
 +    // rises, one core cycle apart and each across its own minimum reset
@@ -395,6 +516,78 @@
 +    pointer_at_adc_reset(3, 6.0 * core_period, ADC_RESET_NS);
 +    pointer_at_adc_reset(2, 7.0 * core_period, ADC_RESET_NS);
 +    check_band_status(12'hF0F, 12'hFFF);
++
++    // Host starts with a clk_adc reset between the pointer read and the commit. The
++    // flag must send the host round again, and the second start must run clean.
++    prepare_slice(0, 16);
++    incr = make_incr(3.0, 4.0, 16);
++    fraction = make_fraction(16);
++    for (int point = 0; point < HOST_RESET_POINTS; point++) begin
++      shape_context(0, 0, point % 4, incr, fraction, 5);
++      wait_words(physical_band(0, point % 4), 100);
++      host_start(0, 0, point, flagged, state);
++      if (!flagged)
++        fail($sformatf("BAND_STATUS missed a clk_adc reset at point %0d of a host start (status %01h)", point, state));
++      note($sformatf("host start with a clk_adc reset at point %0d: flag %0d, status %01h", point, flagged, state));
++      host_start(0, 0, -1, flagged, state);
++      if (flagged || state != STATUS_RUNNING)
++        fail($sformatf("repeated host start after point %0d: flag %0d, status %01h", point, flagged, state));
++      expect_progress(0, 0, 300, 15);
++      check_status(0, 0);
++      settle_streams(0, 1, 4000);
++    end
++
++    // Release rst_core_n in the word time after a filled band wraps, and read the
++    // pointers from the first access that the bridge carries out
++    set_shadow(0, 0, CTX_CTRL, 32'h0);
++    commit(0, 0, 2'b01);
++    check_status(0, 0);
++    pointer_traffic(POINTER_WORDS - 24);
++    wait_words(0, POINTER_WORDS - 6);
++    // The word time is taken from the record, since the clock edges fall on the 1 ps grid
++    word_period = band_now[0].word_time[words_now(0) - 1] - band_now[0].word_time[words_now(0) - 2];
++    wrap_time = band_now[0].word_time[words_now(0) - 1] + real'(POINTER_WORDS - words_now(0)) * word_period;
++    release_at = wrap_time + (PUBLISH_LAST + 0.1) * adc_period;
++    lead = release_at - core_rise_time - core_rise_period * $floor((release_at - core_rise_time) / core_rise_period);
++    if (lead < 1.0 || lead > core_rise_period - 1.0) release_at += 2.5;
++    pulse_done = 1'b0;
++    fork
++      begin
++        #(release_at - CORE_RESET_NS - 100.0 - $realtime);
++        pulse_core_reset(CORE_RESET_NS + 100.0);
++        pulse_done = 1'b1;
++      end
++    join_none
++    #(release_at - 7.0 * ring_period - $realtime);
++    @(negedge clk_ring);
++    #(1.0);
++    done_first = -1.0;
++    carried = 0;
++    for (int attempt = 0; attempt < 8 && carried < 4; attempt++) begin
++      ring_access(COMMAND_READ, REG_BAND_WPTR + 16'(attempt % BANDS), rng.next(), FRAME_BYTES, status, value);
++      byte8 = frame_start_time + 8.5 * ring_period;
++      wait (pulse_done);
++      if (status == STATUS_DONE) begin
++        judge_restart_pointer(attempt % BANDS, byte8, core_release_time, value);
++        if (carried == 0) done_first = byte8 - core_release_time;
++        if (carried == 0)
++          note($sformatf("first pointer read after rst_core_n rises at a wrap: %08h, byte 8 %0.1f ns after", value,
++                         done_first));
++        carried++;
++      end else if (status != STATUS_LOST || byte8 - core_release_time > 4.0 * ring_period)
++        fail($sformatf("read of BAND_WPTR with byte 8 %0.1f ns after rst_core_n rises answered %02h",
++                       byte8 - core_release_time, status));
++    end
++    lead = band_now[0].word_time[POINTER_WORDS - 1] - wrap_time;
++    if (lead > 0.01 || lead < -0.01
++        || core_release_time < wrap_time + PUBLISH_LAST * adc_period
++        || core_release_time >= band_now[0].word_time[POINTER_WORDS] + PUBLISH_FIRST * adc_period)
++      fail($sformatf("bench missed the wrap with rst_core_n (release_at at %0.1f ns, word 2048 at %0.1f ns)",
++                     core_release_time, band_now[0].word_time[POINTER_WORDS - 1]));
++    if (done_first < 0.0) fail("no pointer read was carried out after rst_core_n rose at a wrap");
++    check_band_status(12'h0FF, 12'hFFF);
++    reg_check(REG_ID);
++
 +    note($sformatf("%0d pointer reads fit a load offset from %0.1f to %0.1f ns", pointer_reads, load_low, load_high));
 +    drain();
 +  endtask
@@ -402,15 +595,15 @@
    // MAIN
    initial begin
      errors = 0;
-@@ -2193,6 +2486,7 @@
+@@ -2193,6 +2679,7 @@
      case (test_name)
        "contention": watchdog_ns = 600_000.0;
        "single", "coef", "workload", "lap", "adc_reset": watchdog_ns = 400_000.0;
-+      "wptr": watchdog_ns = 600_000.0;
++      "wptr": watchdog_ns = 800_000.0;
        default: watchdog_ns = 250_000.0;
      endcase
      run_started = 1'b1;
-@@ -2227,6 +2521,7 @@
+@@ -2227,6 +2714,7 @@
        "resets": test_resets();
        "ready": test_ready();
        "lap": test_lap();
