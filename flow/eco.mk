@@ -14,7 +14,7 @@ $(ECO1_SRC)/patched: $(ECO1_BUILD)/src.stamp
 	mkdir -p $(ECO1_SRC)
 	cp -r rtl tb $(ECO1_SRC)/
 	patch -d $(ECO1_SRC) -p1 --batch --no-backup-if-mismatch < $(ECO1_PATCH)
-	touch $@
+	sha256sum $(ECO1_PATCH) > $@
 
 .PHONY: downhaul_rsw_eco1-src
 downhaul_rsw_eco1-src: $(ECO1_SRC)/patched
@@ -27,7 +27,9 @@ ECO1_READ = rsw_eco1_read
 ECO1_READ_RTL = eco/$(ECO1_READ).sv
 ECO1_READ_SDC = eco/$(ECO1_READ).sdc
 
-$(ECO1_BUILD)/synth.stamp: $(ECO1_SRC)/patched $(TOP_SDC) $(wildcard $(SLICE_BUILD)/$(SLICE)_slow.lib) tools/synth.tcl tools/tools.mk FORCE
+$(ECO1_RTL): $(ECO1_SRC)/patched ;
+
+$(ECO1_BUILD)/synth.stamp: $(ECO1_RTL) $(TOP_SDC) $(wildcard $(SLICE_BUILD)/$(SLICE)_slow.lib) tools/synth.tcl tools/tools.mk FORCE
 	$(content_stamp)
 $(ECO1_BUILD)/synth/$(TOP).v: $(ECO1_BUILD)/synth.stamp
 	$(call synthesize,$(TOP),$(ECO1_RTL),$(TOP_SDC),$(ECO1_BUILD)/synth,$(TOP_LIBERTY),$(TOP_LEF),$(SLICE))
