@@ -19,9 +19,12 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The recorded sign-offs (``runs/rsw_slice_signoff``,
-``runs/downhaul_rsw_signoff``) judged the slice's layout of commit 91232c8 and the
-top's of commit 3cfac48, from which the handed-off files are built.
+run record they come from. The handed-off files are those of release 1.1: the
+slice's layout of commit 91232c8 (``runs/rsw_slice_signoff``) and the ECO on the
+top's layout of commit 3cfac48 (``runs/downhaul_rsw_eco1``). The ECO moved no pin
+and no clock-tree cell, so pin positions and the figures below that were measured
+on release 1.0's top (``runs/downhaul_rsw_signoff``) hold for release 1.1 unless a
+figure says otherwise.
 
 Hand-off views
 --------------
@@ -551,10 +554,10 @@ new chip. The whole map is in the Downhaul-RSW interface, Registers.
 Starting a context behind the writer
 ------------------------------------
 
-A context must be committed at most 992 words behind its band's writer (Downhaul-RSW
-plan, Fairness rules), and the ring wraps every 2048 words, or 200 us. The
-``BAND_WPTR`` registers give the writer's position, so the host can place a new
-context a chosen distance D behind it:
+A context must be committed at most 992 words behind its band's writer
+(Downhaul-RSW plan, Stream capacity and fairness), and the ring wraps every 2048
+words, or 200 us. The ``BAND_WPTR`` registers give the writer's position, so the
+host can place a new context a chosen distance D behind it:
 
 1. Write the context's ``CTX_CTRL``, ``CTX_POS_FRAC``, ``CTX_INCR`` and
    ``CTX_EPOCH`` shadows. They take effect only at the commit.

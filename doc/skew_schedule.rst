@@ -34,35 +34,35 @@ Reference arrivals
      - ``clk_core``
      - all
      - 18630
-     - 2.755
-     - 3.043
+     - 2.757
+     - 3.044
      - 2.933
    * - downhaul_rsw
      - ``clk_core``
      - top
      - 1870
-     - 2.755
-     - 2.986
-     - 2.867
+     - 2.757
+     - 2.985
+     - 2.866
    * - downhaul_rsw
      - ``clk_core``
      - u_slice0
      - 4190
-     - 2.885
-     - 3.043
-     - 2.975
+     - 2.886
+     - 3.044
+     - 2.976
    * - downhaul_rsw
      - ``clk_core``
      - u_slice1
      - 4190
      - 2.838
-     - 2.995
-     - 2.927
+     - 2.996
+     - 2.928
    * - downhaul_rsw
      - ``clk_core``
      - u_slice2
      - 4190
-     - 2.839
+     - 2.838
      - 2.996
      - 2.928
    * - downhaul_rsw
@@ -70,7 +70,7 @@ Reference arrivals
      - u_slice3
      - 4190
      - 2.840
-     - 2.998
+     - 2.997
      - 2.929
    * - downhaul_rsw
      - ``clk_adc``
@@ -124,8 +124,8 @@ within 150 ps.
      - ``u_bank_*.u_sram/B_CLK``
      - 8
      - -0.40
-     - 2.467
-     - 2.505 (2.428 to 2.532)
+     - 2.466
+     - 2.504 (2.427 to 2.531)
      - +0.065
      - yes
      - bank read to the capture register
@@ -145,7 +145,7 @@ within 150 ps.
      - 8
      - -0.30
      - 2.640
-     - 2.667 (2.652 to 2.704)
+     - 2.667 (2.653 to 2.704)
      - +0.029
      - yes
      - coefficient read into S2
@@ -163,5 +163,5 @@ Measured layouts
      - ``build/rsw_slice/7_finish.v``
      - ``build/rsw_slice/7_finish.spef``
    * - downhaul_rsw
-     - ``build/downhaul_rsw/7_finish.v build/rsw_slice/7_finish.v``
-     - ``build/downhaul_rsw/7_finish.spef build/rsw_slice/7_finish.spef``
+     - ``build/downhaul_rsw_eco1/8_eco.v build/rsw_slice/7_finish.v``
+     - ``build/downhaul_rsw_eco1/8_eco.spef build/rsw_slice/7_finish.spef``

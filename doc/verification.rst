@@ -570,3 +570,96 @@ Not covered
 * The aimed rate commits of the ``clk_adc`` reset run rest on the write and the
   band loss having paths of the same depth to the context.
 * Only ``CONTEXTS`` = 6 is run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``BAND_WPTR`` registers as an ECO, and its model and bench are
+part of ``eco/downhaul_rsw_eco1.patch``. The model reads ``ID`` as 0x52535702 and
+knows the new registers and fields, and the band record can count the words written
+up to any time. Sign-off's configuration ``signoff/downhaul_rsw_eco1.toml`` runs the
+patched bench on the patched RTL and on the ECO's netlists. Its list is release 1.0's
+with ``+test=adc_reset +seed=12`` replaced by ``+test=wptr +seed=13``, because
+sign-off allows twelve runs. Seed 12 still passes on the patched RTL
+(``build/signoff/eco1-bench-1``), and seed 4 runs the same test.
+
+The ``wptr`` run checks, in this order:
+
+* ``ID`` reads 0x52535702. A ``clk_adc`` reset first sets every band's reset flag.
+  Writes of all ones to ``ID``, to the four ``BAND_WPTR`` registers and to the
+  unmapped addresses 0x0003, 0x0008, 0x000C, 0x000F, 0x0014, 0x0104, 0x0804 and
+  0x0F04 change nothing: ``BAND_STATUS`` still shows every flag, ``BAND_ROUTE`` keeps
+  its reset value, and every unmapped address reads 0.
+* 56 reads of ``BAND_WPTR``, each across its own minimum ``clk_adc`` reset, with
+  byte 8 one core cycle apart from three core cycles before the fall to eight after
+  it, and from three before the release to 40 after it.
+* Streams on every band, and reads of random bands at random phases while the rings
+  fill (``filled`` either side of 1008 words) and while the pointers wrap.
+* Each slice starts three contexts behind the pointer that it reads from the
+  context's band, at 0 to 3, 100 to 949 and 970 words, by the procedure of the
+  integration notes. The last lands at most 990 words behind the writer. Each
+  context must run without overrun and give exactly the model's samples.
+* 26 reads with byte 8 from two core cycles before the release of a minimum
+  ``rst_core_n`` to 23 after it, on filled bands, reads sent from the first to the
+  fifth ring cycle after a minimum ``rst_ring_n``, and reads from the fifth core edge
+  after a ``clk_adc`` reset of filled bands, which must give 0 in every field.
+* The host procedure with a minimum ``rst_adc_n`` pulse at five points between the
+  pointer read and the commit, from just after the read's byte 8 to the band being
+  down at the commit. Step 5 must find the reset flag set each time. At the first
+  point the context still runs, with status 0x1, on words written after the reset.
+  The repeated procedure must then give status 0x1 with the flag clear, and exact
+  outputs without overrun.
+* A filled band runs up to the wrap of its pointer, and ``rst_core_n`` is released in
+  the word time after the writer publishes 0. Reads from then on must give a valid
+  pointer, ``live`` and ``filled`` at 0 while it is 0, and both at 1 from the word
+  after the first non-zero one, and from 26 core cycles after the release.
+
+A pointer read is judged by the time its byte 8 reaches the node. The load edge lies
+at most 68 ns after it (Downhaul-RSW plan, Configuration bridge and register ring), and the pointer was
+sampled five to six core cycles before that edge. The bench takes the writer to
+publish a word one to three ``clk_adc`` cycles after the edge that takes its last
+sample. A read must give a word count that the writer reached in that window. All
+reads of a run must also fit one load offset within the two core cycles of sampling.
+Seed 13 gives -69.5 to -50.7 ns against an allowed -124.3 to -16.0 ns, so a pointer
+one word off leaves the range. A pointer one or two words off, a stale or frozen
+value, a moved ``live`` bit, ``filled`` stuck at 0 and ``live`` stuck at 1, each
+applied to the values read back, failed the run. A copy of the RTL whose top
+registers decoded only address bits [3:0] failed it at the unmapped reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of ``downhaul_rsw_eco1``
+     - Result
+     - Sign-off run
+   * - bench, twelve runs on the RTL
+     - pass; ``wptr`` 4.1 s, 141 pointer reads fit a load offset from -69.5 to
+       -50.7 ns
+     - ``build/signoff/eco1-bench-r1``
+   * - coverage, lines and branches
+     - 811 of 811, 310 of 310 (100%)
+     - ``build/signoff/eco1-mut-1``
+   * - mutants, all modules and control logic
+     - 28 of 30 and 19 of 20; survivors 4, 11 and 90 as in release 1.0, mutant 99
+       proved equivalent, none drawn in the new read logic
+     - ``build/signoff/eco1-mut-1``
+
+Not covered in release 1.1:
+
+* All four writers share ``clk_adc`` and ``rst_adc_n``, so their pointers and flags
+  are always equal, and a register that returned another band's fields cannot be
+  told apart at the ports. The band selection rests on sign-off's equivalence of the
+  ECO's netlist with the patched RTL.
+* The publish delay of one to three ``clk_adc`` cycles and the 68 ns load bound are
+  the bench's figures, taken from the plan. An offset of the load edge by one or two
+  core cycles within that bound is not seen. A second mutant draw (``--seed 2``,
+  ``build/signoff/eco1-mut-2``, not the sign-off draw) left two survivors in
+  ``rsw_top_regs.sv`` line 35 (``read_access`` and ``!cfg_write`` stuck at 1) that
+  only move that edge, and gave 21 of 30 and 14 of 20 in all, most survivors in
+  release 1.0 logic.
+* In the core reset at a pointer wrap, the first access that the bridge carried out
+  already read pointer 1 with both flags at 1, so the branch of the check for
+  pointer 0 was not reached, and neither it nor the reset-flag check of the host
+  procedure was seen to fail on a faulty design.
+* A read sent in the first or second ring cycle after ``rst_ring_n`` rises is dropped
+  while the node's reset synchronizer holds, and from the third it is answered.

@@ -199,5 +199,23 @@ Runs
      - 0
      - as recorded above
 
+   * - ``downhaul_rsw_eco1`` (release 1.1, first whole sign-off of the ECO)
+     - SIGNOFF FAIL (bench before the bench knew the registers; levels, DRC and LVS
+       on a rewritten slice GDS)
+     - +0.243 ns
+     - 0
+     - +0.113 ns (func, fast), +0.130 ns (shift, fast)
+     - 
+     - 0
+     - 279,670 um2 of cells, 74%
+   * - ``downhaul_rsw_eco1`` (release 1.1, recorded)
+     - SIGNOFF PASS
+     - +0.498 ns
+     - 0
+     - +0.113 ns (func, fast), +0.130 ns (shift, fast); flat +0.127 ns
+     - 
+     - 0
+     - 279,677 um2 of cells, 74%
+
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

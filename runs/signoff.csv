@@ -13,6 +13,20 @@ downhaul_rsw,setup_slack_ns,0.496543
 downhaul_rsw,synth_cells,10380
 downhaul_rsw,timed_endpoints,12891
 downhaul_rsw,wire_length_um,2.26727e+06
+downhaul_rsw_eco1,bench_slice_samples_per_kcycle,1000
+downhaul_rsw_eco1,cell_area_um2,279677
+downhaul_rsw_eco1,core_area_um2,7.40874e+06
+downhaul_rsw_eco1,die_area_um2,7.64652e+06
+downhaul_rsw_eco1,excepted_endpoints,284
+downhaul_rsw_eco1,exceptions,21
+downhaul_rsw_eco1,hold_slack_ns,0.112545
+downhaul_rsw_eco1,max_delays_ns,76.4485
+downhaul_rsw_eco1,period_ns,8.5106
+downhaul_rsw_eco1,power_mw,78.0767
+downhaul_rsw_eco1,setup_slack_ns,0.49791
+downhaul_rsw_eco1,synth_cells,10339
+downhaul_rsw_eco1,timed_endpoints,12891
+downhaul_rsw_eco1,wire_length_um,2.29131e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
