@@ -182,6 +182,14 @@ Runs
      - 350 edges over adjusted capacity, none over physical
      - 0
      - 278,576 um2 of cells, 74%
+   * - ``release`` (release 1.1: clean clone of 315e70c, ``--release`` at three levels)
+     - SIGNOFF PASS at every level
+     - +0.498 ns (ECO), +0.497 ns (release 1.0's top), +0.486 ns (slice)
+     - 0
+     - +0.113 ns (ECO and top), +0.110 ns (slice)
+     - 
+     - 0
+     - as recorded above
    * - ``release`` (release 1.0: clean clone of 7ddf021, ``--release`` at both levels)
      - SIGNOFF PASS at both levels
      - +0.497 ns (top), +0.486 ns (slice)

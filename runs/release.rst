@@ -1,12 +1,168 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 315e70c: the slice's layout of commit 91232c8, and the ECO of
+``flow/downhaul_rsw/eco1.tcl`` on the top's layout of commit 3cfac48 (release 1.0),
+which 315e70c builds unchanged. Every run below started from a clean clone of
+315e70c in the project's usual folder, with an empty ``build/``.
+
+Clean-clone sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` built the slice and release 1.0's top from their sources to GDS,
+then the ECO on that top, ran ``signoff run --record`` on each of the three, and
+then the project's own checks on the slice and the ECO's top. It passed in 2,341 s
+(39 minutes, on this machine's 15 cores, with ``signoff run -j 8``).
+
+.. code-block:: text
+
+   SIGNOFF PASS rsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS downhaul_rsw: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS downhaul_rsw_eco1: 31 passed; not applicable: rebuilt, faults, record
+   own checks passed
+   signoff passed at every level
+
+``git status`` was empty afterwards: the figures that the run wrote to
+``runs/signoff.csv`` equal the committed ones. The final DEF and netlists of the
+slice, of release 1.0's top and of the ECO, the ECO's read logic and the
+resynthesized patched RTL equal, byte for byte, those of the work tree whose runs the
+README cites. Release 1.0's routed top is thus rebuilt unchanged. The own checks
+gave the figures of ``runs/downhaul_rsw_eco1``. ``signoff lock`` passed (``0 of 3
+locked files are missing or changed``).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` on each level, in the same clone after ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS downhaul_rsw: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  slack        48 of 48 items passed, 75 s
+   PASS  frozen       6 of 6 items passed, 126 s
+   PASS  drc          3 of 3 items passed, 462 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 477 s
+   PASS  lvs          11 of 11 items passed, 479 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS downhaul_rsw_eco1: 32 passed; not applicable: rebuilt, faults
+
+The slice's run took 339 s, release 1.0's top 455 s and the ECO 485 s.
+``signoff/pending`` is empty, so nothing was open. ``frozen`` judged the ECO against
+release 1.0's routed DEF as this clone rebuilt it, and the goals held the cells
+added (126), removed (0) and moved (0) and the nets laid again (338).
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` passed in 289 s in the same clone, after the release runs. It wrote
+``build/handoff/rsw_slice`` (9 files) and ``build/handoff/downhaul_rsw`` (10 files:
+release 1.1's GDS, LEF, Liberty at three corners with both modes, netlist, SPEF, the
+two SDC files and the skew schedule), and both manifests name commit 315e70c with a
+clean checkout. The top's files are the ECO's (``downhaul_rsw.v`` from
+``build/downhaul_rsw_eco1/8_eco.v``, sha256 8fe26857...). ``git status`` was still
+empty afterwards.
+
+The four SDC files hold no ``source`` line and no call of the sign-off command's
+helper. Port delays name their reference register's clock pin, for example:
+
+.. code-block:: text
+
+   set_input_delay 11.0000 -clock [get_clocks {clk_adc}] -max -add_delay
+     -reference_pin [get_pins {u_packer_l2.g_lane[3].lane_data[1]$_DFF_P_/CLK}] [get_ports {adc_e6[0]}]
+
+Before each level's folder took its place, the check of the hand-off constraints
+read each file in a fresh OpenSTA session of one corner with only that folder's
+netlist, SPEF and slice views and the kit's Liberty. No session printed a message of
+the SDC reader. It then compared the worst setup and hold slack of every port and
+every timed endpoint with the project's constraints on the same netlist and SPEF
+(``build/checks/handoff/LEVEL/summary.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corners
+     - Ports (timed)
+     - Largest difference, ports
+     - Endpoints
+     - Largest difference, endpoints
+     - Result
+   * - ``rsw_slice``
+     - func
+     - slow, typical, fast
+     - 231 (226)
+     - 0.000 ps
+     - 10,683
+     - 0.000 ps
+     - pass
+   * - ``rsw_slice``
+     - shift
+     - slow, typical, fast
+     - 231 (226)
+     - 0.000 ps
+     - 10,682
+     - 0.000 ps
+     - pass
+   * - ``downhaul_rsw`` (release 1.1)
+     - func
+     - slow, typical, fast
+     - 171 (165)
+     - 0.000 ps
+     - 6,449
+     - 0.000 ps
+     - pass
+   * - ``downhaul_rsw`` (release 1.1)
+     - shift
+     - slow, typical, fast
+     - 171 (165)
+     - 0.000 ps
+     - 6,442
+     - 0.000 ps
+     - pass
+
+The untimed ports are the clock ports and the mode and scan-enable inputs, which
+the constraints hold. ``make test-check-handoff-sdc`` shows the check failing on a
+slice SDC whose reset bound is 10 ps tighter (``port rst_core_n: differs by 10.000
+ps``). The check compares with the project's constraints in a session of all three
+corners, where the SDC helper picks the same reference register as the hand-off
+file. Sign-off's sessions of one corner may pick another, which moved a budget by
+at most 1.7 ps on release 1.0's layouts.
+
+CI
+~~
+
+``make ci`` ran in a second clean clone of 315e70c, outside the project's usual
+folder, with an empty ``build/`` and an empty ``HOME``. It passed in 767 s (12.8
+minutes, against the aim of 20). Every step passed: the sign-off lock, design,
+bench, coverage and mutant checks of both levels (237 s and 393 s), the patch and
+the lock, design and bench checks of release 1.1 (90 s), the slice through placement
+with its floorplan check, equivalence proof and early sign-off, and the top's
+synthesis and early sign-off. Outside the usual folder sign-off finds no locked
+limits, so its lock check there is N/A; the release runs above ran where it passes.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 7ddf021: the slice's layout of commit 91232c8 and the top's
 of commit 3cfac48, which 7ddf021 builds unchanged. Every run below started from a
 clean clone of 7ddf021 in the project's usual folder, with an empty ``build/``.
 
 Clean-clone sign-off
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` built both levels from their sources to GDS, ran ``signoff run
 --record`` on each, slice first, and then the project's own checks. It passed in
@@ -27,7 +183,7 @@ timing, clock insertion and skew, hold buffers, scan shift, unknown outputs).
 ``signoff lock`` passed (``0 of 2 locked files are missing or changed``).
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` on each level, in the same clone after ``make signoff``:
 
@@ -59,7 +215,7 @@ nothing was open. The record check compared each level's main figures with
 ``runs/signoff.csv`` and found them within its tolerance.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` in the same clone took 14 s, since every input was up to date, and
 wrote ``build/handoff/rsw_slice`` (9 files, ``SHA256SUMS`` and ``MANIFEST.tsv``) and
@@ -93,7 +249,7 @@ CI
 runs above on an otherwise idle machine.
 
 First candidate: c142fb6
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first release candidate was commit c142fb6. It passed every run below, and was
 then superseded: its top had a shift-mode hold margin of only +0.016 ns, whose
