@@ -15,9 +15,10 @@ modes = ["func"]
 period_ns = 8.5106
 uncertainty_ns = [0.05, 0.2553]
 
+# Capture: scan_mode high and scan_en low, every flop on scan_clk.
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
