@@ -14,6 +14,10 @@ sdc = ["constraints/rsw_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rsw_slice.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/rsw_slice.capture.sdc"]
+
 # The kit's SRAM library, not the flow platform's copy, whose DOUT capacitance limit is
 # written in farads in a library of picofarads.
 [[macro]]
@@ -71,7 +75,7 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -100,5 +104,5 @@ reason = "asynchronous core reset, released through the slice's reset synchroniz
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "in scan mode the reset synchronizer is bypassed and the tester drives the reset on scan_clk"

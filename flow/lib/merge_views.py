@@ -59,7 +59,7 @@ def normalized(header):
     return re.sub(r"\s+", "", header)
 
 
-def merge(target, source, path, notes):
+def merge(target, source, path, notes, mode):
     attributes = {key(item): item for item in target.items if isinstance(item, str)}
     for item in source.items:
         if isinstance(item, str):
@@ -68,7 +68,7 @@ def merge(target, source, path, notes):
                 position = next((index for index, entry in enumerate(target.items) if isinstance(entry, Group)), len(target.items))
                 target.items.insert(position, item)
                 attributes[name] = item
-                notes.append(f"{path}: {item.strip()} added from the shift view")
+                notes.append(f"{path}: {item.strip()} added from the {mode} view")
             elif attributes[name].strip() != item.strip():
                 notes.append(f"{path}: kept {attributes[name].strip()} over {item.strip()}")
         elif is_group(item, "timing"):
@@ -79,8 +79,8 @@ def merge(target, source, path, notes):
         else:
             match = [group for group in target.groups() if normalized(group.header) == normalized(item.header)]
             if len(match) != 1:
-                sys.exit(f"merge_views: {path}/{item.header} is in the shift view only")
-            merge(match[0], item, f"{path}/{item.header}", notes)
+                sys.exit(f"merge_views: {path}/{item.header} is in the {mode} view only")
+            merge(match[0], item, f"{path}/{item.header}", notes, mode)
 
 
 def arcs(group, path=""):
@@ -100,36 +100,58 @@ def write(group, channel, depth=0):
             channel.write(item + "\n")
 
 
+MODE_NAMES = {"func": "functional", "shift": "scan shift", "capture": "scan capture"}
+
+
+def view_mode(path):
+    match = re.search(r"_(func|shift|capture)_\w+\.lib$", path)
+    if not match:
+        sys.exit(f"merge_views: no mode in the name of {path}")
+    return match.group(1)
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: merge_views.py FUNC_LIB SHIFT_LIB OUT_LIB")
-    func_text = open(sys.argv[1]).read()
-    shift_text = open(sys.argv[2]).read()
+    if len(sys.argv) < 4:
+        sys.exit("usage: merge_views.py FUNC_LIB OTHER_LIB... OUT_LIB")
+    paths = sys.argv[1:-1]
+    output = sys.argv[-1]
+    modes = [view_mode(path) for path in paths]
+    if modes[0] != "func" or len(set(modes)) != len(modes):
+        sys.exit(f"merge_views: the functional view comes first and each mode once, not {modes}")
 
-    # Both views number their table templates from 1, so the shift view's get a prefix.
-    shift_text = re.sub(r"\btemplate_(\d+)\b", r"shift_template_\1", shift_text)
-
-    func = parse(func_text)
-    shift = parse(shift_text)
+    func = parse(open(paths[0]).read())
     func_library = [group for group in func.groups() if is_group(group, "library")]
-    shift_library = [group for group in shift.groups() if is_group(group, "library")]
-    if len(func_library) != 1 or len(shift_library) != 1:
+    if len(func_library) != 1:
         sys.exit("merge_views: each view must hold one library")
-    if normalized(func_library[0].header) != normalized(shift_library[0].header):
-        sys.exit(f"merge_views: libraries differ: {func_library[0].header} and {shift_library[0].header}")
-
-    before = arcs(func_library[0])
-    added = arcs(shift_library[0])
+    counts = [arcs(func_library[0])]
     notes = []
-    merge(func_library[0], shift_library[0], "library", notes)
-    if arcs(func_library[0]) != before + added:
-        sys.exit("merge_views: arcs were lost in the merge")
+    for path, mode in zip(paths[1:], modes[1:]):
+        # Every view numbers its table templates from 1, so the others get a prefix.
+        text = re.sub(r"\btemplate_(\d+)\b", rf"{mode}_template_\1", open(path).read())
+        other = parse(text)
+        other_library = [group for group in other.groups() if is_group(group, "library")]
+        if len(other_library) != 1:
+            sys.exit("merge_views: each view must hold one library")
+        if normalized(func_library[0].header) != normalized(other_library[0].header):
+            sys.exit(f"merge_views: libraries differ: {func_library[0].header} and {other_library[0].header}")
+        before = arcs(func_library[0])
+        added = arcs(other_library[0])
+        merge(func_library[0], other_library[0], "library", notes, mode)
+        if arcs(func_library[0]) != before + added:
+            sys.exit("merge_views: arcs were lost in the merge")
+        counts.append(added)
     for note in notes:
         print(f"merge_views: {note}")
-    print(f"merge_views: {before} functional and {added} shift arcs in {sys.argv[3]}")
+    names = [MODE_NAMES[mode] for mode in modes]
+    print("merge_views: " + ", ".join(f"{count} {MODE_NAMES[mode].split()[-1]}" for count, mode in zip(counts, modes))
+          + f" arcs in {output}")
 
-    with open(sys.argv[3], "w") as channel:
-        channel.write("/* Functional and scan shift arcs, merged from one view of each mode. */\n")
+    if modes == ["func", "shift"]:
+        title = "Functional and scan shift arcs"
+    else:
+        title = (", ".join(names[:-1]) + " and " + names[-1]).capitalize() + " arcs"
+    with open(output, "w") as channel:
+        channel.write(f"/* {title}, merged from one view of each mode. */\n")
         write(func, channel)
 
 
