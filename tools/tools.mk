@@ -34,4 +34,5 @@ equivalence = tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(
 # SIMULATION
 # $(call simulate,FILELIST,TOP,PLUSARGS)
 SIM_TOOL = poppy
-simulate = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
+SIM_THREADS = 4
+simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
