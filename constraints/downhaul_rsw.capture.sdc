@@ -1,6 +1,8 @@
 # CLOCKS
-# The tester's clock, 40 ns, with 3% of the period as setup uncertainty.
-create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+# The tester's clock, 40 ns and high for the first half, with 3% of the period as
+# setup uncertainty. The lockup latches and the clock gates' test enables rely on
+# the falling edge at 20 ns.
+create_clock -name scan_clk -period 40.0 -waveform {0.0 20.0} [get_ports scan_clk]
 
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
