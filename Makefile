@@ -3,7 +3,8 @@ BUILD = build
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
--include scripts/checks.mk
+include flow/eco2.mk
+include scripts/checks.mk
 
 .DELETE_ON_ERROR:
 

@@ -15,11 +15,12 @@ check_run = mkdir -p $(dir $(3)) && ( $(1) $(2) > $(3) 2>&1; status=$$?; \
   if [ $$status -eq 124 ]; then echo "timed out"; fi; echo "log: $(3)"; exit $$status )
 
 # LEVELS
-# The top's checks read the layout of release 1.1, the ECO on the routed top of
-# release 1.0. TOP_CHECK_BUILD=$(BUILD)/downhaul_rsw TOP_CHECK_STAGE=7_finish reads
-# release 1.0 instead.
-TOP_CHECK_BUILD = $(ECO1_BUILD)
-TOP_CHECK_STAGE = 8_eco
+# The top's checks read the layout of release 1.2, ECO 2 on the routed top of
+# release 1.1. TOP_CHECK_BUILD=$(ECO1_BUILD) TOP_CHECK_STAGE=8_eco reads release 1.1
+# instead, and TOP_CHECK_BUILD=$(BUILD)/downhaul_rsw TOP_CHECK_STAGE=7_finish
+# release 1.0.
+TOP_CHECK_BUILD = $(ECO2_BUILD)
+TOP_CHECK_STAGE = 9_eco
 check_macros_rsw_slice = RM_IHPSG13_1P_64x64_c2_bm_bist
 check_macros_downhaul_rsw = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 check_netlists_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).v
@@ -53,11 +54,12 @@ skew-schedule:
 	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
 
 # HOLD BUFFERS
-# The top's repair logs are release 1.0's and the ECO's.
+# The top's repair logs are release 1.0's and those of the ECOs up to the layout read.
 hold_def_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).def
 hold_def_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).def
 hold_logs_rsw_slice = $(wildcard $(BUILD)/rsw_slice/logs/[5-8]_*.log)
-hold_logs_downhaul_rsw = $(sort $(wildcard $(BUILD)/downhaul_rsw/logs/[5-7]_*.log $(TOP_CHECK_BUILD)/logs/[5-8]_*.log))
+hold_logs_downhaul_rsw = $(sort $(wildcard $(BUILD)/downhaul_rsw/logs/[5-7]_*.log \
+  $(if $(filter $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_BUILD)/logs/8_*.log) $(TOP_CHECK_BUILD)/logs/[5-9]_*.log))
 .PHONY: check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw
 check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw: check-hold-buffers-%:
 	@$(call check_run,HOLD_DEF=$(hold_def_$*) HOLD_LEFS='$(check_lefs_$*)' \
@@ -71,14 +73,47 @@ check-utilization-rsw_slice: rsw_slice-check-floorplan
 # FLAT TIMING
 # The top with every slice copy read from its own netlist and parasitics, one
 # session for each mode and corner.
+FLAT_MODES = func shift capture
 .PHONY: check-flat-timing-downhaul_rsw
 check-flat-timing-downhaul_rsw:
 	rm -rf $(CHECKS)/downhaul_rsw/flat
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  $(call check_run,$(call check_design,downhaul_rsw,$$corner,$$mode) CHECK_OUT=$(CHECKS)/downhaul_rsw/flat,$(CHECK_LAYOUT) scripts/flat_timing.tcl,$(CHECKS)/downhaul_rsw/flat/$$mode.$$corner.log) \
 	  || status=1; done; done; \
 	printf 'mode\tcorner\tsetup\ttotal\thold\ttotal\n'; cat $(CHECKS)/downhaul_rsw/flat/*.tsv 2>/dev/null; \
 	exit $$status
+
+# CAPTURE PATHS
+# Capture-mode timing of the flat top by path class, with the scan_clk insertion
+# of each functional domain and slice. A first session with the functional
+# constraints gives each register its domain, since capture mode puts every
+# register on scan_clk.
+CAPTURE_CORNERS = slow typ fast
+CAPTURE_OUT = $(CHECKS)/downhaul_rsw/capture_paths
+# $(call capture_paths,OUT,CORNER,ENVIRONMENT)
+capture_paths = $(call check_run,$(call check_design,downhaul_rsw,$(2),capture) CHECK_OUT=$(1) \
+  CAPTURE_DOMAINS=$(1)/register_domains.tsv $(3),$(CHECK_LAYOUT) scripts/capture_paths.tcl,$(1)/capture.$(2).log)
+register_domains = $(call check_run,$(call check_design,downhaul_rsw,slow,func) CHECK_OUT=$(1),\
+  $(CHECK_LAYOUT) scripts/register_domains.tcl,$(1)/register_domains.log)
+
+.PHONY: check-capture-paths-downhaul_rsw
+check-capture-paths-downhaul_rsw:
+	rm -rf $(CAPTURE_OUT)
+	@$(call register_domains,$(CAPTURE_OUT))
+	@status=0; for corner in $(CAPTURE_CORNERS); do \
+	  $(call capture_paths,$(CAPTURE_OUT),$$corner,) || status=1; done; \
+	for corner in $(CAPTURE_CORNERS); do echo "capture paths at $$corner"; \
+	  cut -f 1-3,6,7 $(CAPTURE_OUT)/capture.$$corner.classes.tsv 2>/dev/null; \
+	  cut -f 1-3,6 $(CAPTURE_OUT)/capture.$$corner.slice_pins.tsv 2>/dev/null; \
+	  cat $(CAPTURE_OUT)/capture.$$corner.insertion.tsv 2>/dev/null; done; \
+	exit $$status
+
+# The capture session given the functional constraints, where scan_en is held low
+# and so times nothing.
+.PHONY: test-check-capture-paths
+test-check-capture-paths:
+	@$(call expect_failure,$(call register_domains,$(CHECKS)/tests/capture_paths) && \
+	  $(call capture_paths,$(CHECKS)/tests/capture_paths,slow,CHECK_SDC=constraints/downhaul_rsw.func.sdc),no hold path in class scan_en)
 
 # SIMULATION MODELS
 CHECK_CELL_MODELS = $(CHECKS)/cells/sg13g2_cells.v
@@ -86,7 +121,8 @@ CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-CHECK_TOP_RTL = $(if $(filter $(ECO1_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))
+# Release 1.2 changes no RTL, so its layout is compared with release 1.1's.
+CHECK_TOP_RTL = $(if $(filter $(ECO1_BUILD) $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))
 
 # Models written from the kit's Liberty update on the clock edge alone, so a deep
 # clock tree cannot race the chain in a zero-delay run. The clock gate has no
@@ -108,7 +144,8 @@ check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw: check-con
 	@$(call file_list,$(CHECKS)/downhaul_rsw/control_x_$*.f,$(control_x_netlists_$*) $(addprefix -v ,$(KIT_DIR)/verilog/sg13g2_stdcell.v $(CHECK_SRAM_MODELS)) tests/control_x_tb.sv)
 	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/downhaul_rsw/control_x_$*.f,control_x_tb,),$(CHECKS)/downhaul_rsw/control_x_$*.log)
 
-control_x_netlists_synth = $(TOP_CHECK_BUILD)/synth/downhaul_rsw.v $(BUILD)/rsw_slice/synth/rsw_slice.v
+control_x_netlists_synth = $(if $(filter $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_BUILD),$(TOP_CHECK_BUILD))/synth/downhaul_rsw.v \
+  $(BUILD)/rsw_slice/synth/rsw_slice.v
 control_x_netlists_final = $(check_netlists_downhaul_rsw)
 
 # SCAN SHIFT
@@ -128,13 +165,32 @@ check-scan-rsw_slice check-scan-downhaul_rsw: check-scan-%: $(CHECK_CELL_MODELS)
 	@$(call file_list,$(CHECKS)/$*/scan_shift.f,$(scan_netlists_$*) $(addprefix -v ,$(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)) tests/scan_dut_$*.sv tests/scan_shift_tb.sv)
 	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/$*/scan_shift.f,scan_shift_tb,-f $(CHECKS)/$*/scan_lengths.f),$(CHECKS)/$*/scan_shift.log)
 
+# Every chain is loaded, one edge is taken with scan_en low and unloaded. Each
+# flop must then hold its D input from before the edge, or its old value where its
+# clock gate stayed closed. The flop list and the chain order are traced from the
+# netlists for each run and kept in the check's folder.
+# $(call scan_capture,LEVEL,FOLDER,PLUSARGS)
+scan_pin_models = $(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)
+scan_capture = mkdir -p $(2) && \
+  python3 scripts/scan_lengths.py $(scan_chains_$(1)) $(call scan_log,$(1)) $(call scan_log,rsw_slice) > $(2)/scan_lengths.f && \
+  python3 scripts/scan_flops.py --top $(1) --root scan_capture_tb.dut.dut --chains $(scan_chains_$(1)) \
+    $(addprefix --cells ,$(scan_pin_models)) --output $(2)/scan_flops.sv $(scan_netlists_$(1)) && \
+  $(call file_list,$(2)/scan_capture.f,$(scan_netlists_$(1)) $(addprefix -v ,$(scan_pin_models)) \
+    tests/scan_dut_$(1).sv $(2)/scan_flops.sv tests/scan_capture_tb.sv) && \
+  $(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(2)/scan_capture.f,scan_capture_tb,-f $(2)/scan_lengths.f $(3)),$(2)/scan_capture.log)
+
+.PHONY: check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw
+check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw: check-scan-capture-%: $(CHECK_CELL_MODELS)
+	@$(call scan_capture,$*,$(CHECKS)/$*,)
+
 # AGGREGATE
 # Every check runs, one after the other, and the run fails if any of them failed.
 OWN_CHECKS = check-clock-rsw_slice check-clock-downhaul_rsw \
   check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw \
   check-utilization-rsw_slice check-flat-timing-downhaul_rsw \
   check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw \
-  check-scan-rsw_slice check-scan-downhaul_rsw
+  check-scan-rsw_slice check-scan-downhaul_rsw check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw \
+  check-capture-paths-downhaul_rsw
 
 .PHONY: own-checks
 own-checks:
@@ -151,8 +207,8 @@ expect_failure = mkdir -p $(CHECKS)/tests && \
   elif grep -q -e '$(2)' $(CHECKS)/tests/$@.log; then echo "$@: rejected as expected"; grep -m 3 -e '$(2)' $(CHECKS)/tests/$@.log; \
   else tail -5 $(CHECKS)/tests/$@.log; echo "$@: failed without the expected message"; exit 1; fi
 
-.PHONY: test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
-  test-check-flat-timing test-check-control-x test-check-scan test-own-checks
+.PHONY: test-check-clock test-check-schedule test-check-missing-input test-check-missing-include test-check-hold-buffers \
+  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-capture-paths test-own-checks
 test-check-clock:
 	@$(call expect_failure,CHECK_TARGETS=tests/cases/clock_targets_tight.csv \
 	  $(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/clock,skew [0-9.]* ns over 0.05)
@@ -164,6 +220,12 @@ test-check-schedule:
 test-check-missing-input:
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/missing \
 	  CHECK_STAGE=9_missing,cannot read)
+
+# make signoff without the own checks' make include
+test-check-missing-include:
+	@$(call expect_failure,rm -rf $(CHECKS)/tests/no_checks && mkdir -p $(CHECKS)/tests/no_checks && \
+	  cp -r Makefile tools flow $(CHECKS)/tests/no_checks/ && \
+	  $(MAKE) --no-print-directory -C $(CHECKS)/tests/no_checks -n signoff,scripts/checks.mk: No such file)
 
 test-check-hold-buffers:
 	@$(call expect_failure,$(call check_run,HOLD_DEF=tests/cases/hold_heavy.def HOLD_LEFS='$(KIT_LEF)' \
@@ -183,6 +245,10 @@ test-check-scan: $(CHECK_CELL_MODELS)
 	@$(call file_list,$(CHECKS)/tests/scan_shift.f,$(scan_netlists_rsw_slice) $(addprefix -v ,$(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)) tests/scan_dut_rsw_slice.sv tests/scan_shift_tb.sv)
 	@$(call expect_failure,$(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/tests/scan_shift.f,scan_shift_tb,-f $(CHECKS)/tests/scan_short_chain.f),chain 0: bit)
 
+# The capture edge taken with scan_en high, so that every flop loads its scan input
+test-check-scan-capture: $(CHECK_CELL_MODELS)
+	@$(call expect_failure,$(call scan_capture,rsw_slice,$(CHECKS)/tests/scan_capture,-f tests/cases/scan_capture_shift_enabled.f),[1-9][0-9]* wrong after capture)
+
 # The slice's hand-off SDC with its reset bound 10 ps tighter, against the
 # project's constraints at the slow corner
 .PHONY: test-check-handoff-sdc
@@ -193,6 +259,7 @@ test-check-handoff-sdc:
 
 test-own-checks:
 	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
-	  test-check-flat-timing test-check-control-x test-check-scan test-check-handoff-sdc; do \
+	  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-handoff-sdc \
+	  test-check-capture-paths test-check-missing-include; do \
 	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"

@@ -20,8 +20,9 @@ if {![file readable $env(HOLD_DEF)]} {
 read_def $env(HOLD_DEF)
 
 # CELL AREA
-# Hold repair names every cell it inserts holdN. Fill, decap and tap cells and
-# the macros are no cell area.
+# Hold repair names every cell it inserts holdN, and ECO 2 its delay cells on the
+# slices' scan_en feeds eco2_scan_en_*. Fill, decap and tap cells and the macros
+# are no cell area.
 set block [ord::get_db_block]
 set units [expr {double([$block getDefUnits])}]
 set cell_area 0.0
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
   set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|eco2_scan_en_.*)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
     dict incr masters [$master getName]

@@ -1,0 +1,1 @@
++capture_scan_en=1
