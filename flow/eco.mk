@@ -90,4 +90,5 @@ signoff-downhaul_rsw_eco1: downhaul_rsw_eco1-gds downhaul_rsw_eco1-synth
 
 # Cells coloured by unit, the ECO's among them
 downhaul_rsw_eco1-unit-picture: $(ECO1_BUILD)/8_eco.odb
-	python3 scripts/unit_image.py $(ECO1_BUILD)/8_eco.def runs/downhaul_rsw_eco1_units.png $(TOP_LEF)
+	python3 scripts/unit_image.py --eco "release 1.1 ECO" $(TOP_BUILD)/7_finish.def \
+	  $(ECO1_BUILD)/8_eco.def runs/downhaul_rsw_eco1_units.png $(TOP_LEF)

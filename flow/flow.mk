@@ -228,27 +228,41 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 
 # HAND-OFF
 # Each level's finished files go to $(HANDOFF)/LEVEL under the level's name, with
-# the constraints of both modes, and the top's folder also takes the skew schedule.
+# the constraints of every mode, and the top's folder also takes the skew schedule.
+# Each corner has the level's merged view (LEVEL_CORNER.lib) and one view of each
+# mode (LEVEL_MODE_CORNER.lib).
 # MANIFEST.tsv names each file's source and the make target and log that made it,
 # under the commit of the checkout. The files are gathered in a folder of their own
 # and take the level's place only when every one is there and their constraints
 # pass the check below.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-# The top's files are those of release 1.1, the ECO on release 1.0's routed top.
-HANDOFF_TOP_BUILD = $(ECO1_BUILD)
-HANDOFF_TOP_STAGE = 8_eco
-HANDOFF_TOP_TARGET = downhaul_rsw_eco1
+# The top's files are those of release 1.2, ECO 2 on release 1.1's routed top. The
+# slice keeps release 1.0's layout, and its merge of every mode is its view.
+HANDOFF_TOP_BUILD = $(ECO2_BUILD)
+HANDOFF_TOP_STAGE = 9_eco
+HANDOFF_TOP_TARGET = downhaul_rsw_eco2
 handoff_stage_rsw_slice = 7_finish
 handoff_stage_downhaul_rsw = $(HANDOFF_TOP_STAGE)
 handoff_target_rsw_slice = rsw_slice
 handoff_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)
 handoff_layout_target_rsw_slice = rsw_slice-finish
 handoff_layout_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-eco
-handoff_views_log_rsw_slice = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
-handoff_views_log_downhaul_rsw = logs/views_func_$(1).log, logs/views_shift_$(1).log, logs/views_merge_$(1).log
 handoff_lef_target_rsw_slice = rsw_slice-finish, log $(SLICE_BUILD)/logs/7_finish.log
 handoff_lef_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-views, log $(HANDOFF_TOP_BUILD)/logs/views_func_slow.log
+
+# $(call handoff_view_LEVEL,CORNER): the merged view, $(call handoff_view_run_LEVEL,CORNER)
+# the target and logs that made it
+handoff_view_rsw_slice = $(SLICE_BUILD)/$(SLICE)_all_modes_$(1).lib
+handoff_view_downhaul_rsw = $(HANDOFF_TOP_BUILD)/$(TOP)_$(1).lib
+handoff_view_logs = $(foreach mode,$(HANDOFF_MODES),logs/views_$(mode)_$(1).log,) logs/views_merge_$(2)$(1).log
+handoff_view_run_rsw_slice = make rsw_slice-all-mode-views, logs under $(SLICE_BUILD): $(call handoff_view_logs,$(1),all_modes_)
+handoff_view_run_downhaul_rsw = make $(HANDOFF_TOP_TARGET)-views, logs under $(HANDOFF_TOP_BUILD): $(call handoff_view_logs,$(1))
+
+# $(call handoff_mode_view_run_LEVEL,MODE,CORNER): the target and log of one mode's view
+handoff_mode_view_run_rsw_slice = make $(if $(filter capture,$(1)),rsw_slice-all-mode-views,rsw_slice-views), \
+  log $(SLICE_BUILD)/logs/views_$(1)_$(2).log
+handoff_mode_view_run_downhaul_rsw = make $(HANDOFF_TOP_TARGET)-views, log $(HANDOFF_TOP_BUILD)/logs/views_$(1)_$(2).log
 
 # HAND-OFF CONSTRAINTS
 # The project's constraints take their port budgets from the sign-off command's
@@ -259,7 +273,7 @@ handoff_lef_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-views, log $(HANDOFF_TOP
 # the hand-off files and the kit's Liberty alone, fails on any message of the SDC
 # reader, and compares the slack of every port and timed endpoint with the
 # project's constraints on the same netlist and SPEF.
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 HANDOFF_CHECKS = $(BUILD)/checks/handoff
 HANDOFF_JOBS = 4
 HANDOFF_TIMEOUT = timeout 1800
@@ -304,7 +318,9 @@ define handoff_level
 	rm -rf $(HANDOFF)/$(1).partial
 	mkdir -p $(HANDOFF)/$(1).partial
 	cp $(2)/$(handoff_stage_$(1)).gds $(HANDOFF)/$(1).partial/$(1).gds
-	cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1).partial/
+	cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(2)/views/$(1)_$(mode)_$(corner).lib)) \
+	  $(HANDOFF)/$(1).partial/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_view_$(1),$(corner)) $(HANDOFF)/$(1).partial/$(1)_$(corner).lib &&) true
 	cp $(2)/$(handoff_stage_$(1)).v $(HANDOFF)/$(1).partial/$(1).v
 	cp $(2)/$(handoff_stage_$(1)).spef $(HANDOFF)/$(1).partial/$(1).spef
 	$(if $(3),cp $(3) $(HANDOFF)/$(1).partial/)
@@ -313,7 +329,8 @@ define handoff_level
 	python3 flow/lib/handoff_manifest.py $(HANDOFF)/$(1).partial \
 	  '$(1).gds|$(2)/$(handoff_stage_$(1)).gds|make $(handoff_target_$(1))-gds, log $(2)/$(handoff_stage_$(1)).gds.log' \
 	  '$(1).lef|$(2)/$(1).lef|make $(handoff_lef_target_$(1))' \
-	  $(foreach corner,$(HANDOFF_CORNERS),'$(1)_$(corner).lib|$(2)/$(1)_$(corner).lib|make $(handoff_target_$(1))-views, logs under $(2): $(call handoff_views_log_$(1),$(corner))') \
+	  $(foreach corner,$(HANDOFF_CORNERS),'$(1)_$(corner).lib|$(call handoff_view_$(1),$(corner))|$(call handoff_view_run_$(1),$(corner))' \
+	    $(foreach mode,$(HANDOFF_MODES),'$(1)_$(mode)_$(corner).lib|$(2)/views/$(1)_$(mode)_$(corner).lib|$(call handoff_mode_view_run_$(1),$(mode),$(corner))')) \
 	  '$(1).v|$(2)/$(handoff_stage_$(1)).v|make $(handoff_layout_target_$(1)), log $(2)/logs/$(handoff_stage_$(1)).log' \
 	  '$(1).spef|$(2)/$(handoff_stage_$(1)).spef|make $(handoff_layout_target_$(1)), log $(2)/logs/$(handoff_stage_$(1)).log' \
 	  $(call handoff_sdc_entries,$(1),$(2)) $(4)
@@ -325,9 +342,9 @@ endef
 HANDOFF_SCHEDULE = $(HANDOFF)/skew_schedule.rst
 HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(CHECKS)'
 .PHONY: handoff
-handoff: rsw_slice-views $(HANDOFF_TOP_TARGET)-views
+handoff: rsw_slice-views rsw_slice-all-mode-views $(HANDOFF_TOP_TARGET)-views
 	$(call handoff_level,$(SLICE),$(SLICE_BUILD))
-	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw
+	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw TOP_CHECK_BUILD=$(HANDOFF_TOP_BUILD) TOP_CHECK_STAGE=$(HANDOFF_TOP_STAGE)
 	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
 	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
 	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE),$(HANDOFF_SCHEDULE_ENTRY))
@@ -335,13 +352,14 @@ handoff: rsw_slice-views $(HANDOFF_TOP_TARGET)-views
 
 # SIGN-OFF
 # Each level is built from its sources to GDS and judged by the sign-off command,
-# the slice first, since the top reads its views, then release 1.0's top and the
-# ECO on it. The project's own checks follow.
+# the slice first, since the top reads its views, then release 1.0's top, ECO 1 on
+# it and ECO 2 on ECO 1. The project's own checks follow, and the Makefile stops
+# at once when their make include is missing.
 # Every step runs, and the target fails if one of them failed. Each run adds its
 # figures to runs/signoff.csv.
-SIGNOFF_LEVELS = $(SLICE) $(TOP) $(ECO1)
+SIGNOFF_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2)
 SIGNOFF_THREADS = 8
-SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),own-checks)
+SIGNOFF_CHECKS = own-checks
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff signoff-rsw_slice signoff-downhaul_rsw

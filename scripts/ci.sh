@@ -32,6 +32,7 @@ step slice-function signoff_step signoff/rsw_slice.toml --only lock,design,bench
 step top-function signoff_step signoff/downhaul_rsw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw-function
 step eco-patch make downhaul_rsw_eco1-src
 step eco-function signoff_step signoff/downhaul_rsw_eco1.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_eco1-function
+step eco2-function signoff_step signoff/downhaul_rsw_eco2.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_eco2-function
 step slice-placement make rsw_slice-place
 step slice-floorplan make rsw_slice-check-floorplan
 step slice-equivalence make rsw_slice-equiv

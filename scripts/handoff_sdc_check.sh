@@ -4,7 +4,7 @@ set -u
 level=${HANDOFF_LEVEL:?HANDOFF_LEVEL is not set}
 : "${HANDOFF_FOLDER:?HANDOFF_FOLDER is not set}"
 out=${HANDOFF_CHECK_OUT:?HANDOFF_CHECK_OUT is not set}
-modes=${HANDOFF_MODES:-func shift}
+modes=${HANDOFF_MODES:-func shift capture}
 corners=${HANDOFF_CHECK_CORNERS:-slow typ fast}
 jobs=${HANDOFF_JOBS:-4}
 limit=${HANDOFF_TIMEOUT:-1800}

@@ -2,9 +2,12 @@ source [file dirname [info script]]/setup.tcl
 
 # DESIGN
 # One corner and mode a session, the slice's timing view of that corner included.
+# VIEW_SLICE_LIBRARY names another view of the slice, such as its merge of every
+# mode (rsw_slice_all_modes), read as NAME_CORNER.lib.
 set corner $env(VIEW_CORNER)
 set mode $env(VIEW_MODE)
-set slice_timing $slice_views/${slice_cell}_$corner.lib
+set slice_library [expr {[info exists env(VIEW_SLICE_LIBRARY)] ? $env(VIEW_SLICE_LIBRARY) : $slice_cell}]
+set slice_timing $slice_views/${slice_library}_$corner.lib
 foreach file [list $slice_lef $slice_timing] {
   if {![file exists $file]} {
     flow_fail "no slice view at $file"
@@ -19,8 +22,8 @@ set_kit_rc
 read_spef [block_build]/$stage.spef
 
 # CONSTRAINTS
-# Each mode's view is written from that mode's constraints, and the two are merged
-# afterwards, so that the chip can time scan shift through the block. The driving
+# Each mode's view is written from that mode's constraints, and the modes are merged
+# afterwards, so that the chip can time scan through the block. The driving
 # cells are left out, since the timing model would otherwise count them into every
 # arc at the chip level.
 file mkdir [block_build]/views
