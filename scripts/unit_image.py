@@ -1,4 +1,6 @@
+import argparse
 import collections
+import math
 import re
 import sys
 
@@ -10,11 +12,16 @@ def fail(message):
     sys.exit("unit_image: " + message)
 
 
-if len(sys.argv) < 4:
-    fail("usage: unit_image.py DEF PNG LEF...")
-def_path = sys.argv[1]
-image_path = sys.argv[2]
-lef_paths = sys.argv[3:]
+parser = argparse.ArgumentParser(prog="unit_image.py")
+parser.add_argument("def_path", metavar="DEF")
+parser.add_argument("image_path", metavar="PNG")
+parser.add_argument("lef_paths", metavar="LEF", nargs="+")
+parser.add_argument("--eco", nargs=2, action="append", default=[], metavar=("LABEL", "START_DEF"),
+                    help="an ECO and the DEF it started from, oldest first")
+arguments = parser.parse_args()
+def_path = arguments.def_path
+image_path = arguments.image_path
+lef_paths = arguments.lef_paths
 
 # UNITS BY INSTANCE NAME
 # Prefixes come from the RTL's instance and generate-block names. The first match
@@ -36,7 +43,6 @@ UNITS = {
         ("configuration bridge", r"u_bridge\."),
         ("top registers", r"u_top_regs\."),
         ("clock muxes and reset synchronizers", r"u_(core|adc|ring)_(clock_mux|reset_sync)\."),
-        ("release 1.1 ECO", r"eco1_"),
     ],
     "rsw_slice": [
         ("contexts", r"g_context\\\["),
@@ -63,8 +69,7 @@ COLOURS = [
     0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
     0xe377c2, 0x17becf, 0xbcbd22, 0x393b79, 0x637939,
 ]
-ECO_UNIT = "release 1.1 ECO"
-ECO_COLOUR = 0xff00ff
+ECO_COLOURS = [0xff00ff, 0x00c000]
 FLOW_COLOUR = 0xa8a8a8
 TIE_COLOUR = 0x6b6b6b
 UNATTRIBUTED_COLOUR = 0x000000
@@ -150,6 +155,56 @@ missing = sorted({master for master, _, _, _ in components.values() if master no
 if missing:
     fail("no LEF for " + ", ".join(missing[:5]))
 
+# ECO START DEFS
+# A cell belongs to the newest ECO whose start DEF lacks it. Names are compared,
+# as sign-off's frozen check does, so repair buffers that the ECO named in the
+# flow's own style count as the ECO's.
+def start_cells(label, path):
+    names = set()
+    start_design = None
+    declared = None
+    section = False
+    try:
+        with open(path) as definition:
+            for line in definition:
+                words = line.split()
+                if not words:
+                    continue
+                if not section:
+                    if words[0] == "DESIGN":
+                        start_design = words[1]
+                    elif words[0] == "COMPONENTS":
+                        declared = int(words[1])
+                        section = True
+                    continue
+                if words[0] == "END":
+                    break
+                if words[0] == "-":
+                    names.add(words[1])
+    except (OSError, UnicodeDecodeError, ValueError, IndexError) as error:
+        fail(f"can't read the start DEF of {label}: {error}")
+    if start_design != design:
+        fail(f"start DEF of {label} is of design {start_design}, not {design}: {path}")
+    if declared is None or len(names) != declared:
+        fail(f"start DEF of {label} lists {len(names)} of {declared} components: {path}")
+    return names
+
+
+if len(ECO_COLOURS) < len(arguments.eco):
+    fail(f"colours for {len(ECO_COLOURS)} ECOs only")
+eco_units = [label for label, _ in arguments.eco]
+if len(set(eco_units)) != len(eco_units):
+    fail("ECO labels repeat")
+eco_starts = [start_cells(label, path) for label, path in arguments.eco]
+
+
+def eco_of(name):
+    for unit, start in zip(reversed(eco_units), reversed(eco_starts)):
+        if name not in start:
+            return unit
+    return None
+
+
 # UNITS BY NAME
 rules = [(unit, re.compile("^" + pattern)) for unit, pattern in UNITS[design]]
 unit_of = {}
@@ -160,6 +215,8 @@ for name, (master, _, _, _) in components.items():
         macros.append(name)
     elif UNDRAWN_MASTER.match(master):
         undrawn.append(name)
+    elif eco := eco_of(name):
+        unit_of[name] = eco
     elif TIE_MASTER.match(master):
         unit_of[name] = TIE_UNIT
     elif FLOW_PATTERN.match(name):
@@ -194,9 +251,10 @@ for use, connections in nets:
                 drivers[sink].add(source)
                 loads[source].add(sink)
 
-# The ECO's gates hold no register, so they seed no unit.
+# ECO cells seed no unit, since the numbered gates around them belong to the
+# frozen design's units.
 seeds = {name: unit for name, unit in unit_of.items()
-         if unit not in (FLOW_ADDED, TIE_UNIT, UNATTRIBUTED, ECO_UNIT)}
+         if unit not in [FLOW_ADDED, TIE_UNIT, UNATTRIBUTED] + eco_units}
 anonymous = [name for name in components if ANONYMOUS.match(name) and name not in unit_of]
 
 
@@ -221,15 +279,16 @@ for name in anonymous:
     unit_of[name] = backward.get(name) or forward.get(name) or UNATTRIBUTED
 
 # TABLE
-order = [unit for unit, _ in UNITS[design]] + [FLOW_ADDED, TIE_UNIT, UNATTRIBUTED]
+order = [unit for unit, _ in UNITS[design]] + eco_units + [FLOW_ADDED, TIE_UNIT, UNATTRIBUTED]
 count = collections.Counter()
 area = collections.Counter()
 for name, unit in unit_of.items():
     width, height = masters[components[name][0]]["size"]
     count[unit] += 1
     area[unit] += width * height
-order = [unit for unit in order if count[unit]]
-colour = {FLOW_ADDED: FLOW_COLOUR, TIE_UNIT: TIE_COLOUR, UNATTRIBUTED: UNATTRIBUTED_COLOUR, ECO_UNIT: ECO_COLOUR}
+order = [unit for unit in order if count[unit] or unit in eco_units]
+colour = {FLOW_ADDED: FLOW_COLOUR, TIE_UNIT: TIE_COLOUR, UNATTRIBUTED: UNATTRIBUTED_COLOUR}
+colour.update(zip(eco_units, ECO_COLOURS))
 for index, unit in enumerate(unit for unit in order if unit not in colour):
     colour[unit] = COLOURS[index % len(COLOURS)]
 
@@ -243,6 +302,8 @@ antennas = [name for name in undrawn if "antenna" in components[name][0]]
 fills = [name for name in undrawn if "antenna" not in components[name][0]]
 by_connectivity = sum(1 for name in anonymous if unit_of[name] != UNATTRIBUTED)
 print(f"{design}: {by_connectivity:,} of {len(anonymous):,} numbered gates assigned by connectivity")
+for unit, (_, path) in zip(eco_units, arguments.eco):
+    print(f"{unit}: {count[unit]:,} cell{'' if count[unit] == 1 else 's'} added after {path}")
 print(f"{'unit':<38}{'cells':>8}{'area um2':>12}")
 for unit in order:
     print(f"{unit:<38}{count[unit]:>8,}{area[unit]:>12,.0f}")
@@ -260,6 +321,8 @@ die_layer = layout.layer(100, 0)
 macro_layer = layout.layer(101, 0)
 label_layer = layout.layer(102, 0)
 text_layer = layout.layer(103, 0)
+halo_layer = layout.layer(104, 0)
+mark_layer = {unit: layout.layer(105 + index, 0) for index, unit in enumerate(eco_units)}
 
 
 def footprint(name):
@@ -335,13 +398,108 @@ for unit, number in rows:
 # MACROS
 # Labels stay under twice the legend's text size, where the font is drawn in
 # outline and looks hollow.
+taken = []
 for name in macros:
     box = footprint(name)
     top.shapes(macro_layer).insert(box)
     label = macro_label(name)
     label_size = min(0.4 * box.height() / scale, 0.8 * box.width() / scale / (NAME_GLYPH_WIDTH * len(label)), 1.8 * size)
-    text(label, box.center().x / scale, box.center().y / scale, label_size, label_layer,
-         db.Text.HAlignCenter, db.Text.VAlignCenter)
+    x, y = box.center().x / scale, box.center().y / scale
+    text(label, x, y, label_size, label_layer, db.Text.HAlignCenter, db.Text.VAlignCenter)
+    half_width = NAME_GLYPH_WIDTH * len(label) * label_size / 2
+    taken.append(db.DBox(x - half_width, y - 0.7 * label_size, x + half_width, y + 0.7 * label_size))
+
+
+# ECO MARKS
+# A single added cell is a pixel or two wide, so each group of an ECO's cells
+# within 30 pixels of one another gets a ring, cross-hair ticks and a label in the
+# ECO's colour, edged in white. A label takes the first place east, north, south
+# or west of its ring that is clear of macro labels and other marks. The stroke
+# font has capitals only, so labels drop "release ".
+MARK_REACH = 30
+RING_MARGIN = 8
+RING_MINIMUM = 12
+RING_WIDTH = 2.5
+TICK_LENGTH = 8
+HALO = 1.5
+glyphs = db.TextGenerator.default_generator()
+
+
+def groups(names):
+    boxes = [footprint(name).to_dtype(layout.dbu) for name in names]
+    parent = list(range(len(boxes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    reach = MARK_REACH * pixel
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            if boxes[first].enlarged(reach / 2, reach / 2).overlaps(boxes[second].enlarged(reach / 2, reach / 2)):
+                parent[root(first)] = root(second)
+    merged = {}
+    for index, box in enumerate(boxes):
+        merged[root(index)] = merged.get(root(index), db.DBox()) + box
+    return sorted(merged.values(), key=lambda box: (-box.center().y, box.center().x))
+
+
+def rounded(x, y, half_width, half_height):
+    box = db.DPolygon(db.DBox(x - half_width, y - half_height, x + half_width, y + half_height))
+    radius = min(half_width, half_height)
+    return db.Region(box.round_corners(0, radius, 96).to_itype(layout.dbu))
+
+
+def bar(left, bottom, right, top):
+    return db.Region(db.DBox(left, bottom, right, top).to_itype(layout.dbu))
+
+
+width = RING_WIDTH * pixel
+tick = TICK_LENGTH * pixel
+gap = 4 * pixel
+rings = []
+for unit in eco_units:
+    for box in groups([name for name, owner in unit_of.items() if owner == unit]):
+        # Rounding cuts the corners by 0.29 of the radius, so the ring grows by that.
+        corner = (1 - 1 / math.sqrt(2)) * (min(box.width(), box.height()) / 2 + RING_MARGIN * pixel)
+        half_width = max(box.width() / 2 + RING_MARGIN * pixel + corner, RING_MINIMUM * pixel)
+        half_height = max(box.height() / 2 + RING_MARGIN * pixel + corner, RING_MINIMUM * pixel)
+        rings.append((unit, box.center().x, box.center().y, half_width, half_height))
+        taken.append(box.enlarged(half_width + tick - box.width() / 2, half_height + tick - box.height() / 2))
+
+marks = {unit: db.Region() for unit in eco_units}
+die_box = db.DBox(die_left, die_bottom, die_right, die_top)
+for unit, x, y, half_width, half_height in rings:
+    ring = rounded(x, y, half_width, half_height) - rounded(x, y, half_width - width, half_height - width)
+    ring += bar(x - half_width - tick, y - width / 2, x - half_width + width, y + width / 2)
+    ring += bar(x + half_width - width, y - width / 2, x + half_width + tick, y + width / 2)
+    ring += bar(x - width / 2, y - half_height - tick, x + width / 2, y - half_height + width)
+    ring += bar(x - width / 2, y + half_height - width, x + width / 2, y + half_height + tick)
+    marks[unit] += ring
+
+    label = glyphs.text(unit.removeprefix("release "), layout.dbu, size / glyphs.dheight())
+    label_width = label.bbox().width() * layout.dbu
+    east = x + half_width + tick + gap
+    west = x - half_width - tick - gap - label_width
+    north = y + half_height + tick + gap
+    south = y - half_height - tick - gap - size
+    places = [(east, y - size / 2), (x + width, north), (x + width, south),
+              (west, y - size / 2), (x - width - label_width, north), (x - width - label_width, south)]
+    for label_x, label_y in places + [places[0]]:
+        place = db.DBox(label_x - gap / 2, label_y - gap / 2, label_x + label_width + gap / 2, label_y + size + gap / 2)
+        if die_box.contains(place.p1) and die_box.contains(place.p2) \
+                and not any(place.overlaps(other) for other in taken):
+            break
+    taken.append(place)
+    marks[unit] += label.moved(round(label_x * scale), round(label_y * scale))
+
+halo = db.Region()
+for unit in eco_units:
+    top.shapes(mark_layer[unit]).insert(marks[unit].merged())
+    halo += marks[unit].sized(round(HALO * pixel * scale))
+top.shapes(halo_layer).insert(halo.merged())
 
 # VIEW
 # Later layers are drawn on top. The view marks each text's origin with a dot in
@@ -375,6 +533,9 @@ show(die_layer, 0x000000, 0x000000, 1, 1)
 show(macro_layer, MACRO_FILL, 0x202020, 0, 2)
 for unit in order:
     show(unit_layer[unit], colour[unit], colour[unit], 0, 0)
+show(halo_layer, 0xffffff, 0xffffff, 0, 0)
+for unit in eco_units:
+    show(mark_layer[unit], colour[unit], colour[unit], 0, 0)
 show(label_layer, MACRO_FILL, MACRO_FILL, 1, 1)
 show(text_layer, 0xffffff, 0xffffff, 1, 1)
 
