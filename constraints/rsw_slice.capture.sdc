@@ -13,12 +13,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # clk_core stays low during test, so its mux input carries no clock.
 set_case_analysis 0 [get_ports clk_core]
-# scan_en carries no case analysis here: it is a tester input that is high for
-# the last shift edge and low for the capture edge. The capture edge is timed on
-# every functional D input with scan_en low, the shift edges around it on every
-# scan input, and the change of scan_en itself from the port to every scan
-# flip-flop's enable and every clock gate's test enable (TESTER INPUTS AND
-# OUTPUTS). The plan, section Scan, derives the tester's budget.
+# scan_en is low at the capture edge. Its change between shift and capture is
+# timed at the top, whose tester drives it: the slice's capture view is written
+# with this case analysis taken off, so that it carries the scan_en arcs.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -35,9 +33,9 @@ set capture [at_mean_arrival scan_clk]
 
 # TESTER INPUTS AND OUTPUTS
 # The tester drives every input and strobes every output on scan_clk with 20 ns
-# on each side: the functional ports, scan_en, the chains' ends, and the reset,
-# which bypasses its synchronizer in scan mode and so has recovery and removal
-# checks at every flip-flop that it clears.
+# on each side: the functional ports, the chains' ends, and the reset, which
+# bypasses its synchronizer in scan mode and so has recovery and removal checks at
+# every flip-flop that it clears. scan_en keeps its delay for the capture view.
 set tester_inputs [delete_from_list [all_inputs] [get_ports {scan_clk clk_core scan_mode}]]
 set_input_delay {*}$capture -max 20.0 $tester_inputs
 set_input_delay {*}$capture -min 0.0 $tester_inputs

@@ -25,5 +25,11 @@ set ::clock_tree_built 1
 read_constraints $view_constraints
 set_propagated_clock [all_clocks]
 
+# The capture view leaves scan_en free, so that the top, whose tester changes it
+# between shift and capture, times that change into the slice.
+if {$mode eq "capture"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # VIEWS
 write_timing_model -library_name ${block_top}_$corner [block_build]/views/${block_top}_${mode}_$corner.lib
