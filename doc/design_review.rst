@@ -240,3 +240,97 @@ publish rate, the zero reads after a ``clk_adc`` reset and the first word after 
 the order of ``live`` and ``filled``, the bridge's earliest load after a core reset
 (the 17th edge, against the 12th stated as a bound), the release 1.0 reads of 0 at
 0x0004 to 0x0007, and the margin 992 + 2 < 1008 of the fairness rule.
+
+Release 1.2: capture mode
+-------------------------
+
+The capture-mode work was reviewed from the requirements, the plan (Clocks and Scan,
+with Test modes), the capture constraints of both levels, the ECO plan (Downhaul-RSW
+physical flow, Capture-mode ECO) and the sign-off configurations, by a reviewer who
+had not taken part in it. The review came after a first run of the ECO stage, which
+the diagnosis had used, and before the ECO's recorded run. Findings T1 to T8 were
+accepted. T2, T6 and T7 changed the stage or the constraints, and the ECO was run
+again with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The tester's 0 ns minimum counts from the mean ``scan_clk`` arrival at the
+       registers, 1.1 ns (fast) to 2.9 ns (slow) after the edge at the pin. A tester
+       that changes ``scan_en`` or a reset at the pin's edge would miss hold and
+       removal at several slice pins by up to 0.77 ns.
+     - High
+     - Port budgets count from the mean register arrival throughout the project,
+       as the specification's port limits do, so the constraints stay. The plan
+       (Test modes) and the integration notes now state the hold that the tester
+       must give, with the arrival at each corner.
+     - sign-off timing of ``capture`` at both levels; ``runs/downhaul_rsw_capture``
+       (insertion table)
+   * - T2
+     - The ECO stage's shift report was a copy of its functional one: a second mode
+       in one layout session replaces the first and is not timed. ECO 1's stage has
+       the same fault.
+     - High
+     - The stage reports capture and functional slack only, and shift timing after
+       the change is read from sign-off.
+     - sign-off ``slack`` items ``shift/*`` of ``downhaul_rsw_eco2``
+   * - T3
+     - The ECO plan said that release 1.0 had balanced the domains in scan mode, and
+       no record backed the diagnosis.
+     - Medium
+     - The domains are not balanced (``clk_adc`` and ``clk_ring`` registers about
+       0.37 ns ahead of ``clk_core`` at fast). The ECO plan now says so, and the
+       record gives every path class and the insertion of each domain and slice.
+     - ``make check-capture-paths-downhaul_rsw`` on releases 1.1 and 1.2;
+       ``runs/downhaul_rsw_capture``
+   * - T4
+     - The slice's ``scan_en`` port drives two ``SCE`` pins with no buffer, which
+       sign-off's port-buffer rule reported while the slice's capture mode left
+       ``scan_en`` free, and the ECO drives that port from a delay cell, weaker than
+       the ``sg13g2_buf_4`` that the slice's constraints assume.
+     - Medium
+     - The slice keeps release 1.0's layout. Its capture mode now holds ``scan_en``
+       at 0, as the capture edge sees it, and the change is timed at the top, whose
+       tester drives it, through the slice's capture view. The unbuffered port is a
+       known limit. Slew at the two pins under the real driver is 0.382 ns at the
+       slow corner, and the path's hold is read in flat timing.
+     - own check flat timing, ``capture`` at slow and fast, on ECO 2's layout;
+       sign-off ``slack`` of ``downhaul_rsw_eco2``
+   * - T5
+     - The ring banks' two ports run on different trees in capture, and no check
+       times a write against a read of one address. The registers that take the
+       banks' read data capture unknown values.
+     - Medium
+     - The plan (Test modes) and the integration notes tell the pattern generator to
+       treat the banks' read-data registers as unknown sources.
+     - scan capture simulation, which counts and names the flops that capture an
+       unknown D input
+   * - T6
+     - The ECO left the antenna diode beside ``u_slice3``'s ``scan_en`` pin on the
+       old net, so the new net into the slice had none.
+     - Low
+     - The stage moves the diode with the pin, and fails unless exactly one diode
+       moves.
+     - the ECO stage's log; sign-off ``antenna``
+   * - T7
+     - The lockup latches and the clock gates' test enables rely on ``scan_clk``
+       falling at 20 ns, which no document stated.
+     - Low
+     - The capture constraints give the waveform, and the plan states it.
+     - sign-off ``sdc`` and ``slack`` of ``capture``
+   * - T8
+     - The locked limits describe capture with ``scan_en`` low, while the constraints
+       leave it free, and the ECO's goals looked like the trial run's figures.
+     - Low
+     - The plan explains that ``scan_en`` is low at the capture edge and free in the
+       constraints so that its change is timed. The goals are derived in the
+       configuration from the diagnosis (one pin under the margin) and ECO 1's rule
+       for nets laid again.
+     - sign-off ``goals`` of ``downhaul_rsw_eco2``

@@ -459,3 +459,57 @@ as for the top, with the slices' views of release 1.0. Sign-off judges it with
 ``signoff/downhaul_rsw_eco1.toml``: the top's locked limits, a ``[frozen]`` table
 whose start is release 1.0's routed DEF, and goals on what the change may add,
 remove, move and route again. ``runs/downhaul_rsw_eco1`` records the runs.
+
+Capture-mode ECO (release 1.2)
+------------------------------
+
+Release 1.2 times the capture cycle of full scan, which releases 1.0 and 1.1 left
+untimed, and closes it on the routed top of release 1.1 without touching what was
+signed off. There is no RTL change, and the slice keeps release 1.0's layout.
+
+We ran capture mode on release 1.1's routed top at every corner before choosing a
+fix (``runs/downhaul_rsw_capture``). The domains are not balanced against each other
+in scan mode. Release 1.0 balanced the slices' ``scan_clk`` pins against the top's
+``clk_core`` registers (Top clock tree), so at the fast corner those and the slices'
+registers see ``scan_clk`` at about 1.27 ns, but the ``clk_adc`` and ``clk_ring``
+registers see it at 0.90 and 0.91 ns. The crossings into ``clk_core`` therefore
+launch about 0.37 ns before they capture. Their data paths are longer than that: the
+worst, a band's filled flag into its synchronizer, holds by 0.262 ns, and the
+bridge's held address by 0.269 ns. The ring banks' ports, the top-to-slice paths
+and the ports pass as well. The one miss is the change of ``scan_en`` into
+``u_slice3``. The top's ``scan_en`` tree reaches that slice's pin through two
+inverters, and inside the slice the port drives two scan flip-flops' ``SCE`` pins
+directly, behind the slice's own ``scan_clk`` insertion. The slice view's hold check
+at the pin then binds at the fast corner (-0.016 ns in sign-off).
+
+The options are not equal. Delay on a mux's ``scan_clk`` input would move a whole
+domain in shift and capture, and the lockup latches' margins with it, to mend one
+data path. Hold cells on the crossings would add delay to paths that functional
+mode bounds by ``set_max_delay``, and none of them misses. A delay cell on the
+``scan_en`` feed of the slice that misses touches no clock and no functional path,
+since ``scan_en`` is held at 0 in functional mode and at 1 in shift mode. We chose
+that.
+
+``flow/downhaul_rsw/eco2.tcl`` is the stage (``make downhaul_rsw_eco2-eco``). It
+reads release 1.1's routed database and extraction with the slice's views of all
+three modes, times capture mode, and puts one ``sg13g2_dlygate4sd3_1`` in front of
+each slice ``scan_en`` pin whose capture hold slack is under 0.1 ns. The margin
+covers the difference between the stage's extraction and sign-off's, which read
++0.013 and -0.016 ns on the same pin. Each cell is placed beside the slice pin that
+it drives and legalized into free sites with every start cell locked. The antenna
+diode that the route stage put beside the pin moves onto the new net with it. Routing is incremental, as for ECO 1, and the stage fails on any
+antenna violation or on any start cell removed, moved or resized. It writes
+``9_eco.odb``, its DEF, netlist and extraction, and reports capture and functional
+slack. A second mode in one session only replaces the first, so shift timing after
+the change is read from sign-off alone. ECO 1's stage has the same limit, and its
+shift reports are copies of the functional ones.
+
+Sign-off judges it with ``signoff/downhaul_rsw_eco2.toml``: the top's limits with
+``scan_clk`` and the tester's budgets binding in capture mode, the modes ``func``,
+``shift`` and ``capture``, a ``[frozen]`` table whose start is release 1.1's routed
+DEF and keeps the clock tree, and goals derived from the diagnosis: one cell for
+the one slice pin under the margin, none removed or moved, and at most four nets
+laid again, twice the two nets that the cell splits, as for ECO 1. Its equivalence reference is
+release 1.1's patched RTL as synthesized. The own checks (insertion and skew, the
+skew schedule, hold-buffer share, flat timing of all three modes, the scan shift and
+capture simulations) run on its layout.

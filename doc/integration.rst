@@ -19,12 +19,14 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The handed-off files are those of release 1.1: the
-slice's layout of commit 91232c8 (``runs/rsw_slice_signoff``) and the ECO on the
-top's layout of commit 3cfac48 (``runs/downhaul_rsw_eco1``). The ECO moved no pin
-and no clock-tree cell, so pin positions and the figures below that were measured
-on release 1.0's top (``runs/downhaul_rsw_signoff``) hold for release 1.1 unless a
-figure says otherwise.
+run record they come from. The handed-off files are those of release 1.2: the
+slice's layout of commit 91232c8 (``runs/rsw_slice_signoff``), unchanged since
+release 1.0, and ECO 2 on the routed top of release 1.1 (``runs/downhaul_rsw_eco1``).
+ECO 2 adds one delay cell on the ``scan_en`` feed of ``u_slice3`` to close capture
+mode (Downhaul-RSW physical flow, Capture-mode ECO). Neither ECO moved a pin or a
+clock-tree cell, and the abstract of release 1.2 is that of release 1.0, so pin
+positions and the figures below that were measured on release 1.0's top
+(``runs/downhaul_rsw_signoff``) hold for release 1.2 unless a figure says otherwise.
 
 Hand-off views
 --------------
@@ -42,7 +44,7 @@ and the skew schedule is written from them into the top's folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 46 20
+   :widths: 28 8 44 20
 
    * - File
      - Level
@@ -50,29 +52,34 @@ and the skew schedule is written from them into the top's folder.
      - Made by
    * - ``downhaul_rsw.gds``
      - top
-     - the whole layout of release 1.1, with the slices, ring banks and the kit's
+     - the whole layout of release 1.2, with the slices, ring banks and the kit's
        cells merged in
-     - ``downhaul_rsw_eco1-gds``
+     - ``downhaul_rsw_eco2-gds``
    * - ``downhaul_rsw.lef``
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw_eco1-views`` (slow functional session)
+     - ``downhaul_rsw_eco2-views`` (slow functional session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
-     - timing view of one corner each, with the arcs of both modes
-     - ``downhaul_rsw_eco1-views``
+     - merged timing view of one corner each, with the arcs of all three modes
+     - ``downhaul_rsw_eco2-views``
+   * - ``downhaul_rsw_<mode>_<corner>.lib``
+     - top
+     - timing view of one mode (``func``, ``shift``, ``capture``) and one corner,
+       nine files
+     - ``downhaul_rsw_eco2-views``
    * - ``downhaul_rsw.v``
      - top
      - routed netlist, with the slices as four instances of ``rsw_slice``
-     - ``downhaul_rsw_eco1-eco``
+     - ``downhaul_rsw_eco2-eco``
    * - ``downhaul_rsw.spef``
      - top
      - parasitics of the top's own nets
-     - ``downhaul_rsw_eco1-eco``
-   * - ``downhaul_rsw.func.sdc``, ``downhaul_rsw.shift.sdc``
+     - ``downhaul_rsw_eco2-eco``
+   * - ``downhaul_rsw.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - top
-     - constraints of the functional and the shift mode, which load on their own
+     - constraints of each mode, which load on their own
      - ``handoff``, from ``constraints/``
    * - ``skew_schedule.rst``
      - top
@@ -89,15 +96,19 @@ and the skew schedule is written from them into the top's folder.
      - ``rsw_slice-finish``
    * - ``rsw_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slice
-     - timing view of one corner each, with the arcs of both modes
-     - ``rsw_slice-views``
+     - merged timing view of one corner each, with the arcs of all three modes
+     - ``rsw_slice-all-mode-views``
+   * - ``rsw_slice_<mode>_<corner>.lib``
+     - slice
+     - timing view of one mode and one corner, nine files
+     - ``rsw_slice-views``, and ``rsw_slice-all-mode-views`` for ``capture``
    * - ``rsw_slice.v``, ``rsw_slice.spef``
      - slice
      - routed netlist and parasitics of one copy
      - ``rsw_slice-finish``
-   * - ``rsw_slice.func.sdc``, ``rsw_slice.shift.sdc``
+   * - ``rsw_slice.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - slice
-     - constraints of both modes, which load on their own
+     - constraints of each mode, which load on their own
      - ``handoff``, from ``constraints/``
    * - ``SHA256SUMS``, ``MANIFEST.tsv``
      - both
@@ -111,34 +122,43 @@ loaded the fast view takes the slow clock-to-output and hides hold misses. Every
 view is written from the constraints without their ``set_driving_cell`` lines, so
 that no driving cell is counted into the arcs.
 
-For each corner each level's view is written twice, in two sessions, once from the
-functional and once from the shift constraints. ``flow/lib/merge_views.py`` then
-merges the two into one Liberty per corner. It keeps the functional view's pins,
-adds the shift view's timing groups to them and marks ``scan_clk`` as a clock. Each
-slice view therefore has:
+For each corner each level's view is written three times, in one session for each
+mode, from the functional, shift and capture constraints. These are the per-mode
+views. ``flow/lib/merge_views.py`` then merges them into one Liberty per corner. It
+keeps the functional view's pins, adds the timing groups of the shift and capture
+views to them and marks ``scan_clk`` as a clock. Every arc of the functional views
+is related to a functional clock, and every arc of the shift and capture views to
+``scan_clk``. Each merged slice view therefore has:
 
 * ``clk_core`` arcs of functional mode on the fetch, pointer, configuration, pool,
   scan and reset pins,
-* ``scan_clk`` arcs of scan shift: setup and hold on ``scan_in``, ``rst_core_n`` and
-  the data inputs, and clock to output on ``scan_out`` and the data outputs,
+* ``scan_clk`` arcs of shift and of capture on the same pins: setup and hold on
+  ``scan_in``, ``rst_core_n`` and the data inputs, and clock to output on
+  ``scan_out`` and the data outputs,
+* setup and hold of ``scan_en`` against ``scan_clk``, from the capture view alone,
 * the clock-tree insertion of both ``clk_core`` and ``scan_clk``.
 
-``scan_mode`` and ``scan_en`` have no arcs, since both modes hold them by case
-analysis. The top's views see the slices through the slice view of the same corner.
-Each top view has:
+``scan_mode`` has no arcs, since every mode holds it by case analysis. The slice's
+build keeps a second merge of the functional and shift views alone
+(``build/rsw_slice/rsw_slice_<corner>.lib``), on which releases 1.0 and 1.1 of the
+top were built. The hand-off takes the merge of all three modes
+(``rsw_slice_all_modes_<corner>.lib`` in the build) under the level's name.
+
+The top's views see the slices through that merge of the same corner. Each merged
+top view has:
 
 * arcs of ``clk_core``, ``clk_adc`` and ``clk_ring`` in functional mode, on the ports
   that the functional constraints time against each clock,
-* ``scan_clk`` arcs of scan shift: setup and hold on every input that the tester
-  drives (``scan_in``, the resets and the data inputs), and clock to output on
-  every output,
+* ``scan_clk`` arcs of shift and of capture: setup and hold on every input that the
+  tester drives (``scan_in``, the resets and the data inputs), and clock to output
+  on every output,
+* setup and hold of ``scan_en`` against ``scan_clk``, from the capture view alone,
 * the clock-tree insertion of all four clocks.
 
 The views leave out the following:
 
 * Mode. No arc carries a mode condition, so the timer applies every arc whose clock
-  runs. The requirement that follows for chip-level constraints is given under
-  Clocks.
+  runs. The case analysis that this requires is given under Clocks.
 * Exceptions given with ``-to`` or ``-through``, which are not carried into a view.
 * Power. The views hold no internal or leakage power, so the block's power must be
   taken from the figures under Supplies and power grid.
@@ -149,6 +169,75 @@ To time the block flat, read ``downhaul_rsw.v`` with ``rsw_slice.v``, the top's 
 at the top and the slice's SPEF once for each of ``u_slice0`` to ``u_slice3``. The
 Downhaul-RSW skew schedule was measured that way, and so is the project's flat
 timing check.
+
+Views by run
+------------
+
+Each run reads the views of its own mode where it can. The merged view serves a tool
+that takes one Liberty per corner for every mode, such as chip placement, clock-tree
+synthesis or a multi-mode timing run with one library set. A run that reads
+``downhaul_rsw.v`` with the slice's views takes the slice's view of the same kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 24 20
+
+   * - Run
+     - Top's view
+     - Slice's view, under ``downhaul_rsw.v``
+     - Constraints
+   * - chip sign-off, functional mode
+     - ``downhaul_rsw_func_<corner>.lib``
+     - ``rsw_slice_func_<corner>.lib``
+     - ``downhaul_rsw.func.sdc``
+   * - chip sign-off, shift mode
+     - ``downhaul_rsw_shift_<corner>.lib``
+     - ``rsw_slice_shift_<corner>.lib``
+     - ``downhaul_rsw.shift.sdc``
+   * - chip sign-off, capture mode
+     - ``downhaul_rsw_capture_<corner>.lib``
+     - ``rsw_slice_capture_<corner>.lib``
+     - ``downhaul_rsw.capture.sdc``
+   * - a tool that takes one Liberty per corner, in any mode
+     - ``downhaul_rsw_<corner>.lib``
+     - ``rsw_slice_<corner>.lib``
+     - that of the mode, with its case analysis
+
+Every view needs the case analysis of its mode at the block's ports (see Clocks).
+Under it the merged view is safe in each mode, because every arc that it adds to the
+mode's own view is either inert or a real path of the scan cycle:
+
+* Functional mode. ``scan_clk`` is held low, so no arc of the shift and capture views
+  is timed. The arcs on the functional clocks are those of the functional view.
+* Shift mode. The functional clocks are held low, so the functional arcs are inert.
+  The capture arcs are timed. They are paths of the capture cycle on the same clock
+  (``scan_mode`` is 1 in both modes) and hold there, so in shift mode, where
+  ``scan_en`` at 1 makes them inactive, they can only be pessimistic. The ``scan_en``
+  arcs carry no path while the chip holds ``scan_en`` at 1.
+* Capture mode. The functional arcs are inert for the same reason. The shift arcs
+  (``scan_in`` into the scan flops, the flops to ``scan_out``) are timed as well.
+  They are the shift edges just before and after the capture edge, which capture
+  mode times anyway, so they are not optimistic either.
+
+We checked these statements on the view files of release 1.2 at every corner. In
+the functional views every arc is related to ``clk_core`` (slice) or to
+``clk_core``, ``clk_adc`` and ``clk_ring`` (top), and in the shift and capture views
+every arc is related to ``scan_clk``. At both levels the capture view has exactly the
+shift view's pins, related pins and timing types, plus setup and hold on
+``scan_en``. Their tables agree within 0.4 ps. The one exception is the slice's late
+clock-to-output on ``cfg_rdata[18]`` at the slow corner, which is 69.6 ps shorter at
+one load in the capture view. In capture mode the merged slice view therefore keeps the shift view's
+later value on that pin, which is pessimistic. The shift and capture views thus
+differ in little but ``scan_en``, because the timer checks both the data input and
+the scan input of a scan flop whatever ``scan_en`` selects. In shift mode, for
+example, ``fetch_word_data[0]`` is timed into the ``D`` pins of the window registers.
+
+We also timed the handed-off top in each mode at the slow and fast corners, once
+with the slice's merged view and once with the slice's view of that mode, using the
+hand-off SDC. Worst setup and hold slack were the same in each of the six runs, and
+the same ports and endpoints were timed. No slack differed by more than 1.3 ps
+(the merged view worse), and none was better with the merged view by more than
+0.24 ps.
 
 Ports and budgets
 -----------------
@@ -233,13 +322,14 @@ into that part.
 In shift mode (``constraints/downhaul_rsw.shift.sdc``) every input but the clocks,
 ``scan_mode`` and ``scan_en`` has an input delay of 20.0 ns maximum and 0.0 ns
 minimum against ``scan_clk``, the resets included, and every output has an output
-delay of 20.0 and 0.0 ns.
+delay of 20.0 and 0.0 ns. Capture mode (``constraints/downhaul_rsw.capture.sdc``)
+has the same budgets and gives ``scan_en`` the same input delay (see Scan).
 
 In functional mode the resets carry no input delay. Each is bounded from its port by
 one period of its own clock without clock latency (8.5106 ns for ``rst_core_n``,
 24.4379 ns for ``rst_adc_n`` and 40.0 ns for ``rst_ring_n``) and has no hold check.
 
-All inputs are driven by ``sg13g2_buf_4`` and all outputs load 20 fF in both modes,
+All inputs are driven by ``sg13g2_buf_4`` and all outputs load 20 fF in every mode,
 with a 5% derate on cell and net delays. A minimum delay of 0 ns means that an input
 must not change before the block's registers have taken the edge, and that the block
 holds each output until they have.
@@ -252,28 +342,30 @@ The slice's own budgets are derived in the Downhaul-RSW physical flow, Port budg
 Hand-off constraints
 --------------------
 
-``make handoff`` writes each level's ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
-itself (``scripts/handoff_sdc.tcl``). OpenROAD reads the handed-off netlist and SPEF
-at the slow, typical and fast corners together, reads the project's constraints
-behind the clock tree as the flow does, and writes them out with ``write_sdc``. Every
-port delay then names one register's clock pin as its reference
-(``-reference_pin``), the one nearest the mean arrival at all three corners, so that
-one file serves every corner. Clocks, uncertainties, case analysis, derates, driving
-cells, loads, the bounds on resets and clock crossings and the hold exceptions are
-written as the project sets them. The comments that give each exception's reason
-are not carried over, and the reasons stand in ``constraints/``.
+``make handoff`` writes each level's ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` and
+``LEVEL.capture.sdc`` itself (``scripts/handoff_sdc.tcl``). OpenROAD reads the
+handed-off netlist and SPEF at the slow, typical and fast corners together, reads
+the project's constraints behind the clock tree as the flow does, and writes them
+out with ``write_sdc``. Every port delay then names one register's clock pin as its
+reference (``-reference_pin``), the one nearest the mean arrival at all three
+corners, so that one file serves every corner. Clocks, uncertainties, case analysis,
+derates, driving cells, loads, the bounds on resets and clock crossings and the hold
+exceptions are written as the project sets them. The comments that give each
+exception's reason are not carried over, and the reasons stand in ``constraints/``.
 
 Before a level's files take their place, a check (``make check-handoff-sdc`` on its
 own, ``scripts/handoff_sdc_check.sh``) reads each file in a fresh OpenSTA session of
 one corner with nothing but the level's hand-off netlist, SPEF and slice views and
-the kit's Liberty. Any message of the SDC reader fails it. It then compares the worst
-setup and hold slack of every port and every timed endpoint with the project's own
-constraints on the same netlist and SPEF, and fails on a difference over 1 ps or on
-a slack that only one side has. ``runs/release`` gives the figures of the released
-files. Sign-off times each corner in a session of its own, where the SDC helper may
-pick another reference register. On the layouts of release 1.0 that moved a budget
-by at most 1.7 ps (``clk_core`` of the top at the fast corner), which the hand-off
-files do not follow.
+the kit's Liberty. Any message of the SDC reader fails it. It then compares the
+worst setup and hold slack of every port and every timed endpoint with the project's
+own constraints on the same netlist and SPEF, and fails on a difference over 1 ps or
+on a slack that only one side has. ``runs/release`` gives the figures of release
+1.1's files. On the files of release 1.2 both levels agree to 0.000 ps in every mode
+at every corner. Capture mode times 10,682 endpoints in the slice and 8,732 in the
+top, where ``scan_en`` is among the timed ports. Sign-off times each corner in a session of its
+own, where the SDC helper may pick another reference register. On the layouts of
+release 1.0 that moved a budget by at most 1.7 ps (``clk_core`` of the top at the
+fast corner), which the hand-off files do not follow.
 
 Clocks
 ------
@@ -301,26 +393,49 @@ The block has four clock ports, and no clock is divided or generated inside it.
      - 1.2 ns
    * - ``scan_clk``
      - 40 ns (25 MHz)
-     - every flop in shift mode
+     - every flop in shift and capture mode
      - 1.2 ns
 
-Periods and uncertainties are those of ``constraints/downhaul_rsw.func.sdc`` and
-``.shift.sdc``. Hold uncertainty is 0.05 ns on every clock. The crossings between the
-three functional clocks are synchronized inside the block and bounded by one
-``clk_core`` period, so the chip needs no phase relation among them.
+Periods and uncertainties are those of ``constraints/downhaul_rsw.func.sdc``,
+``.shift.sdc`` and ``.capture.sdc``. Hold uncertainty is 0.05 ns on every clock. The
+crossings between the three functional clocks are synchronized inside the block and
+bounded by one ``clk_core`` period, so the chip needs no phase relation among them.
 
-In functional mode ``scan_mode`` and ``scan_en`` must be held at 0 and ``scan_clk``
-low. In shift mode ``scan_mode`` and ``scan_en`` are 1 and ``clk_core``, ``clk_adc``
-and ``clk_ring`` must be held low, so that every clock mux passes ``scan_clk``. The
-block's constraints set these values by case analysis at its ports, and chip-level
-constraints must do the same in each mode (``scan_clk`` at 0 in functional mode, the
-three functional clocks at 0 in shift). The timer carries the held values through
-the top's buffer trees to the slices' ``clk_core`` and ``scan_clk`` pins. Because the
-views' arcs carry no mode condition, a run with both kinds of clock running at a
-slice pin or at the block's ports would apply the arcs of both modes at once. This
-holds for every run that reads the views: a chip run that reads the top's views,
-and one that reads ``downhaul_rsw.v`` with the slice's views, such as flat timing of
-the block.
+The block's constraints hold the following values by case analysis at its ports,
+and chip-level constraints must hold the same in each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk_core``, ``clk_adc``, ``clk_ring``
+     - ``scan_clk``
+   * - functional
+     - 0
+     - 0
+     - running
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 0
+     - running
+   * - capture
+     - 1
+     - from the tester, timed at the top (see Scan); 0 in the slice's own
+       constraints
+     - 0
+     - running
+
+With ``scan_mode`` at 1 every clock mux passes ``scan_clk``. The timer carries the
+held values through the top's buffer trees to the slices' ``clk_core`` and
+``scan_clk`` pins. Because the views' arcs carry no mode condition, a run with both
+kinds of clock running at a slice pin or at the block's ports would apply the arcs
+of the functional and the scan modes at once. This holds for every run that reads
+the views: a chip run that reads the top's views, and one that reads
+``downhaul_rsw.v`` with the slice's views.
 
 Resets
 ------
@@ -456,9 +571,60 @@ tree to the four slice pins is balanced against the slices' own ``scan_clk``
 insertion in those views. Earlier builds used the insertion of ``clk_core`` in its
 place, which left the slices' registers about 0.13 ns early.
 
-Both modes hold ``scan_en`` by case analysis, so the block's constraints do not time
-its change between shift and capture, and no constraint times a capture cycle
-(``scan_mode`` at 1, ``scan_en`` at 0). The chip's test constraints must cover both.
+A pattern is shifted in with ``scan_en`` high, one capture edge is pulsed with
+``scan_en`` low, and the result is shifted out. In capture mode every flop of both
+levels runs on ``scan_clk`` behind its own domain's mux and tree, so every functional
+path is a single-cycle ``scan_clk`` path, the crossings between ``clk_adc``,
+``clk_ring`` and ``clk_core`` included, and none has an exception. The capture
+constraints also time the shift edges just before and after the capture edge, and
+the change of ``scan_en`` itself. The functional and shift constraints still hold
+``scan_en`` by case analysis.
+
+In the top's capture mode ``scan_en`` is a tester input like the others. Its change
+is timed from the top's port to the ``SCE`` pin of every scan flop and to the test
+enable (``SCE``) of every clock gate, at the top and inside each slice through its
+``scan_en`` pin. That is 2,254 scan flops, 32 clock gates and the four slice pins at
+the top, and 4,190 scan flops and 94 clock gates in each slice. The slice's own
+capture constraints hold ``scan_en`` at 0, as the capture edge sees it, because the
+slice's port is driven by the top and not by a tester. Its capture view is written
+with that case analysis taken off, so that it carries the setup and hold of
+``scan_en`` at the slice pin against ``scan_clk``, which the top's capture mode
+times. The tester gives no
+dead cycle between shift and capture, and must meet the following at the block's
+ports, counted from the ``scan_clk`` edge at the mean register arrival:
+
+* ``scan_clk`` runs at a period of 40 ns, high for the first 20 ns, with
+  ``scan_mode`` at 1 and the three functional clocks low for the whole test.
+* ``scan_en`` falls at most 20 ns after the last shift edge, so that the next edge
+  captures, and rises at most 20 ns after the capture edge, so that the next edge is
+  the first unload edge.
+* ``scan_en``, like every other input, changes no earlier than the edge itself, and
+  so never before the block's registers have taken it.
+* Every output is valid from 20 ns after an edge until the next edge, and is strobed
+  in that window.
+
+The route on the chip from the tester's pin to the block's port must fit in these
+budgets, and the chip's capture constraints must time it. The Downhaul-RSW plan, Test
+modes, derives the budget that this leaves for the ``scan_en`` trees. The hand-off
+check of release 1.2 gives the following slack on ``scan_en`` in capture mode, with
+the project's constraints on the handed-off netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slow, setup and hold (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``downhaul_rsw``
+     - 9.879, 0.708
+     - 13.136, 0.430
+     - 15.083, 0.294
+
+The top's figures include the slices through the ``scan_en`` arcs of their capture
+views. Flat timing of the whole hierarchy gives the same path class +0.323 ns of hold
+at the fast corner and +9.869 ns of setup at the slow one on release 1.2's layout
+(``runs/downhaul_rsw_eco2``).
 
 Clock offsets
 -------------
@@ -507,8 +673,9 @@ as if they lay on the block's own tree. The top's timing views give each clock p
 its insertion delay from the port to the registers as a clock-tree path, with the
 slices read through their own views, so that the chip's tree builder can balance
 the block against its neighbours. At the smallest input slew of the tables they
-read as follows in the top's timing views of that layout, as printed by
-``scripts/view_figures.py``.
+read as follows in the merged views of release 1.2, as printed by
+``scripts/view_figures.py``. The shift and capture views give ``scan_clk`` the same
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +685,9 @@ read as follows in the top's timing views of that layout, as printed by
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk_core``
-     - 2.248 to 2.834
-     - 1.438 to 1.811
-     - 0.988 to 1.227
+     - 2.247 to 2.835
+     - 1.437 to 1.812
+     - 0.988 to 1.228
    * - ``clk_adc``
      - 0.840 to 1.341
      - 0.531 to 0.855
@@ -530,9 +697,9 @@ read as follows in the top's timing views of that layout, as printed by
      - 0.486 to 0.498
      - 0.323 to 0.329
    * - ``scan_clk``
-     - 1.462 to 2.813
-     - 0.936 to 1.807
-     - 0.643 to 1.235
+     - 1.462 to 2.816
+     - 0.936 to 1.809
+     - 0.643 to 1.236
 
 The register arrivals measured on the flat layout, and the mean that the budgets
 count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
@@ -595,10 +762,12 @@ pointer W2, and (W2 - pointer + D) mod 2048 of at most 992, with ``CTX_STATUS`` 
 Known limits
 ------------
 
-* Both levels' views carry both modes' arcs without a mode condition, so they are
-  correct only under the case analysis given under Clocks.
-* No constraint times a capture cycle (``scan_mode`` at 1, ``scan_en`` at 0), and no
-  view carries its arcs.
+* No arc of any view carries a mode condition, so the views are correct only under
+  the case analysis given under Clocks. The merged views are pessimistic in a scan
+  mode by the other scan mode's arcs, at most 69.6 ps on one slice output (see Views
+  by run).
+* The capture figures assume the tester's 20 ns budgets at the block's ports. The
+  chip's route from the tester to those ports is not part of them.
 * The top's power and drop count the slices only as their Liberty views state, and
   the views hold no power.
 * The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass

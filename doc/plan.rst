@@ -445,7 +445,7 @@ Clock            Period      Drives
                              the bridge, top registers
 ``clk_adc``      24.4379 ns  packers and ring writes, asynchronous to the others
 ``clk_ring``     40 ns       ring node and ring half of the bridge, asynchronous
-``scan_clk``     40 ns       every flop in scan shift
+``scan_clk``     40 ns       every flop in scan shift and capture
 ================ =========== ======================================================
 
 Each level muxes its functional clocks with ``scan_clk`` in ``rsw_clock_mux``,
@@ -686,6 +686,61 @@ The top's chains are ordered by domain and then by location, so each changes
 domain at most twice. A slice has one functional clock, so its chains need none.
 The longest chain sets about 3,150 shift cycles, 126 us per load. ``scan_en`` is
 distributed by a buffer tree.
+
+Test modes
+~~~~~~~~~~
+
+A pattern is shifted in with ``scan_en`` high, one capture edge is pulsed with
+``scan_en`` low, and the result is shifted out. Both test modes hold ``scan_mode``
+high, so every flop of every domain runs on ``scan_clk`` through its domain's mux
+and tree, the reset synchronizers are bypassed, and the functional clocks are held
+low. In capture mode every functional path is a ``scan_clk`` path, the crossings
+between ``clk_adc``, ``clk_ring`` and ``clk_core`` included, so none of them has an
+exception there.
+
+=========== ============= =========== ==================================================
+Mode        ``scan_mode`` ``scan_en`` Timed
+=========== ============= =========== ==================================================
+``func``    0             0           functional paths on the three clocks
+``shift``   1             1           chains, from ``scan_in`` through every scan input
+``capture`` 1             free, 0     functional paths on ``scan_clk``, the shift edges
+                                      around the capture edge, and at the top
+                                      ``scan_en`` itself
+=========== ============= =========== ==================================================
+
+``scan_clk`` is high for the first 20 ns of its 40 ns cycle. The lockup latches and
+the clock gates' test enables rely on that falling edge. The tester drives every
+input and strobes every output on ``scan_clk`` with 20 ns on each side of the
+cycle, and gives no dead cycle between shift and capture. As for every port budget
+here, the 20 ns count from the mean ``scan_clk`` arrival at the registers, not from
+the edge at the pin. The tester must therefore hold each input, ``scan_en`` and the
+resets included, until that arrival, about 1.1 ns after the pin's edge at the fast
+corner and 2.9 ns at the slow one (``runs/downhaul_rsw_capture``). Those are the
+reference registers of sign-off's capture runs on release 1.1's top.
+``scan_en`` falls at most 20 ns after the last shift edge and must reach every scan
+flop's ``SCE`` pin and every clock gate's test enable before the capture edge, and
+rises at most 20 ns after the capture edge for the first unload edge. That leaves
+40 - 20 - 1.2 = 18.8 ns, less the cell's setup time, for the ``scan_en`` tree at
+the slow corner. The tester changes ``scan_en`` no earlier than the clock edge, so
+at the fast corner the tree must also be longer than the latest ``SCE`` pin's clock
+lag behind the mean register arrival plus the cell's hold time. The top's capture
+mode therefore leaves ``scan_en`` free with the tester's 20 ns input delay, and
+times its change in that mode alone. The functional and shift modes hold it by case
+analysis as before. The slice's port is driven by the top's tree, not by the tester,
+so the slice's own capture mode holds ``scan_en`` at 0, as the capture edge sees it.
+Its capture view is written without that case analysis, so that it carries the
+setup and hold of ``scan_en`` at the slice pin, and the top times the change into
+every slice through it.
+
+The ring banks and the coefficient banks are not in the chains. While a pattern
+shifts, their enables and addresses come from flops that are shifting, so they read
+and write at random, and in the capture edge the ring banks' two ports run on
+``scan_clk`` behind different muxes (``A_CLK`` about 0.45 ns ahead of ``B_CLK`` at
+the fast corner). Timing is checked at each port's pins, but nothing times a write
+on port A against a read of the same address on port B. A pattern generator must
+therefore treat the registers that take the banks' read data (the DOUT capture
+registers in the bank channels and the slices' coefficient registers) as unknown
+sources.
 
 Hold budget
 -----------

@@ -163,5 +163,5 @@ Measured layouts
      - ``build/rsw_slice/7_finish.v``
      - ``build/rsw_slice/7_finish.spef``
    * - downhaul_rsw
-     - ``build/downhaul_rsw_eco1/8_eco.v build/rsw_slice/7_finish.v``
-     - ``build/downhaul_rsw_eco1/8_eco.spef build/rsw_slice/7_finish.spef``
+     - ``build/downhaul_rsw_eco2/9_eco.v build/rsw_slice/7_finish.v``
+     - ``build/downhaul_rsw_eco2/9_eco.spef build/rsw_slice/7_finish.spef``

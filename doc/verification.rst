@@ -663,3 +663,62 @@ Not covered in release 1.1:
   procedure was seen to fail on a faulty design.
 * A read sent in the first or second ring cycle after ``rst_ring_n`` rises is dropped
   while the node's reset synchronizer holds, and from the third it is answered.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL and no bench. Sign-off's configuration of ECO 2 runs
+release 1.1's bench, coverage and mutants on the patched RTL again, and the gate
+simulations on ECO 2's netlist. Capture mode is covered by the project's own scripts.
+
+The scan capture simulation (``make check-scan-capture-rsw_slice`` and
+``check-scan-capture-downhaul_rsw``) runs the final netlists with the kit's cells as
+written from Liberty. ``scripts/scan_flops.py`` lists every scan flop of the netlists,
+those of the four slice copies included, and traces each chain from ``scan_out`` back
+to ``scan_in`` through buffers, inverters, lockup latches and the slice pins. The
+bench holds the functional clocks low and the resets high and drives the functional
+inputs with fixed patterns. It loads every chain with a pseudo-random pattern and
+checks that every flop holds its bit, takes one ``scan_clk`` edge with ``scan_en``
+low, and unloads. Each flop must then hold its D input from before the edge if its
+clock pin rose, or its old value if its clock gate stayed closed, and the unload
+must give every captured bit in chain order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops checked
+     - Clocked
+     - Held by their clock gates
+     - Unknown D captured
+     - Wrong
+   * - ``rsw_slice``
+     - 4,190 of 4,190
+     - 1,693
+     - 2,497
+     - 64
+     - 0
+   * - ``downhaul_rsw`` (release 1.2)
+     - 19,014 of 19,014
+     - 8,489
+     - 10,525
+     - 39
+     - 0
+
+The unknown values come from the SRAMs, which are not in the chains and hold no
+written data in the run. In the slice all 64 are the coefficient register behind the
+coefficient banks (``u_coef.s2_coefficients``). At the top the check prints the first
+ten by name, which are bits of one bank channel's DOUT capture register
+(``u_crossbar.g_capture[6].data_held``). The other 29 were not listed. The same capture edge taken with ``scan_en`` high, so that every
+flop loads its scan input, fails it with 2,075 flops wrong in the slice
+(``make test-check-scan-capture``).
+
+Not covered in release 1.2:
+
+* The capture check uses one pattern and one capture edge, and no ATPG pattern set.
+  It shows that the chains load and unload through a capture and that every flop
+  captures its D input, not the fault coverage of any pattern set.
+* The simulation has no delays, so capture-mode races are left to the timing checks
+  (sign-off's capture mode at both levels, flat timing in three modes).
+* Collisions of a port A write and a port B read of one ring-bank address in the
+  capture edge are not simulated (Downhaul-RSW plan, Test modes).

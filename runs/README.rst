@@ -224,6 +224,46 @@ Runs
      - 
      - 0
      - 279,677 um2 of cells, 74%
+   * - ``downhaul_rsw_capture`` (the slice, capture mode with ``scan_en`` free)
+     - SIGNOFF OPEN (``port_buffers`` on ``scan_en``, listed at the time)
+     - +0.486 ns
+     - 0
+     - +0.022 ns (capture, fast)
+     - 
+     - 0
+     - 457,441 um2 of cells
+   * - ``downhaul_rsw_capture`` (release 1.1's top, capture mode added, timing only)
+     - SIGNOFF FAIL (hold, capture, fast)
+     - +0.498 ns
+     - 0
+     - -0.016 ns (capture, fast); flat +0.019 ns
+     - 
+     - 
+     - 279,677 um2 of cells, 74%
+   * - ``downhaul_rsw_eco2`` (release 1.2, first whole sign-off)
+     - SIGNOFF OPEN (``levels``: the slice's run was open)
+     - +0.498 ns
+     - 0
+     - +0.113 ns (func, fast), +0.130 ns (shift and capture, fast); flat +0.127 ns
+     - 
+     - 0
+     - 279,693 um2 of cells, 74%
+   * - ``downhaul_rsw_capture`` (the slice, recorded, ``scan_en`` held in capture)
+     - SIGNOFF PASS
+     - +0.486 ns
+     - 0
+     - +0.110 ns (shift and capture, fast)
+     - 
+     - 0
+     - 457,441 um2 of cells
+   * - ``downhaul_rsw_eco2`` (release 1.2, recorded)
+     - SIGNOFF PASS
+     - +0.498 ns
+     - 0
+     - +0.113 ns (func, fast), +0.130 ns (shift and capture, fast); flat +0.127 ns
+     - 
+     - 0
+     - 279,693 um2 of cells, 74%
 
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

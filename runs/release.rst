@@ -1,21 +1,129 @@
 Releases
 ========
 
+Each release is one commit from which ``make signoff`` rebuilds every level from a
+clean clone. Release 1.0 built both levels from RTL. Releases 1.1 and 1.2 keep the
+slice's layout and change the top's routed layout only by ECO, each on the one
+before, so that ``make`` still rebuilds every earlier release.
+
+======= ================ ================================= ============================================
+Release Commit           Top layout                        Change
+======= ================ ================================= ============================================
+1.2     this release     ECO 2 on release 1.1's routed top capture-mode timing at both levels, one delay
+                                                           cell on ``u_slice3``'s ``scan_en`` feed
+1.1     315e70c          ECO 1 on release 1.0's routed top ``BAND_WPTR`` registers, hand-off SDC files
+                                                           that load on their own
+1.0     7ddf021          routed top of commit 3cfac48      first release
+======= ================ ================================= ============================================
+
+The slice's layout is that of commit 91232c8 in every release.
+
+Release 1.2
+-----------
+
+Release 1.2 is the slice's layout of commit 91232c8 and ECO 2
+(``flow/downhaul_rsw/eco2.tcl``) on release 1.1's routed top, which it builds
+unchanged. It adds capture-mode constraints at both levels
+(``constraints/*.capture.sdc``), and the top's times ``scan_en`` as a tester input. The
+slice is judged in the func, shift and capture modes on its unchanged layout, and the
+top's capture hold, which missed by 0.016 ns at ``u_slice3``'s ``scan_en`` pin on
+release 1.1 (``runs/downhaul_rsw_capture``), is closed by one delay cell on that
+feed (Downhaul-RSW physical flow, Capture-mode ECO). There is no RTL change.
+
+The runs from a clean clone of the release commit are recorded here once made.
+
 Release 1.1
 -----------
 
 Release 1.1 is commit 315e70c: the slice's layout of commit 91232c8, and the ECO of
 ``flow/downhaul_rsw/eco1.tcl`` on the top's layout of commit 3cfac48 (release 1.0),
-which 315e70c builds unchanged. Every run below started from a clean clone of
-315e70c in the project's usual folder, with an empty ``build/``.
+which 315e70c builds unchanged.
+
+Changes
+~~~~~~~
+
+Release 1.1 adds the ``BAND_WPTR`` registers, which give the host each band's write
+pointer so that it can start a context a chosen distance behind the writer
+(Downhaul-RSW interface, Band write pointers; Downhaul-RSW integration notes,
+Starting a context behind the writer), and ``ID`` reads 0x52535702. The change is an
+ECO on the routed top of release 1.0. The RTL and bench change is a patch in
+``eco/`` that make applies to a copy, and ``flow/downhaul_rsw/eco1.tcl`` stitches 58
+gates of read logic and 66 tap buffers into free sites of release 1.0's database,
+with incremental routing, moving or removing no start cell (Downhaul-RSW physical
+flow, Functional ECO, and ``runs/downhaul_rsw_eco1``). The slice is untouched. The
+hand-off also changed. Its SDC files load without the sign-off command's SDC helper
+and are checked against the project's constraints (Downhaul-RSW integration notes,
+Hand-off constraints).
+
+Closed for release 1.1: the band write-pointer registers, their review (findings W1
+to W6 in the Downhaul-RSW design review), bench run and host procedure, the ECO
+stage and its sign-off configuration, and the hand-off SDC files that load on their
+own.
+
+In the work tree, ``signoff run`` said SIGNOFF PASS for ``rsw_slice``, for
+``downhaul_rsw`` (release 1.0) and for ``downhaul_rsw_eco1`` (release 1.1, with its
+``frozen`` check against release 1.0's routed top and its goals on the cells and
+nets that the ECO may change) in both modes at the slow, typical and fast corners,
+and the project's own checks passed on release 1.1's top (``runs/downhaul_rsw_eco1``,
+``runs/signoff.csv``). Nothing was pending in ``signoff/pending``.
+
+Figures
+~~~~~~~
+
+The top's figures of release 1.1 come from the sign-off of ``downhaul_rsw_eco1`` and
+the own checks on the ECO's layout (``runs/downhaul_rsw_eco1``, ``runs/signoff.csv``).
+Release 1.0's are in ``runs/downhaul_rsw_signoff``, and the ECO moved none of them by
+more than 13 ps.
+
+=================================== ======================= ==================================================
+Target                              Limit                   Release 1.1
+=================================== ======================= ==================================================
+``clk_core`` setup, slow            8.5106 ns               +0.498 ns (sign-off extraction)
+Hold, both modes, every corner      0 ns, 50 ps uncertainty +0.113 ns (func, fast)
+Flat timing across the hierarchy    no negative slack       func +0.482 / +0.127 ns, shift +10.921 / +0.128 ns
+                                                            (worst setup / hold)
+Hold buffers                        10% of cell area        4.27%
+Static IR drop per rail             1.5% per level          0.077% (sign-off, workload)
+Power on the workload, slow corner  none                    78.08 mW, with the slices as estimates
+Router and KLayout DRC, LVS         none                    0, 0, clean, and 0 antenna violations
+Testbench, gate-level runs          every run passes        24 of 24 items on both netlists
+Coverage, lines and branches        90%                     100% and 100%, no exclusion
+Mutants, all and control logic      26 of 30, 14 of 20      28 and 19 (release 1.0: 28 and 18)
+Scan shift, ten chains              every bit through       960 bits compared, 0 wrong, longest chain 2,095
+                                                            cells
+ECO cells added / removed, moved    at most 140 / 0         126 / 0 (sign-off ``frozen`` figures)
+ECO nets laid again                 at most 410             338
+ECO ports, pins, placement, tree    unchanged from 1.0      unchanged (sign-off ``frozen``)
+Hand-off SDC, every port, endpoint  1 ps from constraints   0.000 ps, both levels and modes, slow, typical
+                                                            and fast (``make handoff``)
+=================================== ======================= ==================================================
+
+Cell counts
+~~~~~~~~~~~
+
+The slice is about 14% above its cell estimate at the smallest legal ``CONTEXTS``,
+and neither level was padded or cut. The locked ``cells`` limits (34,000 and
+28,000) are twice the specification's estimates. The size check allows 1.5 times
+them, and both levels also stay within 1.5 times the estimates themselves (25,500
+and 21,000).
+
+In release 1.1, sign-off counts 83,747 logic cells over all levels (its
+``all_levels_cells``, the top's ``logic_cells`` of 9,839 and four slices of 18,477).
+Release 1.0 counted 83,806. Synthesized, the levels hold 10,339 (the patched RTL)
+and 4 x 19,313 = 87,591 cells. Placed, with the clock trees, repair and hold
+buffers, tie cells, antenna diodes and the ECO's cells but no fill, they hold 17,322
+and 4 x 24,381 = 114,846 (sign-off's ``placed_cells``). The specification's
+figure of about 82,000 placed cells lies 2% below sign-off's logic count, and the
+placed count is higher through the cells that the layout adds.
 
 Clean-clone sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` built the slice and release 1.0's top from their sources to GDS,
-then the ECO on that top, ran ``signoff run --record`` on each of the three, and
-then the project's own checks on the slice and the ECO's top. It passed in 2,341 s
-(39 minutes, on this machine's 15 cores, with ``signoff run -j 8``).
+Every run below started from a clean clone of 315e70c in the project's usual folder,
+with an empty ``build/``. ``make signoff`` built the slice and release 1.0's top from
+their sources to GDS, then the ECO on that top, ran ``signoff run --record`` on each
+of the three, and then the project's own checks on the slice and the ECO's top. It
+passed in 2,341 s (39 minutes, on this machine's 15 cores, with ``signoff run -j 8``).
 
 .. code-block:: text
 
@@ -27,11 +135,11 @@ then the project's own checks on the slice and the ECO's top. It passed in 2,341
 
 ``git status`` was empty afterwards: the figures that the run wrote to
 ``runs/signoff.csv`` equal the committed ones. The final DEF and netlists of the
-slice, of release 1.0's top and of the ECO, the ECO's read logic and the
-resynthesized patched RTL equal, byte for byte, those of the work tree whose runs the
-README cites. Release 1.0's routed top is thus rebuilt unchanged. The own checks
-gave the figures of ``runs/downhaul_rsw_eco1``. ``signoff lock`` passed (``0 of 3
-locked files are missing or changed``).
+slice, of release 1.0's top and of the ECO, the ECO's read logic and the resynthesized
+patched RTL equal, byte for byte, those of the work tree whose runs release 1.1's
+README cited. Release 1.0's routed top is thus rebuilt unchanged. The own checks gave
+the figures of ``runs/downhaul_rsw_eco1``. ``signoff lock`` passed (``0 of 3 locked
+files are missing or changed``).
 
 Release runs
 ~~~~~~~~~~~~
@@ -158,8 +266,14 @@ Release 1.0
 -----------
 
 Release 1.0 is commit 7ddf021: the slice's layout of commit 91232c8 and the top's
-of commit 3cfac48, which 7ddf021 builds unchanged. Every run below started from a
-clean clone of 7ddf021 in the project's usual folder, with an empty ``build/``.
+of commit 3cfac48, which 7ddf021 builds unchanged. Later releases still build it.
+Its RTL, bench and stage scripts are unchanged (the views script gained only
+settings whose defaults are release 1.0's), ``make downhaul_rsw-gds`` rebuilds its
+routed top, and ``signoff/downhaul_rsw.toml`` judges it. Release 1.1's build starts
+from that database.
+
+Every run below started from a clean clone of 7ddf021 in the project's usual folder,
+with an empty ``build/``.
 
 Clean-clone sign-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -176,9 +290,9 @@ Clean-clone sign-off
    signoff passed at every level
 
 ``git status`` was empty afterwards: the figures that the run wrote to
-``runs/signoff.csv`` equal the committed ones, which the README's table gives. Both
+``runs/signoff.csv`` equal the committed ones, which release 1.0's README gave. Both
 levels' final DEF and netlists equal, byte for byte, those of the work tree whose
-runs the README cites, and the own checks printed the same 24 figure lines (flat
+runs that README cited, and the own checks printed the same 24 figure lines (flat
 timing, clock insertion and skew, hold buffers, scan shift, unknown outputs).
 ``signoff lock`` passed (``0 of 2 locked files are missing or changed``).
 
@@ -242,7 +356,7 @@ The handed-off ``skew_schedule.rst`` holds the same tables as
 the integration notes' figures were printed.
 
 CI
---
+~~
 
 ``make ci`` in a fresh clone of 7ddf021, with an empty ``build/`` and an empty
 ``HOME``, passed in 590 s (9.8 minutes, against the aim of 20), right after the
@@ -258,7 +372,7 @@ cause, an unbuffered ``scan_clk`` feed, was fixed in commit 3cfac48
 started from a clean clone of c142fb6 with an empty ``build/``.
 
 Clean-clone sign-off of c142fb6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make signoff`` built both levels from their sources to GDS, ran ``signoff run
 --record`` on each, slice first, and then the project's own checks. It passed in
@@ -272,15 +386,15 @@ Clean-clone sign-off of c142fb6
    signoff passed at every level
 
 The clone stood outside the project's usual folder, where the locked limits that
-``lock`` compares against cannot be found, so ``lock`` was not applicable in this
-run; it passed in the release runs below. ``git status`` was empty afterwards: the
-figures that the run wrote to ``runs/signoff.csv`` equal the committed ones, which
-the README's table gives. Both levels' final DEF and netlists equal, byte for byte,
-those of the work tree whose runs the README cites, and the own checks printed the
-same figures (flat timing, clock insertion and skew, hold buffers, scan shift).
+``lock`` compares against cannot be found, so ``lock`` was not applicable in this run;
+it passed in the release runs below. ``git status`` was empty afterwards: the figures
+that the run wrote to ``runs/signoff.csv`` equal the committed ones, which the README
+of the time gave. Both levels' final DEF and netlists equal, byte for byte, those of
+the work tree whose runs that README cited, and the own checks printed the same
+figures (flat timing, clock insertion and skew, hold buffers, scan shift).
 
 Release runs of c142fb6
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run --release`` on each level, in the same clone after ``make signoff``:
 
@@ -312,7 +426,7 @@ nothing was open. The record check compared each level's main figures with
 ``runs/signoff.csv`` and found them within its tolerance.
 
 Hand-off of c142fb6
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 ``make handoff`` in the same clone took 17 s, since every input was up to date, and
 wrote ``build/handoff/rsw_slice`` (9 files and ``SHA256SUMS``, ``MANIFEST.tsv``) and
@@ -339,7 +453,7 @@ the same tables as ``doc/skew_schedule.rst``, and the handed-off timing views an
 abstract equal those from which the integration notes' figures were printed.
 
 CI of c142fb6
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 ``make ci`` in a fresh clone of c142fb6, with an empty ``build/`` and an empty
 ``HOME``, passed in 607 s (10.1 minutes, against the aim of 20).

@@ -27,17 +27,31 @@ downhaul_rsw_eco1,setup_slack_ns,0.49791
 downhaul_rsw_eco1,synth_cells,10339
 downhaul_rsw_eco1,timed_endpoints,12891
 downhaul_rsw_eco1,wire_length_um,2.29131e+06
+downhaul_rsw_eco2,bench_slice_samples_per_kcycle,1000
+downhaul_rsw_eco2,cell_area_um2,279693
+downhaul_rsw_eco2,core_area_um2,7.40874e+06
+downhaul_rsw_eco2,die_area_um2,7.64652e+06
+downhaul_rsw_eco2,excepted_endpoints,284
+downhaul_rsw_eco2,exceptions,23
+downhaul_rsw_eco2,hold_slack_ns,0.112545
+downhaul_rsw_eco2,max_delays_ns,76.4485
+downhaul_rsw_eco2,period_ns,8.5106
+downhaul_rsw_eco2,power_mw,78.0767
+downhaul_rsw_eco2,setup_slack_ns,0.497909
+downhaul_rsw_eco2,synth_cells,10339
+downhaul_rsw_eco2,timed_endpoints,21623
+downhaul_rsw_eco2,wire_length_um,2.29132e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
 rsw_slice,die_area_um2,999274
 rsw_slice,excepted_endpoints,6
-rsw_slice,exceptions,8
-rsw_slice,hold_slack_ns,0.110381
+rsw_slice,exceptions,11
+rsw_slice,hold_slack_ns,0.110376
 rsw_slice,max_delays_ns,5
 rsw_slice,period_ns,8.5106
 rsw_slice,power_mw,15.9324
 rsw_slice,setup_slack_ns,0.485861
 rsw_slice,synth_cells,19313
-rsw_slice,timed_endpoints,21365
+rsw_slice,timed_endpoints,32047
 rsw_slice,wire_length_um,1.38112e+06
