@@ -9,7 +9,7 @@ before, so that ``make`` still rebuilds every earlier release.
 ======= ================ ================================= ============================================
 Release Commit           Top layout                        Change
 ======= ================ ================================= ============================================
-1.2     this release     ECO 2 on release 1.1's routed top capture-mode timing at both levels, one delay
+1.2     8d216dc          ECO 2 on release 1.1's routed top capture-mode timing at both levels, one delay
                                                            cell on ``u_slice3``'s ``scan_en`` feed
 1.1     315e70c          ECO 1 on release 1.0's routed top ``BAND_WPTR`` registers, hand-off SDC files
                                                            that load on their own
@@ -21,7 +21,7 @@ The slice's layout is that of commit 91232c8 in every release.
 Release 1.2
 -----------
 
-Release 1.2 is the slice's layout of commit 91232c8 and ECO 2
+Release 1.2 is commit 8d216dc: the slice's layout of commit 91232c8 and ECO 2
 (``flow/downhaul_rsw/eco2.tcl``) on release 1.1's routed top, which it builds
 unchanged. It adds capture-mode constraints at both levels
 (``constraints/*.capture.sdc``), and the top's times ``scan_en`` as a tester input. The
@@ -30,7 +30,105 @@ top's capture hold, which missed by 0.016 ns at ``u_slice3``'s ``scan_en`` pin o
 release 1.1 (``runs/downhaul_rsw_capture``), is closed by one delay cell on that
 feed (Downhaul-RSW physical flow, Capture-mode ECO). There is no RTL change.
 
-The runs from a clean clone of the release commit are recorded here once made.
+Clean-clone sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+A clone of 8d216dc with an empty build folder ran ``make signoff`` in 3,068 s (51
+minutes). It built the slice, release 1.0's top, ECO 1 and ECO 2 from their sources
+and said SIGNOFF PASS for ``rsw_slice``, ``downhaul_rsw``, ``downhaul_rsw_eco1`` and
+``downhaul_rsw_eco2``, and the own checks passed on ECO 2's layout. ``git status``
+was clean afterwards, so ``runs/signoff.csv`` came out unchanged. The DEF and
+netlists of all four layouts (``7_finish`` of the slice and of release 1.0's top,
+``8_eco``, ``9_eco``) and the slice's merged views equal the work tree's byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check on ECO 2's layout
+     - Result
+   * - flat timing, setup / hold, slow and fast
+     - func +0.482 / +0.127 ns, shift +10.921 / +0.128 ns, capture +9.869 / +0.128 ns
+   * - hold buffers, slice / top
+     - 1.16% / 4.28% of cell area
+   * - scan shift, slice / top
+     - 192 / 960 bits compared, 0 wrong
+   * - scan capture, slice / top
+     - 4,190 / 19,014 flops checked, 0 wrong; 64 / 39 captured an unknown D from the
+       SRAMs' read data
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone, ``signoff lock`` passed and ``signoff run --release`` said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+     - Setup / hold
+     - Frozen
+   * - ``rsw_slice`` (func, shift, capture)
+     - SIGNOFF PASS, record passed
+     - 298 s
+     - +0.486 / +0.110 ns
+     - none
+   * - ``downhaul_rsw`` (release 1.0)
+     - SIGNOFF PASS, record passed
+     - 427 s
+     - +0.497 / +0.113 ns
+     - none
+   * - ``downhaul_rsw_eco1`` (release 1.1)
+     - SIGNOFF PASS, record passed
+     - 435 s
+     - +0.498 / +0.113 ns
+     - passed, 126 cells added, 338 nets laid again
+   * - ``downhaul_rsw_eco2`` (release 1.2, func, shift, capture)
+     - SIGNOFF PASS, record passed
+     - 445 s
+     - +0.498 / +0.113 ns
+     - passed, 1 cell added, 3 nets laid again
+
+Nothing was open at any level. Release 1.0 and 1.1 pass as before, with the slice's
+run now covering three modes.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the same clone took 258 s and left ``git status`` clean. Each
+level's folder holds 19 files (20 at the top, with ``skew_schedule.rst``): GDS, LEF,
+the merged Liberty and one per mode at slow, typical and fast, netlist, SPEF and the
+func, shift and capture SDC. Their manifests name commit 8d216dc. Every SDC file
+loaded alone in a fresh session of each corner and agreed with the project's
+constraints within 0.000 ps on every port and endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Ports timed
+     - Endpoints
+     - Largest difference
+   * - ``downhaul_rsw``
+     - func, shift, capture
+     - 165, 165, 166 of 171
+     - 6,449, 6,442, 8,732
+     - 0.000 ps at every corner
+   * - ``rsw_slice``
+     - func, shift, capture
+     - 226 of 231 in each
+     - 10,683, 10,682, 10,682
+     - 0.000 ps at every corner
+
+CI
+~~
+
+``make ci`` in a second clone of 8d216dc, with an empty ``HOME`` and build folder,
+passed all 12 steps in 657 s, ECO 2's lock, design and bench step among them (74 s).
+The lock check says N/A in a clone outside the project's usual folder.
 
 Release 1.1
 -----------
