@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/revb.mk
 include scripts/checks.mk
 
 .DELETE_ON_ERROR:

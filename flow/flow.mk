@@ -237,31 +237,32 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 # pass the check below.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-# The top's files are those of release 1.2, ECO 2 on release 1.1's routed top. The
-# slice keeps release 1.0's layout, and its merge of every mode is its view.
-HANDOFF_TOP_BUILD = $(ECO2_BUILD)
-HANDOFF_TOP_STAGE = 9_eco
-HANDOFF_TOP_TARGET = downhaul_rsw_eco2
+# The files are those of release 2.0, revision B of both levels. Each level's view
+# of a corner is its merge of every mode.
+HANDOFF_SLICE_BUILD = $(SLICEB_BUILD)
+HANDOFF_SLICE_TARGET = rsw_slice_revb
+HANDOFF_TOP_BUILD = $(TOPB_BUILD)
+HANDOFF_TOP_STAGE = 7_finish
+HANDOFF_TOP_TARGET = downhaul_rsw_revb
 handoff_stage_rsw_slice = 7_finish
 handoff_stage_downhaul_rsw = $(HANDOFF_TOP_STAGE)
-handoff_target_rsw_slice = rsw_slice
+handoff_target_rsw_slice = $(HANDOFF_SLICE_TARGET)
 handoff_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)
-handoff_layout_target_rsw_slice = rsw_slice-finish
-handoff_layout_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-eco
-handoff_lef_target_rsw_slice = rsw_slice-finish, log $(SLICE_BUILD)/logs/7_finish.log
+handoff_layout_target_rsw_slice = $(HANDOFF_SLICE_TARGET)-finish
+handoff_layout_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-finish
+handoff_lef_target_rsw_slice = $(HANDOFF_SLICE_TARGET)-finish, log $(HANDOFF_SLICE_BUILD)/logs/7_finish.log
 handoff_lef_target_downhaul_rsw = $(HANDOFF_TOP_TARGET)-views, log $(HANDOFF_TOP_BUILD)/logs/views_func_slow.log
 
 # $(call handoff_view_LEVEL,CORNER): the merged view, $(call handoff_view_run_LEVEL,CORNER)
 # the target and logs that made it
-handoff_view_rsw_slice = $(SLICE_BUILD)/$(SLICE)_all_modes_$(1).lib
+handoff_view_rsw_slice = $(HANDOFF_SLICE_BUILD)/$(SLICE)_$(1).lib
 handoff_view_downhaul_rsw = $(HANDOFF_TOP_BUILD)/$(TOP)_$(1).lib
 handoff_view_logs = $(foreach mode,$(HANDOFF_MODES),logs/views_$(mode)_$(1).log,) logs/views_merge_$(2)$(1).log
-handoff_view_run_rsw_slice = make rsw_slice-all-mode-views, logs under $(SLICE_BUILD): $(call handoff_view_logs,$(1),all_modes_)
+handoff_view_run_rsw_slice = make $(HANDOFF_SLICE_TARGET)-views, logs under $(HANDOFF_SLICE_BUILD): $(call handoff_view_logs,$(1))
 handoff_view_run_downhaul_rsw = make $(HANDOFF_TOP_TARGET)-views, logs under $(HANDOFF_TOP_BUILD): $(call handoff_view_logs,$(1))
 
 # $(call handoff_mode_view_run_LEVEL,MODE,CORNER): the target and log of one mode's view
-handoff_mode_view_run_rsw_slice = make $(if $(filter capture,$(1)),rsw_slice-all-mode-views,rsw_slice-views), \
-  log $(SLICE_BUILD)/logs/views_$(1)_$(2).log
+handoff_mode_view_run_rsw_slice = make $(HANDOFF_SLICE_TARGET)-views, log $(HANDOFF_SLICE_BUILD)/logs/views_$(1)_$(2).log
 handoff_mode_view_run_downhaul_rsw = make $(HANDOFF_TOP_TARGET)-views, log $(HANDOFF_TOP_BUILD)/logs/views_$(1)_$(2).log
 
 # HAND-OFF CONSTRAINTS
@@ -338,31 +339,47 @@ define handoff_level
 	mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 endef
 
-# The skew schedule is written again from the clock checks of the layouts handed off.
+# The skew schedule is written again from the clock checks of the layouts handed
+# off, and each level's spare cells are listed from the spare check of its layout.
 HANDOFF_SCHEDULE = $(HANDOFF)/skew_schedule.rst
-HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(CHECKS)'
+HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(REVB_CHECKS)'
+handoff_spares = $(REVB_CHECKS)/$(1)/spare_groups.tsv
+handoff_spares_entry = '$(1)_spares.tsv|$(call handoff_spares,$(1))|make handoff, from make check-spares-$(1), log $(REVB_CHECKS)/$(1)/spare_distance.log'
 .PHONY: handoff
-handoff: rsw_slice-views rsw_slice-all-mode-views $(HANDOFF_TOP_TARGET)-views
-	$(call handoff_level,$(SLICE),$(SLICE_BUILD))
-	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw TOP_CHECK_BUILD=$(HANDOFF_TOP_BUILD) TOP_CHECK_STAGE=$(HANDOFF_TOP_STAGE)
+handoff: $(HANDOFF_SLICE_TARGET)-views $(HANDOFF_TOP_TARGET)-views
+	$(SIGNOFF_MAKE) check-spares-rsw_slice check-spares-downhaul_rsw $(REVB_CHECK_SETTINGS)
+	cp $(call handoff_spares,$(SLICE)) $(HANDOFF)/$(SLICE)_spares.tsv
+	$(call handoff_level,$(SLICE),$(HANDOFF_SLICE_BUILD),$(HANDOFF)/$(SLICE)_spares.tsv,$(call handoff_spares_entry,$(SLICE)))
+	rm $(HANDOFF)/$(SLICE)_spares.tsv
+	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw $(REVB_CHECK_SETTINGS)
 	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
-	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
-	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE),$(HANDOFF_SCHEDULE_ENTRY))
-	rm $(HANDOFF_SCHEDULE)
+	  $(REVB_CHECKS)/rsw_slice $(REVB_CHECKS)/downhaul_rsw
+	cp $(call handoff_spares,$(TOP)) $(HANDOFF)/$(TOP)_spares.tsv
+	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE) $(HANDOFF)/$(TOP)_spares.tsv,$(HANDOFF_SCHEDULE_ENTRY) $(call handoff_spares_entry,$(TOP)))
+	rm $(HANDOFF_SCHEDULE) $(HANDOFF)/$(TOP)_spares.tsv
 
 # SIGN-OFF
-# Each level is built from its sources to GDS and judged by the sign-off command,
-# the slice first, since the top reads its views, then release 1.0's top, ECO 1 on
-# it and ECO 2 on ECO 1. The project's own checks follow, and the Makefile stops
-# at once when their make include is missing.
-# Every step runs, and the target fails if one of them failed. Each run adds its
-# figures to runs/signoff.csv.
-SIGNOFF_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2)
+# make signoff judges the current release, revision B: the slice, then the top,
+# which reads the slice's views, and then the project's own checks on their
+# layouts. Their frozen starts, release 1.0's slice and release 1.2's top, are
+# built as well. make signoff-releases judges releases 1.0 to 1.2: the slice,
+# release 1.0's top, ECO 1 on it and ECO 2 on ECO 1, and the own checks on
+# release 1.2's layout. The Makefile stops at once when the own checks' make
+# include is missing. Every step runs, and a target fails if one of its steps
+# failed. Each run adds its figures to runs/signoff.csv.
+SIGNOFF_LEVELS = rsw_slice_revb downhaul_rsw_revb
+SIGNOFF_CHECKS = own-checks-revb
+RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2)
+RELEASE_CHECKS = own-checks
 SIGNOFF_THREADS = 8
-SIGNOFF_CHECKS = own-checks
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff signoff-rsw_slice signoff-downhaul_rsw
+# $(call signoff_steps,STEPS,WHAT)
+signoff_steps = failed=""; for step in $(1); do \
+  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; done; \
+  if [ -n "$$failed" ]; then echo "$(2) failed:$$failed"; exit 1; fi; echo "$(2) passed at every level"
+
+.PHONY: signoff signoff-releases signoff-rsw_slice signoff-downhaul_rsw
 signoff-rsw_slice: rsw_slice-views
 	signoff run -j $(SIGNOFF_THREADS) --record signoff/rsw_slice.toml
 
@@ -370,6 +387,7 @@ signoff-downhaul_rsw: downhaul_rsw-gds
 	signoff run -j $(SIGNOFF_THREADS) --record signoff/downhaul_rsw.toml
 
 signoff:
-	@failed=""; for step in $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS); do \
-	  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed at every level"
+	@$(call signoff_steps,$(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS),signoff)
+
+signoff-releases:
+	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 1.2)
