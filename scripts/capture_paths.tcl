@@ -32,6 +32,11 @@ if {![dict size $domains] || ![llength $slices]} {
   check_fail "no top and slice registers in $table"
 }
 
+# Spare flip-flops have their clock tied low and belong to no domain.
+proc spare {instance} {
+  regexp {(^|/)spare_[^/]*$} $instance
+}
+
 proc split_pin {name} {
   if {![regexp {^(.*)/([^/]+)$} $name -> instance pin]} {
     return {}
@@ -206,7 +211,7 @@ foreach {delay check} {min hold max setup} {
 # top endpoint. Ports, scan_en and resets are left to their own classes.
 set top_cells {}
 foreach cell [concat [all_registers] [get_cells -hierarchical -filter is_clock_gate]] {
-  if {[part_of [get_full_name $cell]] eq "top"} {
+  if {[part_of [get_full_name $cell]] eq "top" && ![spare [get_full_name $cell]]} {
     lappend top_cells $cell
   }
 }
@@ -300,8 +305,13 @@ foreach slice $slices {
   dict set arrivals "$slice memories" {}
 }
 
+set spares 0
 foreach pin [all_registers -clock_pins] {
   lassign [split_pin [get_full_name $pin]] instance pin_name
+  if {[spare $instance]} {
+    incr spares
+    continue
+  }
   set part [part_of $instance]
   set kind [kind_of $instance]
   if {$part eq "top" && $kind eq "memory"} {
@@ -315,6 +325,8 @@ foreach pin [all_registers -clock_pins] {
     add_arrival "$part registers" $pin
   }
 }
+
+puts "capture_paths $corner: $spares spare instances left out"
 
 set channel [open [file join $out capture.$corner.insertion.tsv] w]
 puts $channel "group\tpins\tmin\tmean\tmax"

@@ -38,12 +38,22 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# Spare cells and their tie cells are no part of the logic that the target covers.
+# They are reported on top, and left out of the scan checks below.
 set placed_area 0.0
+set spare_area 0.0
+set spares {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict set spares [$inst getName] 1
+    continue
+  }
+  set placed_area [expr {$placed_area + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
@@ -52,9 +62,12 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {$planned_area / ($core_width * $core_height)}]
 set placed_utilization [expr {$placed_area / ($core_width * $core_height)}]
+set spare_utilization [expr {($placed_area + $spare_area) / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "outline %.2f x %.2f um, aspect %.4f, utilization %.2f %% synthesized, %.2f %% placed" \
   $core_width $core_height $aspect [expr {100 * $utilization}] [expr {100 * $placed_utilization}]]
+puts [format "utilization with %d spare cells (%.1f um2) %.2f %% placed" \
+  [dict size $spares] $spare_area [expr {100 * $spare_utilization}]]
 expect {$planned_area > 0} "no cells found in $env(SYNTH_NETLIST)"
 expect {abs($aspect - $aspect_ratio) <= 0.01} "core aspect $aspect, planned $aspect_ratio"
 expect {abs($utilization - $target_utilization) <= 0.0025} "utilization of the synthesized netlist $utilization, planned $target_utilization"
@@ -178,9 +191,14 @@ proc next_scan_loads {net} {
 }
 
 set scan_cells {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master findMTerm CLK] eq "NULL"} continue
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[$master findMTerm GCLK] ne "NULL"} continue
   if {[$master findMTerm SCD] eq "NULL"} {
     lappend failures "flip-flop [$inst getName] is no scan cell"
@@ -256,14 +274,20 @@ while {[llength $nets]} {
   }
 }
 set enables 0
+set spare_enables 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCE] eq "NULL"} continue
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_enables
+    continue
+  }
   incr enables
   expect {[dict exists $reached [$inst getName]]} "[$inst getName] takes its scan enable elsewhere"
 }
 set fanout [llength [lmap iterm [$enable getITerms] { set iterm }]]
 expect {$fanout <= 8} "scan_en drives $fanout pins without a buffer tree"
 puts "scan enable: $enables pins, $fanout on the port's own net"
+puts "spare cells left out: [dict size $spares] of the utilization, $spare_flops of the chains, $spare_enables of the scan enable"
 
 # VERDICT
 if {[llength $failures]} {

@@ -21,28 +21,40 @@ check_run = mkdir -p $(dir $(3)) && ( $(1) $(2) > $(3) 2>&1; status=$$?; \
 # release 1.0.
 TOP_CHECK_BUILD = $(ECO2_BUILD)
 TOP_CHECK_STAGE = 9_eco
+# SLICE_CHECK_BUILD=$(BUILD)/rsw_slice_revb with SLICE_CAPTURE_SDC=constraints/rsw_slice_revb.capture.sdc
+# and TOP_CHECK_BUILD=$(BUILD)/downhaul_rsw_revb TOP_CHECK_STAGE=7_finish read release 2.0.
+SLICE_CHECK_BUILD = $(BUILD)/rsw_slice
+SLICE_CAPTURE_SDC = constraints/rsw_slice.capture.sdc
+# The ECOs keep release 1.0's placement, scan stitching and clock tree, so their
+# stitching log and clock-tree database are read from release 1.0's build.
+check_build_rsw_slice = $(SLICE_CHECK_BUILD)
+check_build_downhaul_rsw = $(if $(filter $(ECO1_BUILD) $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(BUILD)/downhaul_rsw,$(TOP_CHECK_BUILD))
 check_macros_rsw_slice = RM_IHPSG13_1P_64x64_c2_bm_bist
 check_macros_downhaul_rsw = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-check_netlists_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).v
-check_netlists_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).v $(BUILD)/rsw_slice/$(CHECK_STAGE).v
+check_netlists_rsw_slice = $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).v
+check_netlists_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).v $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).v
 check_lefs_rsw_slice = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_1P_64x64_c2_bm_bist)
-check_lefs_downhaul_rsw = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_2P_512x32_c2_bm_bist) $(BUILD)/rsw_slice/rsw_slice.lef
+check_lefs_downhaul_rsw = $(KIT_LEF) $(call macro_lef,RM_IHPSG13_2P_512x32_c2_bm_bist) $(SLICE_CHECK_BUILD)/rsw_slice.lef
 
 # The flow extracts one set of parasitics at finish, which serves both corners here.
 # Sign-off's own extraction can be named instead by redefining check_parasitics.
-check_parasitics = $(BUILD)/$(1)/$(CHECK_STAGE).spef
+check_parasitics = $(check_build_$(1))/$(CHECK_STAGE).spef
 check_spef_rsw_slice = $(call check_parasitics,rsw_slice,$(1))
 check_spef_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).spef \
   $(foreach copy,$(SLICE_COPIES),$(copy)=$(call check_parasitics,rsw_slice,$(1)))
 
 # With CHECK_STAGE=5_clock the clock-tree database is read instead, with parasitics
 # estimated from placement, for a look at the tree before routing.
-check_source = $(if $(filter 5_clock,$(CHECK_STAGE)),CHECK_DB=$(BUILD)/$(1)/5_clock.odb CHECK_SPEF=none,\
+check_source = $(if $(filter 5_clock,$(CHECK_STAGE)),CHECK_DB=$(check_build_$(1))/5_clock.odb CHECK_SPEF=none,\
   CHECK_NETLISTS='$(check_netlists_$(1))' CHECK_SPEF='$(call check_spef_$(1),$(2))')
+
+# $(call check_sdc_LEVEL,MODE)
+check_sdc_rsw_slice = $(if $(filter capture,$(1)),$(SLICE_CAPTURE_SDC),constraints/rsw_slice.$(1).sdc)
+check_sdc_downhaul_rsw = constraints/downhaul_rsw.$(1).sdc
 
 # $(call check_design,LEVEL,CORNER,MODE)
 check_design = CHECK_TOP=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_MACROS='$(check_macros_$(1))' \
-  $(call check_source,$(1),$(2)) CHECK_SDC=constraints/$(1).$(3).sdc CHECK_OUT=$(CHECKS)/$(1)
+  $(call check_source,$(1),$(2)) CHECK_SDC=$(call check_sdc_$(1),$(3)) CHECK_OUT=$(CHECKS)/$(1)
 
 # CLOCK TREE AND SKEW SCHEDULE
 .PHONY: check-clock-rsw_slice check-clock-downhaul_rsw skew-schedule
@@ -54,11 +66,12 @@ skew-schedule:
 	  $(CHECKS)/rsw_slice $(CHECKS)/downhaul_rsw
 
 # HOLD BUFFERS
-# The top's repair logs are release 1.0's and those of the ECOs up to the layout read.
-hold_def_rsw_slice = $(BUILD)/rsw_slice/$(CHECK_STAGE).def
+# The top's repair logs are those of its layout and, for an ECO, release 1.0's and
+# those of the ECOs up to the layout read.
+hold_def_rsw_slice = $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).def
 hold_def_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).def
-hold_logs_rsw_slice = $(wildcard $(BUILD)/rsw_slice/logs/[5-8]_*.log)
-hold_logs_downhaul_rsw = $(sort $(wildcard $(BUILD)/downhaul_rsw/logs/[5-7]_*.log \
+hold_logs_rsw_slice = $(wildcard $(SLICE_CHECK_BUILD)/logs/[5-8]_*.log)
+hold_logs_downhaul_rsw = $(sort $(wildcard $(check_build_downhaul_rsw)/logs/[5-7]_*.log \
   $(if $(filter $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_BUILD)/logs/8_*.log) $(TOP_CHECK_BUILD)/logs/[5-9]_*.log))
 .PHONY: check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw
 check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw: check-hold-buffers-%:
@@ -66,9 +79,11 @@ check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw: check-hold-buffers
 	  HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_LOGS='$(hold_logs_$*)',$(CHECK_LAYOUT) scripts/hold_buffers.tcl,$(CHECKS)/$*/hold_buffers.log)
 
 # UTILIZATION
-# The floorplan check holds the placed slice to its utilization and outline.
+# The floorplan check holds the placed slice to its utilization and outline. Each
+# slice build has its own target for it, named after the build.
+SLICE_CHECK_FLOORPLAN = $(notdir $(SLICE_CHECK_BUILD))-check-floorplan
 .PHONY: check-utilization-rsw_slice
-check-utilization-rsw_slice: rsw_slice-check-floorplan
+check-utilization-rsw_slice: $(SLICE_CHECK_FLOORPLAN)
 
 # FLAT TIMING
 # The top with every slice copy read from its own netlist and parasitics, one
@@ -121,8 +136,10 @@ CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-# Release 1.2 changes no RTL, so its layout is compared with release 1.1's.
-CHECK_TOP_RTL = $(if $(filter $(ECO1_BUILD) $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))
+# The top's layouts built from the patched RTL of release 1.1. Release 1.2 changes
+# no RTL, and release 2.0 is laid out again from the same copy.
+TOP_CHECK_RTL_PATCHED = $(ECO1_BUILD) $(ECO2_BUILD) $(TOPB_BUILD)
+CHECK_TOP_RTL = $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))
 
 # Models written from the kit's Liberty update on the clock edge alone, so a deep
 # clock tree cannot race the chain in a zero-delay run. The clock gate has no
@@ -145,23 +162,25 @@ check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw: check-con
 	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/downhaul_rsw/control_x_$*.f,control_x_tb,),$(CHECKS)/downhaul_rsw/control_x_$*.log)
 
 control_x_netlists_synth = $(if $(filter $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_BUILD),$(TOP_CHECK_BUILD))/synth/downhaul_rsw.v \
-  $(BUILD)/rsw_slice/synth/rsw_slice.v
+  $(SLICE_CHECK_BUILD)/synth/rsw_slice.v
 control_x_netlists_final = $(check_netlists_downhaul_rsw)
 
 # SCAN SHIFT
 # The chain lengths come from the stitching stage's log, the netlist from the
-# last stage, so that hold buffers and the clock tree are in the chains.
+# last stage, so that hold buffers and the clock tree are in the chains. The
+# lengths must add up to the netlists' scan flip-flops, spares left out.
 SCAN_STAGE = $(CHECK_STAGE)
-scan_log = $(BUILD)/$(1)/logs/4_place.log
+scan_log = $(check_build_$(1))/logs/4_place.log
 scan_chains_rsw_slice = 2
 scan_chains_downhaul_rsw = 10
-scan_netlists_rsw_slice = $(BUILD)/rsw_slice/$(SCAN_STAGE).v
-scan_netlists_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).v $(BUILD)/rsw_slice/$(SCAN_STAGE).v
+scan_netlists_rsw_slice = $(SLICE_CHECK_BUILD)/$(SCAN_STAGE).v
+scan_netlists_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).v $(SLICE_CHECK_BUILD)/$(SCAN_STAGE).v
 
 .PHONY: check-scan-rsw_slice check-scan-downhaul_rsw
 check-scan-rsw_slice check-scan-downhaul_rsw: check-scan-%: $(CHECK_CELL_MODELS)
 	mkdir -p $(CHECKS)/$*
-	python3 scripts/scan_lengths.py $(scan_chains_$*) $(call scan_log,$*) $(call scan_log,rsw_slice) > $(CHECKS)/$*/scan_lengths.f
+	python3 scripts/scan_lengths.py $(scan_chains_$*) $(call scan_log,$*) $(call scan_log,rsw_slice) \
+	  --top $* $(addprefix --netlist ,$(scan_netlists_$*)) > $(CHECKS)/$*/scan_lengths.f
 	@$(call file_list,$(CHECKS)/$*/scan_shift.f,$(scan_netlists_$*) $(addprefix -v ,$(CHECK_CELL_MODELS) tests/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)) tests/scan_dut_$*.sv tests/scan_shift_tb.sv)
 	@$(call check_run,$(CHECK_TIMEOUT),$(call simulate,$(CHECKS)/$*/scan_shift.f,scan_shift_tb,-f $(CHECKS)/$*/scan_lengths.f),$(CHECKS)/$*/scan_shift.log)
 
@@ -183,6 +202,23 @@ scan_capture = mkdir -p $(2) && \
 check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw: check-scan-capture-%: $(CHECK_CELL_MODELS)
 	@$(call scan_capture,$*,$(CHECKS)/$*,)
 
+# SPARE CELLS
+# Every logic cell must have a whole spare group within the reach, Manhattan from
+# its centre to the group's farthest cell. A group counts only while it is free:
+# every input on one of its own tie nets and every output open.
+SPARE_MIX = flow/revb/spare_group.csv
+spare_reach_rsw_slice = 200
+spare_reach_downhaul_rsw = 250
+spare_def_rsw_slice = $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).def
+spare_def_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).def
+# $(call spare_distance,LEVEL,DEF,FOLDER)
+spare_distance = $(call check_run,,python3 scripts/spare_distance.py --mix $(SPARE_MIX) --reach $(spare_reach_$(1)) \
+  --output $(3)/spare_groups.tsv $(2) $(check_lefs_$(1)),$(3)/spare_distance.log)
+
+.PHONY: check-spares-rsw_slice check-spares-downhaul_rsw
+check-spares-rsw_slice check-spares-downhaul_rsw: check-spares-%:
+	@$(call spare_distance,$*,$(spare_def_$*),$(CHECKS)/$*)
+
 # AGGREGATE
 # Every check runs, one after the other, and the run fails if any of them failed.
 OWN_CHECKS = check-clock-rsw_slice check-clock-downhaul_rsw \
@@ -191,6 +227,10 @@ OWN_CHECKS = check-clock-rsw_slice check-clock-downhaul_rsw \
   check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw \
   check-scan-rsw_slice check-scan-downhaul_rsw check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw \
   check-capture-paths-downhaul_rsw
+# Only the layouts of release 2.0 hold spare cells.
+SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD)
+OWN_CHECKS += $(if $(filter $(SPARE_LAYOUTS),$(SLICE_CHECK_BUILD)),check-spares-rsw_slice) \
+  $(if $(filter $(SPARE_LAYOUTS),$(TOP_CHECK_BUILD)),check-spares-downhaul_rsw)
 
 .PHONY: own-checks
 own-checks:
@@ -208,7 +248,8 @@ expect_failure = mkdir -p $(CHECKS)/tests && \
   else tail -5 $(CHECKS)/tests/$@.log; echo "$@: failed without the expected message"; exit 1; fi
 
 .PHONY: test-check-clock test-check-schedule test-check-missing-input test-check-missing-include test-check-hold-buffers \
-  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-capture-paths test-own-checks
+  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-capture-paths \
+  test-check-spares test-own-checks
 test-check-clock:
 	@$(call expect_failure,CHECK_TARGETS=tests/cases/clock_targets_tight.csv \
 	  $(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/clock,skew [0-9.]* ns over 0.05)
@@ -249,6 +290,42 @@ test-check-scan: $(CHECK_CELL_MODELS)
 test-check-scan-capture: $(CHECK_CELL_MODELS)
 	@$(call expect_failure,$(call scan_capture,rsw_slice,$(CHECKS)/tests/scan_capture,-f tests/cases/scan_capture_shift_enabled.f),[1-9][0-9]* wrong after capture)
 
+# Release 2.0's routed slice without the spare group nearest to its worst cell,
+# without one cell of another group, and with one input of the nearest group moved
+# from its tie net to the first logic net. The copies are written in the test's
+# folder from the build.
+SPARE_TEST_DEF = $(SLICEB_BUILD)/7_finish.def
+SPARE_TEST_OUT = $(CHECKS)/tests/spares
+spare_test_group = sed -n 's/^spare_distance: worst .* to \(spare_g[0-9]*\), reach .*/\1/p' $(SPARE_TEST_OUT)/whole/spare_distance.log
+# $(call def_without,PREFIX,DEF,COPY): the DEF less the components whose names begin with PREFIX
+def_without = awk -v prefix=$(1) '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+  inside && $$1 == "-" && index($$2, prefix) == 1 {if (NR == FNR) removed++; next} \
+  NR == FNR {next} /^COMPONENTS /{$$2 -= removed} {print}' $(2) $(2) > $(3)
+# $(call def_rewired,GROUP,DEF,COPY): the DEF with the first cell input on GROUP's
+# first tie net moved to the first net whose name does not begin with spare_
+def_rewired = awk -v tie="$(1)_tie_0_net" -v input="[(] $(1)_[0-9]+ [^ ]+ [)]" '/^NETS /{inside = 1} /^END NETS/{inside = 0} \
+  NR == FNR {if (inside && $$1 == "-" && $$2 == tie && match($$0, input)) moved = substr($$0, RSTART, RLENGTH); next} \
+  inside && $$1 == "-" && $$2 == tie {sub(input, "")} \
+  inside && $$1 == "-" && $$2 !~ /^spare_/ && !placed {sub(/- [^ ]+/, "& " moved); placed = 1} \
+  {print} END {if (moved == "" || !placed) exit 1}' $(2) $(2) > $(3)
+
+.PHONY: test-check-spares
+test-check-spares:
+	@$(call spare_distance,rsw_slice,$(SPARE_TEST_DEF),$(SPARE_TEST_OUT)/whole) > /dev/null || \
+	  { echo "$@: the whole layout fails, see $(SPARE_TEST_OUT)/whole/spare_distance.log"; exit 1; }
+	@group=$$($(spare_test_group)); \
+	  test -n "$$group" || { echo "$@: no worst cell in $(SPARE_TEST_OUT)/whole/spare_distance.log"; exit 1; }; \
+	  echo "$@: removing $$group"; $(call def_without,$${group}_,$(SPARE_TEST_DEF),$(SPARE_TEST_OUT)/group_removed.def)
+	@$(call expect_failure,$(call spare_distance,rsw_slice,$(SPARE_TEST_OUT)/group_removed.def,$(SPARE_TEST_OUT)/group_removed),logic cells lie beyond the reach)
+	@$(call def_without,spare_g000_12,$(SPARE_TEST_DEF),$(SPARE_TEST_OUT)/cell_removed.def)
+	@$(call expect_failure,$(call spare_distance,rsw_slice,$(SPARE_TEST_OUT)/cell_removed.def,$(SPARE_TEST_OUT)/cell_removed),spare_g000 is incomplete)
+	@group=$$($(spare_test_group)); echo "$@: moving an input of $$group"; \
+	  $(call def_rewired,$${group},$(SPARE_TEST_DEF),$(SPARE_TEST_OUT)/input_rewired.def) || \
+	  { echo "$@: no tie net of $$group in $(SPARE_TEST_DEF)"; exit 1; }; \
+	  $(call expect_failure,$(call spare_distance,rsw_slice,$(SPARE_TEST_OUT)/input_rewired.def,$(SPARE_TEST_OUT)/input_rewired),is used: ); \
+	  grep -q -e "$$group is used: " $(CHECKS)/tests/$@.log || { echo "$@: $$group is not reported as used"; exit 1; }; \
+	  grep -q -e "logic cells lie beyond the reach" $(CHECKS)/tests/$@.log || { echo "$@: the distance passed without $$group"; exit 1; }
+
 # The slice's hand-off SDC with its reset bound 10 ps tighter, against the
 # project's constraints at the slow corner
 .PHONY: test-check-handoff-sdc
@@ -260,6 +337,6 @@ test-check-handoff-sdc:
 test-own-checks:
 	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
 	  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-handoff-sdc \
-	  test-check-capture-paths test-check-missing-include; do \
+	  test-check-capture-paths test-check-missing-include test-check-spares; do \
 	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"

@@ -28,17 +28,15 @@ signoff_step() {
 }
 
 step lock signoff lock
-step slice-function signoff_step signoff/rsw_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice-function
-step top-function signoff_step signoff/downhaul_rsw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw-function
-step eco-patch make downhaul_rsw_eco1-src
-step eco-function signoff_step signoff/downhaul_rsw_eco1.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_eco1-function
-step eco2-function signoff_step signoff/downhaul_rsw_eco2.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_eco2-function
-step slice-placement make rsw_slice-place
-step slice-floorplan make rsw_slice-check-floorplan
-step slice-equivalence make rsw_slice-equiv
-step slice-early signoff_step signoff/rsw_slice.toml --early build/rsw_slice/4_place.def --out build/signoff/ci-rsw_slice-early
-step top-synthesis make downhaul_rsw-synth
-step top-early signoff_step signoff/downhaul_rsw.toml --early build/downhaul_rsw/synth/downhaul_rsw.v --out build/signoff/ci-downhaul_rsw-early
+step slice-function signoff_step signoff/rsw_slice_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice_revb-function
+step top-patch make downhaul_rsw_eco1-src
+step top-function signoff_step signoff/downhaul_rsw_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw_revb-function
+step slice-placement make rsw_slice_revb-place
+step slice-floorplan make rsw_slice_revb-check-floorplan
+step slice-equivalence make rsw_slice_revb-equiv
+step slice-early signoff_step signoff/rsw_slice_revb.toml --early build/rsw_slice_revb/4_place.def --out build/signoff/ci-rsw_slice_revb-early
+step top-synthesis make downhaul_rsw_revb-synth
+step top-early signoff_step signoff/downhaul_rsw_revb.toml --early build/downhaul_rsw_revb/synth/downhaul_rsw.v --out build/signoff/ci-downhaul_rsw_revb-early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

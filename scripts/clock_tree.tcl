@@ -46,11 +46,18 @@ foreach row [read_table $schedule_file {level clock pins offset_ns reason}] {
 # ARRIVALS
 # Each clock pin is taken at its late rising arrival, so that insertion, skew and
 # offsets are read from one set of figures. A pin belongs to the level or block
-# copy that holds its instance.
+# copy that holds its instance. Spare flip-flops have their clock tied low and are
+# left out.
 set registers [dict create]
 set scheduled [dict create]
 set failures {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  set instance [get_property $pin instance]
+  if {[regexp {(^|/)spare_[^/]*$} [get_full_name $instance]]} {
+    incr spares
+    continue
+  }
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {[llength $clocks] != 1} {
@@ -63,7 +70,6 @@ foreach pin [all_registers -clock_pins] {
     lappend failures "$name has no arrival ($arrival)"
     continue
   }
-  set instance [get_property $pin instance]
   set owner [expr {[regexp {^(.*)/[^/]*$} [get_full_name $instance] -> parent] ? $parent : "top"}]
   set record [list $name $arrival $owner]
   set entry [lsearch -exact [lmap item $schedule {
@@ -79,6 +85,8 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend registers $clock $record
 }
+
+puts "clock_tree $level: $spares spare instances left out"
 
 proc spread {pins} {
   set sorted [lsort -real -index 1 $pins]

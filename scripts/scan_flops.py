@@ -209,6 +209,7 @@ class Design:
         self.cells = cells
         self.drivers = {}
         self.flops = {}
+        self.spares = {}
 
     def model(self, cell):
         if cell in self.cells:
@@ -222,7 +223,7 @@ class Design:
         if name in self.drivers:
             return
         module = self.modules[name]
-        drivers, flops = {}, []
+        drivers, flops, spares = {}, [], []
         for cell, instance, pins in module.instances:
             if cell == "behaviour":
                 fail(f"{name} holds a {instance} statement, which the trace cannot follow")
@@ -239,7 +240,11 @@ class Design:
             if cell in self.modules:
                 self.index(cell)
             elif "SCD" in model.direction:
-                flops.append(instance)
+                # Spare flip-flops have every input tied low and join no chain
+                if instance.lstrip("\\").startswith("spare_"):
+                    spares.append(instance)
+                else:
+                    flops.append(instance)
             elif SEQUENTIAL.match(cell) and not LATCHES.match(cell):
                 fail(f"{name}.{instance} is a {cell}, a flop without scan")
             for pin in connections:
@@ -256,6 +261,7 @@ class Design:
                     drivers[net] = (cell, instance, target, connections)
         self.drivers[name] = drivers
         self.flops[name] = flops
+        self.spares[name] = spares
 
     def all_flops(self, name, prefix):
         self.index(name)
@@ -264,6 +270,11 @@ class Design:
             if cell != "assign" and cell in self.modules:
                 paths.extend(self.all_flops(cell, prefix + [instance]))
         return paths
+
+    def spare_count(self, name):
+        self.index(name)
+        return len(self.spares[name]) + sum(self.spare_count(cell) for cell, _, _ in self.modules[name].instances
+                                            if cell != "assign" and cell in self.modules)
 
     def trace(self, name, prefix, net, inverted, chain):
         # Walks back from net to an input port of module name, adding each scan flop to chain
@@ -333,6 +344,7 @@ def main():
     flops = design.all_flops(arguments.top, [])
     if not flops:
         fail(f"{arguments.top} holds no scan flop")
+    print(f"scan_flops: {design.spare_count(arguments.top)} spare flip-flops left out")
 
     # CHAINS
     top = modules[arguments.top]
@@ -347,6 +359,8 @@ def main():
     position = {tuple(path): number for number, path in enumerate(flops)}
     seen = set()
     for path, _, _ in order:
+        if tuple(path) not in position:
+            fail(f"chain passes through the spare flip-flop {'.'.join(path)}")
         if tuple(path) in seen:
             fail(f"{'.'.join(path)} is in two chains")
         seen.add(tuple(path))

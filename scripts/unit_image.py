@@ -18,6 +18,8 @@ parser.add_argument("image_path", metavar="PNG")
 parser.add_argument("lef_paths", metavar="LEF", nargs="+")
 parser.add_argument("--eco", nargs=2, action="append", default=[], metavar=("LABEL", "START_DEF"),
                     help="an ECO and the DEF it started from, oldest first")
+parser.add_argument("--spares", action="store_true", help="ring the spare groups")
+parser.add_argument("--stage", default="routed", help="the layout's stage, for the title")
 arguments = parser.parse_args()
 def_path = arguments.def_path
 image_path = arguments.image_path
@@ -30,7 +32,7 @@ FLOW_ADDED = "clock and repair"
 FLOW_PATTERN = re.compile(
     r"^(clkbuf_|clkload|hold\d|rebuffer\d|load_slew\d|fanout\d|input\d|output\d|max_cap\d|"
     r"split\d|wire\d|clone_|clkgate_enable\d|placed_|routed_|reset_delay\d|scan_clk|scan_lockup_|"
-    r"clk_adc_port_buffer|[AB]_CLK_|u_slice\d_)")
+    r"clk_adc_port_buffer|scan_(en|mode)_port_buffer|[AB]_CLK_|u_slice\d_)")
 UNITS = {
     "downhaul_rsw": [
         ("band packers", r"u_packer_"),
@@ -58,6 +60,8 @@ UNITS = {
     ],
 }
 TIE_UNIT = "tie cells"
+SPARE_UNIT = "spare cells"
+SPARE_NAME = re.compile(r"^spare_")
 UNATTRIBUTED = "unattributed"
 # Gates that synthesis names by number, and logic that timing repair remapped.
 ANONYMOUS = re.compile(r"^(_\d+_|remap\d+)$")
@@ -70,6 +74,7 @@ COLOURS = [
     0xe377c2, 0x17becf, 0xbcbd22, 0x393b79, 0x637939,
 ]
 ECO_COLOURS = [0xff00ff, 0x00c000]
+SPARE_COLOUR = 0x00a0ff
 FLOW_COLOUR = 0xa8a8a8
 TIE_COLOUR = 0x6b6b6b
 UNATTRIBUTED_COLOUR = 0x000000
@@ -217,6 +222,8 @@ for name, (master, _, _, _) in components.items():
         undrawn.append(name)
     elif eco := eco_of(name):
         unit_of[name] = eco
+    elif arguments.spares and SPARE_NAME.match(name):
+        unit_of[name] = SPARE_UNIT
     elif TIE_MASTER.match(master):
         unit_of[name] = TIE_UNIT
     elif FLOW_PATTERN.match(name):
@@ -254,7 +261,7 @@ for use, connections in nets:
 # ECO cells seed no unit, since the numbered gates around them belong to the
 # frozen design's units.
 seeds = {name: unit for name, unit in unit_of.items()
-         if unit not in [FLOW_ADDED, TIE_UNIT, UNATTRIBUTED] + eco_units}
+         if unit not in [FLOW_ADDED, TIE_UNIT, SPARE_UNIT, UNATTRIBUTED] + eco_units}
 anonymous = [name for name in components if ANONYMOUS.match(name) and name not in unit_of]
 
 
@@ -279,15 +286,16 @@ for name in anonymous:
     unit_of[name] = backward.get(name) or forward.get(name) or UNATTRIBUTED
 
 # TABLE
-order = [unit for unit, _ in UNITS[design]] + eco_units + [FLOW_ADDED, TIE_UNIT, UNATTRIBUTED]
+marked_units = eco_units + ([SPARE_UNIT] if arguments.spares else [])
+order = [unit for unit, _ in UNITS[design]] + marked_units + [FLOW_ADDED, TIE_UNIT, UNATTRIBUTED]
 count = collections.Counter()
 area = collections.Counter()
 for name, unit in unit_of.items():
     width, height = masters[components[name][0]]["size"]
     count[unit] += 1
     area[unit] += width * height
-order = [unit for unit in order if count[unit] or unit in eco_units]
-colour = {FLOW_ADDED: FLOW_COLOUR, TIE_UNIT: TIE_COLOUR, UNATTRIBUTED: UNATTRIBUTED_COLOUR}
+order = [unit for unit in order if count[unit] or unit in marked_units]
+colour = {FLOW_ADDED: FLOW_COLOUR, TIE_UNIT: TIE_COLOUR, SPARE_UNIT: SPARE_COLOUR, UNATTRIBUTED: UNATTRIBUTED_COLOUR}
 colour.update(zip(eco_units, ECO_COLOURS))
 for index, unit in enumerate(unit for unit in order if unit not in colour):
     colour[unit] = COLOURS[index % len(COLOURS)]
@@ -322,7 +330,7 @@ macro_layer = layout.layer(101, 0)
 label_layer = layout.layer(102, 0)
 text_layer = layout.layer(103, 0)
 halo_layer = layout.layer(104, 0)
-mark_layer = {unit: layout.layer(105 + index, 0) for index, unit in enumerate(eco_units)}
+mark_layer = {unit: layout.layer(105 + index, 0) for index, unit in enumerate(marked_units)}
 
 
 def footprint(name):
@@ -370,7 +378,7 @@ die_width = die_right - die_left
 die_height = die_top - die_bottom
 rows = [(unit, f"{count[unit]:,}") for unit in order]
 rows.append(("macro outline", f"{len(macros)}"))
-title = f"{design} routed, {sum(count.values()):,} cells by unit"
+title = f"{design} {arguments.stage}, {sum(count.values()):,} cells by unit"
 name_length = max(len(unit) for unit, _ in rows)
 count_length = max(len(number) for _, number in rows)
 size = die_height / 60
@@ -460,7 +468,7 @@ width = RING_WIDTH * pixel
 tick = TICK_LENGTH * pixel
 gap = 4 * pixel
 rings = []
-for unit in eco_units:
+for unit in marked_units:
     for box in groups([name for name, owner in unit_of.items() if owner == unit]):
         # Rounding cuts the corners by 0.29 of the radius, so the ring grows by that.
         corner = (1 - 1 / math.sqrt(2)) * (min(box.width(), box.height()) / 2 + RING_MARGIN * pixel)
@@ -469,7 +477,7 @@ for unit in eco_units:
         rings.append((unit, box.center().x, box.center().y, half_width, half_height))
         taken.append(box.enlarged(half_width + tick - box.width() / 2, half_height + tick - box.height() / 2))
 
-marks = {unit: db.Region() for unit in eco_units}
+marks = {unit: db.Region() for unit in marked_units}
 die_box = db.DBox(die_left, die_bottom, die_right, die_top)
 for unit, x, y, half_width, half_height in rings:
     ring = rounded(x, y, half_width, half_height) - rounded(x, y, half_width - width, half_height - width)
@@ -478,6 +486,8 @@ for unit, x, y, half_width, half_height in rings:
     ring += bar(x - width / 2, y - half_height - tick, x + width / 2, y - half_height + width)
     ring += bar(x - width / 2, y + half_height - width, x + width / 2, y + half_height + tick)
     marks[unit] += ring
+    if unit == SPARE_UNIT:
+        continue
 
     label = glyphs.text(unit.removeprefix("release "), layout.dbu, size / glyphs.dheight())
     label_width = label.bbox().width() * layout.dbu
@@ -496,7 +506,7 @@ for unit, x, y, half_width, half_height in rings:
     marks[unit] += label.moved(round(label_x * scale), round(label_y * scale))
 
 halo = db.Region()
-for unit in eco_units:
+for unit in marked_units:
     top.shapes(mark_layer[unit]).insert(marks[unit].merged())
     halo += marks[unit].sized(round(HALO * pixel * scale))
 top.shapes(halo_layer).insert(halo.merged())
@@ -534,7 +544,7 @@ show(macro_layer, MACRO_FILL, 0x202020, 0, 2)
 for unit in order:
     show(unit_layer[unit], colour[unit], colour[unit], 0, 0)
 show(halo_layer, 0xffffff, 0xffffff, 0, 0)
-for unit in eco_units:
+for unit in marked_units:
     show(mark_layer[unit], colour[unit], colour[unit], 0, 0)
 show(label_layer, MACRO_FILL, MACRO_FILL, 1, 1)
 show(text_layer, 0xffffff, 0xffffff, 1, 1)
