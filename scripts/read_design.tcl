@@ -78,17 +78,26 @@ if {$parasitics eq "none"} {
   set channel [open $annotation]
   set kind ""
   set missing {}
+  set counts [dict create]
+  set spares 0
   foreach line [split [read $channel] \n] {
     if {[string trim $line] eq ""} continue
     if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count partial]} {
       set kind [expr {$partial eq "" ? "unannotated" : "partly annotated"}]
-      if {$count > 1000} {
-        check_fail "$count drivers are $kind, see $annotation"
-      }
+      dict set counts $kind 0
       continue
     }
     if {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} {
       check_fail "unparsed line in $annotation: $line"
+    }
+    # Spare cells' outputs are open by design and are counted apart.
+    if {[regexp {(^|/)spare_g[0-9]+_[0-9]+/[^/]+$} $name]} {
+      incr spares
+      continue
+    }
+    dict incr counts $kind
+    if {[dict get $counts $kind] > 1000} {
+      check_fail "over 1000 drivers are $kind, see $annotation"
     }
     set driver [get_pins -quiet $name]
     if {![llength $driver]} {
@@ -108,6 +117,7 @@ if {$parasitics eq "none"} {
     }
   }
   close $channel
+  puts "annotation: $spares open spare outputs left out"
   if {[llength $missing]} {
     check_fail "[llength $missing] loaded nets lack parasitics, first [lrange $missing 0 4]"
   }
