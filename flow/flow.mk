@@ -283,9 +283,14 @@ handoff_macros_downhaul_rsw = $(TOP_MACROS)
 handoff_blocks_rsw_slice = none
 handoff_blocks_downhaul_rsw = $(HANDOFF)/$(SLICE)/$(SLICE)
 
+# Revision B's slice has capture constraints of its own.
+handoff_constraints_rsw_slice = $(if $(filter capture,$(1)),constraints/$(SLICEB).capture.sdc,constraints/$(SLICE).$(1).sdc)
+handoff_constraints_downhaul_rsw = constraints/$(TOP).$(1).sdc
+
 # $(call handoff_design,LEVEL,FOLDER): the session's inputs
 handoff_design = HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(2) HANDOFF_MACROS='$(handoff_macros_$(1))' \
-  HANDOFF_BLOCKS='$(handoff_blocks_$(1))' HANDOFF_SDC_CORNERS='$(HANDOFF_CORNERS)'
+  HANDOFF_BLOCKS='$(handoff_blocks_$(1))' HANDOFF_SDC_CORNERS='$(HANDOFF_CORNERS)' \
+  HANDOFF_CONSTRAINTS_CAPTURE=$(call handoff_constraints_$(1),capture)
 
 # $(call handoff_sdc,LEVEL,LEVEL_BUILD): one session a mode, into the level's partial folder
 define handoff_sdc
@@ -304,7 +309,7 @@ handoff_sdc_check = $(call handoff_design,$(1),$(2)) HANDOFF_MODES='$(HANDOFF_MO
   HANDOFF_CHECK_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_CHECK_OUT=$(HANDOFF_CHECKS)/$(1) HANDOFF_JOBS=$(HANDOFF_JOBS) \
   $(3) scripts/handoff_sdc_check.sh
 
-handoff_sdc_entries = $(foreach mode,$(HANDOFF_MODES),'$(1).$(mode).sdc|constraints/$(1).$(mode).sdc on $(1).v and $(1).spef|make handoff, \
+handoff_sdc_entries = $(foreach mode,$(HANDOFF_MODES),'$(1).$(mode).sdc|$(call handoff_constraints_$(1),$(mode)) on $(1).v and $(1).spef|make handoff, \
   scripts/handoff_sdc.tcl, log $(2)/logs/handoff_sdc_$(mode).log; checked by scripts/handoff_sdc_check.sh, log $(HANDOFF_CHECKS)/$(1)/check.log')
 
 .PHONY: check-handoff-sdc

@@ -176,6 +176,7 @@ downhaul_rsw_revb-picture: $(TOPB_BUILD)/4_place.odb
 
 downhaul_rsw_revb-final-picture: $(TOPB_BUILD)/7_finish.odb
 	$(call picture,$(TOPB_BUILD)/7_finish.def,$(TOPB_BUILD)/7_finish.png,$(TOPB_LEF))
+	cp $(TOPB_BUILD)/7_finish.png runs/$(TOPB)_final.png
 
 # The frozen start is release 1.2's routed top.
 signoff-downhaul_rsw_revb: downhaul_rsw_revb-gds downhaul_rsw_revb-reports rsw_slice_revb-views downhaul_rsw_eco2-eco
@@ -190,3 +191,28 @@ REVB_CHECK_SETTINGS = SLICE_CHECK_BUILD=$(SLICEB_BUILD) TOP_CHECK_BUILD=$(TOPB_B
 .PHONY: own-checks-revb
 own-checks-revb: rsw_slice_revb-views downhaul_rsw_revb-views
 	@$(SIGNOFF_MAKE) own-checks $(REVB_CHECK_SETTINGS)
+
+# PICTURES
+# Cells coloured by unit, with the spare groups ringed, after placement and on the
+# final layout
+.PHONY: rsw_slice_revb-unit-pictures downhaul_rsw_revb-unit-pictures
+rsw_slice_revb-unit-pictures: $(SLICEB_BUILD)/7_finish.odb
+	python3 scripts/unit_image.py --spares --stage placed $(SLICEB_BUILD)/4_place.def runs/$(SLICEB)_placed.png $(SLICE_LEF)
+	python3 scripts/unit_image.py --spares $(SLICEB_BUILD)/7_finish.def runs/$(SLICEB)_units.png $(SLICE_LEF)
+
+downhaul_rsw_revb-unit-pictures: $(TOPB_BUILD)/7_finish.odb
+	python3 scripts/unit_image.py --spares --stage placed $(TOPB_BUILD)/4_place.def runs/$(TOPB)_placed.png $(TOPB_LEF)
+	python3 scripts/unit_image.py --spares $(TOPB_BUILD)/7_finish.def runs/$(TOPB)_units.png $(TOPB_LEF)
+
+# RECORDS
+# Revision B against release 1.2, from each level's last sign-off report and final
+# DEF, for runs/release_2_0.rst
+REVB_TABLE_LEF = $(TOPB_LEF) $(call macro_lef,RM_IHPSG13_1P_64x64_c2_bm_bist)
+.PHONY: revb-table
+revb-table:
+	python3 scripts/release_table.py \
+	  --pair $(SLICE) $(BUILD)/signoff/$(SLICE)/report.json $(SLICE_BUILD)/7_finish.def \
+	    $(BUILD)/signoff/$(SLICEB)/report.json $(SLICEB_BUILD)/7_finish.def \
+	  --pair $(TOP) $(BUILD)/signoff/$(ECO2)/report.json $(ECO2_BUILD)/9_eco.def \
+	    $(BUILD)/signoff/$(TOPB)/report.json $(TOPB_BUILD)/7_finish.def \
+	  $(addprefix --lef ,$(sort $(REVB_TABLE_LEF))) --output runs/release_2_0_table.rst

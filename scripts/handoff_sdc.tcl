@@ -11,7 +11,9 @@ read_handoff_design $corners 1
 
 # CONSTRAINTS
 # Read as the flow reads them behind the clock tree.
-set constraints [require_file [setting HANDOFF_CONSTRAINTS constraints/$level.$mode.sdc]]
+# HANDOFF_CONSTRAINTS_<MODE> names a mode's constraints where they are not LEVEL.MODE.sdc.
+set constraints [require_file [setting HANDOFF_CONSTRAINTS_[string toupper $mode] \
+  [setting HANDOFF_CONSTRAINTS constraints/$level.$mode.sdc]]]
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]

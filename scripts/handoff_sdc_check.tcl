@@ -13,7 +13,8 @@ if {$role eq "project"} {
   set corners [setting HANDOFF_SDC_CORNERS "slow typ fast"]
   read_handoff_design $corners 1
   set ::clock_tree_built 1
-  read_sdc [require_file [setting HANDOFF_CONSTRAINTS constraints/$level.$mode.sdc]]
+  read_sdc [require_file [setting HANDOFF_CONSTRAINTS_[string toupper $mode] \
+    [setting HANDOFF_CONSTRAINTS constraints/$level.$mode.sdc]]]
   set_propagated_clock [all_clocks]
   write_slacks $out/project.$mode.tsv $mode [setting HANDOFF_CHECK_CORNERS "slow typ fast"]
   puts "slacks of $level $mode with the project's constraints: $out/project.$mode.tsv"

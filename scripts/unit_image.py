@@ -32,7 +32,7 @@ FLOW_ADDED = "clock and repair"
 FLOW_PATTERN = re.compile(
     r"^(clkbuf_|clkload|hold\d|rebuffer\d|load_slew\d|fanout\d|input\d|output\d|max_cap\d|"
     r"split\d|wire\d|clone_|clkgate_enable\d|placed_|routed_|reset_delay\d|scan_clk|scan_lockup_|"
-    r"clk_adc_port_buffer|scan_(en|mode)_port_buffer|[AB]_CLK_|u_slice\d_)")
+    r"clk_adc_port_buffer|\w+_port_buffer|[AB]_CLK_|u_slice\d_)")
 UNITS = {
     "downhaul_rsw": [
         ("band packers", r"u_packer_"),
