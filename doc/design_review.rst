@@ -334,3 +334,108 @@ again with them.
        configuration from the diagnosis (one pin under the margin) and ECO 1's rule
        for nets laid again.
      - sign-off ``goals`` of ``downhaul_rsw_eco2``
+
+Release 2.0: revision B
+-----------------------
+
+Revision B was reviewed from the requirements, the plan, the physical flow notes,
+the integration notes and the revision B changes to the floorplan, the spare cells,
+the tie cells, the slice's port buffers, the capture constraints and the hold stages
+of each mode, by a reviewer who had not taken part in it. The review came after a
+first trial of the slice's whole flow and the top's placement, and before the top's
+first full layout. Findings B1 to B8 were accepted, and B9 was a risk that the
+review could not show without a routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The top's pins drift from release 1.2: ``place_pins`` on the new netlist moved
+       52 of 171 signal pins (``scan_en`` and ``scan_in[0]`` swap), and only the
+       frozen check after a full layout would have seen it.
+     - High
+     - Both floorplans copy every signal pin from the released layouts' DEF (the
+       slice's released floorplan, release 1.2's routed top) and fail on a port
+       without a released pin or a released pin without a port.
+     - sign-off ``frozen`` (ports, pins, pin order, outline) of
+       ``rsw_slice_revb`` and ``downhaul_rsw_revb``; the floorplan log's pin count
+   * - B2
+     - The top's spare groups miss the 250 um reach (14 cells beyond, up to 254 um),
+       since the final legalization spreads a group by up to 69 um and nothing
+       enforces the reach.
+     - High
+     - Groups are placed into free sites beside their anchors and marked FIRM. The
+       place stage adds a group at the farthest cell still out of reach until none
+       is, and the place and finish stages fail on any cell beyond the reach.
+     - ``make check-spares-rsw_slice`` and ``check-spares-downhaul_rsw`` on the
+       final layouts; ``test-check-spares``
+   * - B3
+     - The 40 um tie reach is not held after legalization (51.1 um in the slice
+       trial), and no stage fails on the tie fanout, reach or count.
+     - Medium
+     - Pins are clustered within 28 um of a tie's first pin and the tie goes into
+       the nearest free site. Every stage from placement on fails over 8 pins,
+       40 um or, at the top, 410 tie cells of the logic.
+     - the stages' ``*.ties.txt`` reports (slice 102 ties, 29 um; top 357, 37 um)
+   * - B4
+     - CI's top synthesis pulled in the slice's whole layout through a hard
+       dependency on its view, and CI no longer runs the steps of releases 1.0 to
+       1.2.
+     - Low
+     - The slice view is an optional input of the top's synthesis, as for release
+       1.0. The README says what CI no longer runs, and ``make signoff-releases``
+       judges releases 1.0 to 1.2.
+     - ``make ci``
+   * - B5
+     - Nothing re-times shift and capture after the func stage, which runs last.
+     - Low
+     - The reports of each mode are written in sessions of their own on the
+       finished layout, and that stage fails on a negative slack in any mode.
+     - ``make rsw_slice_revb-reports`` and ``downhaul_rsw_revb-reports``; sign-off
+       ``slack`` in three modes
+   * - B6
+     - The plan section that the settings cite did not exist, and the spare mix does
+       not fit a change of the size of ECO 1.
+     - Low
+     - The plan's Revision B section derives the mix, the lattice, the count, the
+       tie limits and the hold stages, and says that a group serves a fix of the
+       size of ECO 2.
+     - the plan, Revision B
+   * - B7
+     - The spare check counts a group as free from names and cell types alone, so a
+       spare that an ECO rewired still counts.
+     - Low
+     - The check reads the nets: each spare input must be on its own group's tie net
+       and each output open.
+     - ``test-check-spares`` (a rewired input)
+   * - B8
+     - The slice's one buffer on every input does not hold: ``fetch_word_data[1]``
+       drives two repeaters, and capture hold repair put cells between the
+       ``scan_en`` port and its buffer.
+     - Low
+     - A port that ``buffer_ports`` leaves out gets its buffer by hand, the nets
+       from the ports to their buffers are kept from repair, and the finish stage
+       fails on an input port without a single buffer.
+     - the slice's finish stage; sign-off ``electrical`` (port buffers)
+   * - B9
+     - Without diodes at the slice inputs, ``scan_en``'s gate area inside the slice
+       fell from 3.08 to 0.18 um2, so the same wire at the top carries about 17
+       times the antenna ratio, where release 1.0 already read 206 against 200.
+     - Risk
+     - The top repairs antennas from the slice abstract's figures, and the stricter
+       antenna probe was run on the routed top's GDS.
+     - ``check_antennas`` after each routing stage; ``runs/downhaul_rsw_revb``
+       (no violation in the stricter probe)
+
+Checked and found correct: the spare flip-flops in equivalence (eqcheck proved the
+placed netlist), in the crossing and structure checks, outside the clock tree and
+the chains; the tie sharing, which skips ties that drive a port or anything but
+plain inputs; later repair keeping the shared ties; the slice's capture-mode
+``scan_en`` timing and its arcs in the merged views; the netlist names; and the
+release flow scripts, which are unchanged.

@@ -513,3 +513,65 @@ laid again, twice the two nets that the cell splits, as for ECO 1. Its equivalen
 release 1.1's patched RTL as synthesized. The own checks (insertion and skew, the
 skew schedule, hold-buffer share, flat timing of all three modes, the scan shift and
 capture simulations) run on its layout.
+
+Revision B (release 2.0)
+------------------------
+
+Revision B lays both levels out again with the release flow's stages and settings,
+and adds the steps that the plan derives (Downhaul-RSW plan, Revision B). Its
+scripts are in ``flow/rsw_slice_revb/`` and ``flow/downhaul_rsw_revb/``, their
+shared procedures in ``flow/revb/``, and its make rules in ``flow/revb.mk``. Each
+setup sources the release setup and sets what differs. The builds are
+``build/rsw_slice_revb/`` and ``build/downhaul_rsw_revb/``, and the scripts of
+releases 1.0 to 1.2 are not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - What differs from the release flow
+   * - floorplan
+     - ``2_floorplan``
+     - every signal pin copied from the released layout's DEF (``flow/revb/pins.tcl``);
+       at the top, longer rows east of the slices outside their pool pin windows
+   * - power grid
+     - ``3_pdn``
+     - none
+   * - placement
+     - ``4_place``
+     - the slice buffers every input port and keeps the nets to the buffers; tie
+       cells shared again; spare groups placed FIRM; the stage fails on a tie over 8
+       pins or 40 um, on more than 410 tie cells of the top's logic and on a logic
+       cell without a whole spare group within reach. At the top, no strips are kept
+       for slice-input diodes, and the ``scan_clk`` net stays whole for the clock
+       stage.
+   * - clock tree, routing
+     - ``5_clock``, ``6_route``
+     - as released, with spares and shared ties kept; at the top, antennas repaired
+       from the slice abstract's figures, with no diode at every slice input
+   * - hold in each mode
+     - ``6_shift``, ``6_capture``, ``6_func``
+     - one session a mode on the routed design (``modes.tcl``): extraction, hold
+       repair in that mode alone (in func also setup and design rules), incremental
+       route of what changed
+   * - finish
+     - ``7_finish``
+     - extraction, reports, abstract; fails on tie, spare or port-buffer faults
+   * - reports of each mode
+     - ``reports/7_finish.MODE.*``
+     - one session a mode (``reports.tcl``); fails on a negative worst slack
+   * - views
+     - ``rsw_slice_CORNER.lib``, ``downhaul_rsw_CORNER.lib``
+     - one session for each mode and corner, merged over the three modes
+
+Hold margins in the mode stages are 0.1 ns in func, as in the release flow, and
+0.05 ns in shift. Capture takes 0.05 ns in the slice and 0.1 ns at the top, where
+release 1.2's sign-off read 0.03 ns less on the ``scan_en`` feeds than the flow's
+own extraction (Capture-mode ECO).
+
+The order shift, capture, func lets the last stage repair functional setup after
+the test modes' hold cells are in. A hold cell of a test mode lies on a scan or
+``scan_en`` path or on a path that capture mode times on ``scan_clk``, and the
+reports of each mode, read afterwards in sessions of their own, show whether a
+later stage undid an earlier one. In the recorded runs none did.

@@ -764,3 +764,125 @@ an estimate), so the SRAM hold cells take about 1.1% of it and 0.5% of the slice
 The limit is 10% of cell area at each level, and the remainder is left for
 ordinary hold repair at the fast corner. A larger ``A_CLK`` offset is the first
 remedy if the top's count grows, since port A has about 20 ns of setup slack.
+
+Revision B
+----------
+
+Release 2.0 lays both levels out again from the RTL, as revision B, so that a
+production tape-out has a clean base layer and the next functional fix can be made
+in metal alone. The slice's RTL is the released one. The top's is release 1.1's
+patched RTL (the band write-pointer registers and ID 0x52535702). The outline, the
+pins and their order are release 1.2's, so chip integration takes revision B as a
+drop-in. The floorplan stages place every signal pin from the released layouts'
+DEF rather than placing pins again, since the top's new netlist moved 52 of its
+171 pins in a first trial.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds the gates that the two ECOs so far needed, and a few that any
+small logic fix needs.
+
+======================== ===== ==========================================================
+Cell                     Count Reason
+======================== ===== ==========================================================
+``sg13g2_nand2_1``       2     ECO 1's read logic took 14 NAND2 and one NAND3
+``sg13g2_nor2_1``        2     ECO 1 took 9 NOR2 to NOR4
+``sg13g2_inv_1``         2     a polarity fix, or an inverting output into a NAND or NOR
+``sg13g2_mux2_1``        1     a select between an old and a new value
+``sg13g2_xor2_1``        1     a compare or a parity term
+``sg13g2_a22oi_1``       1     ECO 1 built its read multiplexers from 13 AOI22 and 13 AOI221
+``sg13g2_buf_4``         1     a long tap, where ECO 1 needed 68 tap buffers
+``sg13g2_dlygate4sd3_1`` 1     a hold fix, the one cell of ECO 2
+``sg13g2_sdfrbpq_1``     2     state, the design's own scan flip-flop with reset
+======================== ===== ==========================================================
+
+Every input is tied low through the group's own tie cells, at most eight pins
+each, so that a metal-only fix cuts a tie net and not a cell. A flip-flop's clock
+and reset are tied low too, and it joins no scan chain. Gates and tie cells are
+dont_touch. Flip-flops are not, since the tree builder stops on a dont_touch
+flip-flop, but like every spare cell they are placed FIRM. A group of this size
+serves a fix of the size of ECO 2, or a few gates of logic. A change of the size of
+ECO 1 (58 gates and 66 taps) needs several groups and stays an all-layer change.
+
+Each standard cell of a level's own logic must have a whole group within 200 um
+(slice) or 250 um (top), Manhattan from the cell's centre to the group's farthest
+cell. The groups stand on a checkerboard lattice: points a distance r apart along
+both diagonals, whose diamonds of radius r tile the plane, so that any point lies
+within r of its nearest lattice point. Legalizing spreads a group's 17 cells over
+up to about 30 um in full rows, so r is the reach less 30 um, 170 um in the slice
+and 220 um at the top, and each diamond covers 2r^2 of core. The slice's core of
+968,000 um2 thus needs at least 17 groups, and the lattice gives 23 once it is
+shifted to the offset that leaves the fewest diamonds holding logic. The place stage
+then adds a group at the farthest cell that is still out of reach, until none is:
+two more in the slice, where groups spread to 46 um in full rows. At the top the
+logic lies in the bank column, the middle column and the strip east of the slices,
+over about 3.4 mm of height, and the lattice gives 40 groups, with 6 more where a
+lattice point falls on a macro or a slice and its group moves to the nearest logic.
+
+The count follows from the area to cover and not from the cells in it. At the
+slice it comes to 1.4% of the logic cells (1.8% with the groups' tie cells). The top
+has fewer logic cells over a larger area, so its share is higher, 4.5% of the logic
+cells at placement. Both are measured on the final layouts in the records.
+
+The strip east of the slices holds the pool links' port buffers, and with the
+slices' 10 um halo its rows were 13.9 um long, shorter than a spare flip-flop
+(16.8 um). Outside each slice's pool pin window those rows now start 4.8 um from
+the slice, so a whole group fits beside the port buffers. The pin window keeps the
+full halo for the router.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis shares one tie cell of each kind among all tied pins, through buffers.
+The layout's design repair then gives each tied pin a tie cell of its own: 410 in
+the slice and 2,054 at the top in releases 1.0 to 1.2, almost all at the SRAMs'
+tied mask, test and delay pins. Revision B gathers the pins again after that repair
+and keeps the shared tie cells and their nets from every later step.
+
+* Fanout. A tie cell takes at most 8 pins, the kit's default fanout limit, which
+  sign-off applies to every net.
+* Reach. A tied pin lies at most 40 um from its tie cell. The tie cell's own
+  limit of 0.3 pF would allow over a millimetre of Metal2 (0.17 fF/um) beside eight
+  pin loads, so the load does not bind. The reach keeps a tie net within a few rows
+  of its pins, where a metal-only fix finds it. A table of the count against the
+  reach (``reports/4_place.tie_reach.txt``) shows the low ties of the top at their
+  fanout floor from 30 um (192 cells for 1,521 pins), while the high ties fall
+  slowly beyond 40 um, so 40 um takes most of the gain. Since the tie must stand
+  outside the macro's halo, the pins of one tie lie within 28 um of its first pin
+  and the tie goes into the free site nearest to that pin, 16 um away at most.
+
+The top then holds about 360 tie cells of its logic, under the target of 410, a
+fifth of 2,054, and the slice about 100. The spare groups' own tie cells are
+counted apart.
+
+Slice ports
+~~~~~~~~~~~
+
+Every input port of the slice, the clocks aside, drives exactly one buffer.
+``buffer_ports`` leaves out the ports under case analysis (``scan_en`` and
+``scan_mode``), and a port whose net timed placement has already split among
+repeaters, so those get their buffers by hand, behind the scan stitching. The nets
+from the ports to their buffers are kept from later repair, and the finish stage
+fails on any input port without a single buffer. Revision B's capture mode then
+leaves ``scan_en`` free with the tester's 0 and 20 ns, as the top's does, and the
+slice's capture view carries the change of ``scan_en`` at its own pin.
+
+Modes in the flow
+~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 repaired functional hold in the flow, shift hold at the top's
+route stage, and capture hold by an ECO. Revision B closes all three in its own
+flow. A layout session holds one set of constraints, so after routing a stage opens
+the routed design once for each mode, in the order shift, capture, func, extracts
+it, repairs hold (and in func also setup and design rules) in that mode alone and
+routes what changed. The reports of each mode are then written in a session of
+their own, which fails on a negative slack in any mode.
+
+Antennas at the slice edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice abstract carries each pin's gate, diffusion and partial metal areas, so
+the top's antenna repair counts the slice's share of every net that crosses its
+edge. Revision B's top therefore puts no diode beside every slice input as releases
+1.0 to 1.2 did, and repairs antennas from those figures.

@@ -722,3 +722,44 @@ Not covered in release 1.2:
   (sign-off's capture mode at both levels, flat timing in three modes).
 * Collisions of a port A write and a port B read of one ring-bank address in the
   capture edge are not simulated (Downhaul-RSW plan, Test modes).
+
+Release 2.0
+-----------
+
+Revision B changes no RTL and no bench. The slice's sign-off configuration runs the
+slice's bench, coverage and mutants as before, and the top's runs release 1.1's
+bench, coverage and mutants on the patched RTL, with the gate simulations on both
+revision B netlists. The spare cells add no function: equivalence holds them out of
+the compared logic, their outputs are open and their inputs tied, and the scan
+checks leave them out and say how many.
+
+Our own checks on revision B's layouts (``make own-checks-revb``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``rsw_slice_revb``
+     - ``downhaul_rsw_revb``
+   * - Scan shift
+     - 2 chains, 192 bits, 0 wrong
+     - 10 chains, 960 bits, 0 wrong
+   * - Scan capture, flops checked, clocked, held, unknown D, wrong
+     - 4,190, 1,693, 2,497, 64, 0
+     - 19,014, 8,365, 10,649, 7, 0
+   * - Spare flip-flops left out of the chains and the capture check
+     - 50
+     - 94 of the top, and the slices' 200
+   * - Unknown control outputs after reset (RTL, synthesized and final netlists)
+     - not run at this level
+     - pass
+
+The spare-distance check (``scripts/spare_distance.py``) lists every group and
+fails when a logic cell has no free, whole group within reach. It was seen to fail
+on three bad inputs made from the slice's final DEF by ``make test-check-spares``:
+the group nearest to the worst cell removed (814 cells beyond the reach), one
+flip-flop removed (the group is incomplete), and one input moved from its tie net to
+a logic net (the group is used, and the reach fails).
+
+Not covered in release 2.0: the spare cells are not simulated as a fix would use
+them, and the limits of release 1.2's capture check stand.

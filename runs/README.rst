@@ -264,6 +264,46 @@ Runs
      - 
      - 0
      - 279,693 um2 of cells, 74%
+   * - ``rsw_slice_revb`` (release 2.0, trial, names of nets equal to their tie cells)
+     - SIGNOFF FAIL (``rtl``, ``structure``, ``crossings``, ``equiv`` and ``frozen`` could not read the netlist)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``rsw_slice_revb`` (release 2.0, second trial, not recorded)
+     - SIGNOFF FAIL (``record`` only)
+     - +0.639 ns
+     - 0
+     - +0.13 ns
+     - 
+     - 0
+     - 460,610 um2 of cells
+   * - ``rsw_slice_revb`` (release 2.0, recorded)
+     - SIGNOFF PASS
+     - +0.625 ns
+     - 0
+     - +0.135 ns (func, shift and capture, fast)
+     - 
+     - 0
+     - 459,852 um2 of cells, 57.9%
+   * - ``downhaul_rsw_revb`` (release 2.0, trial placements)
+     - placement; pins moved, spares out of reach, ``scan_clk`` net split
+     - +0.37 to +0.55 ns (estimated)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``downhaul_rsw_revb`` (release 2.0, recorded)
+     - SIGNOFF PASS
+     - +0.388 ns
+     - 0
+     - +0.129 ns (func, shift and capture, fast); flat +0.133 ns
+     - 
+     - 0
+     - 271,260 um2 of cells, 73.9%
 
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

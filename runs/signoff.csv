@@ -41,6 +41,20 @@ downhaul_rsw_eco2,setup_slack_ns,0.497909
 downhaul_rsw_eco2,synth_cells,10339
 downhaul_rsw_eco2,timed_endpoints,21623
 downhaul_rsw_eco2,wire_length_um,2.29132e+06
+downhaul_rsw_revb,bench_slice_samples_per_kcycle,1000
+downhaul_rsw_revb,cell_area_um2,271260
+downhaul_rsw_revb,core_area_um2,7.40874e+06
+downhaul_rsw_revb,die_area_um2,7.64652e+06
+downhaul_rsw_revb,excepted_endpoints,276
+downhaul_rsw_revb,exceptions,23
+downhaul_rsw_revb,hold_slack_ns,0.128841
+downhaul_rsw_revb,max_delays_ns,76.4485
+downhaul_rsw_revb,period_ns,8.5106
+downhaul_rsw_revb,power_mw,77.8503
+downhaul_rsw_revb,setup_slack_ns,0.387724
+downhaul_rsw_revb,synth_cells,10488
+downhaul_rsw_revb,timed_endpoints,21619
+downhaul_rsw_revb,wire_length_um,2.28411e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
@@ -55,3 +69,17 @@ rsw_slice,setup_slack_ns,0.485861
 rsw_slice,synth_cells,19313
 rsw_slice,timed_endpoints,32047
 rsw_slice,wire_length_um,1.38112e+06
+rsw_slice_revb,bench_slice_samples_per_kcycle,1000
+rsw_slice_revb,cell_area_um2,459852
+rsw_slice_revb,core_area_um2,968487
+rsw_slice_revb,die_area_um2,999274
+rsw_slice_revb,excepted_endpoints,6
+rsw_slice_revb,exceptions,10
+rsw_slice_revb,hold_slack_ns,0.135402
+rsw_slice_revb,max_delays_ns,5
+rsw_slice_revb,period_ns,8.5106
+rsw_slice_revb,power_mw,15.855
+rsw_slice_revb,setup_slack_ns,0.624619
+rsw_slice_revb,synth_cells,19313
+rsw_slice_revb,timed_endpoints,36331
+rsw_slice_revb,wire_length_um,1.37852e+06
