@@ -27,65 +27,65 @@ Reference arrivals
      - ``clk_core``
      - all
      - 4190
-     - 1.496
-     - 1.653
-     - 1.585
+     - 1.468
+     - 1.598
+     - 1.525
    * - downhaul_rsw
      - ``clk_core``
      - all
      - 18630
-     - 2.757
-     - 3.044
-     - 2.933
+     - 2.408
+     - 2.644
+     - 2.513
    * - downhaul_rsw
      - ``clk_core``
      - top
      - 1870
-     - 2.757
-     - 2.985
-     - 2.866
+     - 2.474
+     - 2.637
+     - 2.560
    * - downhaul_rsw
      - ``clk_core``
      - u_slice0
      - 4190
-     - 2.886
-     - 3.044
-     - 2.976
+     - 2.418
+     - 2.548
+     - 2.476
    * - downhaul_rsw
      - ``clk_core``
      - u_slice1
      - 4190
-     - 2.838
-     - 2.996
-     - 2.928
+     - 2.463
+     - 2.593
+     - 2.520
    * - downhaul_rsw
      - ``clk_core``
      - u_slice2
      - 4190
-     - 2.838
-     - 2.996
-     - 2.928
+     - 2.514
+     - 2.644
+     - 2.572
    * - downhaul_rsw
      - ``clk_core``
      - u_slice3
      - 4190
-     - 2.840
-     - 2.997
-     - 2.929
+     - 2.408
+     - 2.538
+     - 2.465
    * - downhaul_rsw
      - ``clk_adc``
      - all
      - 259
-     - 1.299
-     - 1.468
-     - 1.389
+     - 1.355
+     - 1.446
+     - 1.399
    * - downhaul_rsw
      - ``clk_ring``
      - all
      - 129
-     - 0.854
-     - 0.875
-     - 0.863
+     - 0.985
+     - 1.022
+     - 1.005
 
 Offsets
 -------
@@ -114,9 +114,9 @@ within 150 ps.
      - ``u_coef.g_bank*.u_bank.u_sram/A_CLK``
      - 2
      - -0.30
-     - 1.285
-     - 1.312 (1.310 to 1.314)
-     - +0.029
+     - 1.225
+     - 1.190 (1.185 to 1.194)
+     - -0.040
      - yes
      - coefficient read into S2
    * - downhaul_rsw
@@ -124,9 +124,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/B_CLK``
      - 8
      - -0.40
-     - 2.466
-     - 2.504 (2.427 to 2.531)
-     - +0.065
+     - 2.160
+     - 2.146 (2.124 to 2.203)
+     - +0.044
      - yes
      - bank read to the capture register
    * - downhaul_rsw
@@ -134,9 +134,9 @@ within 150 ps.
      - ``u_bank_*.u_sram/A_CLK``
      - 8
      - -0.50
-     - 0.889
-     - 0.943 (0.941 to 0.944)
-     - +0.056
+     - 0.899
+     - 0.958 (0.954 to 0.969)
+     - +0.070
      - yes
      - hold on the port A inputs
    * - downhaul_rsw
@@ -144,9 +144,9 @@ within 150 ps.
      - ``u_slice*/u_coef.g_bank*.u_bank.u_sram/A_CLK``
      - 8
      - -0.30
-     - 2.640
-     - 2.667 (2.653 to 2.704)
-     - +0.029
+     - 2.208
+     - 2.173 (2.126 to 2.241)
+     - -0.040
      - yes
      - coefficient read into S2
 
@@ -160,8 +160,8 @@ Measured layouts
      - Netlists or database
      - Parasitics
    * - rsw_slice
-     - ``build/rsw_slice/7_finish.v``
-     - ``build/rsw_slice/7_finish.spef``
+     - ``build/rsw_slice_revb/7_finish.v``
+     - ``build/rsw_slice_revb/7_finish.spef``
    * - downhaul_rsw
-     - ``build/downhaul_rsw_eco2/9_eco.v build/rsw_slice/7_finish.v``
-     - ``build/downhaul_rsw_eco2/9_eco.spef build/rsw_slice/7_finish.spef``
+     - ``build/downhaul_rsw_revb/7_finish.v build/rsw_slice_revb/7_finish.v``
+     - ``build/downhaul_rsw_revb/7_finish.spef build/rsw_slice_revb/7_finish.spef``
