@@ -19,14 +19,64 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The handed-off files are those of release 1.2: the
-slice's layout of commit 91232c8 (``runs/rsw_slice_signoff``), unchanged since
-release 1.0, and ECO 2 on the routed top of release 1.1 (``runs/downhaul_rsw_eco1``).
-ECO 2 adds one delay cell on the ``scan_en`` feed of ``u_slice3`` to close capture
-mode (Downhaul-RSW physical flow, Capture-mode ECO). Neither ECO moved a pin or a
-clock-tree cell, and the abstract of release 1.2 is that of release 1.0, so pin
-positions and the figures below that were measured on release 1.0's top
-(``runs/downhaul_rsw_signoff``) hold for release 1.2 unless a figure says otherwise.
+run record they come from. The handed-off files are those of release 2.0, which is
+revision B of both levels (``runs/rsw_slice_revb``, ``runs/downhaul_rsw_revb``).
+Figures said to be measured on the hand-off were taken on the folders that
+``make handoff`` wrote from those layouts in the work tree. A figure that is still
+release 1.0's or 1.2's says so, with the reason why it holds.
+
+Changes from release 1.2
+------------------------
+
+Release 2.0 lays both levels out again from the RTL (Downhaul-RSW plan, Revision B;
+Downhaul-RSW physical flow, Revision B (release 2.0)). Every file of the hand-off is
+new: netlists, SPEF, GDS, abstracts and timing views. The slice's RTL is the
+released one, and the top's is release 1.1's function, unchanged in release 1.2.
+For the chip, release 2.0 is a drop-in for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - slice layout
+     - release 1.0's (commit 91232c8)
+     - revision B (``runs/rsw_slice_revb``)
+   * - top layout
+     - ECO 2 on release 1.1's routed top
+     - revision B (``runs/downhaul_rsw_revb``)
+   * - spare cells
+     - none
+     - 25 groups in the slice and 47 at the top, 17 cells each (``spare_gNNN_KK``
+       and their tie cells ``spare_gNNN_tie_K``), listed in ``LEVEL_spares.tsv``
+   * - tie cells of the logic, slice and top
+     - 410 and 2,054, one for each tied pin
+     - 102 and 357, shared by up to 8 pins within 40 um (``tie_shared_*``)
+   * - slice input ports
+     - ``scan_en`` drives two ``SCE`` pins with no buffer
+     - every input but the clocks drives one buffer, ``scan_en`` included
+   * - slice capture mode
+     - holds ``scan_en`` at 0, and its view is written with that case analysis
+       taken off
+     - leaves ``scan_en`` free with the tester's budget, and its view carries the
+       arcs of ``scan_en`` through its port buffer
+   * - antenna diodes at the top
+     - 952, one at every slice input and every gate that a slice output drives
+     - 1, repaired from the antenna figures of the slice abstract
+   * - hold in func, shift and capture
+     - capture closed at the top by ECO 2
+     - closed in the flow at both levels, with no ECO
+
+The following did not change: the ports, pin positions and layers, the outline and
+the supply pins of both levels (sign-off's frozen check found them equal to release
+1.2's, ``runs/rsw_slice_revb`` and ``runs/downhaul_rsw_revb``, and the pin shapes
+of the handed-off abstracts equal release 1.2's), the modes and their clocks, the
+port budgets, the func and shift constraints of both levels and the top's capture
+constraints, the structure of the views (merged and per-mode Liberty), and the
+reset and clock requirements. The before-and-after figures of both levels are in
+``runs/release_2_0``.
 
 Hand-off views
 --------------
@@ -38,9 +88,11 @@ takes the level's place only when every file is there. Beside the files it write
 ``SHA256SUMS`` and ``MANIFEST.tsv``. The manifest gives, for each file, its sha256,
 its source and the make target and log that made it, under the commit of the
 checkout. A checkout with uncommitted changes is marked so on the manifest's commit
-line, and such a hand-off should not go to the chip. Before the top's folder is
-written, the clock checks of both levels run again on the layouts being handed off,
-and the skew schedule is written from them into the top's folder.
+line, and such a hand-off should not go to the chip. Before the slice's folder is
+written, the spare check of each level runs on its layout and lists its spare
+cells. Before the top's folder is written, the clock checks of both levels run
+again on the layouts being handed off, and the skew schedule is written from them
+into the top's folder.
 
 .. list-table::
    :header-rows: 1
@@ -52,31 +104,31 @@ and the skew schedule is written from them into the top's folder.
      - Made by
    * - ``downhaul_rsw.gds``
      - top
-     - the whole layout of release 1.2, with the slices, ring banks and the kit's
+     - the whole layout of release 2.0, with the slices, ring banks and the kit's
        cells merged in
-     - ``downhaul_rsw_eco2-gds``
+     - ``downhaul_rsw_revb-gds``
    * - ``downhaul_rsw.lef``
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw_eco2-views`` (slow functional session)
+     - ``downhaul_rsw_revb-views`` (slow functional session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
      - merged timing view of one corner each, with the arcs of all three modes
-     - ``downhaul_rsw_eco2-views``
+     - ``downhaul_rsw_revb-views``
    * - ``downhaul_rsw_<mode>_<corner>.lib``
      - top
      - timing view of one mode (``func``, ``shift``, ``capture``) and one corner,
        nine files
-     - ``downhaul_rsw_eco2-views``
+     - ``downhaul_rsw_revb-views``
    * - ``downhaul_rsw.v``
      - top
      - routed netlist, with the slices as four instances of ``rsw_slice``
-     - ``downhaul_rsw_eco2-eco``
+     - ``downhaul_rsw_revb-finish``
    * - ``downhaul_rsw.spef``
      - top
      - parasitics of the top's own nets
-     - ``downhaul_rsw_eco2-eco``
+     - ``downhaul_rsw_revb-finish``
    * - ``downhaul_rsw.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - top
      - constraints of each mode, which load on their own
@@ -86,34 +138,53 @@ and the skew schedule is written from them into the top's folder.
      - scheduled clock offsets of both levels, planned and routed, measured on the
        handed-off layouts
      - ``handoff``, from the clock checks
+   * - ``downhaul_rsw_spares.tsv``
+     - top
+     - the spare cells of the top's own 47 groups
+     - ``handoff``, from ``check-spares-downhaul_rsw``
    * - ``rsw_slice.gds``
      - slice
      - the slice's layout with its coefficient banks and cells
-     - ``rsw_slice-gds``
+     - ``rsw_slice_revb-gds``
    * - ``rsw_slice.lef``
      - slice
-     - abstract, signal pins on Metal3, supply pins on TopMetal1
-     - ``rsw_slice-finish``
+     - abstract, signal pins on Metal3 with their antenna areas, supply pins on
+       TopMetal1
+     - ``rsw_slice_revb-finish``
    * - ``rsw_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slice
      - merged timing view of one corner each, with the arcs of all three modes
-     - ``rsw_slice-all-mode-views``
+     - ``rsw_slice_revb-views``
    * - ``rsw_slice_<mode>_<corner>.lib``
      - slice
      - timing view of one mode and one corner, nine files
-     - ``rsw_slice-views``, and ``rsw_slice-all-mode-views`` for ``capture``
+     - ``rsw_slice_revb-views``
    * - ``rsw_slice.v``, ``rsw_slice.spef``
      - slice
      - routed netlist and parasitics of one copy
-     - ``rsw_slice-finish``
+     - ``rsw_slice_revb-finish``
    * - ``rsw_slice.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - slice
      - constraints of each mode, which load on their own
-     - ``handoff``, from ``constraints/``
+     - ``handoff``, from ``constraints/`` (capture from
+       ``constraints/rsw_slice_revb.capture.sdc``)
+   * - ``rsw_slice_spares.tsv``
+     - slice
+     - the spare cells of one copy's 25 groups
+     - ``handoff``, from ``check-spares-rsw_slice``
    * - ``SHA256SUMS``, ``MANIFEST.tsv``
      - both
      - checksums, and each file's source, target and log under the commit
      - ``handoff``
+
+Each spare list has one row for each spare cell, with its group, instance, cell
+and the x and y of its placement in um, in the level's own coordinates. A slice's
+rows hold for each copy under its instance name (``u_slice2/spare_g004_07``, for
+example), and the top's list holds the top's own groups alone. The slice has 425
+spare cells and the top 799, of which 100 and 188 are the groups' tie cells. Every
+spare input is tied low and every output is open, so a chip-level step must
+neither remove nor move them as unused logic. The Downhaul-RSW plan, Spare cells,
+gives the mix of a group and the reach within which every logic cell finds one.
 
 The corners are those of the kit's views: slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C). Each timing view is
@@ -136,13 +207,13 @@ is related to a functional clock, and every arc of the shift and capture views t
   ``scan_in``, ``rst_core_n`` and the data inputs, and clock to output on
   ``scan_out`` and the data outputs,
 * setup and hold of ``scan_en`` against ``scan_clk``, from the capture view alone,
+  through the port buffer to the scan enables and clock gates behind it,
 * the clock-tree insertion of both ``clk_core`` and ``scan_clk``.
 
-``scan_mode`` has no arcs, since every mode holds it by case analysis. The slice's
-build keeps a second merge of the functional and shift views alone
-(``build/rsw_slice/rsw_slice_<corner>.lib``), on which releases 1.0 and 1.1 of the
-top were built. The hand-off takes the merge of all three modes
-(``rsw_slice_all_modes_<corner>.lib`` in the build) under the level's name.
+``scan_mode`` has no arcs, since every mode holds it by case analysis. Revision B's
+slice build keeps one merge for each corner, of all three modes
+(``build/rsw_slice_revb/rsw_slice_<corner>.lib``). The revision B top is built on it,
+and the hand-off takes it under the level's name.
 
 The top's views see the slices through that merge of the same corner. Each merged
 top view has:
@@ -168,7 +239,10 @@ The views leave out the following:
 To time the block flat, read ``downhaul_rsw.v`` with ``rsw_slice.v``, the top's SPEF
 at the top and the slice's SPEF once for each of ``u_slice0`` to ``u_slice3``. The
 Downhaul-RSW skew schedule was measured that way, and so is the project's flat
-timing check.
+timing check. A flat run then sees 1,911 spare outputs that drive nothing, 611 at
+the top and 325 in each slice, with no parasitics. They carry no path, so a run
+that guards against drivers without parasitics must count them apart, as the
+project's flat timing check does.
 
 Views by run
 ------------
@@ -219,34 +293,35 @@ mode's own view is either inert or a real path of the scan cycle:
   They are the shift edges just before and after the capture edge, which capture
   mode times anyway, so they are not optimistic either.
 
-We checked these statements on the view files of release 1.2 at every corner. In
-the functional views every arc is related to ``clk_core`` (slice) or to
+We checked these statements on the handed-off view files of release 2.0 at every
+corner. In the functional views every arc is related to ``clk_core`` (slice) or to
 ``clk_core``, ``clk_adc`` and ``clk_ring`` (top), and in the shift and capture views
-every arc is related to ``scan_clk``. At both levels the capture view has exactly the
-shift view's pins, related pins and timing types, plus setup and hold on
-``scan_en``. Their tables agree within 0.4 ps. The one exception is the slice's late
-clock-to-output on ``cfg_rdata[18]`` at the slow corner, which is 69.6 ps shorter at
-one load in the capture view. In capture mode the merged slice view therefore keeps the shift view's
-later value on that pin, which is pessimistic. The shift and capture views thus
-differ in little but ``scan_en``, because the timer checks both the data input and
-the scan input of a scan flop whatever ``scan_en`` selects. In shift mode, for
-example, ``fetch_word_data[0]`` is timed into the ``D`` pins of the window registers.
+every arc is related to ``scan_clk``, the clock pins' own insertion aside. At both
+levels the capture view has exactly the shift view's pins, related pins and timing
+types, plus setup and hold on ``scan_en``. Their tables agree within 0.34 ps (the
+slice's clock-to-output on ``pool_valid`` at the slow corner), and within 0.07 ps at
+the top. Release 1.2's slice had one exception of 69.6 ps on ``cfg_rdata[18]``,
+which revision B no longer has. The shift and capture views thus differ in little
+but ``scan_en``, because the timer checks both the data input and the scan input of
+a scan flop whatever ``scan_en`` selects. In shift mode, for example,
+``fetch_word_data[0]`` is timed into the ``D`` pins of the window registers.
 
-We also timed the handed-off top in each mode at the slow and fast corners, once
-with the slice's merged view and once with the slice's view of that mode, using the
-hand-off SDC. Worst setup and hold slack were the same in each of the six runs, and
-the same ports and endpoints were timed. No slack differed by more than 1.3 ps
-(the merged view worse), and none was better with the merged view by more than
-0.24 ps.
+We also timed the handed-off top of release 2.0 in each mode at the slow and fast
+corners, once with the slice's merged view and once with the slice's view of that
+mode, using the hand-off SDC. Worst setup and hold slack were the same in each of
+the six runs, and the same ports and endpoints were timed. No slack differed by
+more than 1.02 ps (hold on ``scan_out[6]`` at the slow corner in shift mode, the
+merged view worse), and none was better with the merged view by more than 0.11 ps.
 
 Ports and budgets
 -----------------
 
 Pins are on the edges below. Positions along the west and east edges are y values,
-and those along the north and south edges are x values. They were printed by
-``scripts/view_figures.py`` from the abstract of the top's layout built at commit
-3cfac48, the layout that ``runs/downhaul_rsw_signoff`` records. The handed-off
-abstract is the reference.
+and those along the north and south edges are x values. They were first printed
+by ``scripts/view_figures.py`` from release 1.0's abstract
+(``runs/downhaul_rsw_signoff``), and the same script on the handed-off abstract of
+release 2.0 prints the same positions and layers. The handed-off abstract is the
+reference.
 
 The budgets are those of ``constraints/downhaul_rsw.func.sdc``. Each delay is the
 part of the cycle that lies outside the block, counted from the mean register
@@ -359,13 +434,38 @@ one corner with nothing but the level's hand-off netlist, SPEF and slice views a
 the kit's Liberty. Any message of the SDC reader fails it. It then compares the
 worst setup and hold slack of every port and every timed endpoint with the project's
 own constraints on the same netlist and SPEF, and fails on a difference over 1 ps or
-on a slack that only one side has. ``runs/release`` gives the figures of release
-1.1's files. On the files of release 1.2 both levels agree to 0.000 ps in every mode
-at every corner. Capture mode times 10,682 endpoints in the slice and 8,732 in the
-top, where ``scan_en`` is among the timed ports. Sign-off times each corner in a session of its
-own, where the SDC helper may pick another reference register. On the layouts of
-release 1.0 that moved a budget by at most 1.7 ps (``clk_core`` of the top at the
-fast corner), which the hand-off files do not follow.
+on a slack that only one side has. ``runs/release`` gives the figures of releases
+1.1 and 1.2. On the files of release 2.0 both levels agree to 0.000 ps in every
+mode at every corner (``build/checks/handoff/LEVEL/summary.tsv`` of the work tree's
+hand-off, which no run record holds yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Ports timed
+     - Endpoints
+     - Largest difference
+   * - ``rsw_slice``
+     - func, shift, capture
+     - 226, 226, 227 of 231
+     - 10,683, 10,682, 14,966
+     - 0.000 ps at every corner
+   * - ``downhaul_rsw``
+     - func, shift, capture
+     - 165, 165, 166 of 171
+     - 6,445, 6,442, 8,732
+     - 0.000 ps at every corner
+
+The untimed ports are the clock ports, the ports under case analysis and, in the
+slice, ``fetch_word_tag[0]``, which nothing reads. In capture mode ``scan_en`` is
+timed at both levels, and the slice's capture mode times 4,284 endpoints more than
+release 1.2's: the ``SCE`` pins of its 4,190 scan flops and of its 94 clock
+gates. Sign-off times each corner in a session of its own, where the
+SDC helper may pick another reference register. On the layouts of release 1.0 that
+moved a budget by at most 1.7 ps (``clk_core`` of the top at the fast corner), which
+the hand-off files do not follow. This was not measured again on revision B.
 
 Clocks
 ------
@@ -424,8 +524,7 @@ and chip-level constraints must hold the same in each mode.
      - running
    * - capture
      - 1
-     - from the tester, timed at the top (see Scan); 0 in the slice's own
-       constraints
+     - from the tester, timed at both levels (see Scan)
      - 0
      - running
 
@@ -511,23 +610,25 @@ the drop on the workload run as follows.
      - Record
    * - ``rsw_slice``
      - 1.5% (18 mV)
-     - 0.41 mV (0.034%)
-     - ``runs/rsw_slice_signoff``
+     - 0.50 mV (0.042%)
+     - ``runs/release_2_0``
    * - ``downhaul_rsw``
      - 1.5% (18 mV)
      - 0.93 mV (0.078%)
-     - ``runs/downhaul_rsw_signoff``
+     - ``runs/release_2_0``
 
 The top's figure counts the slices only as their Liberty views state, so it is an
 estimate. Any drop in the chip's grid ahead of the TopMetal2 straps is outside the
 block's 3% and must be budgeted by the chip.
 
-Power on the workload at the slow corner is 15.93 mW for the slice, measured in its
-own run, and 78.05 mW for the top with the slices as their views state, an estimate
-(``runs/signoff.csv``, figure ``power_mw``, from the recorded sign-offs
-``runs/rsw_slice_signoff`` and ``runs/downhaul_rsw_signoff``). The slice's record
-notes that its power and drop come from the workload on the final netlist without
-cell delays, so glitch power is left out.
+These are sign-off's figures on revision B's layouts, not measured again on the
+hand-off files. Power on the workload is 15.86 mW for the slice, measured in its own
+run, and 77.85 mW for the top, in which each slice counts with its own run's
+figure, an estimate (``runs/signoff.csv``, figure ``power_mw`` of
+``rsw_slice_revb`` and ``downhaul_rsw_revb``, ``runs/release_2_0``). Sign-off reads
+both at the typical corner, in functional mode. It notes that the activity comes
+from the workload on the final netlist without cell delays, so glitch power is left
+out.
 
 Scan
 ----
@@ -559,10 +660,13 @@ and reaches them through a buffer tree at each level.
      - ``runs/rsw_slice_place``
 
 A lockup latch stands wherever a top chain changes functional clock domain. The
-project's scan shift check on the signed-off layouts also found the longest chain
-at 2,095 cells (Downhaul-RSW README, Targets and results). That chain takes 2,095
-shift cycles, 83.8 us per load at 25 MHz. In the layout the chains are stitched, and
-each ``scan_out`` is driven from the last cell of its chain in functional mode too.
+lengths were first recorded on release 1.0's layouts. Revision B stitches the same
+chains, and its placement logs give the same lengths and lockup latches. The
+project's scan shift check on revision B's layouts passes 960 bits through the ten
+chains, with the longest at 2,095 cells (``runs/downhaul_rsw_revb``). That chain
+takes 2,095 shift cycles, 83.8 us per load at 25 MHz. The spare flip-flops join no
+chain. In the layout the chains are stitched, and each ``scan_out`` is driven from
+the last cell of its chain in functional mode too.
 
 The top's shift-mode sign-off times the paths from the ``scan_in`` ports into the
 slices' ``scan_in`` pins and from the slices' ``scan_out`` pins to the ``scan_out``
@@ -580,18 +684,20 @@ constraints also time the shift edges just before and after the capture edge, an
 the change of ``scan_en`` itself. The functional and shift constraints still hold
 ``scan_en`` by case analysis.
 
-In the top's capture mode ``scan_en`` is a tester input like the others. Its change
-is timed from the top's port to the ``SCE`` pin of every scan flop and to the test
-enable (``SCE``) of every clock gate, at the top and inside each slice through its
-``scan_en`` pin. That is 2,254 scan flops, 32 clock gates and the four slice pins at
-the top, and 4,190 scan flops and 94 clock gates in each slice. The slice's own
-capture constraints hold ``scan_en`` at 0, as the capture edge sees it, because the
-slice's port is driven by the top and not by a tester. Its capture view is written
-with that case analysis taken off, so that it carries the setup and hold of
-``scan_en`` at the slice pin against ``scan_clk``, which the top's capture mode
-times. The tester gives no
-dead cycle between shift and capture, and must meet the following at the block's
-ports, counted from the ``scan_clk`` edge at the mean register arrival:
+In capture mode ``scan_en`` is a tester input like the others, at both levels. At
+the top its change is timed from the top's port to the ``SCE`` pin of every scan
+flop and to the test enable (``SCE``) of every clock gate, at the top and inside
+each slice through its ``scan_en`` pin. That is 2,254 scan flops, 32 clock gates and
+the four slice pins at the top, and 4,190 scan flops and 94 clock gates in each
+slice, counted in the handed-off netlists with the spare flip-flops left out, whose
+enables are tied. The slice's own capture constraints
+(``constraints/rsw_slice_revb.capture.sdc``) leave ``scan_en`` free with the same
+budget as the top's, so the slice's sign-off times the change from its port through
+the port buffer. Its capture view, written from those constraints, carries the
+setup and hold of ``scan_en`` at the slice pin against ``scan_clk``, which the top's
+capture mode times. The tester gives no dead cycle between shift and capture, and
+must meet the following at the block's ports, counted from the ``scan_clk`` edge at
+the mean register arrival:
 
 * ``scan_clk`` runs at a period of 40 ns, high for the first 20 ns, with
   ``scan_mode`` at 1 and the three functional clocks low for the whole test.
@@ -606,8 +712,9 @@ ports, counted from the ``scan_clk`` edge at the mean register arrival:
 The route on the chip from the tester's pin to the block's port must fit in these
 budgets, and the chip's capture constraints must time it. The Downhaul-RSW plan, Test
 modes, derives the budget that this leaves for the ``scan_en`` trees. The hand-off
-check of release 1.2 gives the following slack on ``scan_en`` in capture mode, with
-the project's constraints on the handed-off netlists and parasitics.
+check of release 2.0 gives the following slack on ``scan_en`` in capture mode, with
+the project's constraints on the handed-off netlists and parasitics
+(``build/checks/handoff/LEVEL/ports.tsv``, the same with the hand-off SDC).
 
 .. list-table::
    :header-rows: 1
@@ -616,15 +723,21 @@ the project's constraints on the handed-off netlists and parasitics.
      - Slow, setup and hold (ns)
      - Typical (ns)
      - Fast (ns)
+   * - ``rsw_slice``
+     - 13.251, 0.405
+     - 15.291, 0.238
+     - 16.526, 0.133
    * - ``downhaul_rsw``
-     - 9.879, 0.708
-     - 13.136, 0.430
-     - 15.083, 0.294
+     - 8.254, 1.027
+     - 12.079, 0.646
+     - 14.356, 0.452
 
-The top's figures include the slices through the ``scan_en`` arcs of their capture
-views. Flat timing of the whole hierarchy gives the same path class +0.323 ns of hold
-at the fast corner and +9.869 ns of setup at the slow one on release 1.2's layout
-(``runs/downhaul_rsw_eco2``).
+The slice's figures are at its own port, with the tester's budget there. The top's
+figures include the slices through the ``scan_en`` arcs of their capture views, and
+its setup at the slow corner is the worst capture setup of the top. Flat timing of
+the whole hierarchy gives the same path class +0.474 ns of hold at the fast corner
+and +8.225 ns of setup at the slow one on revision B's layout, from the capture-path
+and flat timing checks of ``make own-checks-revb`` (``runs/downhaul_rsw_revb``).
 
 Clock offsets
 -------------
@@ -664,8 +777,8 @@ not rebuild, resize or rebalance the block's own trees, for example by reading
 clocks through the block's own trees, with no latency set on the block's pins. Each
 routed latency must stay within 150 ps of its planned latency. The planned and
 routed latencies of the handed-off layouts are in ``skew_schedule.rst`` in the top's
-hand-off folder, and those of the signed-off layouts in the Downhaul-RSW skew
-schedule.
+hand-off folder. For release 2.0 it holds the same tables as the Downhaul-RSW skew
+schedule, with every pin within 70 ps of its plan (the ring banks' ``A_CLK``).
 
 Every port budget counts from the mean clock arrival at the top's registers of the
 port's clock, so the chip must clock the registers at the other end of each link
@@ -673,9 +786,10 @@ as if they lay on the block's own tree. The top's timing views give each clock p
 its insertion delay from the port to the registers as a clock-tree path, with the
 slices read through their own views, so that the chip's tree builder can balance
 the block against its neighbours. At the smallest input slew of the tables they
-read as follows in the merged views of release 1.2, as printed by
-``scripts/view_figures.py``. The shift and capture views give ``scan_clk`` the same
-insertion.
+read as follows in the handed-off merged views of release 2.0, as printed by
+``scripts/view_figures.py`` (``downhaul_rsw.lef`` and the three merged views, in
+the order slow, typical, fast). The functional views give the functional clocks
+the same insertion, and the shift and capture views give ``scan_clk`` the same.
 
 .. list-table::
    :header-rows: 1
@@ -685,21 +799,21 @@ insertion.
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk_core``
-     - 2.247 to 2.835
-     - 1.437 to 1.812
-     - 0.988 to 1.228
+     - 1.955 to 2.453
+     - 1.253 to 1.570
+     - 0.858 to 1.065
    * - ``clk_adc``
-     - 0.840 to 1.341
-     - 0.531 to 0.855
-     - 0.354 to 0.572
+     - 0.808 to 1.277
+     - 0.516 to 0.821
+     - 0.341 to 0.553
    * - ``clk_ring``
-     - 0.765 to 0.785
-     - 0.486 to 0.498
-     - 0.323 to 0.329
+     - 0.889 to 0.924
+     - 0.562 to 0.585
+     - 0.376 to 0.392
    * - ``scan_clk``
-     - 1.462 to 2.816
-     - 0.936 to 1.809
-     - 0.643 to 1.236
+     - 1.933 to 2.695
+     - 1.235 to 1.739
+     - 0.843 to 1.195
 
 The register arrivals measured on the flat layout, and the mean that the budgets
 count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
@@ -764,14 +878,16 @@ Known limits
 
 * No arc of any view carries a mode condition, so the views are correct only under
   the case analysis given under Clocks. The merged views are pessimistic in a scan
-  mode by the other scan mode's arcs, at most 69.6 ps on one slice output (see Views
-  by run).
+  mode by the other scan mode's arcs, by at most 0.34 ps in their tables and 1.02 ps
+  in the top's slack (see Views by run).
 * The capture figures assume the tester's 20 ns budgets at the block's ports. The
   chip's route from the tester to those ports is not part of them.
-* The top's power and drop count the slices only as their Liberty views state, and
-  the views hold no power.
+* The top's power counts each slice at its own run's figure, and its drop counts the
+  slices only as their Liberty views state. The views hold no power.
 * The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass
-  in the slice (``runs/downhaul_rsw_signoff``, ``runs/rsw_slice_signoff``).
-* The top meets the control-logic mutant bar with 18 of 20, the slice with 20 of
-  20 (``runs/downhaul_rsw_signoff``, ``runs/rsw_slice_signoff``). The Downhaul-RSW
+  in the slice (``runs/downhaul_rsw_revb``, ``runs/rsw_slice_revb``).
+* The spare cells are checked for reach and for being free, not simulated as a
+  metal-only fix would use them (``runs/rsw_slice_revb``).
+* In revision B's sign-off the top meets the control-logic mutant bar with 19 of 20,
+  the slice with 20 of 20 (Downhaul-RSW README, Targets and results). The Downhaul-RSW
   verification lists each survivor and why no test reaches it.

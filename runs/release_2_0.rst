@@ -44,4 +44,5 @@ Not compared
 
 The hold-buffer shares (slice 0.85%, top 3.40% in revision B, against 1.16% and
 4.28%) come from the own checks, not from sign-off. Power is sign-off's figure on
-the workload at the slow corner, with the slices counted by their own runs.
+the workload at the typical corner (1.20 V, 25 C), with the slices counted by their
+own runs. Earlier records called that corner the slow one.

@@ -91,6 +91,11 @@ The before-and-after table against release 1.2 is in ``runs/release_2_0``.
 Own checks
 ----------
 
+The floorplan check on the placed slice (``make rsw_slice_revb-check-floorplan``)
+reads ``utilization 53.00 % synthesized, 55.44 % placed`` for the logic and the
+coefficient banks, the figure that the 53% target judges, and ``utilization with
+425 spare cells (6758.6 um2) 56.14 % placed``.
+
 On the final layout (``make own-checks-revb``): 25 spare groups, all free and
 whole, 325 spare cells or 1.36% of 23,815 logic cells (1.78% with their 100 tie
 cells), worst 198.1 um from ``clkbuf_leaf_93__00153_`` against 200 um; insertion
