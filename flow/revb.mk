@@ -101,6 +101,12 @@ rsw_slice_revb-ci: rsw_slice_revb-place rsw_slice_revb-check-floorplan rsw_slice
 signoff-rsw_slice_revb: rsw_slice_revb-views rsw_slice-finish
 	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(SLICEB).toml
 
+# FROZEN STARTS
+# The released top and ECO 1 synthesize against the slice's view where it exists,
+# which release 1.0's make order ensured. Revision B builds them as the start of its
+# frozen check, so the view is made first, and they come out as released.
+$(TOP_BUILD)/synth.stamp $(ECO1_BUILD)/synth.stamp: $(SLICE_BUILD)/$(SLICE)_slow.lib
+
 # DOWNHAUL_RSW_REVB
 # The patched RTL of release 1.1, synthesized against the revision B slice's view
 # where it has been built, as the released top is.
