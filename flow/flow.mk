@@ -353,6 +353,7 @@ handoff_spares_entry = '$(1)_spares.tsv|$(call handoff_spares,$(1))|make handoff
 .PHONY: handoff
 handoff: $(HANDOFF_SLICE_TARGET)-views $(HANDOFF_TOP_TARGET)-views
 	$(SIGNOFF_MAKE) check-spares-rsw_slice check-spares-downhaul_rsw $(REVB_CHECK_SETTINGS)
+	mkdir -p $(HANDOFF)
 	cp $(call handoff_spares,$(SLICE)) $(HANDOFF)/$(SLICE)_spares.tsv
 	$(call handoff_level,$(SLICE),$(HANDOFF_SLICE_BUILD),$(HANDOFF)/$(SLICE)_spares.tsv,$(call handoff_spares_entry,$(SLICE)))
 	rm $(HANDOFF)/$(SLICE)_spares.tsv
