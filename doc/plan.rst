@@ -817,13 +817,13 @@ shifted to the offset that leaves the fewest diamonds holding logic. The place s
 then adds a group at the farthest cell that is still out of reach, until none is:
 two more in the slice, where groups spread to 46 um in full rows. At the top the
 logic lies in the bank column, the middle column and the strip east of the slices,
-over about 3.4 mm of height, and the lattice gives 40 groups, with 6 more where a
+over about 3.4 mm of height, and the lattice gives 41 groups, with 6 more where a
 lattice point falls on a macro or a slice and its group moves to the nearest logic.
 
-The count follows from the area to cover and not from the cells in it. At the
-slice it comes to 1.4% of the logic cells (1.8% with the groups' tie cells). The top
-has fewer logic cells over a larger area, so its share is higher, 4.5% of the logic
-cells at placement. Both are measured on the final layouts in the records.
+The count follows from the area to cover and not from the cells in it. On the final
+layouts it comes to 1.36% of the slice's logic cells (1.78% with the groups' tie
+cells). The top has fewer logic cells over a larger area, so its share is higher,
+4.16% (5.44%), above the 1.5 to 3.5% that we expected (``runs/downhaul_rsw_revb``).
 
 The strip east of the slices holds the pool links' port buffers, and with the
 slices' 10 um halo its rows were 13.9 um long, shorter than a spare flip-flop
@@ -850,10 +850,11 @@ and keeps the shared tie cells and their nets from every later step.
   fanout floor from 30 um (192 cells for 1,521 pins), while the high ties fall
   slowly beyond 40 um, so 40 um takes most of the gain. Since the tie must stand
   outside the macro's halo, the pins of one tie lie within 28 um of its first pin
-  and the tie goes into the free site nearest to that pin, 16 um away at most.
+  and the tie goes into the free site nearest to that pin, which was at most 17 um
+  away in the recorded runs.
 
-The top then holds about 360 tie cells of its logic, under the target of 410, a
-fifth of 2,054, and the slice about 100. The spare groups' own tie cells are
+The top then holds 357 tie cells of its logic, under the target of 410, a
+fifth of 2,054, and the slice 102 (``runs/release_2_0``). The spare groups' own tie cells are
 counted apart.
 
 Slice ports

@@ -4,11 +4,16 @@ Releases
 Each release is one commit from which ``make signoff`` rebuilds every level from a
 clean clone. Release 1.0 built both levels from RTL. Releases 1.1 and 1.2 keep the
 slice's layout and change the top's routed layout only by ECO, each on the one
-before, so that ``make`` still rebuilds every earlier release.
+before, so that ``make`` still rebuilds every earlier release. Release 2.0 lays both
+levels out again from RTL as revision B, a drop-in for release 1.2, and ``make
+signoff-releases`` still judges releases 1.0 to 1.2.
 
 ======= ================ ================================= ============================================
 Release Commit           Top layout                        Change
 ======= ================ ================================= ============================================
+2.0     bea68eb          revision B, laid out again        spare cells, shared tie cells, buffered
+                                                           slice ports, every mode closed in the flow;
+                                                           the slice laid out again too
 1.2     8d216dc          ECO 2 on release 1.1's routed top capture-mode timing at both levels, one delay
                                                            cell on ``u_slice3``'s ``scan_en`` feed
 1.1     315e70c          ECO 1 on release 1.0's routed top ``BAND_WPTR`` registers, hand-off SDC files
@@ -16,7 +21,136 @@ Release Commit           Top layout                        Change
 1.0     7ddf021          routed top of commit 3cfac48      first release
 ======= ================ ================================= ============================================
 
-The slice's layout is that of commit 91232c8 in every release.
+The slice's layout is that of commit 91232c8 in releases 1.0 to 1.2.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit bea68eb: revision B of the slice and of the top, built by the
+flow of commit 0839894, which later commits leave as it is (Downhaul-RSW plan,
+Revision B; ``runs/rsw_slice_revb``, ``runs/downhaul_rsw_revb``). The top's RTL is
+release 1.1's function and the slice's RTL is unchanged.
+
+Clean-clone sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+A first clone of commit 2485c2f was stopped after its top's layouts came out unlike
+the work tree's. ``make signoff`` now runs revision B's levels, whose frozen starts
+need release 1.0's top, ECO 1 and ECO 2, and the slice step asked only for the
+released slice's layout, not its view. The released top was therefore synthesized
+before the view existed, which release 1.0's make order had never allowed, and its
+place stage moved 59 pins, which revision B's floorplan then copied. Commit 1e506c8
+makes the released top and ECO 1 wait for the slice's view. A clone of 1e506c8
+passed ``make signoff`` (2,145 s) and ``signoff run --release`` on both revision B
+levels, and its ``make handoff`` stopped on the folder that a clean clone lacks,
+which commit bea68eb makes.
+
+A clone of bea68eb with an empty build folder ran ``make signoff`` in 1,721 s (29
+minutes). It built release 1.0's slice and top, ECO 1 and ECO 2 as the frozen starts,
+then revision B of both levels, and said SIGNOFF PASS for ``rsw_slice_revb`` and
+``downhaul_rsw_revb``; the own checks passed on both of their layouts. ``git status``
+was clean afterwards, so ``runs/signoff.csv`` came out unchanged. The DEF, netlists,
+abstracts and merged views of both revision B layouts, and the DEF of release 1.0's
+slice and top, ECO 1 and ECO 2, equal the work tree's byte for byte, and each GDS
+equals the work tree's but for the dates of its structures. The own checks' make
+step built release 1.0's top, ECO 1 and ECO 2 a second time, since the released
+slice's views, now present, joined their stage checksums. They came out byte for
+byte the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check on revision B's layouts
+     - Result
+   * - flat timing, setup / hold, slow and fast
+     - func +0.497 / +0.133 ns, shift +11.807 / +0.133 ns, capture +8.225 / +0.133 ns
+   * - insertion and skew, slice / hierarchy
+     - 1.598 and 0.130 ns / 2.644 and 0.236 ns
+   * - hold buffers, slice / top
+     - 0.85% / 3.40% of cell area
+   * - spare distance, slice / top
+     - 25 groups, worst 198.1 um of 200 / 47 groups, worst 234.9 um of 250
+   * - scan shift, slice / top
+     - 192 / 960 bits compared, 0 wrong
+   * - scan capture, slice / top
+     - 4,190 / 19,014 flops checked, 0 wrong
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone, ``signoff lock`` passed and ``signoff run --release`` said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+     - Setup / hold
+     - Frozen
+   * - ``rsw_slice_revb`` (func, shift, capture)
+     - SIGNOFF PASS, record passed
+     - 287 s
+     - +0.625 / +0.135 ns
+     - passed against release 1.0's routed slice
+   * - ``downhaul_rsw_revb`` (func, shift, capture)
+     - SIGNOFF PASS, record passed
+     - 413 s
+     - +0.388 / +0.129 ns
+     - passed against release 1.2's routed top
+
+Nothing was open at either level.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the same clone took 264 s. Each level's folder holds the GDS,
+LEF, the merged Liberty and one per mode at slow, typical and fast, netlist, SPEF,
+the func, shift and capture SDC and the list of the level's spare cells, and the
+top's also the skew schedule. Their manifests name commit bea68eb with a clean
+tree. Every SDC file loaded alone in a fresh session of each corner and agreed with
+the project's constraints within 0.000 ps on every port and endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Ports timed
+     - Endpoints
+     - Largest difference
+   * - ``downhaul_rsw``
+     - func, shift, capture
+     - 165, 165, 166 of 171
+     - 6,445, 6,442, 8,732
+     - 0.000 ps at every corner
+   * - ``rsw_slice``
+     - func, shift, capture
+     - 226, 226, 227 of 231
+     - 10,683, 10,682, 14,966
+     - 0.000 ps at every corner
+
+The slice's capture mode now times ``scan_en`` at its port and the enables of every
+scan flip-flop and clock gate, hence its extra port and 4,284 endpoints.
+
+Releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Then ``make signoff-releases`` in the same clone took 2,708 s and said SIGNOFF PASS
+for ``rsw_slice`` (+0.486 / +0.110 ns), ``downhaul_rsw`` (release 1.0, +0.497 /
++0.113 ns), ``downhaul_rsw_eco1`` (release 1.1, frozen passed, 126 cells added) and
+``downhaul_rsw_eco2`` (release 1.2, frozen passed, 1 cell added), and the own checks
+passed on release 1.2's layout. ``git status`` was clean after every step, and
+``runs/signoff.csv`` came out unchanged, so releases 1.0 to 1.2 pass as before.
+
+CI
+~~
+
+``make ci`` in a second clone of bea68eb, with an empty ``HOME`` and build folder,
+passed all 10 steps in 708 s while the release runs shared the machine. It runs
+revision B alone: lock, design, bench, coverage and mutants of both levels (the
+top's in 440 s), the slice's placement, floorplan and scan check,
+equivalence and early sign-off, and the top's synthesis and early sign-off.
 
 Release 1.2
 -----------
