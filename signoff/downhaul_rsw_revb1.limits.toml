@@ -1,0 +1,79 @@
+# Revision B1 of the top: a metal-only change of revision B on the revision B1
+# slice, with the same outline, pins and limits.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.5106
+uncertainty_ns = [0.05, 0.2553]
+
+[[timing.clock]]
+name = "clk_adc"
+modes = ["func"]
+period_ns = 24.4379
+uncertainty_ns = [0.05, 0.7331]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# Capture: scan_mode high and scan_en low, every flop on scan_clk.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "pool*_ready"
+modes = ["func"]
+input_ns = [0.0, 5.53]
+
+[[timing.port]]
+name = "pool*"
+modes = ["func"]
+output_ns = [0.0, 5.53]
+
+[[timing.port]]
+name = "reg_ring_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[goal]]
+figure = "bench_slice_samples_per_kcycle"
+min = 1000
+
+# Outline at RTL freeze: the ring-bank column, the middle column and four stacked
+# slices with 40 um channels, 2,218.08 x 3,447.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7650000
