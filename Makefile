@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/revb.mk
+include flow/revb1.mk
 include scripts/checks.mk
 
 .DELETE_ON_ERROR:
