@@ -2,6 +2,7 @@
 import argparse
 import csv
 import math
+import os
 import re
 import sys
 
@@ -35,7 +36,8 @@ def logic_cell(name, master, macro):
 
 # LEF
 # Size and class of each macro, its input pins, which a spare group's tie cells
-# hold, and its output pins, which a free spare leaves open
+# hold, its output pins, which a free spare leaves open, and its bidirectional
+# signal pins, which may drive a net
 def read_lefs(paths):
     macros = {}
     for path in paths:
@@ -48,7 +50,7 @@ def read_lefs(paths):
                 continue
             if macro is None:
                 if words[0] == "MACRO" and len(words) == 2:
-                    macro = {"name": words[1], "class": None, "size": None, "inputs": [], "outputs": []}
+                    macro = {"name": words[1], "class": None, "size": None, "inputs": [], "outputs": [], "inouts": []}
                 continue
             if block is not None:
                 if words == ["END"] or words == ["END", block]:
@@ -61,6 +63,8 @@ def read_lefs(paths):
                             macro["inputs"].append(pin["name"])
                         elif pin["direction"] == "OUTPUT":
                             macro["outputs"].append(pin["name"])
+                        elif pin["direction"] == "INOUT":
+                            macro["inouts"].append(pin["name"])
                     pin = None
                 elif words[0] == "DIRECTION" and len(words) >= 2:
                     pin["direction"] = words[1]
@@ -93,7 +97,8 @@ def read_lefs(paths):
 
 
 # DEF
-# Centre of every component, in um, and the nets on the spare cells' pins
+# Centre of every placed component, in um, the master of every component, the
+# direction of every block pin, and the nets on the spare cells' pins
 def read_def(path, macros):
     text = read_text(path)
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, flags=re.M)
@@ -107,6 +112,7 @@ def read_def(path, macros):
     if len(statements) != int(section[1]):
         fail(f"{path}: COMPONENTS {section[1]} declared, {len(statements)} found")
     components = []
+    masters = {}
     for statement in statements:
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)$", statement, flags=re.S)
         if not match:
@@ -114,6 +120,7 @@ def read_def(path, macros):
         name, master, rest = match[1], match[2], match[3]
         if master not in macros:
             fail(f"{path}: {name} is a {master}, which no LEF gives")
+        masters[name] = master
         macro = macros[master]
         placement = PLACEMENT.search(rest)
         if not placement:
@@ -126,7 +133,24 @@ def read_def(path, macros):
         x = int(placement[2]) / scale + width / 2
         y = int(placement[3]) / scale + height / 2
         components.append((name, master, x, y))
-    return components, read_nets(path, text)
+    return components, masters, read_pins(path, text), read_nets(path, text)
+
+
+def read_pins(path, text):
+    section = re.search(r"^\s*PINS\s+(\d+)\s*;(.*?)^\s*END\s+PINS", text, flags=re.M | re.S)
+    if not section:
+        return {}
+    statements = [statement for statement in section[2].split(";") if statement.strip()]
+    if len(statements) != int(section[1]):
+        fail(f"{path}: PINS {section[1]} declared, {len(statements)} found")
+    directions = {}
+    for statement in statements:
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            fail(f"{path}: unparsed pin: {statement.strip()[:80]}")
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", statement)
+        directions[match[1]] = direction[1] if direction else "INPUT"
+    return directions
 
 
 # The net of each pin of a spare cell, and every pin of those nets
@@ -165,22 +189,40 @@ def read_nets(path, text):
     return spare_pins, net_pins
 
 
-# The first pin of a group that an ECO has taken: an input off the group's own tie
-# nets, or an output that drives anything
-def first_used_pin(group, macros, spare_pins, net_pins):
-    ties = {name for name, master, _, _ in group["ties"] if master == TIE_CELL}
-    for name, master, _, _ in sorted(group["cells"]):
-        for pin in macros[master]["inputs"]:
-            net = spare_pins.get((name, pin))
-            if net is None:
-                return f"{name} {pin} is on no net"
-            if not any(instance in ties and terminal == TIE_OUTPUT for instance, terminal in net_pins[net]):
-                return f"{name} {pin} is on net {net}, which no tie cell of the group drives"
-        for pin in macros[master]["outputs"]:
-            net = spare_pins.get((name, pin))
-            if net is not None and any(other != (name, pin) for other in net_pins[net]):
-                return f"{name} {pin} drives net {net}"
-    return None
+# SPARE USE
+# An input is off its tie net when no tie cell of the group drives its net. A cell
+# is used when an input is off its tie net or its output has a load. A used cell
+# must have every input on a driven net and, where an input is on a logic net, an
+# output with a load.
+def spare_state(name, master, ties, macros, spare_pins, net_pins, driven):
+    inputs = []
+    outputs = []
+    faults = []
+    reasons = []
+    logic_inputs = []
+    for pin in macros[master]["inputs"]:
+        net = spare_pins.get((name, pin))
+        inputs.append((pin, net))
+        if net is None:
+            reasons.append(f"{name} {pin} is on no net")
+            faults.append(f"{name} {pin} is open")
+            continue
+        if any(instance in ties and terminal == TIE_OUTPUT for instance, terminal in net_pins[net]):
+            continue
+        reasons.append(f"{name} {pin} is on net {net}, which no tie cell of the group drives")
+        logic_inputs.append((pin, net))
+        if not driven(net):
+            faults.append(f"{name} {pin} is on net {net}, which nothing drives")
+    for pin in macros[master]["outputs"]:
+        net = spare_pins.get((name, pin))
+        loads = net is not None and any(other != (name, pin) for other in net_pins[net])
+        outputs.append((pin, net if loads else None))
+        if loads:
+            reasons.append(f"{name} {pin} drives net {net}")
+        elif logic_inputs:
+            input_pin, input_net = logic_inputs[0]
+            faults.append(f"{name} {pin} drives nothing while {input_pin} is on logic net {input_net}")
+    return {"inputs": inputs, "outputs": outputs, "faults": faults, "reasons": reasons}
 
 
 def read_mix(path):
@@ -205,7 +247,10 @@ def main():
     parser.add_argument("--mix", required=True, help="cell,count,use of one group")
     parser.add_argument("--reach", required=True, type=float, help="um, Manhattan")
     parser.add_argument("--tie-pins", type=int, default=8, help="inputs that one tie cell may hold")
+    parser.add_argument("--reach-after-eco", action="store_true",
+                        help="report the reach of the free groups without requiring it, as after a metal-only ECO")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", help="table of the used spare cells, by default spare_used.tsv beside --output")
     parser.add_argument("def_file")
     parser.add_argument("lefs", nargs="+")
     arguments = parser.parse_args()
@@ -215,7 +260,17 @@ def main():
     for cell in list(mix) + [TIE_CELL]:
         if cell not in macros:
             fail(f"{cell} of the group is in no LEF")
-    components, (spare_pins, net_pins) = read_def(arguments.def_file, macros)
+    components, masters, block_pins, (spare_pins, net_pins) = read_def(arguments.def_file, macros)
+    used_path = arguments.used or os.path.join(os.path.dirname(arguments.output), "spare_used.tsv")
+
+    def driver(instance, terminal):
+        if instance == "PIN":
+            return block_pins.get(terminal) in ("INPUT", "INOUT")
+        macro = macros.get(masters.get(instance))
+        return macro is not None and (terminal in macro["outputs"] or terminal in macro["inouts"])
+
+    def driven(net):
+        return any(driver(instance, terminal) for instance, terminal in net_pins[net])
 
     # GROUPS
     groups = {}
@@ -238,11 +293,30 @@ def main():
     used = []
     complete = []
     rows = ["group\tinstance\tcell\tx_um\ty_um"]
+    used_rows = ["group\tinstance\tcell\tdrives\tinputs"]
+    used_cells = 0
     for key in sorted(groups, key=int):
         group = groups[key]
         label = f"spare_g{key}"
         for name, master, x, y in sorted(group["cells"]) + sorted(group["ties"]):
             rows.append(f"{label}\t{name}\t{master}\t{x:.3f}\t{y:.3f}")
+
+        # Cells in use
+        ties = {name for name, master, _, _ in group["ties"] if master == TIE_CELL}
+        first_reason = None
+        for name, master, _, _ in sorted(group["cells"]):
+            state = spare_state(name, master, ties, macros, spare_pins, net_pins, driven)
+            faults.extend(state["faults"])
+            if not state["reasons"]:
+                continue
+            first_reason = first_reason or state["reasons"][0]
+            used_cells += 1
+            drives = ",".join(net for _, net in state["outputs"] if net) or "-"
+            inputs = " ".join(f"{pin}={net or '-'}" for pin, net in state["inputs"])
+            used_rows.append(f"{label}\t{name}\t{master}\t{drives}\t{inputs}")
+        if first_reason:
+            used.append(f"{label} is used: {first_reason}")
+
         counts = {}
         for _, master, _, _ in group["cells"]:
             counts[master] = counts.get(master, 0) + 1
@@ -255,18 +329,18 @@ def main():
         if short:
             faults.append(f"{label} is incomplete: {', '.join(short)}")
             continue
-        if pin := first_used_pin(group, macros, spare_pins, net_pins):
-            used.append(f"{label} is used: {pin}")
+        if first_reason:
             continue
         # The group's largest x + y, x - y, -x + y and -x - y give its farthest cell from any point
         corners = [max(sx * gx + sy * gy for _, _, gx, gy in group["cells"])
                    for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
         complete.append((label, corners))
-    try:
-        with open(arguments.output, "w") as table:
-            table.write("\n".join(rows) + "\n")
-    except OSError as error:
-        fail(f"cannot write {arguments.output}: {error.strerror}")
+    for path, lines in ((arguments.output, rows), (used_path, used_rows)):
+        try:
+            with open(path, "w") as table:
+                table.write("\n".join(lines) + "\n")
+        except OSError as error:
+            fail(f"cannot write {path}: {error.strerror}")
 
     # DISTANCE
     worst = None
@@ -282,23 +356,32 @@ def main():
                 beyond += 1
             if worst is None or best[0] > worst[0]:
                 worst = (best[0], name, master, best[1], x, y)
-    else:
+    elif not arguments.reach_after_eco:
         faults.append("no spare group is complete")
 
     # REPORT
     spare_cells = sum(len(group["cells"]) for group in groups.values())
     spare_ties = sum(len(group["ties"]) for group in groups.values())
-    print(f"spare_distance: {len(groups)} groups, {len(complete)} complete, {len(logic)} logic cells")
+    print(f"spare_distance: {len(groups)} groups, {len(complete)} complete and free, {len(logic)} logic cells")
     print(f"spare_distance: {spare_cells} spare cells, {100.0 * spare_cells / len(logic):.2f} % of the logic cells; "
           f"{spare_cells + spare_ties} with {spare_ties} tie cells, {100.0 * (spare_cells + spare_ties) / len(logic):.2f} %")
     for line in used:
         print(f"spare_distance: {line}")
+    print(f"spare_distance: {used_cells} of {spare_cells} spare cells used, in {len(used)} "
+          f"{'group' if len(used) == 1 else 'groups'}, listed in {used_path}")
     if worst:
         distance, name, master, label, x, y = worst
+        required = "not required after a metal-only ECO" if arguments.reach_after_eco else "required"
         print(f"spare_distance: worst {distance:.1f} um from {name} ({master} at {x:.1f} {y:.1f} um) to {label}, "
-              f"reach {arguments.reach:.1f} um")
+              f"reach {arguments.reach:.1f} um, {required}")
         if distance > arguments.reach:
-            faults.append(f"{beyond} logic cells lie beyond the reach, the farthest {name} at {distance:.1f} um")
+            message = f"{beyond} logic cells lie beyond the reach, the farthest {name} at {distance:.1f} um"
+            if arguments.reach_after_eco:
+                print(f"spare_distance: {message}")
+            else:
+                faults.append(message)
+    elif arguments.reach_after_eco:
+        print("spare_distance: no whole free group is left, reach not required after a metal-only ECO")
     print(f"spare_distance: groups listed in {arguments.output}")
     if faults:
         for fault in faults[:20]:
