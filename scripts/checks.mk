@@ -27,8 +27,10 @@ SLICE_CHECK_BUILD = $(BUILD)/rsw_slice
 SLICE_CAPTURE_SDC = constraints/rsw_slice.capture.sdc
 # The ECOs keep release 1.0's placement, scan stitching and clock tree, so their
 # stitching log and clock-tree database are read from release 1.0's build.
+# Revision B1 keeps revision B's in the same way.
+layout_origin = $(patsubst $(SLICEB1_BUILD),$(SLICEB_BUILD),$(patsubst $(TOPB1_BUILD),$(TOPB_BUILD),$(1)))
 check_build_rsw_slice = $(SLICE_CHECK_BUILD)
-check_build_downhaul_rsw = $(if $(filter $(ECO1_BUILD) $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(BUILD)/downhaul_rsw,$(TOP_CHECK_BUILD))
+check_build_downhaul_rsw = $(if $(filter $(ECO1_BUILD) $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(BUILD)/downhaul_rsw,$(call layout_origin,$(TOP_CHECK_BUILD)))
 check_macros_rsw_slice = RM_IHPSG13_1P_64x64_c2_bm_bist
 check_macros_downhaul_rsw = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 check_netlists_rsw_slice = $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).v
@@ -70,7 +72,7 @@ skew-schedule:
 # those of the ECOs up to the layout read.
 hold_def_rsw_slice = $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).def
 hold_def_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).def
-hold_logs_rsw_slice = $(wildcard $(SLICE_CHECK_BUILD)/logs/[5-8]_*.log)
+hold_logs_rsw_slice = $(sort $(wildcard $(call layout_origin,$(SLICE_CHECK_BUILD))/logs/[5-8]_*.log $(SLICE_CHECK_BUILD)/logs/[5-8]_*.log))
 hold_logs_downhaul_rsw = $(sort $(wildcard $(check_build_downhaul_rsw)/logs/[5-7]_*.log \
   $(if $(filter $(ECO2_BUILD),$(TOP_CHECK_BUILD)),$(ECO1_BUILD)/logs/8_*.log) $(TOP_CHECK_BUILD)/logs/[5-9]_*.log))
 .PHONY: check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw
@@ -81,7 +83,7 @@ check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw: check-hold-buffers
 # UTILIZATION
 # The floorplan check holds the placed slice to its utilization and outline. Each
 # slice build has its own target for it, named after the build.
-SLICE_CHECK_FLOORPLAN = $(notdir $(SLICE_CHECK_BUILD))-check-floorplan
+SLICE_CHECK_FLOORPLAN = $(notdir $(call layout_origin,$(SLICE_CHECK_BUILD)))-check-floorplan
 .PHONY: check-utilization-rsw_slice
 check-utilization-rsw_slice: $(SLICE_CHECK_FLOORPLAN)
 
@@ -137,9 +139,11 @@ CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_
   RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 # The top's layouts built from the patched RTL of release 1.1. Release 1.2 changes
-# no RTL, and release 2.0 is laid out again from the same copy.
+# no RTL, and release 2.0 is laid out again from the same copy. Release 2.1 has a
+# copy of its own, with revision B1's patch on top.
 TOP_CHECK_RTL_PATCHED = $(ECO1_BUILD) $(ECO2_BUILD) $(TOPB_BUILD)
-CHECK_TOP_RTL = $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))
+CHECK_TOP_RTL = $(if $(filter $(TOPB1_BUILD),$(TOP_CHECK_BUILD)),$(REVB1_TOP_RTL),\
+  $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL)))
 
 # Models written from the kit's Liberty update on the clock edge alone, so a deep
 # clock tree cannot race the chain in a zero-delay run. The clock gate has no
@@ -170,7 +174,7 @@ control_x_netlists_final = $(check_netlists_downhaul_rsw)
 # last stage, so that hold buffers and the clock tree are in the chains. The
 # lengths must add up to the netlists' scan flip-flops, spares left out.
 SCAN_STAGE = $(CHECK_STAGE)
-scan_log = $(check_build_$(1))/logs/4_place.log
+scan_log = $(call layout_origin,$(check_build_$(1)))/logs/4_place.log
 scan_chains_rsw_slice = 2
 scan_chains_downhaul_rsw = 10
 scan_netlists_rsw_slice = $(SLICE_CHECK_BUILD)/$(SCAN_STAGE).v
@@ -205,19 +209,42 @@ check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw: check-scan-capture
 # SPARE CELLS
 # Every logic cell must have a whole spare group within the reach, Manhattan from
 # its centre to the group's farthest cell. A group counts only while it is free:
-# every input on one of its own tie nets and every output open.
+# every input on one of its own tie nets and every output open. Spare cells that
+# an ECO has rewired are listed in spare_used.tsv, and a half-connected one fails
+# the check: an open input, an input on an undriven net, or an output without a
+# load while an input is on a logic net.
+# A metal-only ECO cannot restore the reach, so for revision B1 it is reported
+# and not required (SPARE_OPTIONS=--reach-after-eco, set by own-checks-revb1).
 SPARE_MIX = flow/revb/spare_group.csv
+SPARE_OPTIONS =
 spare_reach_rsw_slice = 200
 spare_reach_downhaul_rsw = 250
 spare_def_rsw_slice = $(SLICE_CHECK_BUILD)/$(CHECK_STAGE).def
 spare_def_downhaul_rsw = $(TOP_CHECK_BUILD)/$(TOP_CHECK_STAGE).def
-# $(call spare_distance,LEVEL,DEF,FOLDER)
-spare_distance = $(call check_run,,python3 scripts/spare_distance.py --mix $(SPARE_MIX) --reach $(spare_reach_$(1)) \
-  --output $(3)/spare_groups.tsv $(2) $(check_lefs_$(1)),$(3)/spare_distance.log)
+# $(call spare_distance,LEVEL,DEF,FOLDER,OPTIONS)
+spare_distance = $(call check_run,,python3 scripts/spare_distance.py --mix $(SPARE_MIX) --reach $(spare_reach_$(1)) $(4) \
+  --output $(3)/spare_groups.tsv --used $(3)/spare_used.tsv $(2) $(check_lefs_$(1)),$(3)/spare_distance.log)
 
 .PHONY: check-spares-rsw_slice check-spares-downhaul_rsw
 check-spares-rsw_slice check-spares-downhaul_rsw: check-spares-%:
-	@$(call spare_distance,$*,$(spare_def_$*),$(CHECKS)/$*)
+	@$(call spare_distance,$*,$(spare_def_$*),$(CHECKS)/$*,$(SPARE_OPTIONS))
+
+# MASK LIST
+# The layers whose geometry differs between revision B's and revision B1's GDS of
+# each level, the top merged with its slices, with the XOR area, for the mask order
+# of a metal-only revision. It is a report for chip integration and fails only when
+# it cannot compare.
+mask_before_rsw_slice = $(SLICEB_BUILD)/7_finish.gds
+mask_after_rsw_slice = $(SLICEB1_BUILD)/7_finish.gds
+mask_before_downhaul_rsw = $(TOPB_BUILD)/7_finish.gds
+mask_after_downhaul_rsw = $(TOPB1_BUILD)/7_finish.gds
+# $(call mask_list,BEFORE,AFTER,TABLE)
+mask_list = $(call check_run,$(CHECK_TIMEOUT),python3 scripts/mask_list.py --threads $(CHECK_THREADS) \
+  --output $(3) $(1) $(2),$(basename $(3)).log)
+
+.PHONY: mask-list-rsw_slice mask-list-downhaul_rsw
+mask-list-rsw_slice mask-list-downhaul_rsw: mask-list-%:
+	@$(call mask_list,$(mask_before_$*),$(mask_after_$*),$(CHECKS)/mask_list/$*_masks.rst)
 
 # AGGREGATE
 # Every check runs, one after the other, and the run fails if any of them failed.
@@ -227,8 +254,8 @@ OWN_CHECKS = check-clock-rsw_slice check-clock-downhaul_rsw \
   check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw \
   check-scan-rsw_slice check-scan-downhaul_rsw check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw \
   check-capture-paths-downhaul_rsw
-# Only the layouts of release 2.0 hold spare cells.
-SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD)
+# Only the layouts of releases 2.0 and 2.1 hold spare cells.
+SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD) $(SLICEB1_BUILD) $(TOPB1_BUILD)
 OWN_CHECKS += $(if $(filter $(SPARE_LAYOUTS),$(SLICE_CHECK_BUILD)),check-spares-rsw_slice) \
   $(if $(filter $(SPARE_LAYOUTS),$(TOP_CHECK_BUILD)),check-spares-downhaul_rsw)
 
@@ -249,7 +276,7 @@ expect_failure = mkdir -p $(CHECKS)/tests && \
 
 .PHONY: test-check-clock test-check-schedule test-check-missing-input test-check-missing-include test-check-hold-buffers \
   test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-capture-paths \
-  test-check-spares test-own-checks
+  test-check-spares test-check-spares-used test-mask-list test-own-checks
 test-check-clock:
 	@$(call expect_failure,CHECK_TARGETS=tests/cases/clock_targets_tight.csv \
 	  $(CHECK_MAKE) check-clock-rsw_slice CHECKS=$(CHECKS)/tests/clock,skew [0-9.]* ns over 0.05)
@@ -326,6 +353,68 @@ test-check-spares:
 	  grep -q -e "$$group is used: " $(CHECKS)/tests/$@.log || { echo "$@: $$group is not reported as used"; exit 1; }; \
 	  grep -q -e "logic cells lie beyond the reach" $(CHECKS)/tests/$@.log || { echo "$@: the distance passed without $$group"; exit 1; }
 
+# Release 2.0's routed slice with one spare NAND2 rewired by text, as a metal-only
+# ECO would: both inputs on the first two logic nets and the output on a new net
+# that takes a load from the third. That copy must pass with the reach not
+# required. Three half-connected copies must fail: input A left on no net, the
+# output left open, and input B on a new net that nothing drives.
+SPARE_ECO_CELL = spare_g000_00
+SPARE_ECO_OUT = $(CHECKS)/tests/spares_used
+# $(call def_spare_eco,DEF,COPY,AWK VARIABLES): the DEF with pins of SPARE_ECO_CELL
+# taken off their tie net. open=PINS leaves them on no net, logic=PINS puts them
+# on the first logic nets in turn, floating=PIN gives the pin a net of its own, and
+# output=PIN gives the pin a net with the first A, B, A1, B1 or D load of the third
+# logic net.
+def_spare_eco = awk -v cell=$(SPARE_ECO_CELL) $(3) 'BEGIN {split(logic, logic_pins); count = split(open " " logic " " floating, moved)} \
+  /^NETS /{inside = 1} /^END NETS/{inside = 0} \
+  NR == FNR {if (inside && $$1 == "-" && $$2 !~ /^spare_/ && found < 3) {nets[++found] = $$2; \
+    if (found == 3 && match($$0, /[(] [^ ]+ (A|B|A1|B1|D) [)]/)) load = substr($$0, RSTART, RLENGTH)}; next} \
+  /^NETS /{$$2 += (floating != "") + (output != "")} \
+  inside {for (i = 1; i <= count; i++) gsub("[(] " cell " " moved[i] " [)] ?", "")} \
+  inside && $$1 == "-" {for (i in logic_pins) if ($$2 == nets[i]) sub(/- [^ ]+/, "& ( " cell " " logic_pins[i] " )"); \
+    if ($$2 == nets[3] && output != "") {at = index($$0, load); $$0 = substr($$0, 1, at - 1) substr($$0, at + length(load) + 1)}} \
+  /^END NETS/ {if (floating != "") print "    - eco_" cell "_" floating " ( " cell " " floating " ) + USE SIGNAL ;"; \
+    if (output != "") print "    - eco_" cell "_" output " ( " cell " " output " ) " load " + USE SIGNAL ;"} \
+  {print} END {if (found < 3 || (output != "" && load == "")) exit 1}' $(1) $(1) > $(2)
+spare_eco_used = awk -F '\t' '$$2 == "$(SPARE_ECO_CELL)" && $$4 == "eco_$(SPARE_ECO_CELL)_Y" && $$5 ~ /^A=[^ -]+ B=[^ -]+$$/' \
+  $(SPARE_ECO_OUT)/rewired/spare_used.tsv | grep -q .
+
+test-check-spares-used:
+	@mkdir -p $(SPARE_ECO_OUT)
+	@$(call def_spare_eco,$(SPARE_TEST_DEF),$(SPARE_ECO_OUT)/rewired.def,-v logic="A B" -v output=Y) && \
+	  $(call def_spare_eco,$(SPARE_TEST_DEF),$(SPARE_ECO_OUT)/open_input.def,-v open=A) && \
+	  $(call def_spare_eco,$(SPARE_TEST_DEF),$(SPARE_ECO_OUT)/open_output.def,-v logic="A B") && \
+	  $(call def_spare_eco,$(SPARE_TEST_DEF),$(SPARE_ECO_OUT)/floating_input.def,-v logic=A -v floating=B -v output=Y) || \
+	  { echo "$@: cannot rewire $(SPARE_ECO_CELL) in $(SPARE_TEST_DEF)"; exit 1; }
+	@$(call spare_distance,rsw_slice,$(SPARE_ECO_OUT)/rewired.def,$(SPARE_ECO_OUT)/rewired,--reach-after-eco) \
+	  > $(SPARE_ECO_OUT)/rewired.out || { cat $(SPARE_ECO_OUT)/rewired.out; echo "$@: the good rewiring fails"; exit 1; }
+	@$(spare_eco_used) || { echo "$@: $(SPARE_ECO_CELL) is not listed as used in $(SPARE_ECO_OUT)/rewired/spare_used.tsv"; exit 1; }
+	@grep -q "reach .* not required" $(SPARE_ECO_OUT)/rewired.out || { echo "$@: the reach is not reported"; exit 1; }
+	@echo "$@: good rewiring passed"; grep -e " spare cells used" -e "worst " $(SPARE_ECO_OUT)/rewired.out; \
+	  grep -e "$(SPARE_ECO_CELL)" $(SPARE_ECO_OUT)/rewired/spare_used.tsv
+	@$(call expect_failure,$(call spare_distance,rsw_slice,$(SPARE_ECO_OUT)/open_input.def,$(SPARE_ECO_OUT)/open_input,--reach-after-eco),$(SPARE_ECO_CELL) A is open)
+	@$(call expect_failure,$(call spare_distance,rsw_slice,$(SPARE_ECO_OUT)/open_output.def,$(SPARE_ECO_OUT)/open_output,--reach-after-eco),$(SPARE_ECO_CELL) Y drives nothing while A is on logic net)
+	@$(call expect_failure,$(call spare_distance,rsw_slice,$(SPARE_ECO_OUT)/floating_input.def,$(SPARE_ECO_OUT)/floating_input,--reach-after-eco),$(SPARE_ECO_CELL) B is on net eco_$(SPARE_ECO_CELL)_B. which nothing drives)
+
+# Release 2.0's slice GDS with the first Metal2 (10/0) shape of its top cell moved
+# 2 um, which must be the one layer listed, and a missing file, which must fail.
+MASK_TEST_GDS = $(SLICEB_BUILD)/7_finish.gds
+MASK_TEST_OUT = $(CHECKS)/tests/mask_list
+mask_test_listed = awk -F '\t' 'NR > 1 && $$5 == "yes" {print $$2}' $(MASK_TEST_OUT)/mask_list.tsv
+
+test-mask-list:
+	@mkdir -p $(MASK_TEST_OUT)
+	@python3 -c 'import sys; import klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  shape = next(layout.top_cell().shapes(layout.layer(10, 0)).each()); \
+	  shape.transform(db.Trans(db.Vector(round(2.0 / layout.dbu), 0))); layout.write(sys.argv[2])' \
+	  $(MASK_TEST_GDS) $(MASK_TEST_OUT)/moved.gds || { echo "$@: cannot move a Metal2 shape of $(MASK_TEST_GDS)"; exit 1; }
+	@$(call mask_list,$(MASK_TEST_GDS),$(MASK_TEST_OUT)/moved.gds,$(MASK_TEST_OUT)/mask_list.tsv) > /dev/null || \
+	  { echo "$@: the comparison failed, see $(MASK_TEST_OUT)/mask_list.log"; exit 1; }
+	@listed="$$($(mask_test_listed) | tr '\n' ' ')"; grep "layers differ" $(MASK_TEST_OUT)/mask_list.log; \
+	  if [ "$$listed" = "10/0 " ]; then echo "$@: only Metal2 is listed"; \
+	  else echo "$@: listed '$$listed' instead of Metal2 alone"; exit 1; fi
+	@$(call expect_failure,$(call mask_list,$(MASK_TEST_GDS),$(MASK_TEST_OUT)/missing.gds,$(MASK_TEST_OUT)/missing.tsv),cannot read .*missing.gds)
+
 # The slice's hand-off SDC with its reset bound 10 ps tighter, against the
 # project's constraints at the slow corner
 .PHONY: test-check-handoff-sdc
@@ -337,6 +426,6 @@ test-check-handoff-sdc:
 test-own-checks:
 	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
 	  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-handoff-sdc \
-	  test-check-capture-paths test-check-missing-include test-check-spares; do \
+	  test-check-capture-paths test-check-missing-include test-check-spares test-check-spares-used test-mask-list; do \
 	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"
