@@ -18,6 +18,8 @@ parser.add_argument("image_path", metavar="PNG")
 parser.add_argument("lef_paths", metavar="LEF", nargs="+")
 parser.add_argument("--eco", nargs=2, action="append", default=[], metavar=("LABEL", "START_DEF"),
                     help="an ECO and the DEF it started from, oldest first")
+parser.add_argument("--rewired", nargs=2, metavar=("LABEL", "START_DEF"),
+                    help="a metal-only change and the DEF it started from: its rewired spares and rerouted wires")
 parser.add_argument("--spares", action="store_true", help="ring the spare groups")
 parser.add_argument("--stage", default="routed", help="the layout's stage, for the title")
 arguments = parser.parse_args()
@@ -109,6 +111,7 @@ scale = 1000
 die = None
 components = {}
 nets = []
+net_tokens = {}
 section = None
 tokens = []
 with open(def_path) as definition:
@@ -150,6 +153,8 @@ with open(def_path) as definition:
             if "USE" in tokens:
                 use = tokens[tokens.index("USE") + 1]
             nets.append((use, connections))
+            if arguments.rewired:
+                net_tokens[tokens[1]] = tokens
         tokens = []
 
 if design not in UNITS:
@@ -195,7 +200,7 @@ def start_cells(label, path):
     return names
 
 
-if len(ECO_COLOURS) < len(arguments.eco):
+if len(ECO_COLOURS) < len(arguments.eco) + bool(arguments.rewired):
     fail(f"colours for {len(ECO_COLOURS)} ECOs only")
 eco_units = [label for label, _ in arguments.eco]
 if len(set(eco_units)) != len(eco_units):
@@ -204,10 +209,98 @@ eco_starts = [start_cells(label, path) for label, path in arguments.eco]
 
 
 def eco_of(name):
-    for unit, start in zip(reversed(eco_units), reversed(eco_starts)):
+    for unit, start in zip(reversed(eco_units[:len(eco_starts)]), reversed(eco_starts)):
         if name not in start:
             return unit
     return None
+
+
+# REWIRED SPARES
+# A metal-only change adds no cell. Its spares are those whose pins sit on other
+# nets than in the start DEF, and its wires those of every net whose pins or
+# routing differ.
+def start_nets(path):
+    found = {}
+    section = False
+    tokens = []
+    try:
+        with open(path) as definition:
+            for line in definition:
+                words = line.split()
+                if not words:
+                    continue
+                if not section:
+                    section = words[0] == "NETS"
+                    continue
+                if words[0] == "END":
+                    break
+                tokens = words if words[0] == "-" else tokens + words
+                if tokens[-1] == ";":
+                    found[tokens[1]] = tokens
+                    tokens = []
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"can't read the start DEF of {arguments.rewired[0]}: {error}")
+    if not found:
+        fail(f"start DEF of {arguments.rewired[0]} has no nets: {path}")
+    return found
+
+
+def pins_of(tokens):
+    pins = set()
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        pins.add((tokens[index + 1], tokens[index + 2]))
+        index += 4
+    return pins
+
+
+def segments(tokens):
+    found = []
+    index = next((i for i, word in enumerate(tokens) if word == "ROUTED"), len(tokens))
+    last = None
+    while index < len(tokens):
+        word = tokens[index]
+        if word in ("ROUTED", "NEW"):
+            last = None
+            index += 2
+        elif word == "RECT":
+            index += 6
+        elif word == "(":
+            end = tokens.index(")", index)
+            x = last[0] if tokens[index + 1] == "*" else int(tokens[index + 1])
+            y = last[1] if tokens[index + 2] == "*" else int(tokens[index + 2])
+            if last is not None and (x, y) != last:
+                found.append((last, (x, y)))
+            last = (x, y)
+            index = end + 1
+        else:
+            index += 1
+    return found
+
+
+rewired_cells = set()
+rewired_wires = []
+if arguments.rewired:
+    rewired_label = arguments.rewired[0]
+    before = start_nets(arguments.rewired[1])
+    cell_nets = collections.defaultdict(set)
+    for name, tokens in list(before.items()):
+        for cell, pin in pins_of(tokens):
+            cell_nets[cell].add(("before", pin, name))
+    for name, tokens in net_tokens.items():
+        for cell, pin in pins_of(tokens):
+            cell_nets[cell].add(("after", pin, name))
+        if name not in before or before[name][2:] != tokens[2:]:
+            rewired_wires.extend(segments(tokens))
+    for cell, entries in cell_nets.items():
+        if not SPARE_NAME.match(cell) or cell not in components or TIE_MASTER.match(components[cell][0]):
+            continue
+        if {entry[1:] for entry in entries if entry[0] == "before"} != {entry[1:] for entry in entries if entry[0] == "after"}:
+            rewired_cells.add(cell)
+    if not rewired_cells:
+        fail(f"no spare is rewired since {arguments.rewired[1]}")
+    eco_units.append(rewired_label)
+    print(f"{rewired_label}: {len(rewired_cells)} spares rewired, {len(rewired_wires):,} wire segments")
 
 
 # UNITS BY NAME
@@ -222,6 +315,8 @@ for name, (master, _, _, _) in components.items():
         undrawn.append(name)
     elif eco := eco_of(name):
         unit_of[name] = eco
+    elif name in rewired_cells:
+        unit_of[name] = rewired_label
     elif arguments.spares and SPARE_NAME.match(name):
         unit_of[name] = SPARE_UNIT
     elif TIE_MASTER.match(master):
@@ -504,6 +599,14 @@ for unit, x, y, half_width, half_height in rings:
             break
     taken.append(place)
     marks[unit] += label.moved(round(label_x * scale), round(label_y * scale))
+
+# Rerouted wires are drawn two pixels wide in the change's colour.
+if arguments.rewired:
+    wires = db.Region()
+    half = round(pixel * scale)
+    for (x1, y1), (x2, y2) in rewired_wires:
+        wires.insert(db.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+    marks[rewired_label] += wires
 
 halo = db.Region()
 for unit in marked_units:
