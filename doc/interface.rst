@@ -141,7 +141,8 @@ commit:
 * b = bits [23:18] of the fraction of p selects the branch,
 * for each of I and Q, ``acc = sum over t = 0..7 of c[b][t] * x[n+t]``, where c[b][t]
   is the signed 8-bit coefficient of tap t of branch b,
-* the output is ``(acc + 16) >> 5`` (arithmetic shift), limited to -128 and 127,
+* the output is ``(acc + 16) >> 5`` (arithmetic shift), limited to -127 and 127 in
+  version 0x03 and to -128 and 127 in versions 0x01 and 0x02,
 * the epoch flag is 1 when k is a multiple of L (L = 0 means 65536),
 * then p = p + s, modulo 2^37.
 
@@ -270,8 +271,8 @@ Top registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x52535702
-     - block identity and version
+     - 0x52535703
+     - block identity (0x525357) in bits [31:8] and the version in bits [7:0]
    * - 0x0001
      - ``BAND_ROUTE``
      - RW
@@ -295,8 +296,9 @@ A band is live from the first write pointer published after its reset. A change 
 no context of the affected slices is running, since a running context would see
 another band's pointer.
 
-Version 0x01 of the block has no ``BAND_WPTR`` registers, and reads of 0x0004 to
-0x0007 return 0 there.
+``ID`` reads 0x52535701 in version 0x01, 0x52535702 in version 0x02 and 0x52535703
+in version 0x03. Version 0x01 of the block has no ``BAND_WPTR`` registers, and reads
+of 0x0004 to 0x0007 return 0 there.
 
 Band write pointers
 ~~~~~~~~~~~~~~~~~~~
