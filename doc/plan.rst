@@ -887,3 +887,316 @@ The slice abstract carries each pin's gate, diffusion and partial metal areas, s
 the top's antenna repair counts the slice's share of every net that crosses its
 edge. Revision B's top therefore puts no diode beside every slice input as releases
 1.0 to 1.2 did, and repairs antennas from those figures.
+
+Revision B1
+-----------
+
+Revision B1 limits each I and Q output of a slice to -127 and 127, so that a
+correlator can negate every sample without widening it, and its identity reads
+0x52535703. Both changes are made on revision B's routed layouts with its spare
+cells, by metal and via masks only: every cell keeps its master and place, and
+fill and tie cells stay.
+
+The limit
+~~~~~~~~~
+
+A sample is a signed byte. The value -128 (``1000_0000``) is the only one whose
+bits 7 to 1 read ``1000000`` with bit 0 low, and -127 is the same pattern with
+bit 0 high. Setting bit 0 whenever bits 7 to 1 read ``1000000`` therefore turns
+-128 into -127 and leaves every other value, -127 included, as it was:
+
+    bit0' = b0 + b7 * !b6 * !b5 * !b4 * !b3 * !b2 * !b1
+
+Bits 7 to 1 pass unchanged. From the spare mix this takes seven gates for each of
+I and Q, four levels deep:
+
+============ ============================= ===================================
+Gate         Inputs                        Output
+============ ============================= ===================================
+NOR2         b1, b2                        low12, both low
+NOR2         b3, b4                        low34
+NOR2         b5, b6                        low56
+NAND2        low12, low34                  any, one of bits 1 to 4 high
+NAND2        low56, b7                     none, bit 7 low or bit 5 or 6 high
+NOR2         any, none                     hit, bits 7 to 1 read 1000000
+MUX2         A0 = b0, A1 = hit, S = hit    bit0', b0 or hit
+============ ============================= ===================================
+
+A group holds two NOR2, so each of I and Q takes NOR2 gates from two groups.
+
+Limit cases in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 0x03 limits each resampled I and Q output to -127 and 127, where versions
+0x01 and 0x02 allow -128. The output is ``v = (acc + 16) >> 5``, so v = floor((acc +
+16) / 32), and then v is limited. The sums of interest are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - acc
+     - v
+     - Output in version 0x03
+     - Output in versions 0x01 and 0x02
+   * - below -4112
+     - -129 or less
+     - -127
+     - -128
+   * - -4112 to -4081
+     - -128
+     - -127
+     - -128
+   * - -4080 to -4049
+     - -127
+     - -127
+     - -127
+   * - 4048 to 4079
+     - 127
+     - 127
+     - 127
+   * - 4080 and above
+     - 128 or more
+     - 127
+     - 127
+
+A ring byte holds I in bits [7:4] and Q in bits [3:0], each a signed nibble from -8
+to 7. The ``limits`` test drives every band with one constant byte, so that for a
+sample x on all eight taps the sum is ``acc = x * S``, where S is the sum of the
+branch's eight coefficients (-1024 to 1016). We use these bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Byte
+     - I
+     - Q
+   * - L1/E1
+     - 0x87
+     - -8
+     - 7
+   * - L2
+     - 0x78
+     - 7
+     - -8
+   * - L5/E5a
+     - 0xB9
+     - -5
+     - -7
+   * - E6
+     - 0x9B
+     - -7
+     - -5
+
+Branch 4k carries the k-th tap sum below. With x = -8 (I on L1/E1, Q on L2) the sum
+is -8S, and with x = -7 (Q on L5/E5a, I on E6) it is -7S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - S
+     - acc at x = -8
+     - v
+     - acc at x = -7
+     - v
+     - Case
+   * - 0
+     - 1016
+     - -8128
+     - -254
+     - -7112
+     - -222
+     - far below the limit (every tap 127)
+   * - 4
+     - 583
+     - -4664
+     - -146
+     - -4081
+     - -128
+     - below the limit, and the sum nearest -127 that still rounds to -128
+   * - 8
+     - 514
+     - -4112
+     - -128
+     - -3598
+     - -112
+     - exactly -128, lowest sum that rounds to it
+   * - 12
+     - 511
+     - -4088
+     - -128
+     - -3577
+     - -112
+     - exactly -128
+   * - 16
+     - 510
+     - -4080
+     - -127
+     - -3570
+     - -112
+     - exactly -127, lowest sum that rounds to it
+   * - 20
+     - 507
+     - -4056
+     - -127
+     - -3549
+     - -111
+     - exactly -127
+   * - 24 to 48
+     - 504, 496, 480, 448, 384, 256, 0
+     - -4032 to 0
+     - -126, -124, -120, -112, -96, -64, 0
+     -
+     -
+     - the values whose bits [7:1] differ from those of -128 in one bit
+   * - 52
+     - -504
+     - 4032
+     - 126
+     - 3528
+     - 110
+     - 126, whose bits [7:1] are those of 127
+   * - 56
+     - -508
+     - 4064
+     - 127
+     - 3556
+     - 111
+     - exactly 127
+   * - 60
+     - -1024
+     - 8192
+     - 256
+     - 7168
+     - 224
+     - far above the limit (every tap -128)
+
+The x = 7 nibbles give the mirror cases: 7 x 1016 = 7112 (v = 222) saturates at 127,
+and 7 x -1024 = -7168 (v = -224) saturates at the lower limit. The tap sums are
+written with taps moved apart in pairs that cancel, so that the multipliers see
+large products of both signs.
+
+Every slice loads the same sixteen sums into its loading bank and swaps banks. Its
+context c reads logical band c (physical band c through the reset route) with an
+increment of i + k/16 samples, i from 2 to 3 and k odd. Each output moves the branch
+by 4k modulo 64, so successive outputs visit all sixteen branches in sixteen
+outputs. Once the four streams of a slice have caught up with their writers they
+need at most 4 x 40.92 / 2.0625 = 79.4 million outputs a second of the slice's
+117.5. With steps near one sample they would need 154 million, fall behind and
+fail the bench's check of owed outputs. The test requires at least 32 outputs
+from each context, and at least one output at each limit on I and on Q of every
+slice, and it reads and checks ``ID`` before and after the streams. The model limits to -127 for ``+version=3`` and to
+-128 otherwise, and expects ``ID`` = 0x52535700 plus the version.
+
+The point in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix may sit wherever the eight bits of a sample pass a register boundary. The
+slack of revision B's routed slice (func mode, slow corner, its own extraction) at
+each candidate point, and the layers of the nets that the fix would reroute:
+
+======================================== ================ ==========================
+Point                                    Setup slack (ns) Nets routed above Metal3
+======================================== ================ ==========================
+Rounding output into stage 4 (S4 D)      3.53 to 4.41     Q bits 0 and 3
+Stage 4 into the output queue (S4 Q)     7.05 to 7.14     Q bit 0 (others have
+                                                          Metal1-3 buffered copies)
+Output queue into the pool register      0.84 to 1.18     none
+Pool register to the pool port           1.68 to 1.72     I bit 1, Q bits 0, 3, 4, 7
+======================================== ================ ==========================
+
+Four gate levels and wires of 200 to 300 um to the spare groups cost 1 to 3 ns at
+the slow corner (2.1 ns in the recorded slice, ``runs/rsw_slice_revb1``), so the pool
+register's 0.84 ns does not pay for them. The fix goes between stage 4 and the
+output queue, where 7 ns do: the queue's nine entries
+take the limited bit 0, and the pool register and port keep their timing. The RTL
+change is made at the same point (``limited_i`` and ``limited_q`` into the queue),
+so that the netlist stays equal to the resynthesized RTL register by register.
+
+The registers are found by name (``u_fir.s4_i[k]`` and ``u_fir.s4_q[k]``). Bit 0's
+output net keeps the scan chain's next input and hands every other load to the
+multiplexer. Bits 1 to 7 are read from the register's output net, or from the
+output of the buffer that repair put on it where that net runs above Metal3, since
+a net that gains a load is routed again in whole. A net gains a load only while it
+keeps 8 loads or fewer, the kit's fanout limit.
+
+Spares
+~~~~~~
+
+The spares are taken by group, so that the gates of one fix sit together. The
+group nearest to the centre of bit 0's loads that has the cells free, with its tie
+nets on Metal1 to Metal3, takes the gates of bits 5 to 7, ``hit`` and the
+multiplexer. The next group takes the gates of bits 1 to 4, and only ``any`` runs
+between the two. A first trial took each gate from the nearest group that had one,
+which split each fix over three groups and cost 3.2 ns of slack instead of 2.1.
+A used gate's inputs move from the tie net onto the logic nets, and its output gets
+a net of its own. Inputs that a gate does not use would stay tied. No flip-flop,
+delay cell or buffer is taken, since the fix adds delay on paths with about 5 ns
+of setup slack left and hold only grows.
+
+The spares lie 87 to 254 um from the centre of bit 0's loads. The reach of the
+spare groups (200 um in the slice) is a rule of revision B's placement, that every
+logic cell has a whole group near it. A metal-only change uses groups and does not
+need it afterwards, and the spare check reports the reach of the groups left whole
+without requiring it.
+
+The identity
+~~~~~~~~~~~~
+
+The identity changes from 0x52535702 to 0x52535703, bit 0 of the read value at
+address 0. Synthesis folded the constant into the read decode: bit 0 of
+``cfg_rdata`` is a NAND4 of the other registers' read terms, and no tie cell or
+constant carries the identity's zero, so no tie can be moved. A read of address 0
+must set it. One existing net computes the whole term (a read of address 0, which
+the identity's one bits use), but it runs on Metal4, so the term is built again
+from three nets on Metal1 to Metal3 that compute its parts. The script finds them
+by their function over the bridge's address, valid and write registers, simulating
+every net in the read registers' input cones on 4,096 random patterns
+(``flow/revb1/find_nets.py``):
+
+* miss = NAND2(address bits 11 to 2 zero, address bits 1 and 0 zero)
+* hit = NOR2(miss, no read)
+* bit 0 = MUX2(bit 0 as before, hit; select hit)
+
+The identity thus costs three spares and nine rerouted nets, where a metal-only
+change of a tied constant would cost one tie net. The next base-layer revision
+makes its version field metal-programmable: each of the field's eight bits comes
+from a kept buffer whose input is tied, with a tie-high and a tie-low cell placed
+beside it, and the read multiplexer reads the buffers as it reads a register.
+Synthesis cannot fold a kept cell, and a new version then moves one buffer input
+from one tie to the other on Metal1 and Metal2.
+
+Masks
+~~~~~
+
+The change routes on Metal1 to Metal3, with Via1 and Via2. A stage script edits
+the netlist of revision B's routed database and removes the wires of the changed
+nets. A second session reads the edited DEF, turns every other net into special
+wiring with its exact shapes, so that the router keeps it as it is, and routes
+the changed nets alone. Their wiring is then put into the edited DEF, which the
+finish session reads, checks for antennas and extracts.
+
+At the top every changed net lay on Metal1 to Metal3, so Metal4 and above are held.
+In the slice, bit 0 of Q leaves its stage 4 register on a net that ran partly on
+Metal4 in revision B, and a net whose loads move is routed again in whole by this
+flow. Routing it on Metal1 to Metal3 removes its one Metal4 segment and Via3 cut,
+and adds no shape above Metal3. A flow that kept the net's old wires and cut only
+its branches to the moved loads could hold Metal4, but the router lays whole nets.
+No point in the pipeline with the slack for the fix leaves Q's bit 0 on Metal1 to
+Metal3 alone (see the table above).
+
+Sign-off's frozen check holds each level's masks from Metal4 up against the start
+DEF, and in the slice it lets that one net's Metal4 and Via3 shapes go. The merged
+top, which holds four slices, thus changes Metal1 to Metal4 and Via1 to Via3. The
+mask list of the hand-off compares the GDS of both levels layer by layer.
+
+Nets
+~~~~
+
+For each of I and Q, seven value nets gain a load, bit 0's net loses its loads,
+seven nets are new and each spare taken cuts one tie net at most: 7 + 1 + 7 + 7 =
+22, so the slice reroutes at most 44 nets. The identity has three nets that gain a
+load, the read register's input net, three new nets and at most three tie nets: at
+most 10. These are the sign-off goals ``nets_rerouted``, with no cell added,
+removed, resized or moved.
