@@ -237,13 +237,13 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 # pass the check below.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-# The files are those of release 2.0, revision B of both levels. Each level's view
+# The files are those of release 2.1, revision B1 of both levels. Each level's view
 # of a corner is its merge of every mode.
-HANDOFF_SLICE_BUILD = $(SLICEB_BUILD)
-HANDOFF_SLICE_TARGET = rsw_slice_revb
-HANDOFF_TOP_BUILD = $(TOPB_BUILD)
+HANDOFF_SLICE_BUILD = $(SLICEB1_BUILD)
+HANDOFF_SLICE_TARGET = rsw_slice_revb1
+HANDOFF_TOP_BUILD = $(TOPB1_BUILD)
 HANDOFF_TOP_STAGE = 7_finish
-HANDOFF_TOP_TARGET = downhaul_rsw_revb
+HANDOFF_TOP_TARGET = downhaul_rsw_revb1
 handoff_stage_rsw_slice = 7_finish
 handoff_stage_downhaul_rsw = $(HANDOFF_TOP_STAGE)
 handoff_target_rsw_slice = $(HANDOFF_SLICE_TARGET)
@@ -283,7 +283,7 @@ handoff_macros_downhaul_rsw = $(TOP_MACROS)
 handoff_blocks_rsw_slice = none
 handoff_blocks_downhaul_rsw = $(HANDOFF)/$(SLICE)/$(SLICE)
 
-# Revision B's slice has capture constraints of its own.
+# Revisions B and B1 of the slice have capture constraints of their own.
 handoff_constraints_rsw_slice = $(if $(filter capture,$(1)),constraints/$(SLICEB).capture.sdc,constraints/$(SLICE).$(1).sdc)
 handoff_constraints_downhaul_rsw = constraints/$(TOP).$(1).sdc
 
@@ -345,38 +345,46 @@ define handoff_level
 endef
 
 # The skew schedule is written again from the clock checks of the layouts handed
-# off, and each level's spare cells are listed from the spare check of its layout.
+# off. Each level's spare cells are listed from the spare check of its layout, the
+# rewired ones with the net that each drives, and each level's mask list compares
+# its GDS with revision B's.
 HANDOFF_SCHEDULE = $(HANDOFF)/skew_schedule.rst
-HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(REVB_CHECKS)'
-handoff_spares = $(REVB_CHECKS)/$(1)/spare_groups.tsv
-handoff_spares_entry = '$(1)_spares.tsv|$(call handoff_spares,$(1))|make handoff, from make check-spares-$(1), log $(REVB_CHECKS)/$(1)/spare_distance.log'
+HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(REVB1_CHECKS)'
+handoff_spares = $(REVB1_CHECKS)/$(1)/spare_groups.tsv
+handoff_masks = $(REVB1_CHECKS)/mask_list/$(1)_masks.rst
+handoff_extra = $(HANDOFF)/$(1)_spares.tsv $(HANDOFF)/$(1)_masks.rst
+handoff_extra_entries = '$(1)_spares.tsv|$(call handoff_spares,$(1))|make handoff, from make check-spares-$(1), log $(REVB1_CHECKS)/$(1)/spare_distance.log' \
+  '$(1)_masks.rst|$(call handoff_masks,$(1))|make handoff, from make mask-list-$(1), log $(basename $(call handoff_masks,$(1))).log'
 .PHONY: handoff
 handoff: $(HANDOFF_SLICE_TARGET)-views $(HANDOFF_TOP_TARGET)-views
-	$(SIGNOFF_MAKE) check-spares-rsw_slice check-spares-downhaul_rsw $(REVB_CHECK_SETTINGS)
+	$(SIGNOFF_MAKE) check-spares-rsw_slice check-spares-downhaul_rsw mask-list-rsw_slice mask-list-downhaul_rsw $(REVB1_CHECK_SETTINGS)
 	mkdir -p $(HANDOFF)
 	cp $(call handoff_spares,$(SLICE)) $(HANDOFF)/$(SLICE)_spares.tsv
-	$(call handoff_level,$(SLICE),$(HANDOFF_SLICE_BUILD),$(HANDOFF)/$(SLICE)_spares.tsv,$(call handoff_spares_entry,$(SLICE)))
-	rm $(HANDOFF)/$(SLICE)_spares.tsv
-	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw $(REVB_CHECK_SETTINGS)
+	cp $(call handoff_masks,$(SLICE)) $(HANDOFF)/$(SLICE)_masks.rst
+	$(call handoff_level,$(SLICE),$(HANDOFF_SLICE_BUILD),$(call handoff_extra,$(SLICE)),$(call handoff_extra_entries,$(SLICE)))
+	rm $(call handoff_extra,$(SLICE))
+	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw $(REVB1_CHECK_SETTINGS)
 	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
-	  $(REVB_CHECKS)/rsw_slice $(REVB_CHECKS)/downhaul_rsw
+	  $(REVB1_CHECKS)/rsw_slice $(REVB1_CHECKS)/downhaul_rsw
 	cp $(call handoff_spares,$(TOP)) $(HANDOFF)/$(TOP)_spares.tsv
-	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE) $(HANDOFF)/$(TOP)_spares.tsv,$(HANDOFF_SCHEDULE_ENTRY) $(call handoff_spares_entry,$(TOP)))
-	rm $(HANDOFF_SCHEDULE) $(HANDOFF)/$(TOP)_spares.tsv
+	cp $(call handoff_masks,$(TOP)) $(HANDOFF)/$(TOP)_masks.rst
+	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE) $(call handoff_extra,$(TOP)),$(HANDOFF_SCHEDULE_ENTRY) $(call handoff_extra_entries,$(TOP)))
+	rm $(HANDOFF_SCHEDULE) $(call handoff_extra,$(TOP))
 
 # SIGN-OFF
-# make signoff judges the current release, revision B: the slice, then the top,
+# make signoff judges the current release, revision B1: the slice, then the top,
 # which reads the slice's views, and then the project's own checks on their
-# layouts. Their frozen starts, release 1.0's slice and release 1.2's top, are
-# built as well. make signoff-releases judges releases 1.0 to 1.2: the slice,
-# release 1.0's top, ECO 1 on it and ECO 2 on ECO 1, and the own checks on
-# release 1.2's layout. The Makefile stops at once when the own checks' make
+# layouts. Their frozen starts, revision B's routed slice and top, are built as
+# well, and with them releases 1.0 to 1.2, which revision B starts from. make
+# signoff-releases judges releases 1.0 to 2.0: the slice, release 1.0's top, ECO 1
+# on it and ECO 2 on ECO 1, revision B's slice and top, and the own checks on
+# release 1.2's and release 2.0's layouts. The Makefile stops at once when the own checks' make
 # include is missing. Every step runs, and a target fails if one of its steps
 # failed. Each run adds its figures to runs/signoff.csv.
-SIGNOFF_LEVELS = rsw_slice_revb downhaul_rsw_revb
-SIGNOFF_CHECKS = own-checks-revb
-RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2)
-RELEASE_CHECKS = own-checks
+SIGNOFF_LEVELS = rsw_slice_revb1 downhaul_rsw_revb1
+SIGNOFF_CHECKS = own-checks-revb1
+RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2) rsw_slice_revb downhaul_rsw_revb
+RELEASE_CHECKS = own-checks own-checks-revb
 SIGNOFF_THREADS = 8
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -396,4 +404,4 @@ signoff:
 	@$(call signoff_steps,$(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS),signoff)
 
 signoff-releases:
-	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 1.2)
+	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 2.0)

@@ -159,9 +159,10 @@ signoff-downhaul_rsw_revb1: downhaul_rsw_revb1-gds downhaul_rsw_revb1-reports do
 # the spare check lists the rewired spares and no longer requires reach.
 REVB1_CHECKS = $(BUILD)/checks/revb1
 REVB1_CHECK_SETTINGS = SLICE_CHECK_BUILD=$(SLICEB1_BUILD) TOP_CHECK_BUILD=$(TOPB1_BUILD) TOP_CHECK_STAGE=7_finish \
-  SLICE_CAPTURE_SDC=constraints/$(SLICEB).capture.sdc CHECKS=$(REVB1_CHECKS)
+  SLICE_CAPTURE_SDC=constraints/$(SLICEB).capture.sdc CHECKS=$(REVB1_CHECKS) SPARE_OPTIONS=--reach-after-eco
 .PHONY: own-checks-revb1
-own-checks-revb1: rsw_slice_revb1-views downhaul_rsw_revb1-views rsw_slice_revb1-synth downhaul_rsw_revb1-synth
+own-checks-revb1: rsw_slice_revb1-views downhaul_rsw_revb1-views rsw_slice_revb1-synth downhaul_rsw_revb1-synth \
+  downhaul_rsw_revb1-src rsw_slice_revb-place
 	@$(SIGNOFF_MAKE) own-checks $(REVB1_CHECK_SETTINGS)
 
 # PICTURE
@@ -173,3 +174,15 @@ revb1-unit-pictures: $(SLICEB1_BUILD)/7_finish.odb $(TOPB1_BUILD)/7_finish.odb
 	  runs/$(SLICEB1)_units.png $(SLICE_LEF)
 	python3 scripts/unit_image.py --spares --rewired B1 $(TOPB_BUILD)/7_finish.def $(TOPB1_BUILD)/7_finish.def \
 	  runs/$(TOPB1)_units.png $(TOPB1_LEF)
+
+# RECORDS
+# Revision B1 against revision B, from each level's last sign-off report and final
+# DEF, for runs/release_2_1.rst
+.PHONY: revb1-table
+revb1-table:
+	python3 scripts/release_table.py --target revb1-table --labels "revision B" "revision B1" \
+	  --pair $(SLICE) $(BUILD)/signoff/$(SLICEB)/report.json $(SLICEB_BUILD)/7_finish.def \
+	    $(BUILD)/signoff/$(SLICEB1)/report.json $(SLICEB1_BUILD)/7_finish.def \
+	  --pair $(TOP) $(BUILD)/signoff/$(TOPB)/report.json $(TOPB_BUILD)/7_finish.def \
+	    $(BUILD)/signoff/$(TOPB1)/report.json $(TOPB1_BUILD)/7_finish.def \
+	  $(addprefix --lef ,$(sort $(REVB_TABLE_LEF))) --output runs/release_2_1_table.rst

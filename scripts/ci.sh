@@ -28,9 +28,10 @@ signoff_step() {
 }
 
 step lock signoff lock
-step slice-function signoff_step signoff/rsw_slice_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice_revb-function
+step patch make downhaul_rsw_revb1-src
+step slice-function signoff_step signoff/rsw_slice_revb1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice_revb1-function
+step top-function signoff_step signoff/downhaul_rsw_revb1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw_revb1-function
 step top-patch make downhaul_rsw_eco1-src
-step top-function signoff_step signoff/downhaul_rsw_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw_revb-function
 step slice-placement make rsw_slice_revb-place
 step slice-floorplan make rsw_slice_revb-check-floorplan
 step slice-equivalence make rsw_slice_revb-equiv

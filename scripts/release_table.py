@@ -100,10 +100,11 @@ parser.add_argument("--pair", nargs=5, action="append", required=True,
 parser.add_argument("--labels", nargs=2, default=["release 1.2", "revision B"])
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--target", default="revb-table", help="the make target, for the file's note")
 arguments = parser.parse_args()
 sizes = read_lefs(arguments.lef)
 
-lines = [".. Written by scripts/release_table.py (make revb-table) from each level's sign-off",
+lines = [f".. Written by scripts/release_table.py (make {arguments.target}) from each level's sign-off",
          ".. report and final DEF; do not edit.", ""]
 for level, before_report, before_def, after_report, after_def in arguments.pair:
     rows = []

@@ -292,18 +292,16 @@ def main():
     faults = []
     used = []
     complete = []
-    rows = ["group\tinstance\tcell\tx_um\ty_um"]
+    rows = ["group\tinstance\tcell\tx_um\ty_um\tdrives"]
     used_rows = ["group\tinstance\tcell\tdrives\tinputs"]
     used_cells = 0
     for key in sorted(groups, key=int):
         group = groups[key]
         label = f"spare_g{key}"
-        for name, master, x, y in sorted(group["cells"]) + sorted(group["ties"]):
-            rows.append(f"{label}\t{name}\t{master}\t{x:.3f}\t{y:.3f}")
-
         # Cells in use
         ties = {name for name, master, _, _ in group["ties"] if master == TIE_CELL}
         first_reason = None
+        drives_of = {}
         for name, master, _, _ in sorted(group["cells"]):
             state = spare_state(name, master, ties, macros, spare_pins, net_pins, driven)
             faults.extend(state["faults"])
@@ -314,6 +312,9 @@ def main():
             drives = ",".join(net for _, net in state["outputs"] if net) or "-"
             inputs = " ".join(f"{pin}={net or '-'}" for pin, net in state["inputs"])
             used_rows.append(f"{label}\t{name}\t{master}\t{drives}\t{inputs}")
+            drives_of[name] = drives
+        for name, master, x, y in sorted(group["cells"]) + sorted(group["ties"]):
+            rows.append(f"{label}\t{name}\t{master}\t{x:.3f}\t{y:.3f}\t{drives_of.get(name, '')}")
         if first_reason:
             used.append(f"{label} is used: {first_reason}")
 
