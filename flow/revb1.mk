@@ -147,6 +147,7 @@ downhaul_rsw_revb1-views: $(TOPB1_BUILD)/$(TOP)_slow.lib $(TOPB1_BUILD)/7_finish
 
 downhaul_rsw_revb1-final-picture: $(TOPB1_BUILD)/7_finish.odb
 	$(call picture,$(TOPB1_BUILD)/7_finish.def,$(TOPB1_BUILD)/7_finish.png,$(TOPB1_LEF))
+	cp $(TOPB1_BUILD)/7_finish.png runs/$(TOPB1)_final.png
 
 # The frozen start is revision B's routed top.
 signoff-downhaul_rsw_revb1: downhaul_rsw_revb1-gds downhaul_rsw_revb1-reports downhaul_rsw_revb1-synth rsw_slice_revb1-views \

@@ -305,5 +305,30 @@ Runs
      - 0
      - 271,260 um2 of cells, 73.9%
 
+   * - ``rsw_slice_revb1`` (release 2.1, first trial, one spare at a time)
+     - partial sign-off, every layout and timing check passed; bench not yet patched
+     - +0.625 ns
+     - 0
+     - +0.135 ns
+     - 
+     - 0
+     - 459,852 um2 of cells, 57.9%
+   * - ``rsw_slice_revb1`` (release 2.1, recorded)
+     - SIGNOFF PASS
+     - +0.625 ns
+     - 0
+     - +0.135 ns (func, shift and capture, fast)
+     - 
+     - 0
+     - 459,852 um2 of cells, 57.9%, 36 nets rerouted
+   * - ``downhaul_rsw_revb1`` (release 2.1, recorded)
+     - SIGNOFF PASS
+     - +0.388 ns
+     - 0
+     - +0.129 ns (func, shift and capture, fast); flat +0.133 ns
+     - 
+     - 0
+     - 271,260 um2 of cells, 73.9%, 9 nets rerouted
+
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

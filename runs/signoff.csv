@@ -55,6 +55,20 @@ downhaul_rsw_revb,setup_slack_ns,0.387724
 downhaul_rsw_revb,synth_cells,10488
 downhaul_rsw_revb,timed_endpoints,21619
 downhaul_rsw_revb,wire_length_um,2.28411e+06
+downhaul_rsw_revb1,bench_slice_samples_per_kcycle,1000
+downhaul_rsw_revb1,cell_area_um2,271260
+downhaul_rsw_revb1,core_area_um2,7.40874e+06
+downhaul_rsw_revb1,die_area_um2,7.64652e+06
+downhaul_rsw_revb1,excepted_endpoints,276
+downhaul_rsw_revb1,exceptions,23
+downhaul_rsw_revb1,hold_slack_ns,0.128841
+downhaul_rsw_revb1,max_delays_ns,76.4485
+downhaul_rsw_revb1,period_ns,8.5106
+downhaul_rsw_revb1,power_mw,77.8966
+downhaul_rsw_revb1,setup_slack_ns,0.388024
+downhaul_rsw_revb1,synth_cells,10505
+downhaul_rsw_revb1,timed_endpoints,21619
+downhaul_rsw_revb1,wire_length_um,2.28461e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
@@ -83,3 +97,17 @@ rsw_slice_revb,setup_slack_ns,0.624619
 rsw_slice_revb,synth_cells,19313
 rsw_slice_revb,timed_endpoints,36331
 rsw_slice_revb,wire_length_um,1.37852e+06
+rsw_slice_revb1,bench_slice_samples_per_kcycle,1000
+rsw_slice_revb1,cell_area_um2,459852
+rsw_slice_revb1,core_area_um2,968487
+rsw_slice_revb1,die_area_um2,999274
+rsw_slice_revb1,excepted_endpoints,6
+rsw_slice_revb1,exceptions,10
+rsw_slice_revb1,hold_slack_ns,0.135402
+rsw_slice_revb1,max_delays_ns,5
+rsw_slice_revb1,period_ns,8.5106
+rsw_slice_revb1,power_mw,15.8666
+rsw_slice_revb1,setup_slack_ns,0.624566
+rsw_slice_revb1,synth_cells,19288
+rsw_slice_revb1,timed_endpoints,36331
+rsw_slice_revb1,wire_length_um,1.38304e+06
