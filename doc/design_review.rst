@@ -439,3 +439,93 @@ the chains; the tie sharing, which skips ties that drive a port or anything but
 plain inputs; later repair keeping the shared ties; the slice's capture-mode
 ``scan_en`` timing and its arcs in the merged views; the netlist names; and the
 release flow scripts, which are unchanged.
+
+Release 2.1: revision B1
+------------------------
+
+Revision B1 was reviewed from the requirements, the plan (Revision B1), the
+interface's Resampling section, the RTL patch, the ECO stage scripts, the sign-off
+configurations and the outputs of a first trial of both levels' ECO stages, by a
+reviewer who had not taken part in it. The review came after that trial and before
+the recorded layouts. Findings M1 to M7 were accepted. M8 lists small items, each
+fixed or checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The patch changed the RTL alone. The model still expected ID 0x52535702 and
+       a lower limit of -128, so the bench failed on revision B1's RTL ("read 0000
+       gave 52535703, expected 52535702", four samples of -127 where -128 was
+       expected).
+     - High
+     - The patched model and bench take the version from ``+version`` (2 without
+       it), and a ``limits`` run reaches both limits on I and Q of every slice.
+     - sign-off ``bench``, ``gatesim``, ``coverage``, ``mutants`` and ``faults``
+       of ``rsw_slice_revb1`` and ``downhaul_rsw_revb1``
+   * - M2
+     - The interface still gave the limit as -128 and ``ID`` as 0x52535702, and both
+       configurations name it as their specification.
+     - High
+     - The interface gives both limits and the ``ID`` of each version.
+     - the ``limits`` run, written from the interface; the ``revb1_id_*`` faults
+   * - M3
+     - The plan put the fix's cost at about 1 ns, where the trial lost 3.2 ns of
+       slack at the queue's inputs. Each gate took the nearest spare of its kind,
+       which split each fix over three groups with nets of 280 to 340 um.
+     - Medium
+     - Spares are taken by group: the group nearest to bit 0's loads takes five
+       gates and the next three, and only one net runs between them.
+     - ``runs/rsw_slice_revb1`` (slack at the queue's inputs before and after)
+   * - M4
+     - The finish session reads a DEF, so revision B1's database had lost every
+       dont_touch mark (482 cells and 348 nets in revision B's slice, 0 after). A
+       later change could then resize or remove spares and tie cells.
+     - Medium
+     - The edit session lists the marks of revision B's database and the finish
+       session sets them again, failing on a name that is missing.
+     - the finish log's count (482 and 348 in the slice, 1,062 and 545 at the top)
+   * - M5
+     - The slice's frozen check held only Metal5 and above, so it would not have
+       seen any other Metal4 change than the one net that the plan names.
+     - Low
+     - The slice holds Metal4 and Via3 as well, with that net alone excepted.
+     - sign-off ``frozen`` of ``rsw_slice_revb1`` (one Metal4 and one Via3 change,
+       both on ``u_fir.s4_q[0]``)
+   * - M6
+     - Spares lie up to 254 um from bit 0's loads, beyond the slice's 200 um reach,
+       and that the reach no longer binds was written only in a make comment.
+     - Low
+     - The plan says why the reach, a rule of revision B's placement, does not bind
+       a metal-only change, and the spare check reports it.
+     - ``make check-spares-rsw_slice`` in the own checks of revision B1
+   * - M7
+     - The nets of the identity's decode were found on 4,096 random patterns, which
+       is no proof.
+     - Low
+     - ``find_nets.py`` proves every match over all 16,384 values of the 14 bridge
+       registers and fails when no net computes a function.
+     - the stage's log; sign-off ``equiv`` of ``downhaul_rsw_revb1``
+   * - M8
+     - Small items: the routing session did not fail on violations left by the
+       router; a make variable was unused; a tie net now has a driver and no load;
+       coupling moves the timing of held nets.
+     - Low
+     - The routing session fails on any marker; the variable is gone; the tie net
+       is left, as the tie cell stays.
+     - sign-off ``structure`` and ``routing``; the reports of each mode, taken
+       again on revision B1's layouts
+
+Checked and found correct: the arithmetic of the limit, which maps -128 alone to
+-127 (all 256 values through the routed netlist, I and Q); the multiplexer's pin
+order; the register boundary of the RTL patch, which matches the layout's, with no
+reset on the stage 4 and queue registers; the loads of bit 0, of which only the scan
+input of the next chain flop stays; the identity's decode, exact over all values of
+the bridge registers; the components of both levels, equal to revision B's; and
+timing in every mode, equal to revision B's but for the slice's functional setup.

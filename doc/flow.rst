@@ -575,3 +575,59 @@ the test modes' hold cells are in. A hold cell of a test mode lies on a scan or
 ``scan_en`` path or on a path that capture mode times on ``scan_clk``, and the
 reports of each mode, read afterwards in sessions of their own, show whether a
 later stage undid an earlier one. In the recorded runs none did.
+
+Revision B1 (release 2.1)
+-------------------------
+
+Revision B1 is a metal-only change of revision B's routed layouts (Downhaul-RSW
+plan, Revision B1). Each level has one scripted ECO stage, built by ``make
+rsw_slice_revb1-finish`` and ``make downhaul_rsw_revb1-finish``, the slice first and
+the top on the revision B1 slice's views. The stage runs four steps, and its last
+writes the level's ``7_finish`` files, so that revision B's report, view and check
+scripts read revision B1 unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Script
+     - Work
+   * - edit
+     - ``flow/LEVEL_revb1/edit.tcl``
+     - reads revision B's routed database and extraction, records the slack at the
+       changed registers and the dont_touch marks, finds the logic nets from
+       register names, takes spares by group, rewires them and moves the loads,
+       removes the changed nets' wires and writes ``eco/edit.def`` with the list of
+       changed nets
+   * - route
+     - ``flow/revb1/route.tcl``
+     - reads the edited DEF, turns every other net into special wiring with its
+       exact shapes, routes the changed nets on Metal1 to Metal3 and fails on any
+       violation the router leaves
+   * - splice
+     - ``flow/revb1/splice_def.py``
+     - puts the routed nets' wiring into the edited DEF, after checking that each
+       connects the same pins in both
+   * - finish
+     - ``flow/LEVEL_revb1/finish.tcl``
+     - reads the spliced DEF, sets the dont_touch marks again, checks antennas,
+       extracts, reports and writes the abstract (slice)
+
+At the top, ``flow/revb1/find_nets.py`` first finds the nets of the identity's read
+decode in revision B's routed netlist, by their function over the bridge's
+registers, and proves each over all their values.
+
+The router lays every net it routes in whole, so a net that gains or loses a load
+loses all its old wires. A net may change only if its wires lie on Metal1 to Metal3,
+the edit step reads a value from a buffered copy of a register's output where the
+output's own net reaches Metal4, and a spare is taken only if its tie nets lie on
+Metal1 to Metal3 too. The one exception is bit 0 of Q at the slice's stage 4,
+whose loads must move, and the edit step names it when its Metal4 wire goes. The
+held nets are never read back as special nets: only the changed nets' entries of
+the routing session's DEF are used.
+
+Each step takes seconds (both levels and their views build in about 80 s). In the
+recorded runs the slice routed 6.3 mm of wire for its 36 nets and the top 0.66 mm
+for its 9, and the router's repair passes cleared the 7 and 9 violations of its
+first pass.

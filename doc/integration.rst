@@ -19,14 +19,53 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The handed-off files are those of release 2.0, which is
-revision B of both levels (``runs/rsw_slice_revb``, ``runs/downhaul_rsw_revb``).
-Figures said to be measured on the hand-off were taken on the folders that
-``make handoff`` wrote from those layouts in the work tree. A figure that is still
-release 1.0's or 1.2's says so, with the reason why it holds.
+run record they come from. The handed-off files are those of release 2.1, which is
+revision B1 of both levels (``runs/rsw_slice_revb1``, ``runs/downhaul_rsw_revb1``),
+a metal-only change of release 2.0's revision B. Figures said to be measured on the
+hand-off were taken on the folders that ``make handoff`` wrote from those layouts in
+the work tree. A figure that is still release 2.0's, 1.2's or 1.0's says so, with
+the reason why it holds.
 
-Changes from release 1.2
+Changes from release 2.0
 ------------------------
+
+Release 2.1 changes revision B's routed layouts by metal and via masks alone
+(Downhaul-RSW plan, Revision B1). For the chip it is a drop-in for release 2.0, on
+wafers held at the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - pool samples
+     - limited to -128 and 127
+     - limited to -127 and 127, so that each can be negated
+   * - ``ID``
+     - 0x52535702
+     - 0x52535703
+   * - spare cells used
+     - none
+     - 14 in four groups of the slice, 3 in one group of the top, marked with the
+       net that each drives in ``LEVEL_spares.tsv``
+   * - masks
+     - \-
+     - the slice changes Metal1 to Metal3, Via1 and Via2, and one Metal4 segment
+       and Via3 cut; the top's own wiring changes Metal1 to Metal3, Via1 and Via2.
+       The merged top therefore needs new Metal1 to Metal4 and Via1 to Via3 masks,
+       as ``LEVEL_masks.rst`` lists with the area of each difference.
+
+The following did not change: every cell, its master and place, the fill and the
+tie cells (the base layers), the ports, pin shapes and layers, pin order, outline
+and supply pins of both levels (sign-off's frozen check against revision B), the
+modes, clocks, port budgets and constraints, the structure of the views, and the
+reset and clock requirements. Timing moved only on the paths that the change
+touched. The before-and-after figures of both levels are in ``runs/release_2_1``.
+
+Changes from release 1.2 to release 2.0
+---------------------------------------
 
 Release 2.0 lays both levels out again from the RTL (Downhaul-RSW plan, Revision B;
 Downhaul-RSW physical flow, Revision B (release 2.0)). Every file of the hand-off is
@@ -90,7 +129,7 @@ its source and the make target and log that made it, under the commit of the
 checkout. A checkout with uncommitted changes is marked so on the manifest's commit
 line, and such a hand-off should not go to the chip. Before the slice's folder is
 written, the spare check of each level runs on its layout and lists its spare
-cells. Before the top's folder is written, the clock checks of both levels run
+cells, and each level's GDS is compared with revision B's layer by layer. Before the top's folder is written, the clock checks of both levels run
 again on the layouts being handed off, and the skew schedule is written from them
 into the top's folder.
 
@@ -104,31 +143,31 @@ into the top's folder.
      - Made by
    * - ``downhaul_rsw.gds``
      - top
-     - the whole layout of release 2.0, with the slices, ring banks and the kit's
+     - the whole layout of release 2.1, with the slices, ring banks and the kit's
        cells merged in
-     - ``downhaul_rsw_revb-gds``
+     - ``downhaul_rsw_revb1-gds``
    * - ``downhaul_rsw.lef``
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw_revb-views`` (slow functional session)
+     - ``downhaul_rsw_revb1-views`` (slow functional session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
      - merged timing view of one corner each, with the arcs of all three modes
-     - ``downhaul_rsw_revb-views``
+     - ``downhaul_rsw_revb1-views``
    * - ``downhaul_rsw_<mode>_<corner>.lib``
      - top
      - timing view of one mode (``func``, ``shift``, ``capture``) and one corner,
        nine files
-     - ``downhaul_rsw_revb-views``
+     - ``downhaul_rsw_revb1-views``
    * - ``downhaul_rsw.v``
      - top
      - routed netlist, with the slices as four instances of ``rsw_slice``
-     - ``downhaul_rsw_revb-finish``
+     - ``downhaul_rsw_revb1-finish``
    * - ``downhaul_rsw.spef``
      - top
      - parasitics of the top's own nets
-     - ``downhaul_rsw_revb-finish``
+     - ``downhaul_rsw_revb1-finish``
    * - ``downhaul_rsw.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - top
      - constraints of each mode, which load on their own
@@ -140,29 +179,35 @@ into the top's folder.
      - ``handoff``, from the clock checks
    * - ``downhaul_rsw_spares.tsv``
      - top
-     - the spare cells of the top's own 47 groups
+     - the spare cells of the top's own 47 groups, the used ones with the net that
+       each drives
      - ``handoff``, from ``check-spares-downhaul_rsw``
+   * - ``downhaul_rsw_masks.rst``
+     - top
+     - the layers whose geometry differs from release 2.0's merged top, with the
+       area of each difference
+     - ``handoff``, from ``mask-list-downhaul_rsw``
    * - ``rsw_slice.gds``
      - slice
      - the slice's layout with its coefficient banks and cells
-     - ``rsw_slice_revb-gds``
+     - ``rsw_slice_revb1-gds``
    * - ``rsw_slice.lef``
      - slice
      - abstract, signal pins on Metal3 with their antenna areas, supply pins on
        TopMetal1
-     - ``rsw_slice_revb-finish``
+     - ``rsw_slice_revb1-finish``
    * - ``rsw_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slice
      - merged timing view of one corner each, with the arcs of all three modes
-     - ``rsw_slice_revb-views``
+     - ``rsw_slice_revb1-views``
    * - ``rsw_slice_<mode>_<corner>.lib``
      - slice
      - timing view of one mode and one corner, nine files
-     - ``rsw_slice_revb-views``
+     - ``rsw_slice_revb1-views``
    * - ``rsw_slice.v``, ``rsw_slice.spef``
      - slice
      - routed netlist and parasitics of one copy
-     - ``rsw_slice_revb-finish``
+     - ``rsw_slice_revb1-finish``
    * - ``rsw_slice.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - slice
      - constraints of each mode, which load on their own
@@ -170,20 +215,27 @@ into the top's folder.
        ``constraints/rsw_slice_revb.capture.sdc``)
    * - ``rsw_slice_spares.tsv``
      - slice
-     - the spare cells of one copy's 25 groups
+     - the spare cells of one copy's 25 groups, the used ones with the net that
+       each drives
      - ``handoff``, from ``check-spares-rsw_slice``
+   * - ``rsw_slice_masks.rst``
+     - slice
+     - the layers whose geometry differs from release 2.0's slice
+     - ``handoff``, from ``mask-list-rsw_slice``
    * - ``SHA256SUMS``, ``MANIFEST.tsv``
      - both
      - checksums, and each file's source, target and log under the commit
      - ``handoff``
 
-Each spare list has one row for each spare cell, with its group, instance, cell
-and the x and y of its placement in um, in the level's own coordinates. A slice's
+Each spare list has one row for each spare cell, with its group, instance, cell,
+the x and y of its placement in um, in the level's own coordinates, and for a
+spare that revision B1 rewired, the net that it drives (empty for a free one). A slice's
 rows hold for each copy under its instance name (``u_slice2/spare_g004_07``, for
 example), and the top's list holds the top's own groups alone. The slice has 425
 spare cells and the top 799, of which 100 and 188 are the groups' tie cells. Every
-spare input is tied low and every output is open, so a chip-level step must
-neither remove nor move them as unused logic. The Downhaul-RSW plan, Spare cells,
+input of a free spare is tied low and every output is open, so a chip-level step
+must neither remove nor move them as unused logic. Revision B1 uses 14 spares of
+four slice groups and 3 of one top group, and the other groups stay whole. The Downhaul-RSW plan, Spare cells,
 gives the mix of a group and the reach within which every logic cell finds one.
 
 The corners are those of the kit's views: slow (1.08 V, 125 C), typical (1.20 V,
@@ -294,7 +346,9 @@ mode's own view is either inert or a real path of the scan cycle:
   mode times anyway, so they are not optimistic either.
 
 We checked these statements on the handed-off view files of release 2.0 at every
-corner. In the functional views every arc is related to ``clk_core`` (slice) or to
+corner. Release 2.1's views come from the same scripts, on layouts whose cells,
+clock trees and boundaries are release 2.0's, and were not checked again in this
+way; the hand-off SDC check below was run on them. In the functional views every arc is related to ``clk_core`` (slice) or to
 ``clk_core``, ``clk_adc`` and ``clk_ring`` (top), and in the shift and capture views
 every arc is related to ``scan_clk``, the clock pins' own insertion aside. At both
 levels the capture view has exactly the shift view's pins, related pins and timing
@@ -829,8 +883,9 @@ an access are given in the Downhaul-RSW interface, Register ring.
 
 Register addresses count 32-bit registers. Bits [15:12] select the unit, 0 for the
 top's registers and 1 to 4 for slices 0 to 3. The top's ``ID`` register at 0x0000
-reads 0x52535702 (0x52535701 in release 1.0), which makes a simple first access on a
-new chip. The whole map is in the Downhaul-RSW interface, Registers.
+reads 0x52535703 in release 2.1 (0x52535702 in releases 1.1 to 2.0, 0x52535701 in
+release 1.0), which makes a simple first access on a new chip and tells software
+whether pool samples can reach -128. The whole map is in the Downhaul-RSW interface, Registers.
 
 Starting a context behind the writer
 ------------------------------------

@@ -763,3 +763,58 @@ a logic net (the group is used, and the reach fails).
 
 Not covered in release 2.0: the spare cells are not simulated as a fix would use
 them, and the limits of release 1.2's capture check stand.
+
+Release 2.1
+-----------
+
+Revision B1 limits each pool sample to -127 and sets ``ID`` to 0x52535703. The
+patched copy (``eco/revb1.patch`` after ECO 1's) holds the RTL change and the
+bench's: the model and bench take the version of the design under test from
+``+version=N`` (2 without it, since the copy's bench was release 1.1's), expect an
+``ID`` of 0x52535700 plus the version, and limit samples to -127 from version 3 on.
+Both revision B1 configurations pass ``+version=3`` in every run.
+
+The ``limits`` run takes the place of the repeated ``coef`` run (seed 11) in both
+configurations, so the twelve runs stay twelve. It drives each band with one
+constant byte and loads sixteen branches whose tap sums give, on I and on Q of every
+slice, a sum far below the limit, rounded values of exactly -128 and -127, the sum
+nearest -127 that still rounds to -128, and 127 (Downhaul-RSW plan, Revision B1,
+Limit cases in the testbench). It requires at least 32 outputs of each context and
+both limits on I and Q of every slice, and reads ``ID`` before and after.
+
+We ran the bench on three copies of the RTL:
+
+* revision B1's with ``+version=3``: every run passes;
+* release 1.1's with ``+version=3``: 12 of 13 runs fail (``ID`` 0x52535702, or an
+  output of -128), only ``ring_reset`` passes;
+* release 1.1's with ``+version=2`` and with no plusarg: every run passes.
+
+Each configuration has twelve faults of the change (``[[fault]]``, planted by a
+``sed`` on the patched copy): the limit put back to -128 with ``ID`` 0x03 kept,
+``ID`` put back to 0x02 with the limit kept, a wrong ``ID`` bit (0x07), the fix left
+out on I or on Q alone, bit 0 of I's fix stuck at 0 or at 1, I's or Q's compare
+inverted, I's compare against ``0111111``, Q's against ``1000001``, and Q's bit 0
+stuck at 1. Sign-off's ``faults`` check saw each fail the bench at both levels.
+Eight more slips (other wrong constants, and each compare fed from the other
+side) failed a trial run of the bench as well and are not listed.
+
+Sign-off on revision B1 (``make signoff``): ``bench`` and ``gatesim`` pass at both
+levels on the RTL, the resynthesized netlist and the routed netlist, in which the
+spare cells carry the fix. Coverage of lines and branches is 100% at both levels.
+Mutants: slice 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20, with revision B's
+survivors (slice 7 and 22, top 4, 11 and 90). Equivalence holds between the
+routed netlists and the patched RTL as synthesized, register by register.
+
+Our own checks on revision B1's layouts (``make own-checks-revb1``) gave the same
+scan shift and capture results as revision B (192 and 960 bits, 4,190 and 19,014
+flops, none wrong) and no unknown control output. The spare check lists every
+rewired spare with the net that it drives, and fails on a half-connected one: it was
+seen to fail on three copies of revision B's slice DEF made by ``make
+test-check-spares-used`` (an open input, an output without a load while an input is
+on a logic net, an input on a net that nothing drives), and to pass on a consistent
+rewiring. The mask list (``scripts/mask_list.py``) was seen to name Metal2 alone on a
+copy of the slice's GDS with one Metal2 shape moved 2 um (``make test-mask-list``).
+
+Not covered in release 2.1: the fix's gates are not simulated apart from the
+netlist, and the ``limits`` run was tried on Poppy and on sign-off's simulator with
+twelve extra seeds, not more.
