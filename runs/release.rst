@@ -26,6 +26,31 @@ The slice's layout is that of commit 91232c8 in releases 1.0 to 1.2.
 Release 2.0
 -----------
 
+Status at release
+~~~~~~~~~~~~~~~~~
+
+This was the README's status of release 2.0 until release 2.1.
+
+Release 2.0 is commit bea68eb, revision B of both levels, laid out again from the
+RTL as a drop-in for release 1.2 (Downhaul-RSW plan, Revision B): the same outline,
+pins and pin order, release 1.1's function at the top, spare groups for metal-only
+fixes within 200 um (slice) and 250 um (top) of every logic cell, tie cells shared
+again (357 at the top, from 2,054), a buffer on every slice input, and func, shift
+and capture closed by the flow with no ECO. Its figures come from the layouts
+that the flow of commit 0839894 built in the work tree, which later commits leave as
+they are: ``signoff run --record`` said SIGNOFF PASS for ``rsw_slice_revb`` and
+``downhaul_rsw_revb`` with ``frozen`` passing against release 1.0's slice and
+release 1.2's top, and the own checks passed on both layouts (``runs/rsw_slice_revb``,
+``runs/downhaul_rsw_revb``, ``runs/release_2_0``). A clean clone of bea68eb rebuilt
+both levels byte for byte, and its release runs are in ``runs/release.rst``. Nothing
+is pending in ``signoff/pending``.
+
+Release 1.2 (8d216dc) stays buildable and signed off: ``make signoff-releases``
+judges releases 1.0 to 1.2 as ``make signoff`` did before.
+
+Release runs of 2.0
+~~~~~~~~~~~~~~~~~~~
+
 Release 2.0 is commit bea68eb: revision B of the slice and of the top, built by the
 flow of commit 0839894, which later commits leave as it is (Downhaul-RSW plan,
 Revision B; ``runs/rsw_slice_revb``, ``runs/downhaul_rsw_revb``). The top's RTL is
