@@ -187,3 +187,19 @@ revb1-table:
 	  --pair $(TOP) $(BUILD)/signoff/$(TOPB)/report.json $(TOPB_BUILD)/7_finish.def \
 	    $(BUILD)/signoff/$(TOPB1)/report.json $(TOPB1_BUILD)/7_finish.def \
 	  $(addprefix --lef ,$(sort $(REVB_TABLE_LEF))) --output runs/release_2_1_table.rst
+
+# TESTS
+# The stage's own guards on bad inputs: the slice's edit with no net allowed to
+# lose its Metal4 wires, the net search given a function that no net computes, and
+# the splice given a changed net that the edited DEF lacks.
+ECO_TEST_OUT = $(CHECKS)/tests/eco
+.PHONY: test-eco-checks
+test-eco-checks: $(SLICEB_BUILD)/7_finish.odb $(TOPB_BUILD)/7_finish.v $(SLICEB1_BUILD)/7_finish.odb
+	@$(call expect_failure,$(call layout,flow/rsw_slice_revb1/edit.tcl,$(ECO_TEST_OUT)/held/edit.log,\
+	  BLOCK_BUILD=$(ECO_TEST_OUT)/held ECO_START=$(SLICEB_BUILD)/7_finish ECO_RELEASED_NETS=),u_fir.s4_q.*has wires on Metal4)
+	@$(call expect_failure,python3 flow/revb1/find_nets.py $(TOPB_BUILD)/7_finish.v $(KIT_SLOW_LIB) \
+	  tests/cases/eco_functions_absent.py $(ECO_TEST_OUT)/functions.tcl,no net computes it)
+	@mkdir -p $(ECO_TEST_OUT) && cp $(SLICEB1_BUILD)/eco/changed_nets.txt $(ECO_TEST_OUT)/changed_nets.txt && \
+	  echo missing_net >> $(ECO_TEST_OUT)/changed_nets.txt
+	@$(call expect_failure,python3 flow/revb1/splice_def.py $(SLICEB1_BUILD)/eco/edit.def $(SLICEB1_BUILD)/eco/route.def \
+	  $(ECO_TEST_OUT)/changed_nets.txt $(ECO_TEST_OUT)/spliced.def,changed net missing_net is not in)

@@ -426,6 +426,7 @@ test-check-handoff-sdc:
 test-own-checks:
 	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
 	  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-handoff-sdc \
-	  test-check-capture-paths test-check-missing-include test-check-spares test-check-spares-used test-mask-list; do \
+	  test-check-capture-paths test-check-missing-include test-check-spares test-check-spares-used test-mask-list \
+	  test-eco-checks; do \
 	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"

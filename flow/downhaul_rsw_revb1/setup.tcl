@@ -7,6 +7,7 @@ source [file dirname [info script]]/../revb1/eco.tcl
 set eco_start $env(ECO_START)
 set eco_layers {Metal1 Metal2 Metal3}
 set eco_held_layers {Metal4 Metal5 TopMetal1 TopMetal2}
+set eco_released_nets {}
 set eco_folder [block_build]/eco
 
 # Register that takes the identity's bit 0, whose paths the record compares

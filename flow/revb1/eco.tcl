@@ -295,7 +295,7 @@ proc write_edit {folder} {
   foreach net [dict values $::eco_changed] {
     set lost {}
     foreach layer [wire_layers $net] {
-      if {$layer in $::eco_held_layers} {
+      if {$layer in $::eco_held_layers && [$net getName] ni $::eco_released_nets} {
         flow_fail "ECO: [$net getName] has wires on $layer, which the change holds"
       }
       if {$layer ni $::eco_layers} {

@@ -6,7 +6,14 @@ source [file dirname [info script]]/../revb1/eco.tcl
 # CHANGE
 set eco_start $env(ECO_START)
 set eco_layers {Metal1 Metal2 Metal3}
-set eco_held_layers {Metal5 TopMetal1 TopMetal2}
+set eco_held_layers {Metal4 Metal5 TopMetal1 TopMetal2}
+# Bit 0 of Q leaves its stage 4 register on a net with one Metal4 segment, and its
+# loads move, so that segment goes. The stage's test names none here, to see the
+# hold fail.
+set eco_released_nets [list {u_fir.s4_q\[0\]}]
+if {[info exists env(ECO_RELEASED_NETS)]} {
+  set eco_released_nets $env(ECO_RELEASED_NETS)
+}
 set eco_folder [block_build]/eco
 
 proc read_libraries {} {
