@@ -489,9 +489,10 @@ the kit's Liberty. Any message of the SDC reader fails it. It then compares the
 worst setup and hold slack of every port and every timed endpoint with the project's
 own constraints on the same netlist and SPEF, and fails on a difference over 1 ps or
 on a slack that only one side has. ``runs/release`` gives the figures of releases
-1.1 and 1.2. On the files of release 2.0 both levels agree to 0.000 ps in every
-mode at every corner (``build/checks/handoff/LEVEL/summary.tsv`` of the work tree's
-hand-off, which no run record holds yet):
+1.1 and 1.2. On the files of releases 2.0 and 2.1 both levels agree to 0.000 ps in
+every mode at every corner (``build/checks/handoff/LEVEL/summary.tsv`` of the work
+tree's hand-off of each release; the clean-clone runs are in ``runs/release.rst``).
+Release 2.0's tables:
 
 .. list-table::
    :header-rows: 1
