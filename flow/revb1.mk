@@ -37,6 +37,13 @@ define revb1_eco
 	$(call layout,$(2)/finish.tcl,$(1)/logs/7_finish.log,$(4))
 endef
 
+# START
+# Revision B's top and revision B1's top synthesize against their slice's view.
+# The view is named here, so that a make that finds it missing when it starts
+# still builds it first and stamps the synthesis with it, as the recorded runs did.
+$(TOPB_BUILD)/synth.stamp: $(SLICEB_BUILD)/$(SLICE)_slow.lib
+$(BUILD)/downhaul_rsw_revb1/synth.stamp: $(BUILD)/rsw_slice_revb1/rsw_slice_slow.lib
+
 # RSW_SLICE_REVB1
 SLICEB1 = rsw_slice_revb1
 SLICEB1_BUILD = $(BUILD)/$(SLICEB1)
@@ -187,6 +194,10 @@ revb1-table:
 	  --pair $(TOP) $(BUILD)/signoff/$(TOPB)/report.json $(TOPB_BUILD)/7_finish.def \
 	    $(BUILD)/signoff/$(TOPB1)/report.json $(TOPB1_BUILD)/7_finish.def \
 	  $(addprefix --lef ,$(sort $(REVB_TABLE_LEF))) --output runs/release_2_1_table.rst
+
+# The mask lists read both revisions' GDS of each level.
+mask-list-rsw_slice: $(SLICEB_BUILD)/7_finish.gds $(SLICEB1_BUILD)/7_finish.gds
+mask-list-downhaul_rsw: $(TOPB_BUILD)/7_finish.gds $(TOPB1_BUILD)/7_finish.gds
 
 # TESTS
 # The stage's own guards on bad inputs: the slice's edit with no net allowed to
