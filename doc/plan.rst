@@ -1151,8 +1151,9 @@ constant carries the identity's zero, so no tie can be moved. A read of address 
 must set it. One existing net computes the whole term (a read of address 0, which
 the identity's one bits use), but it runs on Metal4, so the term is built again
 from three nets on Metal1 to Metal3 that compute its parts. The script finds them
-by their function over the bridge's address, valid and write registers, simulating
-every net in the read registers' input cones on 4,096 random patterns
+by their function over the bridge's address, valid and write registers: it
+simulates every net in the read registers' input cones on 4,096 random patterns,
+then proves each match over all 16,384 values of those 14 registers
 (``flow/revb1/find_nets.py``):
 
 * miss = NAND2(address bits 11 to 2 zero, address bits 1 and 0 zero)
