@@ -433,8 +433,8 @@ review could not show without a routed top.
      - ``check_antennas`` after each routing stage; ``runs/downhaul_rsw_revb``
        (no violation in the stricter probe)
 
-Checked and found correct: the spare flip-flops in equivalence (eqcheck proved the
-placed netlist), in the crossing and structure checks, outside the clock tree and
+Checked and found correct: the spare flip-flops in equivalence (the equivalence
+checker proved the placed netlist), in the crossing and structure checks, outside the clock tree and
 the chains; the tie sharing, which skips ties that drive a port or anything but
 plain inputs; later repair keeping the shared ties; the slice's capture-mode
 ``scan_en`` timing and its arcs in the merged views; the netlist names; and the

@@ -816,5 +816,5 @@ rewiring. The mask list (``scripts/mask_list.py``) was seen to name Metal2 alone
 copy of the slice's GDS with one Metal2 shape moved 2 um (``make test-mask-list``).
 
 Not covered in release 2.1: the fix's gates are not simulated apart from the
-netlist, and the ``limits`` run was tried on Poppy and on sign-off's simulator with
-twelve extra seeds, not more.
+netlist, and the ``limits`` run was tried on the project's simulator and on
+sign-off's simulator with twelve extra seeds, not more.
