@@ -390,7 +390,11 @@ review could not show without a routed top.
      - Low
      - The slice view is an optional input of the top's synthesis, as for release
        1.0. The README says what CI no longer runs, and ``make signoff-releases``
-       judges releases 1.0 to 1.2.
+       judges releases 1.0 to 1.2. Since release 2.1 the view is a hard input of
+       revision B's and revision B1's top synthesis again, since a clean clone
+       otherwise synthesized the top without it, unlike the recorded runs; CI
+       then builds revision B's slice to its views and places revision B's top,
+       whose placed DEF its early run reads.
      - ``make ci``
    * - B5
      - Nothing re-times shift and capture after the func stage, which runs last.

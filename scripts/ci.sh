@@ -36,8 +36,12 @@ step slice-placement make rsw_slice_revb-place
 step slice-floorplan make rsw_slice_revb-check-floorplan
 step slice-equivalence make rsw_slice_revb-equiv
 step slice-early signoff_step signoff/rsw_slice_revb.toml --early build/rsw_slice_revb/4_place.def --out build/signoff/ci-rsw_slice_revb-early
-step top-synthesis make downhaul_rsw_revb-synth
-step top-early signoff_step signoff/downhaul_rsw_revb.toml --early build/downhaul_rsw_revb/synth/downhaul_rsw.v --out build/signoff/ci-downhaul_rsw_revb-early
+# The top's early run reads its placed DEF, whose scan chains are stitched: on the
+# synthesized netlist, which has the slices' stitched chains but none of its own,
+# the exceptions on the scan hops between clk_core and clk_adc match no path once
+# the slice's view gives the slices their arcs.
+step top-placement make downhaul_rsw_revb-place
+step top-early signoff_step signoff/downhaul_rsw_revb.toml --early build/downhaul_rsw_revb/4_place.def --out build/signoff/ci-downhaul_rsw_revb-early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
