@@ -677,10 +677,12 @@ estimate. Any drop in the chip's grid ahead of the TopMetal2 straps is outside t
 block's 3% and must be budgeted by the chip.
 
 These are sign-off's figures on revision B's layouts, not measured again on the
-hand-off files. Power on the workload is 15.86 mW for the slice, measured in its own
-run, and 77.85 mW for the top, in which each slice counts with its own run's
-figure, an estimate (``runs/signoff.csv``, figure ``power_mw`` of
-``rsw_slice_revb`` and ``downhaul_rsw_revb``, ``runs/release_2_0``). Sign-off reads
+hand-off files. Revision B1's sign-off read the same drop at both levels (0.042% and
+0.078%, ``runs/release_2_1_table``). Power on the workload of revision B1 is
+15.87 mW for the slice, measured in its own run, and 77.90 mW for the top, in which
+each slice counts with its own run's figure, an estimate (``runs/signoff.csv``,
+figure ``power_mw`` of ``rsw_slice_revb1`` and ``downhaul_rsw_revb1``; revision B
+read 15.86 and 77.85 mW). Sign-off reads
 both at the typical corner, in functional mode. It notes that the activity comes
 from the workload on the final netlist without cell delays, so glitch power is left
 out.
