@@ -49,7 +49,7 @@ Reference arrivals
      - u_slice0
      - 4190
      - 2.418
-     - 2.548
+     - 2.549
      - 2.476
    * - downhaul_rsw
      - ``clk_core``
@@ -160,8 +160,8 @@ Measured layouts
      - Netlists or database
      - Parasitics
    * - rsw_slice
-     - ``build/rsw_slice_revb/7_finish.v``
-     - ``build/rsw_slice_revb/7_finish.spef``
+     - ``build/rsw_slice_revb1/7_finish.v``
+     - ``build/rsw_slice_revb1/7_finish.spef``
    * - downhaul_rsw
-     - ``build/downhaul_rsw_revb/7_finish.v build/rsw_slice_revb/7_finish.v``
-     - ``build/downhaul_rsw_revb/7_finish.spef build/rsw_slice_revb/7_finish.spef``
+     - ``build/downhaul_rsw_revb1/7_finish.v build/rsw_slice_revb1/7_finish.v``
+     - ``build/downhaul_rsw_revb1/7_finish.spef build/rsw_slice_revb1/7_finish.spef``
