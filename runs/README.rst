@@ -329,6 +329,14 @@ Runs
      - 
      - 0
      - 271,260 um2 of cells, 73.9%, 9 nets rerouted
+   * - ``release`` (release 2.1: clean clone of 157d7d1, ``--release`` at both levels)
+     - SIGNOFF PASS at both levels
+     - +0.388 ns (top), +0.625 ns (slice)
+     - 0
+     - +0.129 ns (top), +0.135 ns (slice)
+     - 
+     - 0
+     - as recorded above
 
 ``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
 runs above. Each record names the commit it ran on.

@@ -5,12 +5,16 @@ Each release is one commit from which ``make signoff`` rebuilds every level from
 clean clone. Release 1.0 built both levels from RTL. Releases 1.1 and 1.2 keep the
 slice's layout and change the top's routed layout only by ECO, each on the one
 before, so that ``make`` still rebuilds every earlier release. Release 2.0 lays both
-levels out again from RTL as revision B, a drop-in for release 1.2, and ``make
-signoff-releases`` still judges releases 1.0 to 1.2.
+levels out again from RTL as revision B, a drop-in for release 1.2. Release 2.1
+changes revision B's routed layouts by metal and via masks alone, as revision B1,
+and ``make signoff-releases`` still judges releases 1.0 to 2.0.
 
 ======= ================ ================================= ============================================
 Release Commit           Top layout                        Change
 ======= ================ ================================= ============================================
+2.1     157d7d1          revision B1, metal-only change    pool samples limited to -127 and 127, ``ID``
+                         on revision B's routed top        0x52535703; 14 spares rewired in the slice,
+                                                           3 at the top; no cell added or moved
 2.0     bea68eb          revision B, laid out again        spare cells, shared tie cells, buffered
                                                            slice ports, every mode closed in the flow;
                                                            the slice laid out again too
@@ -22,6 +26,143 @@ Release Commit           Top layout                        Change
 ======= ================ ================================= ============================================
 
 The slice's layout is that of commit 91232c8 in releases 1.0 to 1.2.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 157d7d1: revision B1 of both levels, a metal-only change on
+revision B's routed layouts, which the commit builds unchanged (Downhaul-RSW plan,
+Revision B1; ``runs/rsw_slice_revb1``, ``runs/downhaul_rsw_revb1``,
+``runs/release_2_1``). Each pool sample is limited to -127 and 127 and ``ID`` reads
+0x52535703. The slice rewires 14 spare gates and the top 3, and no cell is added,
+removed, resized or moved. Later commits change only documentation and records.
+
+Clean-clone sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+A first clone of commit 42611f9 passed ``make signoff``'s sign-off of the slice, and
+its ``make ci`` failed at the top's early sign-off: two exceptions on the scan hops
+between ``clk_core`` and ``clk_adc`` matched no path in the synthesized top. Since
+commit 88cc809 the top synthesizes against the slice's view, which gives the
+slices their arcs, while the top's own chains are not stitched before placement.
+Commit 157d7d1 has CI place revision B's top and run the early sign-off on its
+placed DEF; the clone of 42611f9 was stopped.
+
+A clone of 157d7d1 with an empty ``HOME`` and build folder ran ``make signoff`` in
+2,739 s (46 minutes). It built release 1.0's slice and top, ECO 1 and ECO 2, then
+revision B of both levels as the frozen starts, then revision B1's ECO stages, and
+said SIGNOFF PASS for ``rsw_slice_revb1`` (31 passed) and ``downhaul_rsw_revb1``
+(32 passed); the own checks passed on both of revision B1's layouts. ``git status``
+was clean afterwards, so ``runs/signoff.csv`` came out unchanged: every figure of
+both runs equals the one recorded in the work tree. The work tree's build folder
+was not kept, so the layouts were not compared with it file by file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check on revision B1's layouts
+     - Result
+   * - flat timing, setup / hold, slow and fast
+     - func +0.497 / +0.133 ns, shift +11.807 / +0.133 ns, capture +8.225 / +0.133 ns
+   * - insertion and skew, slice / hierarchy
+     - 1.598 and 0.130 ns / 2.644 and 0.236 ns
+   * - skew schedule, planned against routed
+     - ring banks' ``A_CLK`` -0.445 to -0.430 ns against -0.50 (worst 70 ps of 150)
+   * - hold buffers, slice / top
+     - 0.85% / 3.40% of cell area
+   * - spare check, slice / top
+     - 14 / 3 rewired cells listed, in groups g012, g013, g017, g018 / g028; no
+       half-connected spare, on which the check fails; whole free groups within
+       441.3 / 440.9 um, a reach not required after a metal-only change
+   * - scan shift, slice / top
+     - 192 / 960 bits compared, 0 wrong
+   * - scan capture, slice / top
+     - 4,190 / 19,014 flops checked, 0 wrong
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone, ``signoff lock`` passed (8 locked files) and ``signoff run
+--release`` said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+     - Setup / hold
+     - Frozen and goals
+   * - ``rsw_slice_revb1`` (func, shift, capture)
+     - SIGNOFF PASS, record passed
+     - 845 s
+     - +0.625 / +0.135 ns
+     - frozen 14 of 14 against revision B's routed slice; 0 cells added, removed,
+       resized or moved, 36 nets rerouted (goal 44); faults 12 of 12
+   * - ``downhaul_rsw_revb1`` (func, shift, capture)
+     - SIGNOFF PASS, record passed
+     - 1,048 s
+     - +0.388 / +0.129 ns
+     - frozen 13 of 13 against revision B's routed top; 0 cells added, removed,
+       resized or moved, 9 nets rerouted (goal 10); faults 12 of 12
+
+Nothing was open at either level.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the same clone took 512 s. The slice's folder holds 21 files and
+the top's 22: GDS, LEF, the merged Liberty and one per mode at slow, typical and
+fast, netlist, SPEF, the func, shift and capture SDC, the spare-cell list with the
+used cells marked and the mask list, and the top's also the skew schedule. Their
+manifests name commit 157d7d1. Every SDC file loaded alone in a fresh session of
+each corner and agreed with the project's constraints within 0.000 ps on every
+port and endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Ports timed
+     - Endpoints
+     - Largest difference
+   * - ``downhaul_rsw``
+     - func, shift, capture
+     - 165, 165, 166 of 171
+     - 6,445, 6,442, 8,732
+     - 0.000 ps at every corner
+   * - ``rsw_slice``
+     - func, shift, capture
+     - 226, 226, 227 of 231
+     - 10,683, 10,682, 14,966
+     - 0.000 ps at every corner
+
+The mask lists equal those of the work tree's records: the slice's Metal1 to
+Metal3, Via1 to Via3 and Metal4 differ (Metal4 11.73 um2, one shape), and the
+merged top's the same layers, with four times the slice's Metal4 and Via3.
+
+Releases 1.0 to 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Then ``make signoff-releases`` in the same clone took 5,885 s and said SIGNOFF PASS
+for ``rsw_slice`` (+0.486 / +0.110 ns), ``downhaul_rsw`` (release 1.0, +0.497 /
++0.113 ns), ``downhaul_rsw_eco1`` (release 1.1, +0.498 / +0.113 ns),
+``downhaul_rsw_eco2`` (release 1.2, +0.498 / +0.113 ns), ``rsw_slice_revb`` (+0.625 /
++0.135 ns) and ``downhaul_rsw_revb`` (release 2.0, +0.388 / +0.129 ns), with
+``frozen`` passing wherever a configuration has it, and the own checks passed on
+release 1.2's and release 2.0's layouts. ``git status`` was clean after every step,
+so ``runs/signoff.csv`` came out unchanged and releases 1.0 to 2.0 pass as before.
+
+CI
+~~
+
+``make ci`` in a second clone of 157d7d1, with an empty ``HOME`` and build folder,
+passed all 11 steps in 1,066 s (18 minutes) while the release runs shared the
+machine: lock, design, bench, coverage and mutants of both revision B1 levels (the
+slice's in 326 s, the top's in 527 s), revision B's slice through placement with
+its floorplan and scan check, equivalence and early sign-off, and revision B's top
+through placement (133 s) with its early sign-off.
 
 Release 2.0
 -----------
