@@ -2,7 +2,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
+# CI runs alone on the machine, so sign-off's runs take 14 of its 15 cores: the
+# top's mutant run took 353 s at 14 jobs and 557 s at 8, with the same mutants
+# drawn and caught.
+jobs=${CI_JOBS:-14}
 passed=0
 failed=0
 failures=""
