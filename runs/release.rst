@@ -164,6 +164,12 @@ slice's in 326 s, the top's in 527 s), revision B's slice through placement with
 its floorplan and scan check, equivalence and early sign-off, and revision B's top
 through placement (133 s) with its early sign-off.
 
+Alone on the machine, a clone of aeb91f0 (records only after 157d7d1) took 1,145 s,
+close to CI's 20 minutes, most of it in the two mutant runs at 8 jobs. Commit
+457431c gives sign-off's runs in CI 14 jobs, since CI runs alone; a clone of it
+passed all 11 steps in 788 s (13 minutes), with the same mutants drawn and caught
+at both levels (slice 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20).
+
 Release 2.0
 -----------
 
