@@ -86,7 +86,7 @@ downhaul_rsw_eco1-final-picture: $(ECO1_BUILD)/8_eco.odb
 
 # SIGN-OFF
 signoff-downhaul_rsw_eco1: downhaul_rsw_eco1-gds downhaul_rsw_eco1-synth
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(ECO1).toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/$(ECO1).toml
 
 # Cells coloured by unit, the ECO's among them
 downhaul_rsw_eco1-unit-picture: $(ECO1_BUILD)/8_eco.odb

@@ -78,4 +78,4 @@ downhaul_rsw_eco2-views: $(ECO2_BUILD)/$(TOP)_slow.lib $(ECO2_BUILD)/9_eco.gds
 # SIGN-OFF
 # The netlist is compared with release 1.1's patched RTL as synthesized.
 signoff-downhaul_rsw_eco2: downhaul_rsw_eco2-gds downhaul_rsw_eco1-synth rsw_slice-all-mode-views
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(ECO2).toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/$(ECO2).toml

@@ -380,12 +380,15 @@ handoff: $(HANDOFF_SLICE_TARGET)-views $(HANDOFF_TOP_TARGET)-views
 # on it and ECO 2 on ECO 1, revision B's slice and top, and the own checks on
 # release 1.2's and release 2.0's layouts. The Makefile stops at once when the own checks' make
 # include is missing. Every step runs, and a target fails if one of its steps
-# failed. Each run adds its figures to runs/signoff.csv.
+# failed. The runs judge their figures against runs/signoff.csv and write nothing
+# there. make record-LEVEL signs off one level and writes its figures as the new
+# record.
 SIGNOFF_LEVELS = rsw_slice_revb1 downhaul_rsw_revb1
 SIGNOFF_CHECKS = own-checks-revb1
 RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2) rsw_slice_revb downhaul_rsw_revb
 RELEASE_CHECKS = own-checks own-checks-revb
 SIGNOFF_THREADS = 8
+SIGNOFF_RECORD =
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # $(call signoff_steps,STEPS,WHAT)
@@ -394,11 +397,14 @@ signoff_steps = failed=""; for step in $(1); do \
   if [ -n "$$failed" ]; then echo "$(2) failed:$$failed"; exit 1; fi; echo "$(2) passed at every level"
 
 .PHONY: signoff signoff-releases signoff-rsw_slice signoff-downhaul_rsw
+record-%:
+	@$(SIGNOFF_MAKE) signoff-$* SIGNOFF_RECORD=--record
+
 signoff-rsw_slice: rsw_slice-views
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/rsw_slice.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/rsw_slice.toml
 
 signoff-downhaul_rsw: downhaul_rsw-gds
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/downhaul_rsw.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/downhaul_rsw.toml
 
 signoff:
 	@$(call signoff_steps,$(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS),signoff)

@@ -99,7 +99,7 @@ rsw_slice_revb-ci: rsw_slice_revb-place rsw_slice_revb-check-floorplan rsw_slice
 
 # The frozen start is release 1.0's routed slice.
 signoff-rsw_slice_revb: rsw_slice_revb-views rsw_slice-finish
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(SLICEB).toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/$(SLICEB).toml
 
 # FROZEN STARTS
 # The released top and ECO 1 synthesize against the slice's view where it exists,
@@ -186,7 +186,7 @@ downhaul_rsw_revb-final-picture: $(TOPB_BUILD)/7_finish.odb
 
 # The frozen start is release 1.2's routed top.
 signoff-downhaul_rsw_revb: downhaul_rsw_revb-gds downhaul_rsw_revb-reports rsw_slice_revb-views downhaul_rsw_eco2-eco
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(TOPB).toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/$(TOPB).toml
 
 # OWN CHECKS
 # The project's own checks on revision B's layouts, the spare distance included,

@@ -92,7 +92,7 @@ rsw_slice_revb1-final-picture: $(SLICEB1_BUILD)/7_finish.odb
 
 # The frozen start is revision B's routed slice.
 signoff-rsw_slice_revb1: rsw_slice_revb1-views rsw_slice_revb1-synth rsw_slice_revb-finish downhaul_rsw_revb1-src
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(SLICEB1).toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/$(SLICEB1).toml
 
 # DOWNHAUL_RSW_REVB1
 # The patched RTL synthesized against the revision B1 slice's view, as the
@@ -159,7 +159,7 @@ downhaul_rsw_revb1-final-picture: $(TOPB1_BUILD)/7_finish.odb
 # The frozen start is revision B's routed top.
 signoff-downhaul_rsw_revb1: downhaul_rsw_revb1-gds downhaul_rsw_revb1-reports downhaul_rsw_revb1-synth rsw_slice_revb1-views \
   downhaul_rsw_revb-finish
-	signoff run -j $(SIGNOFF_THREADS) --record signoff/$(TOPB1).toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/$(TOPB1).toml
 
 # OWN CHECKS
 # The project's own checks on revision B1's layouts, in a checks folder of their
