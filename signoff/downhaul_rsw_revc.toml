@@ -1,0 +1,103 @@
+include = "signoff/downhaul_rsw_revc.limits.toml"
+design = "designs/downhaul_rsw_revc.json"
+patience = 4
+
+[vars]
+slice = "build/rsw_slice_revb1"   # the slice's views; release 2.1's until revision C's slice is routed
+
+# The trial's placed top. The frozen check, the goals and the faults of the
+# release come with the closure (Downhaul-RSW plan, Revision C).
+[files]
+synth = "build/downhaul_rsw_revc/synth/downhaul_rsw.v"
+def = "build/downhaul_rsw_revc/4_place.def"
+
+# The extra rules take over an hour on a die of this size, with the slices flat.
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/downhaul_rsw_revc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/downhaul_rsw.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/downhaul_rsw.capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "rsw_slice"
+lef = "$slice/rsw_slice.lef"
+gds = "$slice/7_finish.gds"
+lib = { slow = "$slice/rsw_slice_slow.lib", typical = "$slice/rsw_slice_typ.lib", fast = "$slice/rsw_slice_fast.lib" }
+
+# Functional-mode budgets of the scan ports, which the specification leaves free
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where chains 0 and 1 change functional clock domain, open while the launching clock is low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops become scan cells, and the chains and lockup latches are added in the layout flow"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_slice0.rst_core_n", "u_slice1.rst_core_n", "u_slice2.rst_core_n", "u_slice3.rst_core_n"]
+modes = ["func"]
+reason = "each slice releases the core reset through its own reset synchronizer, judged in the slice's run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge", "u_bridge.request", "u_packer_e6.filled", "u_packer_e6.write_pointer_gray", "u_packer_l1.filled", "u_packer_l1.write_pointer_gray", "u_packer_l2.filled", "u_packer_l2.write_pointer_gray", "u_packer_l5.filled", "u_packer_l5.write_pointer_gray"]
+reason = "the bridge's request and acknowledge toggles, and each band's Gray write pointer and filled flag, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.core_alive", "u_bridge.ring_alive", "u_packer_e6.running", "u_packer_l1.running", "u_packer_l2.running", "u_packer_l5.running"]
+reason = "each domain's reset reaches the other domain as a flag through a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_wdata"]
+to = ["u_bridge.cfg_address", "u_bridge.cfg_valid", "u_bridge.unit_selected", "u_bridge.cfg_write", "u_bridge.cfg_wdata"]
+reason = "the ring side holds the access steady while its request toggle crosses, and the synchronized toggle loads it in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_data"]
+to = ["u_ring_node.out_data"]
+reason = "the read value is steady from a cycle before the acknowledge toggles, and the synchronized acknowledge selects it in clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester drives the resets on scan_clk"
