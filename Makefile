@@ -6,6 +6,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/revb.mk
 include flow/revb1.mk
+include flow/revc.mk
 include scripts/checks.mk
 
 .DELETE_ON_ERROR:
