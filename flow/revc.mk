@@ -114,3 +114,16 @@ revc-trial: rsw_slice_revc-trial downhaul_rsw_revc-trial $(SLICEB1_BUILD)/report
   $(TOPB1_BUILD)/reports/paths.7_finish.tsv
 	python3 flow/revc/path_table.py $(REVC_TABLE_INPUTS) > $(BUILD)/revc_paths.rst
 	cat $(BUILD)/revc_paths.rst
+
+# A class whose pins match nothing stops the report. The test reads a copy of the
+# slice's tree, so that its reports land beside the copy.
+REVC_PATHS_TEST = $(BUILD)/checks/tests/revc_paths
+.PHONY: test-revc-path-classes
+test-revc-path-classes: $(SLICEC_BUILD)/5_clock.odb
+	rm -rf $(REVC_PATHS_TEST)
+	mkdir -p $(REVC_PATHS_TEST)
+	cp $(SLICEC_BUILD)/5_clock.odb $(REVC_PATHS_TEST)/
+	sed 's/\^fetch_word_/^fetch_wrd_/' flow/revc/path_classes.csv > $(REVC_PATHS_TEST)/path_classes.csv
+	@$(call expect_failure,$(call layout,flow/revc/path_classes.tcl,$(REVC_PATHS_TEST)/paths.log,\
+	  BLOCK_BUILD=$(REVC_PATHS_TEST) LEVEL_SETUP=flow/rsw_slice_revc/setup.tcl PATHS_STAGE=5_clock PATHS_LEVEL=$(SLICEC) \
+	  PATHS_CLASSES=$(REVC_PATHS_TEST)/path_classes.csv),no port matches)

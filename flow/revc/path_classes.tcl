@@ -68,11 +68,14 @@ proc worst_path {from to delay corner} {
 # CLASSES
 set table [open [report_file paths.$stage.tsv] w]
 puts $table "class\tsetup_slow\thold_slow\thold_fast\tsetup_start\tsetup_end"
-set channel [open flow/revc/path_classes.csv]
+set classes [expr {[info exists env(PATHS_CLASSES)] ? $env(PATHS_CLASSES) : "flow/revc/path_classes.csv"}]
+set channel [open $classes]
 gets $channel
+set read_classes 0
 while {[gets $channel line] >= 0} {
   lassign [split $line ,] class_level class from_kind from to_kind to
   if {$class_level ne [regsub {_rev[a-z0-9]+$} $level ""]} continue
+  incr read_classes
   set from_objects [class_objects $from_kind $from]
   set to_objects [class_objects $to_kind $to]
   lassign [worst_path $from_objects $to_objects max slow] setup start end
@@ -82,6 +85,9 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 close $table
+if {!$read_classes} {
+  flow_fail "no class of $level in $classes"
+}
 
 # OTHER CLASSES
 # Every endpoint under 5% of the period, grouped by start and end register with
