@@ -1201,3 +1201,235 @@ seven nets are new and each spare taken cuts one tie net at most: 7 + 1 + 7 + 7 
 load, the read register's input net, three new nets and at most three tie nets: at
 most 10. These are the sign-off goals ``nets_rerouted``, with no cell added,
 removed, resized or moved.
+
+Revision C
+----------
+
+Revision C is the 133.33 MHz grade of revision B1: the same function (version
+0x03, ``ID`` 0x52535703) laid out again at both levels with ``clk_core`` at 7.5 ns,
+as a drop-in for release 2.1. The top keeps release 2.1's ports, pins, pin order
+and outline. The slice keeps its ports and outline, and its pins may move where a
+path needs it. Any RTL change goes into a patch of its own that touches no bench
+file, after the bench and the patches that build its copies are locked.
+
+Targets
+~~~~~~~
+
+The limits of ``rsw_slice_revc`` and ``downhaul_rsw_revc`` are revision B1's with
+these changes:
+
+================================= ======================= =======================
+Figure                            Revision B1             Revision C
+================================= ======================= =======================
+``clk_core`` period               8.5106 ns               7.5 ns
+``clk_core`` setup uncertainty    0.2553 ns (3%)          0.225 ns (3%)
+Pool link budgets at the top      5.53 ns                 5.53 ns, not scaled
+Ready at the slice, before edge   2.98 ns                 1.97 ns
+================================= ======================= =======================
+
+``clk_adc``, ``clk_ring`` and ``scan_clk``, the band and ring budgets, the layers,
+cells, IR drop (1.5% per level) and outlines are unchanged. The project's own
+targets stay as well: insertion delay 2.7 ns in the slice and 5.1 ns through the
+hierarchy, skew 0.6 and 0.8 ns, the skew schedule within 150 ps of plan, and hold
+buffers under 10% of each level's cell area. The pool links keep 5.53 ns because
+the route across the die to the pools has no flop and does not shrink with the
+clock.
+
+Constraints
+~~~~~~~~~~~
+
+Only the functional constraints follow the core clock, so revision C has one new
+file for each level (``constraints/rsw_slice_revc.func.sdc`` and
+``constraints/downhaul_rsw_revc.func.sdc``) and keeps revision B's shift and
+capture files. Each new file sets the period once. The setup uncertainty (3%), the
+crossing bounds (one core period) and the reset bounds are worked out from it. The
+budgets that the top's route and logic set stay as numbers, so the next grade
+changes one line in each file. A shared body sourced by each grade's file would
+read in sign-off and in the flow, but the flow's timing views copy each mode's
+file and drop its driving cells, which a sourced body would bring back.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice's budgets come from the top's again, as for revision B: the top's
+budget, where the top has one, plus the top's own share between its port or
+register and the slice's pin. The shares were measured on release 2.1's routed top
+at slow, from the top's mean register arrival, and the slice's needs on release
+2.1's routed slice.
+
+================== ========== ============ ============ ========= ========= ============
+Ports              Top budget Top share    Slice needs  At 8.5106 At 7.5    Slice keeps
+================== ========== ============ ============ ========= ========= ============
+``pool_ready``     5.53       0.27 planned 1.71         5.8       5.8       1.475
+                              (0.36 seen)
+``pool_*`` out     5.53       0.27 planned 0.77         5.8       5.8       1.475
+                              (0.84 seen)
+``fetch_word_*``   none       2.08         2.54         5.0       4.0       3.275
+``fetch_req_credit`` none     1.59         1.08         5.0       4.0       3.275
+``band_wptr_*``    none       1.02         1.20         5.0       4.0       3.275
+``cfg_*`` in       none       3.83         1.32         5.0       4.5       2.775
+``fetch_req_*`` out none      5.95         1.01         5.0       6.0       1.275
+``cfg_rdata`` out  none       4.04         0.87         5.0       4.5       2.775
+``scan_in/out``    2.0        3.50 / 3.90  1.21 / 0.94  5.0       5.0       2.275
+``rst_core_n``     one period 1.95 (3.5)   0.70         5.0       4.0
+================== ========== ============ ============ ========= ========= ============
+
+The fetch, pointer and configuration budgets were 5.0 ns at 8.5106, and scaling
+them with the period would give 4.41 and starve the request outputs, whose share
+at the top (5.95 ns, most of it the queue's urgency compare) never fitted in 5.0.
+They are set from the shares instead. The pool budgets stay at 5.8 ns. The top's
+hold buffers on the pool outputs make its share 0.84 ns, so a revision C slice
+that used all of its 1.475 ns there would leave the top about 0.57 ns short. The
+output path is therefore held to the top's figure in the closure, and the budget
+is revisited if the slice's need grows.
+
+The trial
+~~~~~~~~~
+
+Both levels were synthesized, placed and given their clock trees at 7.5 ns with
+revision B1's RTL unchanged and revision B's flow (spare groups, shared ties, port
+buffers, hold repair with the tree), through the stage scripts of revision B and
+the new constraints (``make revc-trial``, recorded in ``runs/revc_trial``). The
+top read release 2.1's slice views, in release 2.1's pins and outline. The trees
+follow the planned schedule, so the slack below is that of propagated clocks at
+slow, with the derates, the uncertainty, the scan flip-flops and clock gates in
+place and parasitics estimated from placement. No detailed routing was started.
+Release 2.1's figures are the same classes on its routed layouts at 8.5106 ns with
+the flow's own extraction. Sign-off's figures for those layouts differ slightly
+(``poolN_ready`` +0.388 ns at sign-off, +0.457 here).
+
+======================================= ============ ======== ========= ====== ======
+Path class (setup at slow unless noted) Release 2.1  Trial,   Trial,    Hold   Hold
+                                        8.5106 ns    placed   tree      slow   fast
+======================================= ============ ======== ========= ====== ======
+Slice: ``fetch_word_*`` to the slots    +0.994       +0.129   +0.796    0.374  0.160
+Slice: ``fetch_word_*`` to the slot     +0.763       +0.821   +0.136    1.356  0.569
+clock-gate enables
+Slice: ``pool_ready`` into the slice    +0.788       -0.071   +0.106    0.458  0.134
+Slice: output register to ``pool_*``    +1.579       +0.826   +0.709    0.430  0.168
+Slice: coefficient ``A_CLK`` to S2      +1.620       +0.444   +0.644    4.844  1.735
+Slice: S1 to the coefficient bank       +5.522       +4.542   +4.225    0.224  0.102
+inputs
+Slice: pick loop                        +1.577       +0.977   +0.955    0.455  0.129
+Slice: NCO update                       +0.915       +0.622   +0.558    0.420  0.135
+Slice: ``fetch_req_*`` outputs          +2.123       +0.111   +0.157    0.397  0.135
+Top: bank DOUT to capture               +1.251       +0.045   +0.292    5.612  2.052
+Top: queue and grant to ``B_ADDR``,     +1.051       +0.648   +0.850    1.113  0.384
+``B_MEN``
+Top: crossbar                           +2.913       +2.012   +2.733    0.452  0.123
+Top: crossbar to the slices'            +3.512       +2.977   +2.623    1.027  0.373
+``fetch_word_*``
+Top: slices' requests to the queues     +1.512       +0.526   +0.585    0.938  0.363
+Top: ``poolN_ready`` into the slices    +0.457       +0.236   -0.267    0.421  0.086
+Top: slices to ``poolN_*``              +1.182       +0.825   +0.510    0.320  0.111
+======================================= ============ ======== ========= ====== ======
+
+At placement the clocks are ideal and hold is not yet repaired, so its hold
+figures are left out. No other class came within 5% of the period (0.375 ns) after
+the tree. Read on release 2.1's routed layouts with revision C's constraints, only
+``poolN_ready`` fails: -0.239 ns in the slice and -0.533 ns at the top. The failing
+and near classes, their causes and the fixes chosen for the closure follow.
+
+The pool link pair
+~~~~~~~~~~~~~~~~~~
+
+Ready and the pool outputs each have 7.5 - 5.53 - 0.225 = 1.745 ns across both
+levels. Moving the slices' clock pins later at the top would move slack from the
+outputs to ready, so the pair is judged by its sum: +0.243 ns in the trial (-0.267
+and +0.510) and about -0.33 ns on release 2.1's routed layouts at 7.5 ns (-0.533
+and about +0.20). No schedule closes the routed figure.
+
+In the slice, ``pool_ready`` passes its port buffer, a repair buffer and four gates
+(0.74 ns) into the output register's data multiplexer, the credit counter, the
+queue's read pointer and its occupancy flags, and ends on scan flip-flops with
+0.34 ns of setup. The output registers are also clocked 0.15 ns before the slice's
+mean.
+
+The fix is an RTL change of the output stage. Two output registers are used in
+turn, and a select register names the one on the port. A transfer only toggles the
+select and sets a registered moved flag, from which the emptied register refills
+from the queue head and the credit returns in the next cycle. Ready then reaches
+two flip-flops through one gate, about 0.6 ns with the setup, so the slice gains
+about 1.1 ns on ready. The outputs gain a 2:1 multiplexer after the registers and
+the select's buffer tree, about 0.3 ns. The pair gains about 0.8 ns: +1.0 ns in the
+trial's terms and about +0.5 ns on the routed figures, which the slices' clock
+pins then share between ready and the outputs. Sizing the pool ports' buffers at
+both levels (``sg13g2_buf_1`` now, 0.21 ns at the top) adds about 0.1 ns to the
+output side.
+
+The change keeps the interface. ``poolN_valid`` still comes from a register and
+never from ``poolN_ready`` in the same cycle, and a sample moves on valid and
+ready at an edge. The credit returns one cycle later, which lengthens the loop from
+a pick to its returned credit by one cycle, and the slice still holds at most ten
+samples. The closure must show that the loop stays within the 10 credits, so that
+the slice still picks one sample a cycle (the workload run's 1000 samples per 1000
+cycles). If it does not, the credit returns from the transfer itself, which keeps
+the credit counter's four bits behind ready and gives back about 0.3 ns. The NCO
+update stays one cycle and the request-to-window latency is not touched.
+
+The bank pair
+~~~~~~~~~~~~~
+
+The ring bank's ``B_CLK`` offset o (from the mean register arrival) moves slack
+between the grant path into ``B_ADDR`` and ``B_MEN`` and the DOUT capture:
+
+    S_dout = T - U - o - D_dout
+    S_addr = T - U + o - D_addr
+
+with T the period, U the setup uncertainty, D_dout the clock-to-DOUT, wire and
+capture setup, and D_addr the queue register's clock-to-output, the grant logic,
+the 1.3 to 1.7 mm route and the bank's setup. Their sum does not depend on o:
+
+    S_dout + S_addr = 2 x 0.97 x T - (D_dout + D_addr)
+
+The trial's tree gives +0.292 and +0.850 ns at o = -0.40, so D_dout + D_addr =
+14.55 - 1.14 = 13.41 ns and the pair alone allows a period down to 13.41 / 1.94 =
+6.91 ns. Release 2.1's routed top gives +1.251 and +1.051 ns at 8.5106, so its
+sum is 14.21 ns and its bound 7.32 ns. That top was repaired only to meet 8.5106,
+and the trial's repair at 7.5 shortened the pair's paths by about 0.8 ns, so 7.32
+ns is the bound of paths that were not repaired for it, and the closure must keep
+at least the trial's repair.
+
+The offset is planned at -0.55 ns, 0.15 ns earlier than revision B's. The address
+route is long and will lose more when routed than DOUT, whose capture registers
+stand in the bank channel, so the trial's 1.14 ns is split +0.44 to DOUT and +0.70
+to the address. An earlier ``B_CLK`` adds hold slack at the bank's inputs, from
+1.113 to 1.263 ns at slow and from 0.384 to 0.534 ns at fast, where the bank's hold
+requirement is largest at slow (0.89 ns on address). The DOUT capture loses 0.15 ns
+of hold, from 5.612 to 5.462 ns at slow and from 2.052 to 1.902 ns at fast. No delay
+cell is added at either corner, so the offset costs none of the 10% budget. The
+trial's hold buffers are 0.13% of the slice's cell area and 1.44% of the top's
+(67 and 318 cells). The trial's tree placed the ``B_CLK`` pins at -0.445 to -0.524
+ns, within the schedule's 150 ps.
+
+The slot clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+``fetch_word_valid`` and ``fetch_word_tag`` reach the enables of the window slots'
+clock gates through eight gates, the last an ``sg13g2_nor2_2`` that drives 0.115 pF
+with a 0.75 ns slew (0.61 ns). The gates are clocked 0.70 ns before the slice's mean
+(0.89 against 1.60 ns), as the tree puts them near its root, and their gating check
+takes 0.35 ns. The trial shows +0.136 ns only because the input budget fell from 5.0
+to 4.0 ns with the top's measured share. The fix is sizing and buffering: a driver
+for each gate's enable in place of the shared net, and each gate moved beside the
+registers that it drives before the tree is built, as the top's flow does. That
+takes the slew to about 0.2 ns and saves about 0.35 ns, for about +0.5 ns.
+
+The request outputs
+~~~~~~~~~~~~~~~~~~~
+
+``fetch_req_*`` leaves its register through an ``sg13g2_buf_1`` port buffer that
+drives 69 fF with a 0.45 ns slew (0.47 ns). With the 6.0 ns budget it keeps +0.157
+ns. A port buffer of four times the drive takes about 0.3 ns off, for about +0.45
+ns, and the top's side keeps its +0.585 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion and skew targets stay at 2.7 and 0.6 ns in the slice and 5.1 and 0.8
+ns through the hierarchy. The project's clock check on the trial's trees, with
+parasitics from placement, read 1.683 ns of insertion and 0.132 ns of skew in the
+slice, and 3.366 and 0.107 ns at the top's own registers, with the slices' clock
+pins at about 1.62 ns (``runs/revc_trial``). The hierarchy's figure needs the
+slices' netlists and is taken after routing, at about 1.62 + 1.68 = 3.3 ns. The
+schedule is revision B's, with ``B_CLK`` moved to -0.55 ns.

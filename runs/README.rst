@@ -338,5 +338,23 @@ Runs
      - 0
      - as recorded above
 
-``signoff.csv`` is written by the sign-off command (``--record``) from the recorded
-runs above. Each record names the commit it ran on.
+   * - ``revc_trial`` (revision C at 7.5 ns, slice, revision B1's RTL)
+     - clock tree, early sign-off partial with every check passed
+     - +0.106 ns (estimated parasitics)
+     - 0
+     - +0.101 ns (fast)
+     - 
+     - 
+     - 562,480 um2 of cells and macros, 58%
+   * - ``revc_trial`` (revision C at 7.5 ns, top, release 2.1's slice views)
+     - clock tree, early sign-off partial with every check passed
+     - -0.267 ns (``poolN_ready``, estimated parasitics)
+     - -0.96 ns
+     - +0.086 ns (fast)
+     - 
+     - 
+     - 5,466,503 um2 with the slices and banks, 74%
+
+``signoff.csv`` is written by the sign-off command (``make record-LEVEL``) from the
+recorded runs above. Each record names the commit it ran on. ``make signoff`` and
+``make signoff-releases`` judge against it and do not write it.
