@@ -157,6 +157,24 @@ least one enabled context has its next eight samples readable, its pool keeps
 word per output (a step of at most four samples), without contention for their
 band's banks. The plan derives these conditions.
 
+The running contexts of a slice share its outputs. While the pool keeps ``ready``
+high and the running contexts keep to the capacity rules (Downhaul-RSW plan, Stream
+capacity and fairness), each running context receives, in any span of 1000 core
+cycles or more in which no context of the slice is committed, and at any ``clk_core``
+period from 7.5 to 8.5106 ns, at least the smaller of two counts:
+
+* half of an equal share, that is the cycles of the span divided by twice the
+  number of running contexts in the slice,
+* its real-time count, that is the outputs whose eight samples lie in words that
+  the writer of its band completes in the span, leaving out the last six of those
+  words, which may still be passing the pointer synchronizer, the fetch and the
+  held samples.
+
+A context that keeps pace with its writer needs only its real-time rate (40.92 MSa/s
+divided by its step), which can be less than half of an equal share at the shorter
+periods, and it leaves the rest of its share to the others. Which context takes a
+given cycle is not specified.
+
 Ring pointer ranges
 -------------------
 

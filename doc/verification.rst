@@ -47,8 +47,8 @@ cycles, so the random state before the first reset does not trip them.
      - Period
      - Note
    * - ``clk_core``
-     - ``+period_ns`` (8.5106 ns)
-     - appended by sign-off to every run
+     - ``+period_ns``, 7.5 to 8.5106 ns
+     - appended by sign-off to every run, and a run without it fails
    * - ``clk_adc``
      - 24.4379 ns
      -
@@ -91,7 +91,8 @@ Further checks on the streams:
   allowing for the ten held samples, must report overrun.
 * A stream held still by an increment of 0 must give its last output no earlier
   than the word that puts it 1009 words behind is written, and no later than
-  250 ns after it.
+  three ``clk_adc`` cycles and 21 core cycles after it (252 ns at 8.5106 ns,
+  231 ns at 7.5 ns).
 * A commit that the bench aims within three words of a pointer range edge is
   reported as a bench fault, because the synchronized write pointer lags the
   bench's count by about a word.
@@ -117,8 +118,8 @@ parameters, coefficients, sample data and clock phases.
        per slice at steps of 2 to 4 samples, committed 700 words behind a filled
        ring. Prints ``FIGURE slice_samples_per_kcycle``, the least over the slices
        of samples moved in a 2000-cycle window with every pool ready, and fails if
-       any slice misses a cycle or any context gives less than half of an equal
-       share of its slice's samples in the window. Toggles ``scan_clk``.
+       any slice misses a cycle or any context gives less than its due count in
+       the window (Revision C bench). Toggles ``scan_clk``.
      - R2, R9
    * - ``+test=single +seed=2``
      - One stream alone per slice at steps 4.0, 2.0 and 3.75, each of which must
@@ -137,14 +138,15 @@ parameters, coefficients, sample data and clock phases.
      - R2, R3
    * - ``+test=contention +seed=3``
      - All four slices on L1/E1. Slice 0 carries six streams 960 words behind,
-       slices 1 to 3 fourteen streams 400 words behind, 1.74 words a cycle at
-       real time. Over 3000 cycles the streams must together advance at least 97%
-       as far as the writer, each stream of slice 0 at least 90% of the pace of
-       the writer or of the other slices' streams, whichever is less, each stream of
-       the other slices at least 90% of the writer's pace, and none may
-       overrun. Three more streams then take the band to 23, after which every
-       pool stalls for 600 cycles and a stream started 995 words behind in a
-       stalled slice must overrun. Last, on L1/E1 and then on L2, streams that
+       and slices 1 to 3 the rest of the band's planned 1.75 words a cycle, 400
+       words behind: 14 streams and 1.74 words a cycle at real time at 8.5106 ns,
+       16 streams and 1.69 at 7.5 ns. Over 3000 cycles the streams must together
+       advance at least 97% as far as the writer, each stream of slice 0 at least
+       90% of the pace of the writer or of the other slices' streams, whichever is
+       less, each stream of the other slices at least 90% of the writer's pace, and
+       none may overrun. Every free context but one then takes the band to 23
+       streams, past the planned capacity, after which every pool stalls for 600
+       cycles and a stream started 995 words behind in a stalled slice must overrun. Last, on L1/E1 and then on L2, streams that
        lean on one bank (below the table) must give slice 0 its floor of words.
      - R1, R3, C4
    * - ``+test=adc_reset +seed=4``
@@ -491,8 +493,9 @@ The survivors of the first runs showed these gaps, each closed by the run named:
 * A context of slice 1 that stopped moving went unseen, because the contention run
   checked only slice 0's streams each and the others in sum. Each stream of the
   other slices must now keep 90% of the writer's pace (contention).
-* The picker's rotation was not checked. Each context of the workload must give half
-  of an equal share in the measured window (workload).
+* The picker's rotation was not checked. Each context of the workload must give its
+  due count in the measured window, at first half of an equal share and since
+  revision C's bench the smaller of that and its real-time count (workload).
 * ``scan_mode`` was never raised, so a clock multiplexer or reset bypass stuck in
   scan mode went unseen (ready).
 * No run left a bank idle while words for it waited behind heads at the other bank,
@@ -547,12 +550,12 @@ Not covered
 -----------
 
 * The interface does not state a band's capacity in streams by step. The
-  contention run takes it as the two banks' two words per core cycle, so about 23
-  streams that read every word (steps up to 4 samples), and runs 20 in its first
-  phase.
-* The 250 ns bound on how late a still stream may stop after it falls 1009 words
-  behind is the bench's own, set from the pointer synchronizer and the ten held
-  samples.
+  contention run takes the plan's 1.75 words a cycle, and runs in its first phase
+  as many streams that read every word (steps up to 4 samples) as fit in it at the
+  run's period.
+* The bound of three ``clk_adc`` cycles and 21 core cycles on how late a still
+  stream may stop after it falls 1009 words behind is the bench's own, set from the
+  writer's publish, the pointer synchronizer and the ten held samples.
 * A coefficient write that meets a read of the same bank cannot be made from the
   ring, which is far too slow, and is not tested. An answer that comes late
   (status 0x02 without a reset) is not provoked either.
@@ -818,3 +821,305 @@ copy of the slice's GDS with one Metal2 shape moved 2 um (``make test-mask-list`
 Not covered in release 2.1: the fix's gates are not simulated apart from the
 netlist, and the ``limits`` run was tried on the project's simulator and on
 sign-off's simulator with twelve extra seeds, not more.
+
+Revision C bench
+----------------
+
+Revision C runs revision B1's RTL with ``clk_core`` at 7.5 ns (133.3 MHz). The
+bench takes the period from ``+period_ns`` and holds at any period from 7.5 to
+8.5106 ns. Every release's copy reads the changed bench through the existing
+patches, whose line numbers and one context line were refreshed, with no change to
+what they add or remove.
+
+The failing run
+~~~~~~~~~~~~~~~
+
+With ``period_ns`` at 7.5 in revision B1's design description, the workload run
+failed on revision B1's RTL:
+
+.. code-block:: text
+
+   ERROR 168575.1 ns: slice 0 context 0 gave 163 of 2000 samples in the measured window
+   ERROR 168575.1 ns: slice 2 context 2 gave 165 of 2000 samples in the measured window
+
+With seeds 1 to 30 the old bench failed the workload run on 22 seeds at 7.5 ns and
+on none at 7.6923 or 8.5106 ns (scratch runs ``bench-work/logs/old-seeds-PERIOD``,
+beside the build folder). A probe that printed each context's count, step and
+distance to its writer at the end of the window gave, for seed 1 at 7.5 ns (scratch
+log ``bench-work/wl-probe-7.5.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, context
+     - Step
+     - Samples in the window
+     - Words behind the writer at the end
+   * - 0, 0
+     - 3.75
+     - 163
+     - 4
+   * - 2, 2
+     - 3.75
+     - 165
+     - 3
+   * - 1, 0
+     - 3.50
+     - 175
+     - 4
+   * - 0, 1
+     - 3.00
+     - 204
+     - 4
+   * - 0, 2
+     - 2.00
+     - 409
+     - 200
+
+The writer completed 153 words in the 2000 cycles of 7.5 ns (15.0 us), so a context
+that follows it at step 3.75 can give only 612 / 3.75 = 163 samples. The contexts are
+committed one ring frame after another over about 40 us, so the first of them reach
+their writers before the window opens and then run at their real-time rate. Half of
+an equal share, 2000 / 12 = 166.7 samples, is more than that rate for steps above
+3.68 at 7.5 ns and above 3.78 at 7.6923 ns. At 8.5106 ns the writer completes 174
+words in the window, and a context at step 4 still gives 174. The bound was
+therefore the bench's own, and the design met the service that the plan's fairness
+rule gives.
+
+The due count
+~~~~~~~~~~~~~
+
+The Downhaul-RSW interface, Resampling, now states that service: each running
+context receives at least the smaller of half an equal share and its real-time
+count. The workload run derives its check from it:
+
+* Half of an equal share is ``floor(W / (2 N))`` for a window of W = 2000 cycles
+  and N = 6 running contexts, so 166 samples.
+* The real-time count is ``floor(4 (w - 6) / s)`` for a step of s samples, where w
+  is the number of words that the bench records from the writer between the two
+  counts. Six words are left out because a context at its writer may trail it by
+  that much, as the owed-output check also allows, and any run of ``4 (w - 6)``
+  samples holds at least that many output positions.
+* One sample is allowed for the window's edges.
+
+A context is due ``min(166, floor(4 (w - 6) / s)) - 1`` samples. At 8.5106 ns w is
+174, the real-time count of every step up to 4 is at least 168, and every context
+is due 165 samples, two fewer than the 167 that the old check asked for. At 7.5 ns
+w is 153 and a context at step 3.75 is due 155. The run prints the context that
+came closest to its count. The stimulus is unchanged, so the activity and power of
+every release stay as recorded, and the workload log at 8.5106 ns is the same as
+before apart from that line.
+
+Contention loads
+~~~~~~~~~~~~~~~~
+
+A stream of step 4 or less reads every word, so at real time it needs the writer's
+10.23 Mword/s, or ``p / 97.75`` words a core cycle at a period of p ns. The first
+phase runs ``floor(1.75 / (p / 97.75))`` streams, the plan's capacity rule, six in
+slice 0 and the rest spread over slices 1 to 3. The second phase fills every free
+context but context 5 of slice 2, which is kept for the stalled start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period (ns)
+     - First phase, slices 0 to 3
+     - Real time needs (words a cycle)
+     - The 97% check asks for
+     - Second phase
+     - Real time needs
+   * - 8.5106
+     - 20 (6, 5, 5, 4)
+     - 1.74
+     - 1.69
+     - 23
+     - 2.00
+   * - 7.6923
+     - 22 (6, 6, 5, 5)
+     - 1.73
+     - 1.68
+     - 23
+     - 1.81
+   * - 7.5
+     - 22 (6, 6, 5, 5)
+     - 1.69
+     - 1.64
+     - 23
+     - 1.76
+
+At 8.5106 ns the loads, positions and commits are the same as before and in the
+same order, and the contention log differs only by a line that gives the second
+phase's need. At 7.5 ns the old load of 20 streams needed 1.54 words a cycle
+(scratch log ``bench-work/logs/orig-7.5``), so its 97% check asked for 1.49, less
+than the 1.54 words a cycle that heads alone gave at 8.5106 ns (Downhaul-RSW plan,
+Stream capacity and fairness). The second phase passes the planned capacity at every
+period, but at 7.5 ns it stays under the banks' 2 words a cycle, since 24 contexts at
+real time need at most 1.84. The stalled start that must overrun does not depend on
+it. The floor of the leaning streams is counted in cycles from the alternate rule,
+and it needs no change.
+
+Other figures
+~~~~~~~~~~~~~
+
+We searched the other runs for figures that were set for 117.5 MHz:
+
+* The core period had a default of 8.5106 ns. A run without ``+period_ns`` now fails.
+* The still streams of the ``coef`` runs had to stop within 250 ns of the writer
+  passing the read limit. The bound is now three ``clk_adc`` cycles and 21 core
+  cycles, which gives 252 ns at 8.5106 ns and 231 ns at 7.5 ns. The streams stopped
+  157 to 161 ns after the limit at 7.5 ns and 170 to 176 ns at 8.5106 ns, and a stop
+  one word late (97.75 ns) leaves the bound at both periods.
+* The ``wptr`` run takes the bridge's load edge to lie at most 68 ns after byte 8,
+  which is eight core cycles at 8.5106 ns (Downhaul-RSW plan, Configuration bridge
+  and register ring). The figure is in the patch of ECO 1, whose content stays as
+  it is. At 7.5 ns it allows one core cycle more than the plan's eight, so the
+  check is looser there and still holds (341 reads fit a load offset of -64.6 to
+  -54.0 ns).
+* The watchdogs are in ns and the runs are shorter at 7.5 ns, the longest being
+  ``wptr`` at 641 us of 800 us and ``contention`` at 386 us of 600 us.
+* The minimum reset lengths come from ``clk_ring`` and ``clk_adc``, the reset
+  and commit sweeps step by the core period, and the placements in words (700, 960,
+  400, 995 and 920 to 960 words behind) keep to the read limit at both ends of the
+  range. The 995-word start in a stalled slice overruns at 7.5 ns as at 8.5106 ns.
+
+What it still catches
+~~~~~~~~~~~~~~~~~~~~~
+
+We planted each fault by one edit of a copy of revision B1's patched RTL and ran the
+twelve runs of revision B1's list at both ends of the range (scratch runs
+``bench-work/logs/NAME-PERIOD``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Edit
+     - 7.5 ns
+     - 8.5106 ns
+   * - ``picker_lowest_first``
+     - the picker's round robin always takes the lowest ready context
+       (``rsw_round_robin.sv``)
+     - workload, contention and wptr fail; slice 0 context 5 gave 0 samples,
+       165 due
+     - the same runs fail; slice 0 context 4 gave 0 samples, 165 due
+   * - ``alternate_lost_l2_bank0``
+     - no queue offers its alternate at bank 2, L2 bank 0 (``rsw_bank_arbiter.sv``)
+     - contention fails; on L2 slice 0 read 2097 words and bank 0 served the
+       others 851 times, 2948 against 3000
+     - contention fails; 1896 and 1021, 2917
+   * - ``alternate_lost_l1_bank0_slice0``
+     - slice 0 offers no alternate at bank 0, L1/E1 bank 0
+       (``rsw_bank_arbiter.sv``)
+     - contention fails; on L1/E1 1800 and 1032, 2832
+     - contention fails; 1728 and 1167, 2895
+   * - ``alternate_none``
+     - no queue offers an alternate (``rsw_bank_arbiter.sv``)
+     - contention fails at both leaning phases (2601 and 2778)
+     - contention fails at both leaning phases (2913 and 2786)
+   * - ``read_limit_1009``
+     - the read limit one word late (``rsw_ring_range.sv``)
+     - coef fails; the still streams stopped 254.5 to 258.6 ns after the limit,
+       230.8 ns allowed
+     - coef fails; 267.5 to 272.2 ns, 252.0 ns allowed
+   * - mutants 3 and 12 of revision B1's top, through sign-off's mutated bench
+     - as drawn (Mutants, above)
+     - contention fails for both; with mutant 3 slice 0's outputs on L2 go wrong,
+       with mutant 12 slice 0 read 1872 words on L1/E1, 2917 against 3000
+     - contention fails for both; mutant 12 as recorded, 1710 words and 2886
+
+Heads alone gave 1.74 words a cycle at 7.5 ns and 1.92 at 8.5106 ns in the first
+phase of the contention run, so its 97% check does not catch the loss of every
+alternate at seed 3 at either period. The leaning streams do.
+
+Trial over seeds
+~~~~~~~~~~~~~~~~
+
+Sign-off runs the workload and contention runs with seeds 1 and 3 only. We ran both
+with seeds 1 to 30 at 7.5 ns on revision B1's patched copy (scratch run
+``bench-work/logs/trial-7.5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Passed
+     - Figures over the 30 seeds
+   * - ``workload``
+     - 30 of 30
+     - the closest context gave 7 to 39 samples more than its due count, 7 at
+       seeds 3, 11 and 18
+   * - ``contention``
+     - 30 of 30
+     - first phase 1.88 to 2.00 words a cycle against 1.64 asked for; leaning
+       floors at least 3068 on L1/E1 and 3056 on L2 against 3000; 1 to 4 streams
+       stopped with overrun in the second phase
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration (release)
+     - Bench, twelve runs
+     - Lines, branches
+     - Mutants, all and control (survivors)
+     - Sign-off run
+   * - ``rsw_slice`` (1.0)
+     - pass, 21.0 s
+     - 460 of 460, 174 of 174
+     - 28 of 30, 20 of 20 (7, 22)
+     - ``build/signoff/bench-rsw_slice``
+   * - ``downhaul_rsw`` (1.0)
+     - pass, 22.7 s
+     - 807 of 807, 306 of 306
+     - 28 of 30, 18 of 20 (4, 11, 90, 99)
+     - ``build/signoff/bench-downhaul_rsw``
+   * - ``downhaul_rsw_eco1`` (1.1)
+     - pass, 19.7 s
+     - 811 of 811, 310 of 310
+     - 28 of 30, 19 of 20 (4, 11, 90)
+     - ``build/signoff/bench-downhaul_rsw_eco1``
+   * - ``downhaul_rsw_eco2`` (1.2)
+     - pass, 22.3 s
+     - 811 of 811, 310 of 310
+     - 28 of 30, 19 of 20 (4, 11, 90)
+     - ``build/signoff/bench-downhaul_rsw_eco2``
+   * - ``rsw_slice_revb`` (2.0)
+     - pass, 21.3 s
+     - 460 of 460, 174 of 174
+     - 28 of 30, 20 of 20 (7, 22)
+     - ``build/signoff/bench-rsw_slice_revb``
+   * - ``downhaul_rsw_revb`` (2.0)
+     - pass, 25.8 s
+     - 811 of 811, 310 of 310
+     - 28 of 30, 19 of 20 (4, 11, 90)
+     - ``build/signoff/bench-downhaul_rsw_revb``
+   * - ``rsw_slice_revb1`` (2.1)
+     - pass, 19.1 s
+     - 460 of 460, 174 of 174
+     - 28 of 30, 20 of 20 (7, 22)
+     - ``build/signoff/bench-rsw_slice_revb1``
+   * - ``downhaul_rsw_revb1`` (2.1)
+     - pass, 22.0 s
+     - 811 of 811, 310 of 310
+     - 28 of 30, 19 of 20 (4, 11, 90)
+     - ``build/signoff/bench-downhaul_rsw_revb1``
+
+Each configuration ran ``--only lock,design,bench,coverage,mutants`` at its own
+period of 8.5106 ns, and every verdict and survivor is as recorded before. The time
+is sign-off's total for the twelve runs. On revision B1's top the mutant verdicts
+are the same, mutant by mutant, as those of the old bench
+(``build/signoff/bench-revb1-mut-base``). At 7.5 and 7.6923 ns, which the
+configurations do not yet reach, the twelve runs of revision B1's list passed on
+its patched copy in 23.9 s and 23.0 s (scratch runs ``bench-work/logs/final-7.5``
+and ``final-7.6923``), and 21.3 s at 8.5106 ns.
+
+Not covered in revision C's bench:
+
+* No sign-off configuration runs at 7.5 ns yet, so the runs at 7.5 and 7.6923 ns
+  were made on the patched copy outside sign-off, and the gate-level runs at 7.5 ns
+  wait for revision C's layouts.
+* The first phase of the contention run does not catch heads alone on its own.
+* The 68 ns load bound of the ``wptr`` run stays fixed in ns, and at 7.5 ns it is
+  one core cycle looser than the plan's figure.

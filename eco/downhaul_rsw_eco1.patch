@@ -110,7 +110,7 @@
      for (int s = 0; s < SLICES; s++)
        for (int c = 0; c < CONTEXTS; c++) begin
          if (checkers[s][c].may_emit()) begin
-@@ -2122,6 +2130,484 @@
+@@ -2177,6 +2185,484 @@
      check_band_status(12'h00F, 12'hF0F);
    endtask
  
@@ -595,7 +595,7 @@
    // MAIN
    initial begin
      errors = 0;
-@@ -2193,6 +2679,7 @@
+@@ -2252,6 +2738,7 @@
      case (test_name)
        "contention": watchdog_ns = 600_000.0;
        "single", "coef", "workload", "lap", "adc_reset": watchdog_ns = 400_000.0;
@@ -603,7 +603,7 @@
        default: watchdog_ns = 250_000.0;
      endcase
      run_started = 1'b1;
-@@ -2227,6 +2714,7 @@
+@@ -2286,6 +2773,7 @@
        "resets": test_resets();
        "ready": test_ready();
        "lap": test_lap();

@@ -135,7 +135,7 @@
                if (!checkers[s][index].take(offered[16:0], moved[s], coef_model[s][0], coef_model[s][1]))
                  if (checkers[s][index].message != "") begin
                    fail(checkers[s][index].message);
-@@ -1177,7 +1185,7 @@
+@@ -1202,7 +1210,7 @@
  
      // bytes after byte 18 pass unchanged
      ring_access(COMMAND_READ, REG_ID, 32'(rng.next()), 26, status, value);
@@ -144,7 +144,7 @@
  
      // unmapped addresses read 0 and ignore writes, read-only registers ignore writes
      unmapped = {16'h0003, 16'h0FFF, 16'h0100, 16'h1007, 16'h10FF, 16'h1800, 16'h1900, 16'h2A04,
-@@ -1743,7 +1751,7 @@
+@@ -1792,7 +1800,7 @@
      for (int step = 0; step < 26; step++) begin
        lead = real'(step - 2) * core_period;
        address = (step % 5 == 4) ? REG_ID : slice_address(step % 5, SLICE_INFO);
@@ -153,7 +153,7 @@
        pulse_done = 1'b0;
        @(negedge clk_ring);
        #(ring_period / 4.0);
-@@ -2420,6 +2428,10 @@
+@@ -2475,6 +2483,10 @@
      logic [31:0] incr;
      logic [23:0] fraction;
  
@@ -164,7 +164,7 @@
      unmapped = '{16'h0003, 16'h0008, 16'h000C, 16'h000F, 16'h0014, 16'h0104, 16'h0804, 16'h0F04};
      load_low = -6.0 * core_period - PUBLISH_LAST * adc_period;
      load_high = BRIDGE_LATEST_NS - 7.0 * core_period - PUBLISH_FIRST * adc_period;
-@@ -2608,6 +2620,75 @@
+@@ -2663,6 +2675,75 @@
      drain();
    endtask
  
@@ -240,9 +240,9 @@
    // MAIN
    initial begin
      errors = 0;
-@@ -2633,6 +2714,9 @@
+@@ -2688,6 +2769,9 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.5106;
+     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.0;
      if (!$value$plusargs("contexts=%d", context_count)) context_count = CONTEXTS;
 +    if (!read_version()) fail($sformatf("version %0d is not 1, 2 or 3", design_version));
 +    note($sformatf("design version %0d, ID %08h, outputs limited to %0d and 127", design_version, identity(),
@@ -250,7 +250,7 @@
      adc_period = 24.4379;
      ring_period = 40.0;
      scan_period = 40.0;
-@@ -2667,6 +2751,8 @@
+@@ -2722,6 +2806,8 @@
        steady_until[s] = -1;
        steady_missed[s] = 0;
        answer_moved[s] = 0;
@@ -259,7 +259,7 @@
        coef_model[s][0] = new();
        coef_model[s][1] = new();
        for (int c = 0; c < CONTEXTS; c++) begin
-@@ -2680,6 +2766,7 @@
+@@ -2739,6 +2825,7 @@
        "contention": watchdog_ns = 600_000.0;
        "single", "coef", "workload", "lap", "adc_reset": watchdog_ns = 400_000.0;
        "wptr": watchdog_ns = 800_000.0;
@@ -267,7 +267,7 @@
        default: watchdog_ns = 250_000.0;
      endcase
      run_started = 1'b1;
-@@ -2715,6 +2802,7 @@
+@@ -2774,6 +2861,7 @@
        "ready": test_ready();
        "lap": test_lap();
        "wptr": test_wptr();

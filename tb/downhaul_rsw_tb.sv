@@ -972,11 +972,20 @@ module downhaul_rsw_tb;
 
   // WORKLOAD
   // Every slice reads its own band through a rotated route, with contexts at
-  // steps of 2 to 4 samples placed about 990 words behind a filled ring.
+  // steps of 2 to 4 samples placed 700 words behind a filled ring.
+  localparam int WRITER_LAG_WORDS = 6;  // a context at its writer may trail it by this much
+
   task automatic test_workload();
     logic [31:0] route;
     longint least;
     longint start_count [SLICES][CONTEXTS];
+    int start_words [SLICES];
+    longint half_share;
+    longint readable;
+    longint due;
+    longint given;
+    longint spare;
+    string closest;
     scan_clock_on = 1'b1;
     power_up(1'b0);
     reg_check(REG_ID);
@@ -1003,8 +1012,10 @@ module downhaul_rsw_tb;
       for (int s = 0; s < SLICES; s++) restart_context(s, c, 700);
     wait_core(300);
 
-    for (int s = 0; s < SLICES; s++)
+    for (int s = 0; s < SLICES; s++) begin
+      start_words[s] = words_now(physical_band(s, 0));
       for (int c = 0; c < context_count; c++) start_count[s][c] = checkers[s][c].received;
+    end
     measure_window(2000);
     least = window_moved[0];
     for (int s = 1; s < SLICES; s++) if (window_moved[s] < least) least = window_moved[s];
@@ -1013,13 +1024,27 @@ module downhaul_rsw_tb;
     $display("FIGURE slice_samples_per_kcycle %0d", (least * 1000) / window_cycles);
     if (least != window_cycles) fail("a slice missed a cycle in the measured window");
 
-    // The picker rotates among ready contexts, so each catching-up context gets
-    // about an equal share. Half of it is required.
+    // Each context is due the smaller of half an equal share and the outputs that its
+    // writer made readable in the window. A context at its writer may end the window
+    // WRITER_LAG_WORDS behind, and one sample is allowed for the window's edges.
+    half_share = window_cycles / (2 * context_count);
+    closest = "";
+    spare = window_cycles;
     for (int s = 0; s < SLICES; s++)
-      for (int c = 0; c < context_count; c++)
-        if ((checkers[s][c].received - start_count[s][c]) * 2 * context_count < window_cycles)
-          fail($sformatf("slice %0d context %0d gave %0d of %0d samples in the measured window", s, c,
-                         checkers[s][c].received - start_count[s][c], window_cycles));
+      for (int c = 0; c < context_count; c++) begin
+        readable = (longint'(words_now(physical_band(s, 0)) - start_words[s] - WRITER_LAG_WORDS) * 4 <<< 24)
+                 / longint'(shadow_model[s][c][3]);
+        due = ((readable < half_share) ? readable : half_share) - 1;
+        given = checkers[s][c].received - start_count[s][c];
+        if (given < due)
+          fail($sformatf("slice %0d context %0d gave %0d of %0d samples in the measured window, %0d due", s, c,
+                         given, window_cycles, due));
+        if (given - due < spare) begin
+          spare = given - due;
+          closest = $sformatf("slice %0d context %0d gave %0d samples, %0d due", s, c, given, due);
+        end
+      end
+    note($sformatf("closest to its due count in the window: %s", closest));
 
     for (int s = 0; s < SLICES; s++) check_status(s, context_count - 1);
     drain();
@@ -1214,8 +1239,23 @@ module downhaul_rsw_tb;
 
   // CONTENTION
   // All four slices read L1/E1. Slice 0 carries six streams far behind the
-  // writer, the others fourteen streams less far behind: twenty streams at step
-  // 4 need 1.74 words a cycle of the 2 that the band's banks give.
+  // writer, the others the rest of the band's planned capacity less far behind.
+  // A stream near step 4 reads every word, so it needs the writer's word rate.
+  localparam real PLANNED_WORDS_PER_CYCLE = 1.75;
+
+  function automatic real stream_words_per_cycle();
+    return core_period / (4.0 * adc_period);
+  endfunction
+
+  // Streams within the planned capacity: 20 at 8.5106 ns, 22 at 7.5 ns. Context 5
+  // of slice 2 and one more are kept for the later phases.
+  function automatic int streams_within_capacity();
+    int streams;
+    streams = int'($floor(PLANNED_WORDS_PER_CYCLE / stream_words_per_cycle()));
+    if (streams > SLICES * CONTEXTS - 2) streams = SLICES * CONTEXTS - 2;
+    return streams;
+  endfunction
+
   function automatic longint stream_sample(int slice, int index);
     checkers[slice][index].settle(moved[slice]);
     if (checkers[slice][index].hyps.size() == 0) return 0;
@@ -1232,8 +1272,12 @@ module downhaul_rsw_tb;
     longint delivered;
     longint lightest;
     int streams;
+    int others;
     logic [15:0] load_code;
-    load = '{6, 5, 5, 4};
+    streams = streams_within_capacity();
+    others = streams - CONTEXTS;
+    load[0] = CONTEXTS;
+    for (int s = 1; s < SLICES; s++) load[s] = others / (SLICES - 1) + ((s <= others % (SLICES - 1)) ? 1 : 0);
     if ($value$plusargs("load=%h", load_code))
       for (int s = 0; s < SLICES; s++) load[s] = int'(load_code[4*(3-s) +: 4]);
     power_up(1'b0);
@@ -1287,15 +1331,20 @@ module downhaul_rsw_tb;
     for (int c = 0; c < load[0]; c++) check_status(0, c);
     for (int s = 1; s < SLICES; s++) check_status(s, 0);
 
-    // three more streams take the band to its capacity
+    // Every free context but slice 2's last takes the band past its planned capacity
     for (int s = 0; s < SLICES; s++)
       for (int c = 0; c < CONTEXTS; c++) begin
         may_overrun[s][c] = 1'b1;
         status_mask[s][c] = 4'hC;
       end
-    restart_context(3, 4, 960);
-    restart_context(3, 5, 960);
-    restart_context(1, 5, 960);
+    for (int s = SLICES - 1; s > 0; s--)
+      for (int c = load[s]; c < CONTEXTS; c++)
+        if (s != 2 || c != CONTEXTS - 1) begin
+          restart_context(s, c, 960);
+          streams++;
+        end
+    note($sformatf("%0d streams on L1/E1 need %0.2f words a cycle for real time", streams,
+                   real'(streams) * stream_words_per_cycle()));
     wait_core(2500);
 
     // Every pool stalls, so the streams fall behind and the furthest overrun.
@@ -1880,13 +1929,18 @@ module downhaul_rsw_tb;
   endtask
 
   // The last output of a still stream must leave after the word that puts it 1009
-  // words behind is written, and no later than 250 ns after it, which covers the
-  // pointer synchronizer and the ten samples a slice may hold.
+  // words behind is written, and no later than three clk_adc cycles and 21 core
+  // cycles after it (252 ns at 8.5106 ns), which cover the writer's publish, the
+  // pointer synchronizer, the pick and the ten samples a slice may hold.
+  localparam real STOP_ADC_CYCLES = 3.0;
+  localparam real STOP_CORE_CYCLES = 21.0;
+
   task automatic check_overrun_edge(input int slice, input int index);
     band_record band;
     longint word;
     realtime limit_time;
     realtime moved_time;
+    real latest;
     checkers[slice][index].settle(moved[slice]);
     if (checkers[slice][index].hyps.size() == 0) return;
     band = checkers[slice][index].hyps[0].band;
@@ -1898,9 +1952,10 @@ module downhaul_rsw_tb;
     limit_time = band.word_time[word + READ_LIMIT];
     // the sink records a transfer half a cycle before the edge that makes it
     moved_time = last_output_time[slice][index] + core_period / 2.0;
-    if (moved_time < limit_time - core_period || moved_time > limit_time + 250.0)
-      fail($sformatf("slice %0d context %0d gave its last output %0.1f ns after the word 1009 words ahead was written",
-                     slice, index, moved_time - limit_time));
+    latest = STOP_ADC_CYCLES * adc_period + STOP_CORE_CYCLES * core_period;
+    if (moved_time < limit_time - core_period || moved_time > limit_time + latest)
+      fail($sformatf("slice %0d context %0d gave its last output %0.1f ns past the read limit, %0.1f allowed",
+                     slice, index, moved_time - limit_time, latest));
     else note($sformatf("slice %0d context %0d stopped %0.1f ns after the writer passed the read limit", slice, index,
                         moved_time - limit_time));
   endtask
@@ -2145,7 +2200,7 @@ module downhaul_rsw_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.5106;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.0;
     if (!$value$plusargs("contexts=%d", context_count)) context_count = CONTEXTS;
     adc_period = 24.4379;
     ring_period = 40.0;
@@ -2189,6 +2244,10 @@ module downhaul_rsw_tb;
       end
     end
     reset_core_model();
+    if (core_period <= 0.0) begin
+      fail("no +period_ns, and the bench has no core period of its own");
+      finish_run();
+    end
 
     case (test_name)
       "contention": watchdog_ns = 600_000.0;
