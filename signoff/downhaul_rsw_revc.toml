@@ -101,3 +101,38 @@ scheme = "other"
 from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode the reset synchronizers are bypassed and the tester drives the resets on scan_clk"
+
+# Faults of the bench at 7.5 ns, each planted in the patched copy: a picker that
+# takes the lowest ready context, or favours context 0 or 5 whenever it is ready,
+# and an arbiter that loses the alternate at one bank or at all
+# (Downhaul-RSW verification, Revision C bench)
+
+[[fault]]
+name = "picker_lowest_first"
+build = "sed -i '/assign candidates/s/(upper_request != .0) ? upper_request : request/request/' build/downhaul_rsw_revb1/src/rtl/slice/rsw_round_robin.sv"
+fails = "bench"
+
+[[fault]]
+name = "picker_favours_context_0"
+build = "sed -i \"s/\\.request(ready),/.request(ready[0] ? CONTEXTS'(1) : ready),/\" build/downhaul_rsw_revb1/src/rtl/slice/rsw_picker.sv"
+fails = "bench"
+
+[[fault]]
+name = "picker_favours_context_5"
+build = "sed -i \"s/\\.request(ready),/.request(ready[CONTEXTS-1] ? CONTEXTS'(1) << (CONTEXTS-1) : ready),/\" build/downhaul_rsw_revb1/src/rtl/slice/rsw_picker.sv"
+fails = "bench"
+
+[[fault]]
+name = "alternate_lost_l2_bank0"
+build = "sed -i 's/&& !pop\\[slice\\];/\\&\\& !pop[slice] \\&\\& bank != 2;/' build/downhaul_rsw_revb1/src/rtl/top/rsw_bank_arbiter.sv"
+fails = "bench"
+
+[[fault]]
+name = "alternate_lost_l1_bank0_slice0"
+build = "sed -i 's/&& !pop\\[slice\\];/\\&\\& !pop[slice] \\&\\& (bank != 0 || slice != 0);/' build/downhaul_rsw_revb1/src/rtl/top/rsw_bank_arbiter.sv"
+fails = "bench"
+
+[[fault]]
+name = "alternate_none"
+build = "sed -i 's/&& !pop\\[slice\\];/\\&\\& !pop[slice] \\&\\& 1'\\''b0;/' build/downhaul_rsw_revb1/src/rtl/top/rsw_bank_arbiter.sv"
+fails = "bench"

@@ -970,22 +970,48 @@ module downhaul_rsw_tb;
     for (int c = 0; c < count; c++) check_status(slice, c);
   endtask
 
-  // WORKLOAD
-  // Every slice reads its own band through a rotated route, with contexts at
-  // steps of 2 to 4 samples placed 700 words behind a filled ring.
+  // SHARES
+  // Each context is due the smaller of half an equal share and the outputs that its
+  // writer made readable in the window. A context at its writer may end the window
+  // WRITER_LAG_WORDS behind, and one sample is allowed for the window's edges.
   localparam int WRITER_LAG_WORDS = 6;  // a context at its writer may trail it by this much
 
-  task automatic test_workload();
-    logic [31:0] route;
-    longint least;
-    longint start_count [SLICES][CONTEXTS];
-    int start_words [SLICES];
+  task automatic check_due_counts(input longint start_count [SLICES][CONTEXTS], input int start_words [SLICES],
+                                  input int logical [SLICES]);
     longint half_share;
     longint readable;
     longint due;
     longint given;
     longint spare;
     string closest;
+    half_share = window_cycles / (2 * context_count);
+    closest = "";
+    spare = window_cycles;
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < context_count; c++) begin
+        readable = (longint'(words_now(physical_band(s, logical[s])) - start_words[s] - WRITER_LAG_WORDS) * 4 <<< 24)
+                 / longint'(shadow_model[s][c][3]);
+        due = ((readable < half_share) ? readable : half_share) - 1;
+        given = checkers[s][c].received - start_count[s][c];
+        if (given < due)
+          fail($sformatf("slice %0d context %0d gave %0d of %0d samples in the measured window, %0d due", s, c,
+                         given, window_cycles, due));
+        if (given - due < spare) begin
+          spare = given - due;
+          closest = $sformatf("slice %0d context %0d gave %0d samples, %0d due", s, c, given, due);
+        end
+      end
+    note($sformatf("closest to its due count in the window: %s", closest));
+  endtask
+
+  // WORKLOAD
+  // Every slice reads its own band through a rotated route, with contexts at
+  // steps of 2 to 4 samples placed 700 words behind a filled ring.
+  task automatic test_workload();
+    logic [31:0] route;
+    longint least;
+    longint start_count [SLICES][CONTEXTS];
+    int start_words [SLICES];
     scan_clock_on = 1'b1;
     power_up(1'b0);
     reg_check(REG_ID);
@@ -1024,27 +1050,7 @@ module downhaul_rsw_tb;
     $display("FIGURE slice_samples_per_kcycle %0d", (least * 1000) / window_cycles);
     if (least != window_cycles) fail("a slice missed a cycle in the measured window");
 
-    // Each context is due the smaller of half an equal share and the outputs that its
-    // writer made readable in the window. A context at its writer may end the window
-    // WRITER_LAG_WORDS behind, and one sample is allowed for the window's edges.
-    half_share = window_cycles / (2 * context_count);
-    closest = "";
-    spare = window_cycles;
-    for (int s = 0; s < SLICES; s++)
-      for (int c = 0; c < context_count; c++) begin
-        readable = (longint'(words_now(physical_band(s, 0)) - start_words[s] - WRITER_LAG_WORDS) * 4 <<< 24)
-                 / longint'(shadow_model[s][c][3]);
-        due = ((readable < half_share) ? readable : half_share) - 1;
-        given = checkers[s][c].received - start_count[s][c];
-        if (given < due)
-          fail($sformatf("slice %0d context %0d gave %0d of %0d samples in the measured window, %0d due", s, c,
-                         given, window_cycles, due));
-        if (given - due < spare) begin
-          spare = given - due;
-          closest = $sformatf("slice %0d context %0d gave %0d samples, %0d due", s, c, given, due);
-        end
-      end
-    note($sformatf("closest to its due count in the window: %s", closest));
+    check_due_counts(start_count, start_words, '{0, 0, 0, 0});
 
     for (int s = 0; s < SLICES; s++) check_status(s, context_count - 1);
     drain();
@@ -2055,6 +2061,8 @@ module downhaul_rsw_tb;
   // Streams run at real time from power-up until every writer has passed 2048
   // words, so that positions, pointers and ring addresses all wrap under them.
   task automatic test_lap();
+    longint rotation_count [SLICES][CONTEXTS];
+    int rotation_words [SLICES];
     power_up(1'b0);
     for (int s = 0; s < SLICES; s++) prepare_slice(s, 16);
     for (int s = 0; s < SLICES; s++) begin
@@ -2096,6 +2104,29 @@ module downhaul_rsw_tb;
     settle_streams(2, 1, 1000);
     for (int s = 0; s < 2; s++) check_statuses(s, 2);
     check_status(2, 0);
+
+    // ROTATION
+    // Every pool stalls while six contexts per slice are committed on the slice's own
+    // band, 450 words behind at steps of 2 to 2.5, each slice in its own order. The
+    // commits take about 45 us, so the first ends about 900 words behind. Once the
+    // pools are ready, every context lags through the window, and the picker must
+    // share the slice's outputs whichever index it would favour. Slice 3 has no
+    // branches since the core reset.
+    prepare_slice(3, 16);
+    for (int c = 0; c < context_count; c++)
+      for (int s = 0; s < SLICES; s++) shape_context(s, c, s, make_incr(2.0, 2.5, 16), 24'd0, 0);
+    for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_OFF;
+    for (int k = 0; k < context_count; k++)
+      for (int s = 0; s < SLICES; s++) restart_context(s, (k + 2 * s) % context_count, 450);
+    for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_ON;
+    wait_core(300);
+    for (int s = 0; s < SLICES; s++) begin
+      rotation_words[s] = words_now(physical_band(s, s));
+      for (int c = 0; c < context_count; c++) rotation_count[s][c] = checkers[s][c].received;
+    end
+    measure_window(2000);
+    check_due_counts(rotation_count, rotation_words, '{0, 1, 2, 3});
+    for (int s = 0; s < SLICES; s++) check_statuses(s, context_count);
     drain();
   endtask
 
