@@ -34,6 +34,8 @@ step lock signoff lock
 step patch make downhaul_rsw_revb1-src
 step slice-function signoff_step signoff/rsw_slice_revb1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice_revb1-function
 step top-function signoff_step signoff/downhaul_rsw_revb1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw_revb1-function
+# The bench again at revision C's 7.5 ns, the shortest clk_core period that it serves
+step top-bench-7.5 signoff_step signoff/downhaul_rsw_revc.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_revc-bench
 step top-patch make downhaul_rsw_eco1-src
 step slice-placement make rsw_slice_revb-place
 step slice-floorplan make rsw_slice_revb-check-floorplan
