@@ -52,9 +52,10 @@ set_output_delay {*}$core -max 5.8 $pool_outputs
 set_output_delay {*}$core -min 0.0 $pool_outputs
 
 # SCAN PORTS
-set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
+# The top's 2.0 ns at its south edge plus its route to and from the slices
+set_input_delay {*}$core -max 5.5 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$core -max 5.9 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # RESET

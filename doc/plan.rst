@@ -1257,31 +1257,31 @@ register and the slice's pin. The shares were measured on release 2.1's routed t
 at slow, from the top's mean register arrival, and the slice's needs on release
 2.1's routed slice.
 
-================== ========== ============ ============ ========= ========= ============
-Ports              Top budget Top share    Slice needs  At 8.5106 At 7.5    Slice keeps
-================== ========== ============ ============ ========= ========= ============
-``pool_ready``     5.53       0.27 planned 1.71         5.8       5.8       1.475
-                              (0.36 seen)
-``pool_*`` out     5.53       0.27 planned 0.77         5.8       5.8       1.475
-                              (0.84 seen)
-``fetch_word_*``   none       2.08         2.54         5.0       4.0       3.275
-``fetch_req_credit`` none     1.59         1.08         5.0       4.0       3.275
-``band_wptr_*``    none       1.02         1.20         5.0       4.0       3.275
-``cfg_*`` in       none       3.83         1.32         5.0       4.5       2.775
-``fetch_req_*`` out none      5.95         1.01         5.0       6.0       1.275
-``cfg_rdata`` out  none       4.04         0.87         5.0       4.5       2.775
-``scan_in/out``    2.0        3.50 / 3.90  1.21 / 0.94  5.0       5.0       2.275
-``rst_core_n``     one period 1.95 (3.5)   0.70         5.0       4.0
-================== ========== ============ ============ ========= ========= ============
+==================== ========== ======================= =========== ========= ====== ===========
+Ports                Top budget Top share               Slice needs At 8.5106 At 7.5 Slice keeps
+==================== ========== ======================= =========== ========= ====== ===========
+``pool_ready``       5.53       0.27 planned, 0.36 seen 1.71        5.8       5.8    1.475
+``pool_*`` out       5.53       0.27 planned, 0.84 seen 0.77        5.8       5.8    1.475
+``fetch_word_*``     none       2.08                    2.54        5.0       4.0    3.275
+``fetch_req_credit`` none       1.59                    1.08        5.0       4.0    3.275
+``band_wptr_*``      none       1.02                    1.20        5.0       4.0    3.275
+``cfg_*`` in         none       3.83                    1.32        5.0       4.5    2.775
+``fetch_req_*`` out  none       5.95                    1.01        5.0       6.0    1.275
+``cfg_rdata`` out    none       4.04                    0.87        5.0       4.5    2.775
+``scan_in``          2.0        3.50                    1.21        5.0       5.5    1.775
+``scan_out``         2.0        3.90                    0.94        5.0       5.9    1.375
+``rst_core_n``       one period 1.95 of 3.5             0.70        5.0       4.0
+==================== ========== ======================= =========== ========= ====== ===========
 
 The fetch, pointer and configuration budgets were 5.0 ns at 8.5106, and scaling
 them with the period would give 4.41 and starve the request outputs, whose share
 at the top (5.95 ns, most of it the queue's urgency compare) never fitted in 5.0.
-They are set from the shares instead. The pool budgets stay at 5.8 ns. The top's
-hold buffers on the pool outputs make its share 0.84 ns, so a revision C slice
-that used all of its 1.475 ns there would leave the top about 0.57 ns short. The
-output path is therefore held to the top's figure in the closure, and the budget
-is revisited if the slice's need grows.
+They are set from the shares instead, and the scan ports' from the top's 2.0 ns
+and its share. The pool budgets stay at 5.8 ns. The top's hold cells on the pool
+outputs (0.61 ns) make its share 0.84 ns, so a revision C slice that used all of its
+1.475 ns there would leave the top about 0.57 ns short. The closure removes the
+cause of those hold cells or sets the slice's output budget to 5.53 ns plus the
+measured share (6.37 ns today), in the slice's constraints and configuration.
 
 The trial
 ~~~~~~~~~
@@ -1302,20 +1302,22 @@ the flow's own extraction. Sign-off's figures for those layouts differ slightly
 Path class (setup at slow unless noted) Release 2.1  Trial,   Trial,    Hold   Hold
                                         8.5106 ns    placed   tree      slow   fast
 ======================================= ============ ======== ========= ====== ======
-Slice: ``fetch_word_*`` to the slots    +0.994       +0.129   +0.796    0.374  0.160
-Slice: ``fetch_word_*`` to the slot     +0.763       +0.821   +0.136    1.356  0.569
+Slice: ``fetch_word_*`` to the slots    +0.994       +0.129   +0.795    0.374  0.153
+Slice: ``fetch_word_*`` to the slot     +0.763       +0.821   +0.174    1.349  0.561
 clock-gate enables
-Slice: ``pool_ready`` into the slice    +0.788       -0.071   +0.106    0.458  0.134
+Slice: ``pool_ready`` into the slice    +0.788       -0.071   +0.117    0.471  0.139
 Slice: output register to ``pool_*``    +1.579       +0.826   +0.709    0.430  0.168
-Slice: coefficient ``A_CLK`` to S2      +1.620       +0.444   +0.644    4.844  1.735
+Slice: coefficient ``A_CLK`` to S2      +1.620       +0.444   +0.643    4.843  1.734
 Slice: S1 to the coefficient bank       +5.522       +4.542   +4.225    0.224  0.102
 inputs
-Slice: pick loop                        +1.577       +0.977   +0.955    0.455  0.129
-Slice: NCO update                       +0.915       +0.622   +0.558    0.420  0.135
-Slice: ``fetch_req_*`` outputs          +2.123       +0.111   +0.157    0.397  0.135
+Slice: pick loop                        +1.577       +0.977   +0.992    0.455  0.129
+Slice: NCO update                       +0.915       +0.622   +0.595    0.420  0.135
+Slice: ``fetch_req_*`` outputs          +2.123       +0.111   +0.156    0.395  0.134
 Top: bank DOUT to capture               +1.251       +0.045   +0.292    5.612  2.052
 Top: queue and grant to ``B_ADDR``,     +1.051       +0.648   +0.850    1.113  0.384
 ``B_MEN``
+Top: band registers to the bank write   +22.079      +21.784  +21.547   0.184  0.104
+port (``clk_adc``)
 Top: crossbar                           +2.913       +2.012   +2.733    0.452  0.123
 Top: crossbar to the slices'            +3.512       +2.977   +2.623    1.027  0.373
 ``fetch_word_*``
@@ -1325,8 +1327,11 @@ Top: slices to ``poolN_*``              +1.182       +0.825   +0.510    0.320  0
 ======================================= ============ ======== ========= ====== ======
 
 At placement the clocks are ideal and hold is not yet repaired, so its hold
-figures are left out. No other class came within 5% of the period (0.375 ns) after
-the tree. Read on release 2.1's routed layouts with revision C's constraints, only
+figures are left out. After the tree one more group came within 5% of the period
+(0.375 ns): ``fetch_req_tag`` to ``scan_out``, the end of a chain, at +0.297 ns under
+the new 5.9 ns scan budget. The top's worst hold is on the banks' write port (+0.184
+ns at slow on ``A_MEN`` and ``A_DIN``, with a hold cell already), and every fast
+figure stands near the flow's 0.1 ns repair target. Read on release 2.1's routed layouts with revision C's constraints, only
 ``poolN_ready`` fails: -0.239 ns in the slice and -0.533 ns at the top. The failing
 and near classes, their causes and the fixes chosen for the closure follow.
 
@@ -1336,8 +1341,9 @@ The pool link pair
 Ready and the pool outputs each have 7.5 - 5.53 - 0.225 = 1.745 ns across both
 levels. Moving the slices' clock pins later at the top would move slack from the
 outputs to ready, so the pair is judged by its sum: +0.243 ns in the trial (-0.267
-and +0.510) and about -0.33 ns on release 2.1's routed layouts at 7.5 ns (-0.533
-and about +0.20). No schedule closes the routed figure.
+and +0.510, the top reading release 2.1's slice views) and about -0.33 ns on release
+2.1's routed layouts at 7.5 ns (-0.533 and about +0.20). No schedule closes the
+routed figure.
 
 In the slice, ``pool_ready`` passes its port buffer, a repair buffer and four gates
 (0.74 ns) into the output register's data multiplexer, the credit counter, the
@@ -1345,17 +1351,22 @@ queue's read pointer and its occupancy flags, and ends on scan flip-flops with
 0.34 ns of setup. The output registers are also clocked 0.15 ns before the slice's
 mean.
 
-The fix is an RTL change of the output stage. Two output registers are used in
-turn, and a select register names the one on the port. A transfer only toggles the
-select and sets a registered moved flag, from which the emptied register refills
-from the queue head and the credit returns in the next cycle. Ready then reaches
-two flip-flops through one gate, about 0.6 ns with the setup, so the slice gains
-about 1.1 ns on ready. The outputs gain a 2:1 multiplexer after the registers and
-the select's buffer tree, about 0.3 ns. The pair gains about 0.8 ns: +1.0 ns in the
-trial's terms and about +0.5 ns on the routed figures, which the slices' clock
-pins then share between ready and the outputs. Sizing the pool ports' buffers at
-both levels (``sg13g2_buf_1`` now, 0.21 ns at the top) adds about 0.1 ns to the
-output side.
+The fix is an RTL change of the output stage into a queue of two output registers.
+A write pointer names the register that the queue head loads into, and a select
+register, the read pointer, names the one on the port. A transfer only advances the
+select and sets a registered moved flag, which frees the emptied register and
+returns the credit one cycle later. Ready then reaches two flip-flops through one
+gate, about 0.6 ns with the setup, against 1.37 ns in the trial's slice, so the
+slice gains about 0.8 ns on ready. The outputs gain a 2:1 multiplexer after the
+registers and the select's buffer tree, about 0.3 ns. In the trial's terms the pair
+then sums to about 0.243 + 0.8 - 0.3 = +0.71 ns, and on the routed figures about
++0.48 ns. The shorter ready path loses about 0.11 ns of hold at fast at both
+levels, where the trial keeps +0.139 ns in the slice and +0.086 ns at the top, and
+release 2.1's routed top needed two hold cells (0.25 ns) on ``pool3_ready``. With
+0.1 to 0.25 ns of hold cells the pair keeps +0.23 to +0.38 ns, which the slices'
+clock pins then share between ready and the outputs. Any such delay goes once, at
+the top's port. Sizing the pool ports' buffers at both levels (``sg13g2_buf_1`` now,
+0.21 ns at the top) adds about 0.1 ns to the output side.
 
 The change keeps the interface. ``poolN_valid`` still comes from a register and
 never from ``poolN_ready`` in the same cycle, and a sample moves on valid and
@@ -1382,34 +1393,43 @@ the 1.3 to 1.7 mm route and the bank's setup. Their sum does not depend on o:
 
     S_dout + S_addr = 2 x 0.97 x T - (D_dout + D_addr)
 
-The trial's tree gives +0.292 and +0.850 ns at o = -0.40, so D_dout + D_addr =
-14.55 - 1.14 = 13.41 ns and the pair alone allows a period down to 13.41 / 1.94 =
-6.91 ns. Release 2.1's routed top gives +1.251 and +1.051 ns at 8.5106, so its
-sum is 14.21 ns and its bound 7.32 ns. That top was repaired only to meet 8.5106,
-and the trial's repair at 7.5 shortened the pair's paths by about 0.8 ns, so 7.32
-ns is the bound of paths that were not repaired for it, and the closure must keep
-at least the trial's repair.
+The sum is taken bank by bank, since each bank has its own route. In the trial's
+tree the smallest is ``u_bank_l2_0``'s, 1.170 ns at its pins' offset, so D_dout +
+D_addr = 14.55 - 1.17 = 13.38 ns and the pair alone allows a period down to 13.38 /
+1.94 = 6.90 ns. Release 2.1's routed top gives +1.251 and +1.051 ns at 8.5106 (the
+worst of any bank on each side), a sum of 14.21 ns and a bound of 7.32 ns. That top
+was repaired only to meet 8.5106, and the trial's repair at 7.5 took about 0.8 ns
+off the address path alone (a ``nand4_1`` driving 93 fF was rebuilt), so 7.32 ns is
+the bound of an address path that was not repaired for it. The DOUT path takes 7.38
+to 7.43 ns in both. The closure must keep at least the trial's repair.
 
-The offset is planned at -0.55 ns, 0.15 ns earlier than revision B's. The address
-route is long and will lose more when routed than DOUT, whose capture registers
-stand in the bank channel, so the trial's 1.14 ns is split +0.44 to DOUT and +0.70
-to the address. An earlier ``B_CLK`` adds hold slack at the bank's inputs, from
-1.113 to 1.263 ns at slow and from 0.384 to 0.534 ns at fast, where the bank's hold
-requirement is largest at slow (0.89 ns on address). The DOUT capture loses 0.15 ns
-of hold, from 5.612 to 5.462 ns at slow and from 2.052 to 1.902 ns at fast. No delay
-cell is added at either corner, so the offset costs none of the 10% budget. The
-trial's hold buffers are 0.13% of the slice's cell area and 1.44% of the top's
-(67 and 318 cells). The trial's tree placed the ``B_CLK`` pins at -0.445 to -0.524
-ns, within the schedule's 150 ps.
+The offset stays at revision B's -0.40 ns until global route. The trial's pins came
+out at -0.445 to -0.524 ns, within the schedule's 150 ps, which leaves DOUT +0.292
+and the address +0.850 ns at the worst banks. Release 2.1's routed paths carried to
+7.5 ns give about +0.27 and +0.07 ns, and the address route is long and will lose
+more when routed than DOUT, whose capture registers stand in the bank channel. So
+no earlier clock is planned now. At global route each bank's offset is set from its
+measured slacks, o = -0.40 + (S_dout - S_addr) / 2, and the closure records each
+bank's pair.
+
+An earlier ``B_CLK`` adds hold slack at the bank's inputs, where the hold
+requirement is largest at slow (0.89 ns on address, 1.02 ns on data), and takes as
+much from the DOUT capture, which keeps 5.612 ns at slow and 2.052 ns at fast. At
+fast the offset is about 0.06 ns, since the offset's buffers scale unlike the tree,
+so the hold figures there move by about 0.06 ns. No delay cell follows at either
+corner from an offset within the schedule's range, so the offset costs none of the
+10% budget. The trial's hold buffers are 0.13% of the slice's cell area and 1.44% of
+the top's (67 and 318 cells). Revision B's top grew from a state like the trial's to
+939 hold cells (3.40%) once routed, which the budget still holds.
 
 The slot clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 ``fetch_word_valid`` and ``fetch_word_tag`` reach the enables of the window slots'
 clock gates through eight gates, the last an ``sg13g2_nor2_2`` that drives 0.115 pF
-with a 0.75 ns slew (0.61 ns). The gates are clocked 0.70 ns before the slice's mean
+with a 0.73 ns slew (0.59 ns). The gates are clocked 0.70 ns before the slice's mean
 (0.89 against 1.60 ns), as the tree puts them near its root, and their gating check
-takes 0.35 ns. The trial shows +0.136 ns only because the input budget fell from 5.0
+takes 0.35 ns. The trial shows +0.174 ns only because the input budget fell from 5.0
 to 4.0 ns with the top's measured share. The fix is sizing and buffering: a driver
 for each gate's enable in place of the shared net, and each gate moved beside the
 registers that it drives before the tree is built, as the top's flow does. That
@@ -1419,8 +1439,8 @@ The request outputs
 ~~~~~~~~~~~~~~~~~~~
 
 ``fetch_req_*`` leaves its register through an ``sg13g2_buf_1`` port buffer that
-drives 69 fF with a 0.45 ns slew (0.47 ns). With the 6.0 ns budget it keeps +0.157
-ns. A port buffer of four times the drive takes about 0.3 ns off, for about +0.45
+drives 71 fF with a 0.46 ns slew (0.47 ns). With the 6.0 ns budget it keeps +0.156
+ns, and the last flop of its chain keeps +0.297 ns to ``scan_out``. A port buffer of four times the drive takes about 0.3 ns off, for about +0.45
 ns, and the top's side keeps its +0.585 ns.
 
 Clock tree
@@ -1432,4 +1452,5 @@ parasitics from placement, read 1.683 ns of insertion and 0.132 ns of skew in th
 slice, and 3.366 and 0.107 ns at the top's own registers, with the slices' clock
 pins at about 1.62 ns (``runs/revc_trial``). The hierarchy's figure needs the
 slices' netlists and is taken after routing, at about 1.62 + 1.68 = 3.3 ns. The
-schedule is revision B's, with ``B_CLK`` moved to -0.55 ns.
+schedule is revision B's until global route, where each ring bank's ``B_CLK`` offset
+is set from its pair.

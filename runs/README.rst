@@ -340,12 +340,12 @@ Runs
 
    * - ``revc_trial`` (revision C at 7.5 ns, slice, revision B1's RTL)
      - clock tree, early sign-off partial with every check passed
-     - +0.106 ns (estimated parasitics)
+     - +0.117 ns (estimated parasitics)
      - 0
      - +0.101 ns (fast)
      - 
      - 
-     - 562,480 um2 of cells and macros, 58%
+     - 562,484 um2 of cells and macros, 58%
    * - ``revc_trial`` (revision C at 7.5 ns, top, release 2.1's slice views)
      - clock tree, early sign-off partial with every check passed
      - -0.267 ns (``poolN_ready``, estimated parasitics)

@@ -3,13 +3,13 @@ Revision C trial at 7.5 ns
 
 Both levels were built at 7.5 ns with revision B1's RTL unchanged and revision B's
 flow, up to the clock tree, to classify the paths that the 133.33 MHz grade breaks
-(Downhaul-RSW plan, Revision C). The run was made in the work tree with the flow of
-commit f1e469b (``make rsw_slice_revc-paths downhaul_rsw_revc-paths``, the early runs of
-``make rsw_slice_revc-early downhaul_rsw_revc-early``, all of them steps of ``make
-revc-trial``). The top read release 2.1's slice
-views (``build/rsw_slice_revb1``) in release 2.1's pins. Slack is at slow with
-the derates, 0.225 ns of setup uncertainty and parasitics estimated from placement.
-No detailed routing was started.
+(Downhaul-RSW plan, Revision C). The run was made in the work tree with the files of
+the commit that adds this record (``make rsw_slice_revc-paths
+downhaul_rsw_revc-paths`` and the early runs of ``make rsw_slice_revc-early
+downhaul_rsw_revc-early``, all of them steps of ``make revc-trial``). The top read
+release 2.1's slice views (``build/rsw_slice_revb1``) in release 2.1's pins. Slack is
+at slow with the derates, 0.225 ns of setup uncertainty and parasitics estimated
+from placement. No detailed routing was started.
 
 Path classes
 ------------
@@ -33,33 +33,33 @@ routed layouts at 8.5106 ns with the flow's extraction.
      - fetch_word_* to the window slots
      - 0.994
      - 0.129
-     - 0.796
+     - 0.795
      - 0.374
-     - 0.160
+     - 0.153
      - ``g_context[5].u_context.g_slot[7].word_data[9]$_DFF_P_/D``
    * - ``rsw_slice``
      - fetch_word_* to the slot clock-gate enables
      - 0.763
      - 0.821
-     - 0.136
-     - 1.356
-     - 0.569
+     - 0.174
+     - 1.349
+     - 0.561
      - ``g_context[1].u_context.g_slot[2].u_gate.u_cell/GATE``
    * - ``rsw_slice``
      - any input to the slot clock-gate enables
      - 0.763
      - 0.821
-     - 0.136
-     - 1.356
+     - 0.174
+     - 1.349
      - 0.544
      - ``g_context[1].u_context.g_slot[2].u_gate.u_cell/GATE``
    * - ``rsw_slice``
      - pool_ready into the slice
      - 0.788
      - -0.071
-     - 0.106
-     - 0.458
-     - 0.134
+     - 0.117
+     - 0.471
+     - 0.139
      - ``u_out_fifo.pool_q[0]$_DFFE_PP0P_/D``
    * - ``rsw_slice``
      - slice to the pool ports
@@ -73,9 +73,9 @@ routed layouts at 8.5106 ns with the flow's extraction.
      - coefficient A_CLK to S2
      - 1.620
      - 0.444
-     - 0.644
-     - 4.844
-     - 1.735
+     - 0.643
+     - 4.843
+     - 1.734
      - ``u_coef.s2_coefficients[18]$_DFF_P_/D``
    * - ``rsw_slice``
      - S1 to the coefficient bank inputs
@@ -89,7 +89,7 @@ routed layouts at 8.5106 ns with the flow's extraction.
      - pick loop (picker registers)
      - 1.577
      - 0.977
-     - 0.955
+     - 0.992
      - 0.455
      - 0.129
      - ``u_picker.s0_epoch$_DFF_P_/D``
@@ -97,23 +97,23 @@ routed layouts at 8.5106 ns with the flow's extraction.
      - NCO update (position and cursor)
      - 0.915
      - 0.622
-     - 0.558
+     - 0.595
      - 0.420
      - 0.135
-     - ``g_context[0].u_context.position[36]$_DFFE_PP0P_/D``
+     - ``g_context[2].u_context.position[36]$_DFFE_PP0P_/D``
    * - ``rsw_slice``
      - fetch request outputs
      - 2.123
      - 0.111
-     - 0.157
-     - 0.397
-     - 0.135
+     - 0.156
+     - 0.395
+     - 0.134
      - ``fetch_req_tag[2]``
    * - ``rsw_slice``
      - worst path
      - 0.763
      - -0.071
-     - 0.106
+     - 0.117
      - 0.224
      - 0.101
      - ``u_out_fifo.pool_q[0]$_DFFE_PP0P_/D``
@@ -133,6 +133,14 @@ routed layouts at 8.5106 ns with the flow's extraction.
      - 1.113
      - 0.384
      - ``u_bank_l2_0.u_sram/B_ADDR[0]``
+   * - ``downhaul_rsw``
+     - band write registers to the bank write port
+     - 22.079
+     - 21.784
+     - 21.547
+     - 0.184
+     - 0.104
+     - ``u_bank_l2_1.u_sram/A_MEN``
    * - ``downhaul_rsw``
      - crossbar (capture to the slice words)
      - 2.913
@@ -182,24 +190,26 @@ routed layouts at 8.5106 ns with the flow's extraction.
      - 0.086
      - ``u_slice1/pool_ready``
 
-After the tree no endpoint outside these classes came within 0.375 ns (5% of the
-period). The endpoints under it, from ``paths.5_clock.other.tsv``:
+After the tree one endpoint group outside these classes came within 0.375 ns (5% of
+the period), the end of a scan chain at ``scan_out`` under its new 5.9 ns budget.
+The endpoints under it, from ``paths.5_clock.other.tsv``:
 
 ===== ======== ===== ====================================================================
 Level Slack    Count Start and end group
 ===== ======== ===== ====================================================================
-slice +0.106   8     pool_ready -> u_out_fifo.pool_q[*]
-slice +0.129   4     pool_ready -> u_out_fifo.pool_ctx[*]
-slice +0.136   2     fetch_word_valid -> g_context[*].u_context.g_slot[*].u_gate.u_cell
-slice +0.142   9     pool_ready -> u_out_fifo.read_pointer[*]
-slice +0.143   8     pool_ready -> u_out_fifo.pool_i[*]
-slice +0.144   3     pool_ready -> u_out_fifo.credit[*]
-slice +0.157   7     u_requester.fetch_req_tag[*] -> fetch_req_tag[*]
-slice +0.163   1     pool_ready -> u_out_fifo.pool_epoch
-slice +0.182   9     pool_ready -> u_out_fifo.occupied[*]
-slice +0.238   1     fetch_word_valid -> g_context[*].u_context.slot_state[*]
-slice +0.238   1     pool_ready -> u_out_fifo.pool_valid
-slice +0.338   2     fetch_word_tag[*] -> g_context[*].u_context.g_slot[*].u_gate.u_cell
+slice +0.117   8     pool_ready -> u_out_fifo.pool_q[*]
+slice +0.139   4     pool_ready -> u_out_fifo.pool_ctx[*]
+slice +0.140   3     pool_ready -> u_out_fifo.credit[*]
+slice +0.150   8     pool_ready -> u_out_fifo.pool_i[*]
+slice +0.150   9     pool_ready -> u_out_fifo.read_pointer[*]
+slice +0.156   7     u_requester.fetch_req_tag[*] -> fetch_req_tag[*]
+slice +0.169   1     pool_ready -> u_out_fifo.pool_epoch
+slice +0.174   8     fetch_word_valid -> g_context[*].u_context.g_slot[*].u_gate.u_cell
+slice +0.177   9     pool_ready -> u_out_fifo.occupied[*]
+slice +0.239   1     pool_ready -> u_out_fifo.pool_valid
+slice +0.258   3     fetch_word_valid -> g_context[*].u_context.slot_state[*]
+slice +0.297   1     u_requester.fetch_req_tag[*] -> scan_out[*]
+slice +0.351   2     fetch_word_tag[*] -> g_context[*].u_context.g_slot[*].u_gate.u_cell
 top   -0.267   1     pool1_ready -> u_slice1/pool_ready
 top   -0.212   1     pool0_ready -> u_slice0/pool_ready
 top   -0.207   1     pool2_ready -> u_slice2/pool_ready
@@ -230,7 +240,7 @@ netlists, so the hierarchy's figure is not measured here.
    rsw_slice/clock_tree.log:clk_core skew 0.132 ns, limit 0.60
    rsw_slice/clock_tree.log:clk_core u_coef.g_bank*.u_bank.u_sram/A_CLK: 2 pins, 1.295 to 1.340 ns, offset -0.306 to -0.261 ns, planned -0.30
    rsw_slice/clock_tree.log:clock_tree rsw_slice: PASS
-   rsw_slice/hold_buffers.log:hold buffers: 67 cells, 609.6 um2 of 461501.7 um2 cell area, 0.13 %, limit 10.0 %
+   rsw_slice/hold_buffers.log:hold buffers: 67 cells, 609.6 um2 of 461505.3 um2 cell area, 0.13 %, limit 10.0 %
    downhaul_rsw/clock_tree.log:clock_tree downhaul_rsw: 92 spare instances left out
    downhaul_rsw/clock_tree.log:clk_adc registers: 259 pins, 2.158 to 2.247 ns, mean 2.211 ns
    downhaul_rsw/clock_tree.log:clk_adc insertion 2.247 ns, limit 5.10
@@ -258,9 +268,9 @@ slack, so the failing classes above are the plan's to classify.
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   placement    an early run judges only taps, and this kit needs none
-   PASS  constrained  26 of 26 items passed, 48 s
-   PASS  exceptions   3 of 3 items passed, 48 s
-   PASS  sdc          30 of 30 items passed, 49 s
+   PASS  constrained  26 of 26 items passed, 45 s
+   PASS  exceptions   3 of 3 items passed, 45 s
+   PASS  sdc          30 of 30 items passed, 45 s
    figures: timed_endpoints=36331 exceptions=10 excepted_endpoints=6 max_delays_ns=4
    SIGNOFF PARTIAL rsw_slice_revc (not signed off): 4 passed; not applicable: placement; the rest not run
    PASS  lock         2 of 2 items passed, 0 s

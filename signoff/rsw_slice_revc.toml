@@ -68,12 +68,12 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.9]
 
 [[timing.port]]
 name = "*"
