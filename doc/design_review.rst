@@ -533,3 +533,168 @@ reset on the stage 4 and queue registers; the loads of bit 0, of which only the 
 input of the next chain flop stays; the identity's decode, exact over all values of
 the bridge registers; the components of both levels, equal to revision B's; and
 timing in every mode, equal to revision B's but for the slice's functional setup.
+
+Revision C, part 1: the 7.5 ns grade
+------------------------------------
+
+The first part of revision C was reviewed from the requirements, the plan's Revision
+C section, the interface's new statement of each context's service, the bench change,
+the constraints and configurations at 7.5 ns and the trial's reports, by a reviewer
+who had not taken part in it. The review read the bench change before the rotation
+phase was added. Findings N1 to N4, N6, N11 and N12 were accepted and fixed or
+planned. N5, N8 and N10 corrected figures and wording. N7 was answered, and N9 and
+part of N10 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A picker that takes context 0 whenever it is ready passed all twelve runs at
+       7.5 and 8.5106 ns. The workload commits its contexts in index order over about
+       40 us, so context 0 has reached its writer before the window opens and
+       favouring it costs nothing there. A picker that favours context 5 was caught
+       by the workload alone, narrowly (151 against 165 due).
+     - High
+     - The lap run ends with a rotation phase. Every pool stalls while six contexts
+       per slice are committed 450 words behind at steps of 2 to 2.5, each slice in
+       its own order, so that every context lags through the 2000-cycle window and
+       each must get its due count. The workload's stimulus, and with it every
+       release's power record, is unchanged.
+     - ``+test=lap``: revision B1 gives 333 samples to each context at 7.5, 7.6923 and
+       8.5106 ns (seeds 10 to 18); favouring context 0 leaves 15 to 18 contexts short
+       (33 to 158 samples) and favouring context 5 leaves 8 to 13 short (72 to 162),
+       against 165 due, at all three periods.
+       Faults ``picker_favours_context_0`` and ``_5`` of ``downhaul_rsw_revc``
+   * - N2
+     - The plan's output stage refilled "the emptied register" from the queue head.
+       With A on the port, B empty and the queue empty, a transfer turns the select to
+       B, and the next sample then lands in A while the port shows empty B, so it is
+       stranded, or overtaken by a later one.
+     - Medium
+     - The plan specifies the stage as a two-entry queue: a write pointer names the
+       register that the head loads into, the select is the read pointer, and the
+       registered moved flag frees the emptied entry one cycle later.
+     - part 2: an assertion of the stage against a two-entry queue, and a lone
+       context at a large step with ``ready`` high and toggling
+   * - N3
+     - The plan's gain on ready mixed bases (release 2.1's 1.71 ns need against the
+       trial's 1.37) and left out hold. The trial's ready hold is +0.134 ns in the
+       slice and +0.086 at the top at fast, release 2.1's routed top needed two hold
+       cells (0.25 ns) on ``pool3_ready``, and a one-gate path to two flip-flops takes
+       about 0.11 ns off both margins.
+     - Medium
+     - The plan gives the pair's gain on one base, +0.71 ns in the trial's terms and
+       about +0.48 ns on the routed figures, and +0.23 to +0.38 ns once 0.1 to 0.25 ns
+       of hold cells are counted, with any delay placed once, at the top's port.
+     - part 2: path classes at global route with hold repaired, fast hold on ready at
+       both levels and the pair's sum at least 0
+   * - N4
+     - The plan moved ``B_CLK`` 0.15 ns earlier, which takes slack from the address
+       side, the side that it expected to lose more when routed. Release 2.1's routed
+       paths carried to 7.5 ns give +0.27 (DOUT) and +0.07 ns (address) at -0.41 ns,
+       so -0.55 ns would leave the address at about -0.07. The trial's 0.8 ns gain
+       was all on the address path (a ``nand4_1`` driving 93 fF that repair rebuilt),
+       its pins already stood at -0.445 to -0.472 ns, and the plan summed the worst
+       slacks of different banks.
+     - Medium
+     - The offset stays at -0.40 ns until global route. It is then set bank by bank
+       from the measured slacks, o = -0.40 + (S_dout - S_addr) / 2, with a table of
+       each bank's sum. The bound is taken per bank (smallest trial sum 1.170 ns at
+       ``u_bank_l2_0``, 6.90 ns).
+     - part 2: the bank pair table at global route and at sign-off
+   * - N5
+     - The plan applied the slow corner's offset to the fast corner's hold. At fast
+       the trial's ``B_CLK`` pins stand within about 0.06 ns of the registers.
+     - Low
+     - The plan gives about +0.06 and -0.06 ns at fast. The signs were right, no hold
+       cell is needed, and the 10% budget is untouched.
+     - the trial's clock check
+   * - N6
+     - The slice may use 1.475 ns on ``pool_*`` under its 5.8 ns budget, while
+       release 2.1's top takes 0.84 ns there, so 5.53 + 0.84 + 1.475 + 0.225 = 8.07
+       ns against 7.5. The plan's "held to the top's figure" was in no constraint.
+     - Medium
+     - The top's share on the pool outputs is 0.61 ns of hold cells. Part 2 removes
+       their cause or sets the slice's budget to 5.53 ns plus the measured share (6.37
+       ns today) in the slice's constraints and configuration.
+     - part 2: the slice's port check at the set budget and the flat timing of the top
+   * - N7
+     - The interface's statement holds while the contexts keep to the capacity rules,
+       and six contexts on one band need 0.46 words a cycle at 7.5 ns, above a
+       quarter of the band's 1.75 (0.4375). Read as a limit, the rule would exclude
+       the workload, and the contention run's slice 1 with six streams at 7.5 ns.
+     - Low
+     - The quarter of the band is each slice's floor when four slices contend, not a
+       limit on what a slice may ask. The rules that bind are 1.75 words a cycle per
+       band and one request a cycle per slice, which both runs keep to (the contention
+       run's 22 streams need 1.69). The interface now names the rules.
+     - the contention run at 7.5 ns, 30 of 30 seeds (Downhaul-RSW verification,
+       Revision C bench)
+   * - N8
+     - The bench's due count and the interface's wording differed by one or two
+       samples: floor(4(w - 6)/s) can ask one more than the outputs whose eight
+       samples lie in the words, and half a share is rounded down before the one
+       sample for the window's edges.
+     - Low
+     - The interface states the count as the bench takes it: four samples a word
+       divided by the step, rounded down, with one sample less for the span's edges.
+     - the workload and lap runs
+   * - N9
+     - The ``wptr`` run bounds the bridge's load at 68 ns, eight cycles at 8.5106 ns
+       but 9.07 at 7.5 ns, so a bridge one cycle late passes at 7.5 ns.
+     - Low
+     - Open. The bound lives in ECO 1's patch content, which every release from 1.1
+       reads; taking it as eight core periods changes that content. It is listed as a
+       weakness of the bench.
+     - none yet; a bridge planted one cycle late would show it
+   * - N10
+     - The contention run's first phase cannot show a lost alternate at any period:
+       97% of the planned 1.75 words a cycle is 1.70, below what heads alone gave at
+       seed 3 (1.74 at 7.5 ns, 1.92 at 8.5106 ns), and the plan's 1.54 (1.38 to 1.91
+       over seeds) came from an older run. The over-capacity phase reaches 1.765 words
+       a cycle at 7.5 ns, 0.8% over.
+     - Low
+     - The leaning streams catch every lost alternate at both periods, and the
+       verification notes say that the first phase does not. The heads-alone figures
+       are given with their runs. The first phase stays as a capacity check.
+     - faults ``alternate_lost_l2_bank0``, ``alternate_lost_l1_bank0_slice0`` and
+       ``alternate_none`` (contention run, both periods)
+   * - N11
+     - The trial's table left out the top's worst hold, the banks' write port on
+       ``clk_adc`` (+0.184 ns at slow on ``A_DIN`` with a hold cell already), and
+       the routed cost: revision B's top grew from a state like the trial's to 939
+       hold cells.
+     - Low
+     - The class list has the band write registers to the bank write port, and the
+       plan counts the pair's hold cells (N3).
+     - ``runs/revc_trial``
+   * - N12
+     - The scan budgets did not follow the plan's rule: the top's 2.0 ns plus its
+       share of 3.50 ns in and 3.90 ns out is 5.5 and 5.9 ns, and the slice used 5.0.
+     - Low
+     - The slice's scan budgets are 5.5 ns in and 5.9 ns out at 7.5 ns.
+     - sign-off ``sdc`` of ``rsw_slice_revc``
+   * - N13
+     - The verification notes still held placeholders, and the interface's port table
+       and a guard of 184 core cycles were in 117.5 MHz terms.
+     - Low
+     - The placeholders were filled before the notes were committed. The interface
+       gives the guard in time and the port table's figures at both periods.
+     - reading of the committed notes
+
+Checked and found correct: the budgets across the boundary at 7.5 ns for every port
+group but the two pool directions; the constraints, whose figures follow one period
+line, and their agreement with the configurations and the locked limits; the pair's
+arithmetic (1.745 ns each way, +0.243 ns in the trial, about -0.33 ns routed); the
+bank pair's algebra and its bounds of 6.91 and 7.32 ns; the signs of every hold
+effect of the offset; the output stage's credit loop, 8 cycles now and 9 with the
+fix against 10 credits, with no bubble after a stall with ten held; and the bench's
+loads, stop bound, stall and waits at each period, and its failure without
+``+period_ns``. Not checked in the review: routed revision C layouts, the clock-gate
+and request-port gains, the shift and capture modes of the trial, and gate-level runs.

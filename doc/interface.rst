@@ -22,7 +22,7 @@ Top ports
      - in
      - 1
      - 
-     - 117.5 MHz core clock (8.5106 ns)
+     - core clock, 117.5 MHz (8.5106 ns), 133.33 MHz (7.5 ns) in revision C
    * - ``rst_core_n``
      - in
      - 1
@@ -126,7 +126,7 @@ a lap bit) and two bits of sample within the word, so they wrap at 8192 samples.
 The write pointer of a band counts the words that are completely written. A context
 reads only words that are behind the write pointer and no more than 1008 words
 behind it, so a word is never read after it has been overwritten (the guard is 16
-words, or 184 core cycles at 40.92 MSa/s).
+words, or 1.56 us at 40.92 MSa/s: 184 core cycles at 8.5106 ns and 208 at 7.5 ns).
 
 Resampling
 ----------
@@ -159,16 +159,18 @@ band's banks. The plan derives these conditions.
 
 The running contexts of a slice share its outputs. While the pool keeps ``ready``
 high and the running contexts keep to the capacity rules (Downhaul-RSW plan, Stream
-capacity and fairness), each running context receives, in any span of 1000 core
+capacity and fairness: at most 1.75 words a cycle from each band and one request a
+cycle from each slice), each running context receives, in any span of 1000 core
 cycles or more in which no context of the slice is committed, and at any ``clk_core``
-period from 7.5 to 8.5106 ns, at least the smaller of two counts:
+period from 7.5 to 8.5106 ns, at least the smaller of two counts, less one sample
+for the edges of the span:
 
 * half of an equal share, that is the cycles of the span divided by twice the
-  number of running contexts in the slice,
-* its real-time count, that is the outputs whose eight samples lie in words that
-  the writer of its band completes in the span, leaving out the last six of those
-  words, which may still be passing the pointer synchronizer, the fetch and the
-  held samples.
+  number of running contexts in the slice, rounded down,
+* its real-time count, that is four samples for each word that the writer of its
+  band completes in the span, divided by its step and rounded down, where the last
+  six of those words are left out, since they may still be passing the pointer
+  synchronizer, the fetch and the held samples.
 
 A context that keeps pace with its writer needs only its real-time rate (40.92 MSa/s
 divided by its step), which can be less than half of an equal share at the shorter

@@ -207,8 +207,12 @@ parameters, coefficients, sample data and clock phases.
      - Streams at real time from power-up until every writer has written 2150
        words, so ring addresses, the lap bit and 13-bit positions all wrap under
        them. A reset of ``clk_core`` alone keeps ``BAND_STATUS`` filled. A stream
-       whose taps span sample 8191 and sample 0.
-     - R3, R4
+       whose taps span sample 8191 and sample 0. Last, a rotation phase: every pool
+       stalls while six contexts per slice are committed on the slice's own band
+       450 words behind at steps of 2 to 2.5, each slice in its own order, and once
+       the pools are ready every context must get its due count in a 2000-cycle
+       window, in which all of them lag.
+     - R3, R4, R1
    * - ``+test=coef +seed=11``
      - The coefficient run with other branches, fractions and increments.
      - R6, R11, C1
@@ -1029,7 +1033,54 @@ twelve runs of revision B1's list at both ends of the range (scratch runs
 
 Heads alone gave 1.74 words a cycle at 7.5 ns and 1.92 at 8.5106 ns in the first
 phase of the contention run, so its 97% check does not catch the loss of every
-alternate at seed 3 at either period. The leaning streams do.
+alternate at seed 3 at either period. The leaning streams do. The plan's figure of
+1.54 words a cycle with heads alone (1.38 to 1.91 over seeds) came from the
+contention run of release 1.0's bench, before its loads and the leaning streams
+changed.
+
+Rotation
+~~~~~~~~
+
+A review of the change above found that a picker that takes context 0 whenever it
+is ready passed all twelve runs at 7.5 and 8.5106 ns. The workload commits its
+contexts in index order over about 40 us, so context 0 has reached its writer
+before the window opens, and favouring it costs nothing there. A picker that favours
+context 5, committed last, was caught by the workload alone, narrowly (151 samples
+against 165 due at 7.5 ns).
+
+The lap run therefore ends with a rotation phase that leaves the workload's stimulus,
+and every release's power record, as it was. Every pool stalls while the 24 contexts
+are committed, each slice in its own order, 450 words behind the slice's own band at
+steps of 2 to 2.5. The commits take about 45 us, so the first-committed context
+starts the window about 900 words behind, within the 1008 that stay readable. With
+the pools ready again all six contexts of a slice lag through the 2000-cycle window,
+and each must get its due count (half an equal share, 165). Revision B1 gives each
+333. The favouring pickers were planted in copies of revision B1's patched RTL
+(scratch runs ``n1/lap-NAME-PERIOD``, beside the build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picker
+     - 7.5 ns
+     - 7.6923 ns
+     - 8.5106 ns
+   * - revision B1's
+     - pass, 333 each
+     - pass, 333 each
+     - pass, 333 each
+   * - favours context 0 (``picker_favours_context_0``)
+     - fails, 15 contexts short, 33 to 138 samples
+     - fails, 18 short, 56 to 148
+     - fails, 15 short, 64 to 158
+   * - favours context 5 (``picker_favours_context_5``)
+     - fails, 8 short, 110 to 158
+     - fails, 9 short, 72 to 154
+     - fails, 13 short, 97 to 162
+
+Revision B1's copy passed all twelve runs at the three periods, and the lap run
+with seeds 10 to 18 at 7.5 and 8.5106 ns, each context getting 333. Both pickers
+and the four faults above are ``[[fault]]`` entries of ``downhaul_rsw_revc``.
 
 Trial over seeds
 ~~~~~~~~~~~~~~~~
@@ -1117,9 +1168,11 @@ and ``final-7.6923``), and 21.3 s at 8.5106 ns.
 
 Not covered in revision C's bench:
 
-* No sign-off configuration runs at 7.5 ns yet, so the runs at 7.5 and 7.6923 ns
-  were made on the patched copy outside sign-off, and the gate-level runs at 7.5 ns
-  wait for revision C's layouts.
+* The gate-level runs at 7.5 ns wait for revision C's layouts. The runs at 7.6923
+  ns were made on the patched copy outside sign-off.
+* Other favoured indices than 0 and 5 were not planted. The rotation phase commits
+  each slice in its own order, so that every index is among the last committed of
+  some slice, and all six contexts lag through its window.
 * The first phase of the contention run does not catch heads alone on its own.
 * The 68 ns load bound of the ``wptr`` run stays fixed in ns, and at 7.5 ns it is
   one core cycle looser than the plan's figure.
