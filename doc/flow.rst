@@ -631,3 +631,24 @@ Each step takes seconds (both levels and their views build in about 80 s). In th
 recorded runs the slice routed 6.3 mm of wire for its 36 nets and the top 0.66 mm
 for its 9, and the router's repair passes cleared the 7 and 9 violations of its
 first pass.
+
+Revision C trial
+----------------
+
+Revision C (Downhaul-RSW plan, Revision C) reuses revision B's stage scripts at 7.5
+ns. ``flow/rsw_slice_revc`` and ``flow/downhaul_rsw_revc`` hold links to revision
+B's floorplan, grid, placement and clock-tree scripts, and a ``setup.tcl`` that reads
+revision B's settings and then names the new functional constraints, and at the top
+release 2.1's routed DEF for the pins. A script finds its setup beside the path it
+was started from, so each linked script reads revision C's settings. The slice
+synthesizes revision B1's patched RTL, and the top synthesizes against release 2.1's
+slice views and reads them in every stage (``SLICE_VIEWS``), since no revision C
+slice is routed yet. ``make revc-trial`` stops after the clock tree.
+
+``flow/revc/path_classes.tcl`` reports each path class of ``flow/revc/path_classes.csv``
+at a stage: the worst setup at slow and the worst hold at slow and at fast, with
+the setup path's ends, and every endpoint group under 5% of the period. Objects are
+matched by regular expression on their flat names, and a class that matches nothing
+stops the report (``make test-revc-path-classes``). It reads the extraction where
+the stage has one, so the same classes are taken on release 2.1's routed layouts.
+``flow/revc/path_table.py`` writes the trial's table from the reports.
