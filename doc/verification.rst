@@ -1108,63 +1108,78 @@ with seeds 1 to 30 at 7.5 ns on revision B1's patched copy (scratch run
 Results
 ~~~~~~~
 
+The whole sign-off of every configuration, in a clean clone of commit ad2acbc (``make
+signoff`` and ``make signoff-releases``, Releases, Revision C part 1), with the
+lap run's rotation phase in the bench. Each ran at its own period of 8.5106 ns. The
+two revision C configurations ran ``--only lock,design,bench,coverage,mutants`` at
+7.5 ns in the work tree, and the top's also ``faults``.
+
 .. list-table::
    :header-rows: 1
 
    * - Configuration (release)
-     - Bench, twelve runs
+     - Bench and gate-level runs
      - Lines, branches
      - Mutants, all and control (survivors)
      - Sign-off run
    * - ``rsw_slice`` (1.0)
-     - pass, 21.0 s
+     - pass, pass
      - 460 of 460, 174 of 174
      - 28 of 30, 20 of 20 (7, 22)
-     - ``build/signoff/bench-rsw_slice``
+     - clone, ``build/signoff/rsw_slice``
    * - ``downhaul_rsw`` (1.0)
-     - pass, 22.7 s
+     - pass, pass
      - 807 of 807, 306 of 306
      - 28 of 30, 18 of 20 (4, 11, 90, 99)
-     - ``build/signoff/bench-downhaul_rsw``
+     - clone, ``build/signoff/downhaul_rsw``
    * - ``downhaul_rsw_eco1`` (1.1)
-     - pass, 19.7 s
+     - pass, pass
      - 811 of 811, 310 of 310
      - 28 of 30, 19 of 20 (4, 11, 90)
-     - ``build/signoff/bench-downhaul_rsw_eco1``
+     - clone, ``build/signoff/downhaul_rsw_eco1``
    * - ``downhaul_rsw_eco2`` (1.2)
-     - pass, 22.3 s
+     - pass, pass
      - 811 of 811, 310 of 310
      - 28 of 30, 19 of 20 (4, 11, 90)
-     - ``build/signoff/bench-downhaul_rsw_eco2``
+     - clone, ``build/signoff/downhaul_rsw_eco2``
    * - ``rsw_slice_revb`` (2.0)
-     - pass, 21.3 s
+     - pass, pass
      - 460 of 460, 174 of 174
      - 28 of 30, 20 of 20 (7, 22)
-     - ``build/signoff/bench-rsw_slice_revb``
+     - clone, ``build/signoff/rsw_slice_revb``
    * - ``downhaul_rsw_revb`` (2.0)
-     - pass, 25.8 s
+     - pass, pass
      - 811 of 811, 310 of 310
      - 28 of 30, 19 of 20 (4, 11, 90)
-     - ``build/signoff/bench-downhaul_rsw_revb``
+     - clone, ``build/signoff/downhaul_rsw_revb``
    * - ``rsw_slice_revb1`` (2.1)
-     - pass, 19.1 s
+     - pass, pass
      - 460 of 460, 174 of 174
      - 28 of 30, 20 of 20 (7, 22)
-     - ``build/signoff/bench-rsw_slice_revb1``
+     - clone, ``build/signoff/rsw_slice_revb1``
    * - ``downhaul_rsw_revb1`` (2.1)
-     - pass, 22.0 s
+     - pass, pass
      - 811 of 811, 310 of 310
      - 28 of 30, 19 of 20 (4, 11, 90)
-     - ``build/signoff/bench-downhaul_rsw_revb1``
+     - clone, ``build/signoff/downhaul_rsw_revb1``
+   * - ``rsw_slice_revc`` at 7.5 ns
+     - pass, not run (no layout)
+     - 460 of 460, 174 of 174
+     - 28 of 30, 20 of 20 (7, 22)
+     - ``build/signoff/revc-slice-function``
+   * - ``downhaul_rsw_revc`` at 7.5 ns
+     - pass, not run (no layout); 6 of 6 faults caught
+     - 811 of 811, 310 of 310
+     - 28 of 30, 19 of 20 (4, 11, 90)
+     - ``build/signoff/revc-top-function``
 
-Each configuration ran ``--only lock,design,bench,coverage,mutants`` at its own
-period of 8.5106 ns, and every verdict and survivor is as recorded before. The time
-is sign-off's total for the twelve runs. On revision B1's top the mutant verdicts
-are the same, mutant by mutant, as those of the old bench
-(``build/signoff/bench-revb1-mut-base``). At 7.5 and 7.6923 ns, which the
-configurations do not yet reach, the twelve runs of revision B1's list passed on
-its patched copy in 23.9 s and 23.0 s (scratch runs ``bench-work/logs/final-7.5``
-and ``final-7.6923``), and 21.3 s at 8.5106 ns.
+Every verdict and survivor is as recorded before the change. Before the rotation
+phase was added, each configuration had passed ``--only
+lock,design,bench,coverage,mutants`` with the same verdicts, and on revision B1's
+top the mutant verdicts were the same, mutant by mutant, as those of the old bench
+(``build/signoff/bench-revb1-mut-base``). At 7.6923 ns, which no configuration
+reaches, the twelve runs of revision B1's list passed on its patched copy (scratch
+runs ``n1/full-7.6923-N``).
 
 Not covered in revision C's bench:
 

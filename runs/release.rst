@@ -27,6 +27,65 @@ Release Commit           Top layout                        Change
 
 The slice's layout is that of commit 91232c8 in releases 1.0 to 1.2.
 
+Revision C, part 1: the bench at any period
+-------------------------------------------
+
+No release was made. The bench now serves any ``clk_core`` period from 7.5 to
+8.5106 ns (Downhaul-RSW verification, Revision C bench), every release's copy reads
+it through the existing patches, and the sign-off targets no longer write
+``runs/signoff.csv``. Commit ad2acbc holds the bench, the patches and the sign-off
+targets as they stand. The later commits change only revision C's files (the
+slice's constraints and configuration at 7.5 ns, the trial's class list and
+record), documentation and records.
+
+A clone of ad2acbc with an empty ``HOME`` and build folder ran ``make signoff`` in
+2,838 s (47 minutes): SIGNOFF PASS for ``rsw_slice_revb1`` (32 passed) and
+``downhaul_rsw_revb1`` (33 passed), each with the ``record`` check passing, 16 of
+16 figures within 2% of ``runs/signoff.csv``, and every own check passed on revision
+B1's layouts with release 2.1's figures (flat timing func +0.497 / +0.133 ns,
+insertion 1.598 / 2.644 ns, skew 0.130 / 0.236 ns, hold buffers 0.85% / 3.40%, 192
+and 960 scan bits compared with none wrong). ``git status`` stayed empty and
+``signoff lock`` passed (10 locked files).
+
+In the same clone ``make signoff-releases`` then ran in 4,973 s (83 minutes) and
+said SIGNOFF PASS for all six configurations of releases 1.0 to 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Mutants, all and control
+   * - ``rsw_slice`` (1.0)
+     - SIGNOFF PASS, 30 passed, record 16 of 16
+     - 28 of 30, 20 of 20
+   * - ``downhaul_rsw`` (1.0)
+     - SIGNOFF PASS, 31 passed, record 16 of 16
+     - 28 of 30, 18 of 20
+   * - ``downhaul_rsw_eco1`` (1.1)
+     - SIGNOFF PASS, 32 passed, record 16 of 16
+     - 28 of 30, 19 of 20
+   * - ``downhaul_rsw_eco2`` (1.2)
+     - SIGNOFF PASS, 32 passed, record 16 of 16
+     - 28 of 30, 19 of 20
+   * - ``rsw_slice_revb`` (2.0)
+     - SIGNOFF PASS, 31 passed, record 16 of 16
+     - 28 of 30, 20 of 20
+   * - ``downhaul_rsw_revb`` (2.0)
+     - SIGNOFF PASS, 32 passed, record 16 of 16
+     - 28 of 30, 19 of 20
+
+Every recorded figure, the power on the workload included (78.077 mW for release
+1.2's top), came out equal to ``runs/signoff.csv``, so the workload's unchanged
+stimulus kept every release's activity. The own checks passed on release 1.2's and
+release 2.0's layouts (release 1.2: flat timing func +0.482 / +0.127 ns, insertion
+1.653 / 3.044 ns, hold buffers 1.16% / 4.28%). ``git status`` stayed empty
+throughout.
+
+CI of ad2acbc and of 8329025, each in a fresh clone with an empty ``HOME``, passed 12
+of 12 steps, among them the bench at 7.5 ns on revision C's top (1,047 s and 1,097
+s with 6 jobs, while the clone's sign-off shared the machine).
+
 Release 2.1
 -----------
 
