@@ -1,24 +1,24 @@
 {
   "top": "rsw_slice",
   "files": [
-    "build/downhaul_rsw_revb1/src/rtl/common/rsw_clock_gate.sv",
-    "build/downhaul_rsw_revb1/src/rtl/common/rsw_clock_mux.sv",
-    "build/downhaul_rsw_revb1/src/rtl/common/rsw_coef_bank.sv",
-    "build/downhaul_rsw_revb1/src/rtl/common/rsw_reset_sync.sv",
-    "build/downhaul_rsw_revb1/src/rtl/common/rsw_ring_bank.sv",
-    "build/downhaul_rsw_revb1/src/rtl/common/rsw_sync.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_coef_store.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_context.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_fetch_requester.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_fir.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_fir_round.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_out_fifo.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_picker.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_ring_range.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_round_robin.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_slice.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_slice_cfg.sv",
-    "build/downhaul_rsw_revb1/src/rtl/slice/rsw_window_select.sv"
+    "build/downhaul_rsw_revc/src/rtl/common/rsw_clock_gate.sv",
+    "build/downhaul_rsw_revc/src/rtl/common/rsw_clock_mux.sv",
+    "build/downhaul_rsw_revc/src/rtl/common/rsw_coef_bank.sv",
+    "build/downhaul_rsw_revc/src/rtl/common/rsw_reset_sync.sv",
+    "build/downhaul_rsw_revc/src/rtl/common/rsw_ring_bank.sv",
+    "build/downhaul_rsw_revc/src/rtl/common/rsw_sync.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_coef_store.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_context.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_fetch_requester.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_fir.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_fir_round.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_out_fifo.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_picker.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_ring_range.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_round_robin.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_slice.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_slice_cfg.sv",
+    "build/downhaul_rsw_revc/src/rtl/slice/rsw_window_select.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,19 +41,19 @@
   "bench": {
     "top": "downhaul_rsw_tb",
     "files": [
-      "build/downhaul_rsw_revb1/src/rtl/top/downhaul_rsw.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_band_packer.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_bank_arbiter.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_bank_grant.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_cfg_bridge.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_crossbar.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_pointer_route.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_reg_ring_node.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_request_queue.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_top_regs.sv",
-      "build/downhaul_rsw_revb1/src/rtl/top/rsw_wptr_sync.sv",
-      "build/downhaul_rsw_revb1/src/tb/rsw_model.sv",
-      "build/downhaul_rsw_revb1/src/tb/downhaul_rsw_tb.sv"
+      "build/downhaul_rsw_revc/src/rtl/top/downhaul_rsw.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_band_packer.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_bank_arbiter.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_bank_grant.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_cfg_bridge.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_crossbar.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_pointer_route.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_reg_ring_node.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_request_queue.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_top_regs.sv",
+      "build/downhaul_rsw_revc/src/rtl/top/rsw_wptr_sync.sv",
+      "build/downhaul_rsw_revc/src/tb/rsw_model.sv",
+      "build/downhaul_rsw_revc/src/tb/downhaul_rsw_tb.sv"
     ],
     "inc": [],
     "data": [],
