@@ -45,10 +45,12 @@ set_output_delay {*}$core -max 4.5 [get_ports cfg_rdata*]
 set_output_delay {*}$core -min 0.0 [get_ports cfg_rdata*]
 
 # POOL LINK
-set_input_delay {*}$core -max 5.8 [get_ports pool_ready]
+# The top's 5.53 ns plus its own share on revision C's routed top, at most 0.34 ns
+# on ready and 0.43 ns on the outputs, which carry no hold cells there.
+set_input_delay {*}$core -max 5.9 [get_ports pool_ready]
 set_input_delay {*}$core -min 0.0 [get_ports pool_ready]
 set pool_outputs [get_ports {pool_valid pool_ctx* pool_epoch pool_i* pool_q*}]
-set_output_delay {*}$core -max 5.8 $pool_outputs
+set_output_delay {*}$core -max 6.0 $pool_outputs
 set_output_delay {*}$core -min 0.0 $pool_outputs
 
 # SCAN PORTS

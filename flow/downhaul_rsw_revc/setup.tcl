@@ -2,6 +2,7 @@
 # grade, in release 2.1's outline and pins. The slice views are given by
 # SLICE_VIEWS. The plan, section Revision C, derives what changes.
 source [file dirname [info script]]/../downhaul_rsw_revb/setup.tcl
+source [file dirname [info script]]/../revc/spares.tcl
 
 # DESIGN
 set block_constraints {constraints/downhaul_rsw_revc.func.sdc}
@@ -16,3 +17,195 @@ set mode_constraints {
   shift   constraints/downhaul_rsw.shift.sdc
   capture constraints/downhaul_rsw.capture.sdc
 }
+
+# BANK PAIRS
+# Each ring bank's B_CLK offset moves slack between its DOUT capture and its
+# address and enable inputs, whose sum does not depend on it. At global route each
+# bank's offset is set to balance the two: o = o_now + (S_dout - S_addr) / 2.
+# A band's two banks share a channel buffer, so the channel follows the earlier
+# bank, by delay buffers taken out or put in before it, and the later bank gets
+# delay buffers of its own at its pin. A channel with no delay left cannot come
+# earlier, and its banks' offsets are then limited to its arrival.
+set bank_clock_pin B_CLK
+set bank_offsets [dict create]
+set bank_balance [dict create]
+
+proc bank_slack {arguments} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$arguments] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc bank_pair {bank} {
+  set dout [bank_slack [list -from [get_cells $bank]]]
+  set address [bank_slack [list -to [get_pins -quiet [lmap name {B_ADDR* B_MEN B_REN} { string cat $bank/ $name }]]]]
+  list $dout $address
+}
+
+proc bank_offset_now {bank} {
+  expr {[pin_arrival $bank/$::bank_clock_pin] - [mean [register_arrivals clk_core]]}
+}
+
+proc report_bank_pairs {file} {
+  set channel [open $file w]
+  puts $channel "bank,dout_ns,address_ns,sum_ns,offset_ns,balance_ns,planned_ns"
+  foreach bank [lsort [lmap inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::ring_bank} continue
+      $inst getName }]] {
+    lassign [bank_pair $bank] dout address
+    set planned [expr {[dict exists $::bank_offsets $bank] ? [format %.3f [dict get $::bank_offsets $bank]] : ""}]
+    set balance [expr {[dict exists $::bank_balance $bank] ? [format %.3f [dict get $::bank_balance $bank]] : ""}]
+    puts $channel [format "%s,%.3f,%.3f,%.3f,%.3f,%s,%s" $bank $dout $address [expr {$dout + $address}] \
+      [bank_offset_now $bank] $balance $planned]
+  }
+  close $channel
+}
+
+proc plan_bank_offsets {} {
+  foreach bank [lmap inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::ring_bank} continue
+      $inst getName }] {
+    lassign [bank_pair $bank] dout address
+    dict set ::bank_offsets $bank [expr {[bank_offset_now $bank] + ($dout - $address) / 2.0}]
+    dict set ::bank_balance $bank [dict get $::bank_offsets $bank]
+  }
+}
+
+proc bank_error {bank} {
+  expr {[bank_offset_now $bank] - [dict get $::bank_offsets $bank]}
+}
+
+proc channel_delays {band} {
+  lsort [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match *_${::bank_clock_pin}_delay_* [$inst getName]] ||
+        ![regexp "_${band}\\d*\$" [$inst getName]]} continue
+    $inst getName
+  }]
+}
+
+# A delay buffer goes in front of the pin only where it brings the bank nearer its
+# offset. A buffer of 0.1 to 0.33 ns would otherwise turn a bank that is a little
+# early into one that is late.
+proc delay_clock_pin {pin name bank parasitics} {
+  set before [expr {abs([bank_error $bank])}]
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $::clock_delay_buffer -buffer_name $name -net_name $name
+  if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
+  if {abs([bank_error $bank]) < $before} {
+    return 1
+  }
+  set added [lindex [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match ${name}* [$inst getName]]} continue
+    $inst getName
+  }]] 0]
+  if {$added ne ""} {
+    remove_buffers $added
+    if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
+  }
+  return 0
+}
+
+proc apply_bank_offsets {stage parasitics} {
+  set banks [ring_banks]
+  foreach band $::bands {
+    set pair [lmap index {0 1} { [dict get $banks $band $index] getName }]
+    set first [lindex [lsort -real -index 1 [lmap bank $pair { list $bank [dict get $::bank_offsets $bank] }]] 0 0]
+    set channel [[ord::get_db_block] findInst ${::bank_clock_pin}_$band]
+
+    # Channel buffer early enough for the earlier bank
+    foreach delay [lreverse [channel_delays $band]] {
+      if {[bank_error $first] <= $::clock_tolerance} break
+      remove_buffers $delay
+      if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
+    }
+    if {[bank_error $first] > $::clock_tolerance} {
+      foreach bank $pair {
+        dict set ::bank_offsets $bank [expr {max([dict get $::bank_offsets $bank], [bank_offset_now $bank])}]
+      }
+      puts "clock: band $band's channel has no delay left, and its offsets are limited to its arrival"
+    }
+    for {set step 1} {$step <= $::clock_delay_steps && [bank_error $first] < -$::clock_tolerance} {incr step} {
+      set name ${stage}_${::bank_clock_pin}_delay_${step}_$band
+      if {![delay_clock_pin [iterm_name [$channel findITerm A]] $name $first $parasitics]} break
+    }
+
+    # Each bank's own delay at its pin
+    foreach bank $pair {
+      for {set step 1} {$step <= $::clock_delay_steps && [bank_error $bank] < -$::clock_tolerance} {incr step} {
+        set name [string map {. _} ${stage}_${bank}_delay_$step]
+        if {![delay_clock_pin $bank/$::bank_clock_pin $name $bank $parasitics]} break
+      }
+      puts [format "clock: %s/%s %+.3f ns from its offset %+.3f ns" $bank $::bank_clock_pin [bank_error $bank] \
+        [dict get $::bank_offsets $bank]]
+    }
+  }
+}
+
+proc write_bank_offsets {file} {
+  set channel [open $file w]
+  puts $channel "bank,balance_ns,offset_ns"
+  foreach bank [lsort [dict keys $::bank_offsets]] {
+    puts $channel [format "%s,%.3f,%.3f" $bank [dict get $::bank_balance $bank] [dict get $::bank_offsets $bank]]
+  }
+  close $channel
+}
+
+proc read_bank_offsets {file} {
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] bank balance offset
+    dict set ::bank_balance $bank $balance
+    dict set ::bank_offsets $bank $offset
+  }
+  close $channel
+}
+
+# POOL LINK HOLD
+# In the layout sessions, with both corners loaded, the hold repair put up to five
+# buffers on each pool output net, stage after stage, and turned the port buffers
+# into delay cells, where the saved stages read about +0.2 ns of hold at the fast
+# corner without them, and they cost up to 0.5 ns of the outputs' setup at slow.
+# The pool output nets and their buffers are held out of the hold repair. Their
+# hold is judged by sign-off at each corner, and the ready inputs keep their repair
+# at the port.
+proc pool_output_chain {} {
+  set nets {}
+  set cells {}
+  foreach port [get_ports {pool*_valid pool*_ctx* pool*_epoch pool*_i* pool*_q*}] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [llength [$master getMTerms]] <= 4} {
+          lappend cells [[$iterm getInst] getName]
+          set next [$input getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  list [get_nets $nets] [get_cells $cells]
+}
+
+proc repair_hold {margin} {
+  lassign [pool_output_chain] nets cells
+  set_dont_touch $nets
+  set_dont_touch $cells
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch $nets
+  unset_dont_touch $cells
+}
+
+# ROUTED SETUP MARGIN
+# Sign-off times slow setup at the extraction's maximum RC (1.12 times the nominal
+# capacitance), and a grant path into a bank's B_ADDR that the flow read at +0.16 ns
+# came out at -0.10 ns there, a nand4_1 driving 110 fF with a 2 ns slew. The last
+# setup repair on the routed design aims this far above zero.
+set routed_setup_margin 0.2

@@ -9,6 +9,10 @@ if {[llength [info commands open_top_stage]]} {
 }
 if {[file exists [block_build]/$stage.spef]} {
   read_spef [block_build]/$stage.spef
+} elseif {[file exists [block_build]/${stage}_slow.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [block_build]/${stage}_$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -122,3 +126,12 @@ close $table
 
 # CLOCK ARRIVALS
 report_clock_skew -setup > [report_file paths.$stage.skew.txt]
+
+# BANK PAIRS
+if {$tree && [llength [info commands report_bank_pairs]]} {
+  if {[file exists [report_file 6_global.bank_offsets.csv]]} {
+    read_bank_offsets [report_file 6_global.bank_offsets.csv]
+  }
+  report_bank_pairs [report_file bank_pairs.$stage.csv]
+}
+

@@ -1,0 +1,1 @@
+../rsw_slice_revb/finish.tcl
