@@ -8,6 +8,7 @@ include flow/revb.mk
 include flow/revb1.mk
 include flow/revc.mk
 include scripts/checks.mk
+include tests/revc.mk
 
 .DELETE_ON_ERROR:
 
