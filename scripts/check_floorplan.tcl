@@ -70,7 +70,23 @@ puts [format "utilization with %d spare cells (%.1f um2) %.2f %% placed" \
   [dict size $spares] $spare_area [expr {100 * $spare_utilization}]]
 expect {$planned_area > 0} "no cells found in $env(SYNTH_NETLIST)"
 expect {abs($aspect - $aspect_ratio) <= 0.01} "core aspect $aspect, planned $aspect_ratio"
-expect {abs($utilization - $target_utilization) <= 0.0025} "utilization of the synthesized netlist $utilization, planned $target_utilization"
+# A layout that keeps a released outline keeps its die, and its utilization is
+# only reported against the plan.
+if {[info exists env(FLOORPLAN_KEPT_DEF)]} {
+  set channel [open $env(FLOORPLAN_KEPT_DEF)]
+  set header [read $channel 20000]
+  close $channel
+  if {![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $header -> x0 y0 x1 y1]} {
+    lappend failures "no die area in $env(FLOORPLAN_KEPT_DEF)"
+  } else {
+    expect {[$die xMin] == $x0 && [$die yMin] == $y0 && [$die xMax] == $x1 && [$die yMax] == $y1} \
+      "die differs from the kept outline of $env(FLOORPLAN_KEPT_DEF)"
+  }
+  puts [format "kept outline: utilization %.2f %% synthesized against the planned %.2f %%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} else {
+  expect {abs($utilization - $target_utilization) <= 0.0025} "utilization of the synthesized netlist $utilization, planned $target_utilization"
+}
 expect {$placed_utilization <= $target_utilization + 0.06} "placement raised utilization to $placed_utilization"
 
 # COEFFICIENT BANKS

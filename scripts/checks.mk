@@ -51,8 +51,12 @@ check_source = $(if $(filter 5_clock,$(CHECK_STAGE)),CHECK_DB=$(check_build_$(1)
   CHECK_NETLISTS='$(check_netlists_$(1))' CHECK_SPEF='$(call check_spef_$(1),$(2))')
 
 # $(call check_sdc_LEVEL,MODE)
-check_sdc_rsw_slice = $(if $(filter capture,$(1)),$(SLICE_CAPTURE_SDC),constraints/rsw_slice.$(1).sdc)
-check_sdc_downhaul_rsw = constraints/downhaul_rsw.$(1).sdc
+# A faster grade names its own functional constraints in SLICE_FUNC_SDC and
+# TOP_FUNC_SDC, and keeps the test modes' files.
+SLICE_FUNC_SDC = constraints/rsw_slice.func.sdc
+TOP_FUNC_SDC = constraints/downhaul_rsw.func.sdc
+check_sdc_rsw_slice = $(if $(filter capture,$(1)),$(SLICE_CAPTURE_SDC),$(if $(filter func,$(1)),$(SLICE_FUNC_SDC),constraints/rsw_slice.$(1).sdc))
+check_sdc_downhaul_rsw = $(if $(filter func,$(1)),$(TOP_FUNC_SDC),constraints/downhaul_rsw.$(1).sdc)
 
 # $(call check_design,LEVEL,CORNER,MODE)
 check_design = CHECK_TOP=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_MACROS='$(check_macros_$(1))' \
@@ -61,7 +65,18 @@ check_design = CHECK_TOP=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_MACROS='$(
 # CLOCK TREE AND SKEW SCHEDULE
 .PHONY: check-clock-rsw_slice check-clock-downhaul_rsw skew-schedule
 check-clock-rsw_slice check-clock-downhaul_rsw: check-clock-%:
-	@$(call check_run,$(call check_design,$*,slow,func) CHECK_LEVEL=$*,$(CHECK_LAYOUT) scripts/clock_tree.tcl,$(CHECKS)/$*/clock_tree.log)
+	@$(call check_run,$(call check_design,$*,slow,func) CHECK_LEVEL=$*$(if $(BANK_OFFSETS), CHECK_SCHEDULE=$(BANK_SCHEDULE)),$(CHECK_LAYOUT) scripts/clock_tree.tcl,$(CHECKS)/$*/clock_tree.log)
+
+# BANK OFFSETS
+# Where the top's flow sets each ring bank's B_CLK offset at global route, it
+# writes them to BANK_OFFSETS. The clock checks then read a schedule written into
+# the checks folder, with a row for each bank in place of the shared B_CLK row.
+BANK_OFFSETS =
+BANK_SCHEDULE = $(CHECKS)/skew_schedule.csv
+.PHONY: check-bank-schedule
+check-bank-schedule:
+	@mkdir -p $(CHECKS) && rm -f $(BANK_SCHEDULE)
+	python3 scripts/bank_schedule.py scripts/skew_schedule.csv $(BANK_OFFSETS) $(BANK_SCHEDULE)
 
 skew-schedule:
 	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv doc/skew_schedule.rst \
@@ -94,9 +109,9 @@ FLAT_MODES = func shift capture
 .PHONY: check-flat-timing-downhaul_rsw
 check-flat-timing-downhaul_rsw:
 	rm -rf $(CHECKS)/downhaul_rsw/flat
-	@status=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
-	  $(call check_run,$(call check_design,downhaul_rsw,$$corner,$$mode) CHECK_OUT=$(CHECKS)/downhaul_rsw/flat,$(CHECK_LAYOUT) scripts/flat_timing.tcl,$(CHECKS)/downhaul_rsw/flat/$$mode.$$corner.log) \
-	  || status=1; done; done; \
+	@status=0; $(foreach mode,$(FLAT_MODES),for corner in slow fast; do \
+	  $(call check_run,$(call check_design,downhaul_rsw,$$corner,$(mode)) CHECK_OUT=$(CHECKS)/downhaul_rsw/flat,$(CHECK_LAYOUT) scripts/flat_timing.tcl,$(CHECKS)/downhaul_rsw/flat/$(mode).$$corner.log) \
+	  || status=1; done;) \
 	printf 'mode\tcorner\tsetup\ttotal\thold\ttotal\n'; cat $(CHECKS)/downhaul_rsw/flat/*.tsv 2>/dev/null; \
 	exit $$status
 
@@ -140,10 +155,12 @@ CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_
 CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 # The top's layouts built from the patched RTL of release 1.1. Release 1.2 changes
 # no RTL, and release 2.0 is laid out again from the same copy. Release 2.1 has a
-# copy of its own, with revision B1's patch on top.
+# copy of its own, with revision B1's patch on top, and revision C one with
+# revision C's patch on that.
 TOP_CHECK_RTL_PATCHED = $(ECO1_BUILD) $(ECO2_BUILD) $(TOPB_BUILD)
-CHECK_TOP_RTL = $(if $(filter $(TOPB1_BUILD),$(TOP_CHECK_BUILD)),$(REVB1_TOP_RTL),\
-  $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL)))
+CHECK_TOP_RTL = $(if $(filter $(TOPC_BUILD),$(TOP_CHECK_BUILD)),$(REVC_TOP_RTL),\
+  $(if $(filter $(TOPB1_BUILD),$(TOP_CHECK_BUILD)),$(REVB1_TOP_RTL),\
+  $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))))
 
 # Models written from the kit's Liberty update on the clock edge alone, so a deep
 # clock tree cannot race the chain in a zero-delay run. The clock gate has no
@@ -248,14 +265,14 @@ mask-list-rsw_slice mask-list-downhaul_rsw: mask-list-%:
 
 # AGGREGATE
 # Every check runs, one after the other, and the run fails if any of them failed.
-OWN_CHECKS = check-clock-rsw_slice check-clock-downhaul_rsw \
+OWN_CHECKS = $(if $(BANK_OFFSETS),check-bank-schedule) check-clock-rsw_slice check-clock-downhaul_rsw \
   check-hold-buffers-rsw_slice check-hold-buffers-downhaul_rsw \
   check-utilization-rsw_slice check-flat-timing-downhaul_rsw \
   check-control-x-downhaul_rsw check-control-x-synth-downhaul_rsw check-control-x-final-downhaul_rsw \
   check-scan-rsw_slice check-scan-downhaul_rsw check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw \
   check-capture-paths-downhaul_rsw
-# Only the layouts of releases 2.0 and 2.1 hold spare cells.
-SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD) $(SLICEB1_BUILD) $(TOPB1_BUILD)
+# Only the layouts of releases 2.0 and 2.1 and of revision C hold spare cells.
+SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD) $(SLICEB1_BUILD) $(TOPB1_BUILD) $(SLICEC_BUILD) $(TOPC_BUILD)
 OWN_CHECKS += $(if $(filter $(SPARE_LAYOUTS),$(SLICE_CHECK_BUILD)),check-spares-rsw_slice) \
   $(if $(filter $(SPARE_LAYOUTS),$(TOP_CHECK_BUILD)),check-spares-downhaul_rsw)
 
@@ -264,6 +281,29 @@ own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(CHECK_MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# REVISION C
+# The own checks on revision C's layouts, in a checks folder of their own, with
+# the 7.5 ns functional constraints at both levels and revision B's test modes.
+# The schedule takes each ring bank's B_CLK offset from the top's global route.
+REVC_CHECKS = $(BUILD)/checks/revc
+REVC_BANK_OFFSETS = $(TOPC_BUILD)/reports/6_global.bank_offsets.csv
+REVC_CHECK_SETTINGS = SLICE_CHECK_BUILD=$(SLICEC_BUILD) TOP_CHECK_BUILD=$(TOPC_BUILD) TOP_CHECK_STAGE=7_finish \
+  SLICE_FUNC_SDC=constraints/$(SLICEC).func.sdc TOP_FUNC_SDC=constraints/$(TOPC).func.sdc \
+  SLICE_CAPTURE_SDC=constraints/$(SLICEB).capture.sdc CHECKS=$(REVC_CHECKS) \
+  BANK_OFFSETS=$(REVC_BANK_OFFSETS)
+.PHONY: own-checks-revc skew-schedule-revc
+own-checks-revc: rsw_slice_revc-views downhaul_rsw_revc-views rsw_slice_revc-synth downhaul_rsw_revc-synth \
+  downhaul_rsw_revc-src
+	@$(CHECK_MAKE) own-checks $(REVC_CHECK_SETTINGS)
+
+# Written from the clock checks of the last own-checks-revc, beside release 2.1's
+# schedule
+skew-schedule-revc:
+	python3 scripts/skew_schedule.py --title "Downhaul-RSW revision C skew schedule" \
+	  --origin "scripts/skew_schedule.csv with the top's bank offsets from global route" \
+	  $(REVC_CHECKS)/skew_schedule.csv scripts/clock_targets.csv doc/skew_schedule_revc.rst \
+	  $(REVC_CHECKS)/rsw_slice $(REVC_CHECKS)/downhaul_rsw
 
 # BAD INPUTS
 # Each test feeds one check an input from tests/cases that it must reject, and
@@ -423,10 +463,33 @@ test-check-handoff-sdc:
 	  HANDOFF_MODES=func HANDOFF_CHECK_CORNERS=slow \
 	  HANDOFF_SDC='$(HANDOFF)/$(SLICE)/$(SLICE).func.sdc tests/cases/handoff_reset_budget.sdc'),port rst_core_n: differs by 10.0)
 
+# Revision C's bank offsets with the first bank's moved 0.3 ns later, which that
+# bank's B_CLK must then miss by the routed top's clock check. A missing offsets
+# file and one with a unit after an offset must stop the schedule.
+REVC_SCHEDULE_TEST = $(CHECKS)/tests/revc_schedule
+# $(call offsets_moved,OFFSETS,COPY,NS): the first bank's offset_ns moved by NS
+offsets_moved = awk -F , -v OFS=, -v shift=$(3) 'NR == 1 {for (i = 1; i <= NF; i++) if ($$i == "offset_ns") column = i} \
+  NR == 2 && column {$$column = sprintf("%.3f", $$column + shift); moved = $$1} {print} \
+  END {if (!moved) exit 1; print moved > "/dev/stderr"}' $(1) 2> $(2).bank > $(2)
+
+.PHONY: test-check-revc-schedule
+test-check-revc-schedule:
+	@$(call expect_failure,python3 scripts/bank_schedule.py scripts/skew_schedule.csv $(REVC_SCHEDULE_TEST)/missing.csv \
+	  $(REVC_SCHEDULE_TEST)/missing_schedule.csv,cannot read .*missing.csv)
+	@$(call expect_failure,python3 scripts/bank_schedule.py scripts/skew_schedule.csv tests/cases/bank_offsets_unit.csv \
+	  $(REVC_SCHEDULE_TEST)/unit_schedule.csv,-0.712 ns.* not a number)
+	@mkdir -p $(REVC_SCHEDULE_TEST) && $(call offsets_moved,$(REVC_BANK_OFFSETS),$(REVC_SCHEDULE_TEST)/bank_offsets.csv,0.3) || \
+	  { echo "$@: no bank offset to move in $(REVC_BANK_OFFSETS)"; exit 1; }
+	@bank=$$(cat $(REVC_SCHEDULE_TEST)/bank_offsets.csv.bank); echo "$@: $$bank/B_CLK planned 0.3 ns later"; \
+	  $(call expect_failure,$(CHECK_MAKE) check-bank-schedule check-clock-downhaul_rsw $(REVC_CHECK_SETTINGS) \
+	    CHECKS=$(REVC_SCHEDULE_TEST) BANK_OFFSETS=$(REVC_SCHEDULE_TEST)/bank_offsets.csv,from its planned offset); \
+	  grep -q -e "FAIL: $$bank/B_CLK is -0\.[0-9]* ns from its planned offset" $(CHECKS)/tests/$@.log || \
+	    { echo "$@: $$bank/B_CLK is not reported early of its plan"; exit 1; }
+
 test-own-checks:
 	@failed=""; for test in test-check-clock test-check-schedule test-check-missing-input test-check-hold-buffers \
 	  test-check-flat-timing test-check-control-x test-check-scan test-check-scan-capture test-check-handoff-sdc \
 	  test-check-capture-paths test-check-missing-include test-check-spares test-check-spares-used test-mask-list \
-	  test-eco-checks; do \
+	  test-eco-checks test-check-revc-schedule test-check-floorplan-kept; do \
 	  $(CHECK_MAKE) $$test || failed="$$failed $$test"; done; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; echo "every bad input was rejected"

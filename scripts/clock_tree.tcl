@@ -88,6 +88,11 @@ foreach pin [all_registers -clock_pins] {
 
 puts "clock_tree $level: $spares spare instances left out"
 
+# Planned offsets are printed to two decimals, or three where the schedule gives them.
+proc offset_text {value} {
+  format [expr {abs($value * 100 - round($value * 100)) < 1e-6 ? "%+.2f" : "%+.3f"}] $value
+}
+
 proc spread {pins} {
   set sorted [lsort -real -index 1 $pins]
   set sum 0.0
@@ -192,14 +197,16 @@ foreach item $schedule {
   if {$worst eq ""} continue
   lassign [spread $group] earliest latest average
   set offsets [lsort -real $offsets]
-  puts [format "%s %s: %d pins, %.3f to %.3f ns, offset %+.3f to %+.3f ns, planned %+.2f" $clock $pattern \
-    [llength $group] [lindex $earliest 1] [lindex $latest 1] [lindex $offsets 0] [lindex $offsets end] $planned]
+  puts [format "%s %s: %d pins, %.3f to %.3f ns, offset %+.3f to %+.3f ns, planned %s" $clock $pattern \
+    [llength $group] [lindex $earliest 1] [lindex $latest 1] [lindex $offsets 0] [lindex $offsets end] \
+    [offset_text $planned]]
   if {abs([lindex $worst 1]) > $tolerance} {
     lappend failures [format "%s is %+.3f ns from its planned offset, beyond %.3f" {*}$worst $tolerance]
   }
   set count [llength $offsets]
-  puts $table [format "%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%.2f\t%.3f\t%.3f\t%.3f" $level $clock $pattern \
-    [llength $group] [lindex $earliest 1] [lindex $latest 1] $average $planned [expr {$references / $count + $planned}] \
+  puts $table [format "%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%s\t%.3f\t%.3f\t%.3f" $level $clock $pattern \
+    [llength $group] [lindex $earliest 1] [lindex $latest 1] $average [string trimleft [offset_text $planned] +] \
+    [expr {$references / $count + $planned}] \
     [expr {[tcl::mathop::+ {*}$offsets] / $count}] [lindex $worst 1]]
 }
 close $table

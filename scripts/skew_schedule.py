@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import csv
 import os
 import sys
@@ -24,16 +25,27 @@ def table(header, rows):
     return lines + [""]
 
 
+# Two decimals, or three where the schedule gives them
+def offset_text(value):
+    return f"{value:+.2f}" if abs(value * 100 - round(value * 100)) < 1e-6 else f"{value:+.3f}"
+
+
 def main():
-    if len(sys.argv) < 5:
-        sys.exit("usage: skew_schedule.py SCHEDULE TARGETS OUTPUT RESULTS...")
-    schedule_path, targets_path, output = sys.argv[1:4]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--title", default="Downhaul-RSW skew schedule")
+    parser.add_argument("--origin", help="what the schedule was written from, if not SCHEDULE alone")
+    parser.add_argument("schedule")
+    parser.add_argument("targets")
+    parser.add_argument("output")
+    parser.add_argument("results", nargs="+", help="clock check folders")
+    arguments = parser.parse_args()
+    schedule_path, targets_path, output = arguments.schedule, arguments.targets, arguments.output
     schedule = read_rows(schedule_path, ",")
     tolerance = {(row["level"], row["clock"]): float(row["schedule_ns"]) for row in read_rows(targets_path, ",")}
 
     measured = {}
     sources = []
-    for folder in sys.argv[4:]:
+    for folder in arguments.results:
         rows = read_rows(os.path.join(folder, "clock_tree.tsv"), "\t")
         if not rows:
             fail(f"no results in {folder}")
@@ -63,16 +75,17 @@ def main():
         error = float(row["worst_error_ns"])
         within = "yes" if abs(error) <= tolerance[(entry["level"], entry["clock"])] else "no"
         offsets.append([
-            entry["level"], f"``{entry['clock']}``", f"``{entry['pins']}``", row["pins"], f"{planned:+.2f}",
+            entry["level"], f"``{entry['clock']}``", f"``{entry['pins']}``", row["pins"], offset_text(planned),
             row["planned_ns"], f"{row['mean_ns']} ({row['earliest_ns']} to {row['latest_ns']})",
             f"{error:+.3f}", within, entry["reason"]])
 
     limit_ps = sorted({round(1000 * value) for value in tolerance.values()})
     lines = [
-        f".. Written by scripts/skew_schedule.py from {schedule_path} and the clock tree checks. Edit those, not this file.",
+        f".. Written by scripts/skew_schedule.py from {arguments.origin or schedule_path} and the clock tree checks. "
+        "Edit those, not this file.",
         "",
-        "Downhaul-RSW skew schedule",
-        "==========================",
+        arguments.title,
+        "=" * len(arguments.title),
         "",
         "The SRAM clock pins below are clocked early on purpose, each for the reason given",
         "in its row. Every other register of a clock is balanced to the mean arrival of",
