@@ -698,3 +698,247 @@ fix against 10 credits, with no bubble after a stall with ten held; and the benc
 loads, stop bound, stall and waits at each period, and its failure without
 ``+period_ns``. Not checked in the review: routed revision C layouts, the clock-gate
 and request-port gains, the shift and capture modes of the trial, and gate-level runs.
+
+Revision C, part 2: the output stage
+------------------------------------
+
+The output stage of revision C was reviewed from the requirements, the interface
+(Pool link, and the rules for each context's service and capacity), the plan's
+Revision C section with its pool link pair, findings N1 to N13, the RTL patch of
+``rsw_out_fifo`` with the patched slice, the stage's own test, and the path classes
+of both routed levels, by a reviewer who had not taken part in it. The cases were
+traced cycle by cycle through the RTL and run in the four-state simulator at 7.5 ns:
+every bench test at seed 3, ``+test=ready`` at two more seeds and at 8.5106 ns, the
+stage's own test, and a stage-level testbench written for the review (not committed)
+with random pick and ready patterns and planted faults. The routed layouts were read
+in the flow's timing session, once as built and once with the top's pool output
+buffers swapped back in memory. Cycle 0 is the cycle in which the picker issues, and
+edge n ends cycle n-1.
+
+Findings P1 to P4 ask for changes. P5 to P12 record cases that hold and what was
+traced for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``stage_order`` compares the port with the reference queue by ``==``. A sample
+       whose I and Q are unknown, as the interface allows for a branch whose
+       coefficients were never loaded, makes the comparison unknown, and the
+       assertion fails although port and reference agree bit for bit. In
+       ``+test=ready`` at 7.5 ns, slices 2 and 3 hold such samples of context 5 for
+       the scan-mode phase. That gives 1,240 failures at seed 3 (1,262 at seed 7 and
+       1,148 at 8.5106 ns), and the simulator exits 1 while the bench reports a pass.
+     - Medium
+     - ``stage_order`` compares by ``===``. The run then passes at seeds 3 and 7, and
+       every planted fault of P2 still fires.
+     - ``make test-revc-bench-four-state`` (``+test=ready`` of the locked bench in the
+       four-state simulator at 7.5 ns) passes, and
+       ``make test-revc-bench-four-state-eq`` fails on ``stage_order`` with ``==``.
+       Sign-off's bench runs two-state and cannot show it.
+   * - P2
+     - No run of the project shows the six new assertions fail, because the N2 case
+       (``make test-revc-output-stage-n2``) disarms them so that the testbench's own
+       checks are seen to fail alone. Planted in the stage-level testbench, every
+       fault below fired at least one of them within 60,000 cycles: the port on the
+       other register (``stage_order``, ``offer_held``), a head loaded over a full
+       register (``credits_counted``, ``stage_order``, ``stage_valid``), a select
+       that never turns, the emptied register offered again, valid dropped while
+       held (``stage_valid``, ``offer_held``), a credit returned twice, never, or
+       at the transfer (``credits_counted``, ``credit_after_transfer``), the wrong
+       register freed, a ``moved`` flag that sticks, a load onto the register on the
+       port, and N2 itself (``stage_valid``, ``stage_holds_two``).
+     - Medium
+     - Each assertion has a fault in both revision C configurations, run by
+       sign-off with the checks armed: a credit returned at the transfer and one
+       never returned (``credit_after_transfer``, ``credits_counted``), a select that
+       never turns (``stage_order``), N2's stage (``stage_valid``), an unguarded load
+       (``stage_holds_two``), an offer withdrawn under a low ready (``offer_held``)
+       and an eleventh credit (``ten_held``, P3).
+     - ``[[fault]]`` entries ``output_*`` of ``rsw_slice_revc`` and
+       ``downhaul_rsw_revc``
+   * - P3
+     - At most eight of the nine storage entries are ever occupied. The ten credits
+       split into the count, the picks in S0 to S4, the stored samples, the samples
+       in the output registers and ``moved``. Nine stored needs the other terms to
+       sum to one, and each way to get there follows a cycle in which at most one
+       sample was stored, because the head loads whenever an output register is
+       free. Every run agrees (eight at most in the own test, ``ready``, ``lap``,
+       ``workload``, ``core_reset`` and 400,000 random cycles of the stage). The
+       spare entry lets an eleventh credit fit without loss. With ``CREDITS`` at 11
+       the slice holds eleven samples against the interface's ten, and ``ready``,
+       ``lap``, the own test and the stage's assertions, which count against
+       ``CREDITS``, all pass.
+     - Medium
+     - An assertion of the interface's bound with its own constant (at most ten
+       samples picked and not moved), seen to fail with ``CREDITS`` at 11. The
+       storage takes eight entries, which saves 24 flip-flops and a clock gate in
+       each slice and passes ``ready``, ``lap``, ``workload``, ``core_reset`` and the
+       own test. An overfilled stage then also fails the storage write check, and
+       ``ready`` with ``CREDITS`` at 11 fails.
+     - assertion ``ten_held`` (at most ``HELD_LIMIT`` = 10 samples picked and not
+       moved, a constant of its own) and fault ``output_eleven_credits``.
+       ``+test=ready`` and ``+test=lap`` hold ten samples in slice 0 for 2,661 and
+       5,672 cycles at seed 3. The storage keeps nine entries, which is what the plan
+       derives, so the spare entry stays and is listed as a weakness
+   * - P4
+     - Between placement and routing, 82 of the top's 88 pool output buffers became
+       delay cells (54 ``sg13g2_dlygate4sd1_1`` and 28 ``sg13g2_dlygate4sd2_1`` at
+       the finish). They appear in the route stage, whose hold repair holds the
+       pool output nets out but not the buffers that drive them. The worst output
+       (``pool2_q[2]``, 0.393 ns in its delay cell at slow) keeps +0.074 ns, the
+       thinnest class of the top. With ``sg13g2_buf_1`` back on the same routes the
+       outputs read +0.209 ns at slow (+0.209 to +0.317 ns by link) and +0.157 ns of
+       hold at fast, so no hold check needs the delay cells.
+     - Medium
+     - The top's hold repair holds the pool output buffers out with their nets
+       (``repair_hold`` in ``flow/downhaul_rsw_revc/setup.tcl``). No check of the
+       port drivers was added; the path classes give the cost.
+     - path classes of ``downhaul_rsw_revc`` at global route and at the finish
+       (slices to the pool ports), and sign-off's slack and hold
+   * - P5
+     - Holds. In the slice ``pool_ready`` reaches exactly three flip-flops
+       (``select``, ``pool_valid`` and ``moved``), with +0.442, +0.489 and +0.515 ns
+       of setup and +0.136, +0.151 and +0.138 ns of hold at fast. The last has a
+       hold buffer (0.042 ns at fast) and would read +0.096 ns without it. At the
+       top each ready port carries two hold buffers, added after the tree
+       (0.226 ns at slow on ``pool3_ready``, 0.083 ns at fast on ``pool2_ready``),
+       for +0.310 to +0.399 ns of setup and +0.173 to +0.213 ns of hold at fast.
+       Without them fast hold would be about +0.09 ns, under the flow's 0.1 ns
+       margin, so one buffer (about +0.13 ns) would do. The 0.11 ns loss that the
+       plan expected did not come, since the slice keeps the trial's +0.139 ns
+       without a cell and the top its +0.086 ns.
+     - Low
+     - None needed. The delay sits at the top's port as planned. The second buffer
+       on each port costs about 0.11 ns of the pair. The slice's buffer is off its
+       worst setup endpoint and costs the pair nothing.
+     - path classes of both levels at the finish (ready setup and hold at fast),
+       sign-off's hold at fast
+   * - P6
+     - Holds, with more hold delay than the plan counted. The slice's pair is
+       +0.815 ns (+0.442 and +0.373) and no longer moves with a clock offset, since
+       both ends are the ``select`` flip-flop. The top's worst classes sum to
+       +0.384 ns, and each link to +0.427 (pool 1) to +0.474 ns (pool 0). After the
+       tree, before any hold delay, the top read +0.751 ns, which matches the plan's
+       +0.71 ns in the trial's terms. The route then added about 0.23 ns of ready
+       hold buffers and 0.12 to 0.19 ns of output delay cells (P4, P5), while the
+       wires cost about nothing net. The routed figure falls in the plan's +0.23 to
+       +0.38 ns only because a base well above its +0.48 ns meets 0.35 to 0.4 ns
+       of delay rather than 0.1 to 0.25 ns. Against release 2.1's routed slice at
+       7.5 ns (+0.36 ns) the slice's pair gained 0.45 ns, close to the planned 0.5.
+     - Low
+     - The plan records the pair by link with its hold delay. With plain output
+       buffers and one ready buffer each link would keep about +0.7 ns (estimated).
+     - path classes of both levels at the finish, the flat timing of the top
+   * - P7
+     - Holds, one cycle shorter than the plan says. From an empty stage a pick in
+       cycle 0 passes S0 to S4 at edges 1 to 5, is stored at edge 6, loaded into an
+       output register and offered at edge 7, moves at edge 8 with ``moved`` set,
+       and returns its credit at edge 9, so the pick in cycle 9 reuses it. The loop
+       is nine cycles (revision B1's was eight, with the credit registered at the
+       transfer), and the count reads 2 before each pick in steady flow. After a
+       stall the second output register stays full while picks go on, each sample
+       waits one cycle more, and the loop takes all ten credits (the count reads 1
+       every cycle), still with one pick a cycle.
+     - Low
+     - The plan gives nine cycles from an empty stage and ten once a stall has
+       filled it. Its description of revision B1's loop (nine cycles) is one cycle
+       long.
+     - ``credit_after_transfer``, ``+test=workload`` (a sample every cycle) and
+       ``+test=ready`` (a sample in each of the 100 cycles after a 300-cycle stall)
+   * - P8
+     - Holds. With ``pool_ready`` low and every credit spent, the ten samples sit
+       in eight storage entries and both output registers, the oldest on the port
+       under ``select`` and the next behind it. S0 to S4 are empty, and the count
+       and ``moved`` are 0. The head loads only into the register that the write
+       pointer names, which is never the one on the port while it holds a sample,
+       so nothing is overwritten. In the cycle where ready rises the offered sample
+       moves, ``select`` turns to the second register and ``moved`` is set. In the
+       next cycle the second register is on the port, the head loads into the
+       emptied register that ``moved`` frees, and the credit is counted at the
+       following edge, so picks resume two cycles after ready rises. The ten held
+       samples leave in ten consecutive cycles and the first new one follows
+       without a gap.
+     - Low
+     - None needed.
+     - ``+test=ready`` (ten held for 2,661 cycles in slice 0 at seed 3, then a
+       sample each cycle), ``stage_order``, ``stage_valid``, ``offer_held``
+   * - P9
+     - Holds. No transfer can come in the first cycle after ``rst_core_n`` is
+       released. ``pool_valid`` is 0, so a high ``pool_ready`` leaves ``select`` as
+       it is, ``moved`` stays 0, nothing loads, and no context runs before a commit
+       over the ring. A reset asserted in the cycle after a transfer, with
+       ``moved`` set and ten held, clears ``moved``, the count (to 10), the storage
+       flags, both output registers and ``pool_valid`` together through the
+       synchronizer's asynchronous clear. The credit that ``moved`` would have
+       returned is not counted twice, and no held sample comes back. A reset that
+       falls in a cycle in which a sample is offered with ready high takes
+       ``pool_valid`` low before the edge, so that sample does not move, as in
+       revision B1. The checks are disabled during the reset, restart from the
+       reset values, and did not fire.
+     - Low
+     - None needed.
+     - ``+test=core_reset`` (ready at 60%, ten held for 37 cycles in slice 0 at
+       seed 3) and ``+test=resets``. A reset aimed at the cycle after a transfer
+       with ten held, in the own stage test, to be added
+   * - P10
+     - Holds. The stage keeps no state per context. Every entry carries its
+       context, S0 to S4 have a fixed length and never drop a pick, and a commit
+       changes only the context's position, slots and fetches. Samples picked
+       before a commit therefore leave in pick order ahead of any picked after it,
+       whichever context they belong to. In ``+test=lap`` at seed 3, 10 commits
+       landed on slice 0, six of them with ten samples held, seven with samples of
+       other contexts in the stage and two with samples of the committed context.
+     - Low
+     - None needed.
+     - ``+test=lap`` (rotation phase), ``stage_order``
+   * - P11
+     - ``pool_ready`` reaches ``select`` and ``pool_valid`` through two gates, not
+       one as the RTL's comment says. Synthesis forms the transfer once (an
+       ``and2`` after the port buffer) and feeds an ``xor2`` to ``select`` and an
+       ``a21oi`` to ``pool_valid``. The path takes 0.816 ns with the scan
+       flip-flop's 0.331 ns setup, against the plan's 0.6 ns, and the clock adds
+       0.216 ns (``select`` lies 0.06 ns before the reference, the rest is
+       derate). Against release 2.1's routed slice (1.714 ns) the ready side gained
+       0.68 ns, and the outputs lost 0.23 ns to the inverter, ``nand2`` and
+       ``o21ai`` behind ``select`` (0.43 ns), where the plan expected 0.8 and 0.3.
+     - Low
+     - The comment and the plan describe the netlist. No change is needed at
+       +0.442 ns.
+     - path classes of ``rsw_slice_revc`` at the finish (``pool_ready`` into the
+       slice)
+   * - P12
+     - Holds. The checks arm after four cycles of reset and stayed quiet from a
+       random start state (``resets`` and ``ready``, two-state), through resets
+       in mid-traffic and through the scan-mode phase of ``ready`` (with P1's fix).
+       Neither they nor the reference queue leave a cell in the synthesized or
+       routed slice. A raised ``scan_en`` opens every entry's clock gate in the RTL
+       and rewrites the stored samples, which the checks do not see, because the
+       reference queue copies each sample at the head. So they cannot fire falsely
+       in scan shift, and they do not cover the storage between its write and the
+       head, which the bench's comparison of every sample does.
+     - Low
+     - None needed.
+     - every bench test at 7.5 ns in the four-state simulator (seed 3), the own
+       stage test
+
+Checked and found correct:
+
+* the stage as a two-entry queue, whose write pointer is the read pointer plus the
+  full count in every cycle, with the freed register counted until ``moved`` clears
+* the next ``pool_valid`` after a transfer, and the port held unchanged while a
+  sample waits
+* the credit sum, and the register boundary, where ``pool_ready`` reaches only
+  ``select``, ``moved`` and ``pool_valid``
+* hold at slow on both levels
+
+Not checked in the review: gate-level runs of the new stage, sign-off on the
+revision C layouts, the bench in sign-off's two-state simulator, a proof of the
+eight-entry bound beyond the trace and the runs named, the shift and capture timing
+of the routed layouts, and seeds other than those named.
