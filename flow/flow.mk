@@ -235,15 +235,56 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 # under the commit of the checkout. The files are gathered in a folder of their own
 # and take the level's place only when every one is there and their constraints
 # pass the check below.
-HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-# The files are those of release 2.1, revision B1 of both levels. Each level's view
-# of a corner is its merge of every mode.
+
+# RELEASES
+# The files are those of revision C of both levels, release 3.0 once signed off.
+# make handoff HANDOFF_RELEASE=2.1 gathers release 2.1 (revision B1) again, with
+# its mask lists, into folders of its own.
+HANDOFF_RELEASE = 3.0
+HANDOFF_SLICE_CAPTURE_SDC = constraints/$(SLICEB).capture.sdc
+ifeq ($(HANDOFF_RELEASE),3.0)
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CHECKS = $(BUILD)/checks/handoff
+HANDOFF_LAYOUTS = revision C of both levels (rsw_slice_revc, downhaul_rsw_revc)
+HANDOFF_SLICE_BUILD = $(SLICEC_BUILD)
+HANDOFF_SLICE_TARGET = rsw_slice_revc
+HANDOFF_TOP_BUILD = $(TOPC_BUILD)
+HANDOFF_TOP_TARGET = downhaul_rsw_revc
+HANDOFF_SLICE_FUNC_SDC = constraints/rsw_slice_revc.func.sdc
+HANDOFF_TOP_FUNC_SDC = constraints/downhaul_rsw_revc.func.sdc
+HANDOFF_LAYOUT_CHECKS = $(REVC_CHECKS)
+HANDOFF_CHECK_SETTINGS = $(REVC_CHECK_SETTINGS)
+HANDOFF_MASK_LISTS =
+# Each ring bank's B_CLK offset is set at global route, so the schedule is
+# written into the checks folder before the clock checks read it.
+HANDOFF_SCHEDULE_STEPS = check-bank-schedule
+HANDOFF_SCHEDULE_PLAN = $(REVC_CHECKS)/skew_schedule.csv
+HANDOFF_SCHEDULE_ORIGIN = scripts/skew_schedule.csv with the top's bank offsets from global route
+HANDOFF_SCHEDULE_OPTIONS = --title "Downhaul-RSW revision C skew schedule" --origin "$(HANDOFF_SCHEDULE_ORIGIN)"
+HANDOFF_SCHEDULE_SOURCE = $(HANDOFF_SCHEDULE_PLAN) (scripts/skew_schedule.csv and $(REVC_BANK_OFFSETS)) and scripts/clock_targets.csv
+else ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF = $(BUILD)/handoff-2.1
+HANDOFF_CHECKS = $(BUILD)/checks/handoff-2.1
+HANDOFF_LAYOUTS = release 2.1, revision B1 of both levels (rsw_slice_revb1, downhaul_rsw_revb1)
 HANDOFF_SLICE_BUILD = $(SLICEB1_BUILD)
 HANDOFF_SLICE_TARGET = rsw_slice_revb1
 HANDOFF_TOP_BUILD = $(TOPB1_BUILD)
-HANDOFF_TOP_STAGE = 7_finish
 HANDOFF_TOP_TARGET = downhaul_rsw_revb1
+HANDOFF_SLICE_FUNC_SDC = constraints/rsw_slice.func.sdc
+HANDOFF_TOP_FUNC_SDC = constraints/downhaul_rsw.func.sdc
+HANDOFF_LAYOUT_CHECKS = $(REVB1_CHECKS)
+HANDOFF_CHECK_SETTINGS = $(REVB1_CHECK_SETTINGS)
+HANDOFF_MASK_LISTS = mask-list-rsw_slice mask-list-downhaul_rsw
+HANDOFF_SCHEDULE_STEPS =
+HANDOFF_SCHEDULE_PLAN = scripts/skew_schedule.csv
+HANDOFF_SCHEDULE_OPTIONS =
+HANDOFF_SCHEDULE_SOURCE = scripts/skew_schedule.csv and clock_targets.csv
+else
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 3.0 and 2.1 are handed off)
+endif
+
+HANDOFF_TOP_STAGE = 7_finish
 handoff_stage_rsw_slice = 7_finish
 handoff_stage_downhaul_rsw = $(HANDOFF_TOP_STAGE)
 handoff_target_rsw_slice = $(HANDOFF_SLICE_TARGET)
@@ -275,7 +316,6 @@ handoff_mode_view_run_downhaul_rsw = make $(HANDOFF_TOP_TARGET)-views, log $(HAN
 # reader, and compares the slack of every port and timed endpoint with the
 # project's constraints on the same netlist and SPEF.
 HANDOFF_MODES = func shift capture
-HANDOFF_CHECKS = $(BUILD)/checks/handoff
 HANDOFF_JOBS = 4
 HANDOFF_TIMEOUT = timeout 1800
 handoff_macros_rsw_slice = $(SLICE_MACROS)
@@ -283,16 +323,20 @@ handoff_macros_downhaul_rsw = $(TOP_MACROS)
 handoff_blocks_rsw_slice = none
 handoff_blocks_downhaul_rsw = $(HANDOFF)/$(SLICE)/$(SLICE)
 
-# Revisions B and B1 of the slice have capture constraints of their own.
-handoff_constraints_rsw_slice = $(if $(filter capture,$(1)),constraints/$(SLICEB).capture.sdc,constraints/$(SLICE).$(1).sdc)
-handoff_constraints_downhaul_rsw = constraints/$(TOP).$(1).sdc
+# Revisions B, B1 and C of the slice share capture constraints of their own.
+handoff_constraints_rsw_slice = $(if $(filter func,$(1)),$(HANDOFF_SLICE_FUNC_SDC),$(if $(filter capture,$(1)),$(HANDOFF_SLICE_CAPTURE_SDC),constraints/$(SLICE).$(1).sdc))
+handoff_constraints_downhaul_rsw = $(if $(filter func,$(1)),$(HANDOFF_TOP_FUNC_SDC),constraints/$(TOP).$(1).sdc)
 
 # $(call handoff_design,LEVEL,FOLDER): the session's inputs
 handoff_design = HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(2) HANDOFF_MACROS='$(handoff_macros_$(1))' \
   HANDOFF_BLOCKS='$(handoff_blocks_$(1))' HANDOFF_SDC_CORNERS='$(HANDOFF_CORNERS)' \
+  HANDOFF_CONSTRAINTS_FUNC=$(call handoff_constraints_$(1),func) \
+  HANDOFF_CONSTRAINTS_SHIFT=$(call handoff_constraints_$(1),shift) \
   HANDOFF_CONSTRAINTS_CAPTURE=$(call handoff_constraints_$(1),capture)
 
 # $(call handoff_sdc,LEVEL,LEVEL_BUILD): one session a mode, into the level's partial folder
+# A chip run has neither the project's checkout nor this machine, so a file that
+# names an absolute path or sources a script fails the hand-off.
 define handoff_sdc
 	mkdir -p $(2)/logs
 	@pids=""; for mode in $(HANDOFF_MODES); do \
@@ -302,6 +346,8 @@ define handoff_sdc
 	  pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^reference\|^wrote\|FAIL\|Error" $(foreach mode,$(HANDOFF_MODES),$(2)/logs/handoff_sdc_$(mode).log); exit $$status
+	@if grep -n -E '(^|[[:space:]{"])/|(^|[[:space:];])source[[:space:]]' $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1).partial/$(1).$(mode).sdc); then \
+	  echo "$(1): a hand-off SDC names a path or sources a script"; exit 1; fi
 endef
 
 # $(call handoff_sdc_check,LEVEL,FOLDER[,SETTINGS])
@@ -332,7 +378,7 @@ define handoff_level
 	$(if $(3),cp $(3) $(HANDOFF)/$(1).partial/)
 	$(call handoff_sdc,$(1),$(2))
 	$(call handoff_sdc_check,$(1),$(HANDOFF)/$(1).partial)
-	python3 flow/lib/handoff_manifest.py $(HANDOFF)/$(1).partial \
+	python3 flow/lib/handoff_manifest.py --layouts '$(HANDOFF_LAYOUTS)' $(HANDOFF)/$(1).partial \
 	  '$(1).gds|$(2)/$(handoff_stage_$(1)).gds|make $(handoff_target_$(1))-gds, log $(2)/$(handoff_stage_$(1)).gds.log' \
 	  '$(1).lef|$(2)/$(1).lef|make $(handoff_lef_target_$(1))' \
 	  $(foreach corner,$(HANDOFF_CORNERS),'$(1)_$(corner).lib|$(call handoff_view_$(1),$(corner))|$(call handoff_view_run_$(1),$(corner))' \
@@ -345,48 +391,52 @@ define handoff_level
 endef
 
 # The skew schedule is written again from the clock checks of the layouts handed
-# off. Each level's spare cells are listed from the spare check of its layout, the
-# rewired ones with the net that each drives, and each level's mask list compares
-# its GDS with revision B's.
+# off. Each level's spare cells are listed from the spare check of its layout,
+# the rewired ones with the net that each drives. Release 2.1 also lists the
+# layers that differ from revision B's GDS at each level. Revision C is laid out
+# again and has no mask list.
 HANDOFF_SCHEDULE = $(HANDOFF)/skew_schedule.rst
-HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|scripts/skew_schedule.csv and clock_targets.csv|make handoff, from the clock checks in $(REVB1_CHECKS)'
-handoff_spares = $(REVB1_CHECKS)/$(1)/spare_groups.tsv
-handoff_masks = $(REVB1_CHECKS)/mask_list/$(1)_masks.rst
-handoff_extra = $(HANDOFF)/$(1)_spares.tsv $(HANDOFF)/$(1)_masks.rst
-handoff_extra_entries = '$(1)_spares.tsv|$(call handoff_spares,$(1))|make handoff, from make check-spares-$(1), log $(REVB1_CHECKS)/$(1)/spare_distance.log' \
-  '$(1)_masks.rst|$(call handoff_masks,$(1))|make handoff, from make mask-list-$(1), log $(basename $(call handoff_masks,$(1))).log'
+HANDOFF_SCHEDULE_ENTRY = 'skew_schedule.rst|$(HANDOFF_SCHEDULE_SOURCE)|make handoff, from make check-clock-rsw_slice and \
+  check-clock-downhaul_rsw, logs $(HANDOFF_LAYOUT_CHECKS)/rsw_slice/clock_tree.log and $(HANDOFF_LAYOUT_CHECKS)/downhaul_rsw/clock_tree.log'
+handoff_spares = $(HANDOFF_LAYOUT_CHECKS)/$(1)/spare_groups.tsv
+handoff_masks = $(HANDOFF_LAYOUT_CHECKS)/mask_list/$(1)_masks.rst
+handoff_extra = $(HANDOFF)/$(1)_spares.tsv $(if $(HANDOFF_MASK_LISTS),$(HANDOFF)/$(1)_masks.rst)
+handoff_mask_entry = '$(1)_masks.rst|$(call handoff_masks,$(1))|make handoff, from make mask-list-$(1), log $(basename $(call handoff_masks,$(1))).log'
+handoff_extra_entries = '$(1)_spares.tsv|$(call handoff_spares,$(1))|make handoff, from make check-spares-$(1), log $(HANDOFF_LAYOUT_CHECKS)/$(1)/spare_distance.log' \
+  $(if $(HANDOFF_MASK_LISTS),$(call handoff_mask_entry,$(1)))
 .PHONY: handoff
 handoff: $(HANDOFF_SLICE_TARGET)-views $(HANDOFF_TOP_TARGET)-views
-	$(SIGNOFF_MAKE) check-spares-rsw_slice check-spares-downhaul_rsw mask-list-rsw_slice mask-list-downhaul_rsw $(REVB1_CHECK_SETTINGS)
+	$(SIGNOFF_MAKE) check-spares-rsw_slice check-spares-downhaul_rsw $(HANDOFF_MASK_LISTS) $(HANDOFF_CHECK_SETTINGS)
 	mkdir -p $(HANDOFF)
 	cp $(call handoff_spares,$(SLICE)) $(HANDOFF)/$(SLICE)_spares.tsv
-	cp $(call handoff_masks,$(SLICE)) $(HANDOFF)/$(SLICE)_masks.rst
+	$(if $(HANDOFF_MASK_LISTS),cp $(call handoff_masks,$(SLICE)) $(HANDOFF)/$(SLICE)_masks.rst)
 	$(call handoff_level,$(SLICE),$(HANDOFF_SLICE_BUILD),$(call handoff_extra,$(SLICE)),$(call handoff_extra_entries,$(SLICE)))
 	rm $(call handoff_extra,$(SLICE))
-	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw $(REVB1_CHECK_SETTINGS)
-	python3 scripts/skew_schedule.py scripts/skew_schedule.csv scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
-	  $(REVB1_CHECKS)/rsw_slice $(REVB1_CHECKS)/downhaul_rsw
+	$(if $(HANDOFF_SCHEDULE_STEPS),$(SIGNOFF_MAKE) $(HANDOFF_SCHEDULE_STEPS) $(HANDOFF_CHECK_SETTINGS))
+	$(SIGNOFF_MAKE) check-clock-rsw_slice check-clock-downhaul_rsw $(HANDOFF_CHECK_SETTINGS)
+	python3 scripts/skew_schedule.py $(HANDOFF_SCHEDULE_OPTIONS) $(HANDOFF_SCHEDULE_PLAN) scripts/clock_targets.csv $(HANDOFF_SCHEDULE) \
+	  $(HANDOFF_LAYOUT_CHECKS)/rsw_slice $(HANDOFF_LAYOUT_CHECKS)/downhaul_rsw
 	cp $(call handoff_spares,$(TOP)) $(HANDOFF)/$(TOP)_spares.tsv
-	cp $(call handoff_masks,$(TOP)) $(HANDOFF)/$(TOP)_masks.rst
+	$(if $(HANDOFF_MASK_LISTS),cp $(call handoff_masks,$(TOP)) $(HANDOFF)/$(TOP)_masks.rst)
 	$(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_SCHEDULE) $(call handoff_extra,$(TOP)),$(HANDOFF_SCHEDULE_ENTRY) $(call handoff_extra_entries,$(TOP)))
 	rm $(HANDOFF_SCHEDULE) $(call handoff_extra,$(TOP))
 
 # SIGN-OFF
-# make signoff judges the current release, revision B1: the slice, then the top,
+# make signoff judges the current release, revision C: the slice, then the top,
 # which reads the slice's views, and then the project's own checks on their
-# layouts. Their frozen starts, revision B's routed slice and top, are built as
-# well, and with them releases 1.0 to 1.2, which revision B starts from. make
-# signoff-releases judges releases 1.0 to 2.0: the slice, release 1.0's top, ECO 1
-# on it and ECO 2 on ECO 1, revision B's slice and top, and the own checks on
-# release 1.2's and release 2.0's layouts. The Makefile stops at once when the own checks' make
-# include is missing. Every step runs, and a target fails if one of its steps
-# failed. The runs judge their figures against runs/signoff.csv and write nothing
-# there. make record-LEVEL signs off one level and writes its figures as the new
-# record.
-SIGNOFF_LEVELS = rsw_slice_revb1 downhaul_rsw_revb1
-SIGNOFF_CHECKS = own-checks-revb1
-RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2) rsw_slice_revb downhaul_rsw_revb
-RELEASE_CHECKS = own-checks own-checks-revb
+# layouts. Their frozen starts, release 2.1's routed slice and top, are built as
+# well, and with them every earlier release that release 2.1 starts from. make
+# signoff-releases judges releases 1.0 to 2.1: the slice, release 1.0's top, ECO 1
+# on it and ECO 2 on ECO 1, revision B's and revision B1's slice and top, and the
+# own checks on release 1.2's, 2.0's and 2.1's layouts. The Makefile stops at once
+# when the own checks' make include is missing. Every step runs, and a target fails
+# if one of its steps failed. The runs judge their figures against runs/signoff.csv
+# and write nothing there. make record-LEVEL signs off one level and writes its
+# figures as the new record.
+SIGNOFF_LEVELS = rsw_slice_revc downhaul_rsw_revc
+SIGNOFF_CHECKS = own-checks-revc
+RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2) rsw_slice_revb downhaul_rsw_revb rsw_slice_revb1 downhaul_rsw_revb1
+RELEASE_CHECKS = own-checks own-checks-revb own-checks-revb1
 SIGNOFF_THREADS = 8
 SIGNOFF_RECORD =
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -410,4 +460,4 @@ signoff:
 	@$(call signoff_steps,$(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS),signoff)
 
 signoff-releases:
-	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 2.0)
+	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 2.1)

@@ -458,10 +458,13 @@ test-mask-list:
 # The slice's hand-off SDC with its reset bound 10 ps tighter, against the
 # project's constraints at the slow corner
 .PHONY: test-check-handoff-sdc
+# The case follows the release handed off: revision C bounds the slice's reset by
+# 4.0 ns, release 2.1 by 5.0 ns.
+HANDOFF_RESET_CASE = tests/cases/handoff_reset_budget$(if $(filter 3.0,$(HANDOFF_RELEASE)),_revc).sdc
 test-check-handoff-sdc:
 	@$(call expect_failure,$(call handoff_sdc_check,$(SLICE),$(HANDOFF)/$(SLICE),HANDOFF_CHECK_OUT=$(CHECKS)/tests/handoff_sdc \
 	  HANDOFF_MODES=func HANDOFF_CHECK_CORNERS=slow \
-	  HANDOFF_SDC='$(HANDOFF)/$(SLICE)/$(SLICE).func.sdc tests/cases/handoff_reset_budget.sdc'),port rst_core_n: differs by 10.0)
+	  HANDOFF_SDC='$(HANDOFF)/$(SLICE)/$(SLICE).func.sdc $(HANDOFF_RESET_CASE)'),port rst_core_n: differs by 10.0)
 
 # Revision C's bank offsets with the first bank's moved 0.3 ns later, which that
 # bank's B_CLK must then miss by the routed top's clock check. A missing offsets

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import hashlib
 import os
 import subprocess
@@ -16,12 +17,15 @@ def commit():
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: handoff_manifest.py FOLDER NAME|SOURCE|RUN ...")
-    folder = sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layouts", required=True, help="the release or revision handed off")
+    parser.add_argument("folder")
+    parser.add_argument("entries", nargs="+", metavar="NAME|SOURCE|RUN")
+    arguments = parser.parse_args()
+    folder = arguments.folder
     source_commit = commit()
     rows = []
-    for entry in sys.argv[2:]:
+    for entry in arguments.entries:
         fields = entry.split("|")
         if len(fields) != 3:
             sys.exit(f"handoff_manifest: entry '{entry}' is not NAME|SOURCE|RUN")
@@ -38,10 +42,11 @@ def main():
             channel.write(f"{digest}  {name}\n")
     with open(os.path.join(folder, "MANIFEST.tsv"), "w") as channel:
         channel.write(f"# commit\t{source_commit}\n")
+        channel.write(f"# layouts\t{arguments.layouts}\n")
         channel.write("file\tsha256\tsource\trun\n")
         for row in rows:
             channel.write("\t".join(row) + "\n")
-    print(f"handoff_manifest: {len(rows)} files in {folder} from commit {source_commit}")
+    print(f"handoff_manifest: {len(rows)} files of {arguments.layouts} in {folder} from commit {source_commit}")
 
 
 if __name__ == "__main__":
