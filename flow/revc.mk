@@ -272,3 +272,10 @@ test-check-floorplan-kept: $(SLICEC_BUILD)/4_place.odb $(TOPB1_BUILD)/7_finish.d
 revc-closure: rsw_slice_revc-routed-paths downhaul_rsw_revc-routed-paths
 	python3 flow/revc/closure_table.py runs/revc_trial.rst $(SLICEC_BUILD)/reports $(TOPC_BUILD)/reports > $(BUILD)/revc_closure.rst
 	cat $(BUILD)/revc_closure.rst
+
+# PICTURES
+# Cells coloured by unit, with the spare groups ringed, on the final layouts
+.PHONY: revc-unit-pictures
+revc-unit-pictures: $(SLICEC_BUILD)/7_finish.odb $(TOPC_BUILD)/7_finish.odb
+	python3 scripts/unit_image.py --spares $(SLICEC_BUILD)/7_finish.def runs/$(SLICEC)_units.png $(SLICE_LEF)
+	python3 scripts/unit_image.py --spares $(TOPC_BUILD)/7_finish.def runs/$(TOPC)_units.png $(TOPC_LEF)

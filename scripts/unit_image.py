@@ -33,7 +33,7 @@ lef_paths = arguments.lef_paths
 FLOW_ADDED = "clock and repair"
 FLOW_PATTERN = re.compile(
     r"^(clkbuf_|clkload|hold\d|rebuffer\d|load_slew\d|fanout\d|input\d|output\d|max_cap\d|"
-    r"split\d|wire\d|clone_|clkgate_enable\d|placed_|routed_|reset_delay\d|scan_clk|scan_lockup_|"
+    r"split\d|wire\d|clone_|clkgate_enable\d|placed_|global_|routed_|reset_delay\d|scan_clk|scan_lockup_|"
     r"clk_adc_port_buffer|\w+_port_buffer|[AB]_CLK_|u_slice\d_)")
 UNITS = {
     "downhaul_rsw": [
