@@ -111,3 +111,17 @@ rsw_slice_revb1,setup_slack_ns,0.624566
 rsw_slice_revb1,synth_cells,19288
 rsw_slice_revb1,timed_endpoints,36331
 rsw_slice_revb1,wire_length_um,1.38304e+06
+rsw_slice_revc,bench_slice_samples_per_kcycle,1000
+rsw_slice_revc,cell_area_um2,470906
+rsw_slice_revc,core_area_um2,968487
+rsw_slice_revc,die_area_um2,999274
+rsw_slice_revc,excepted_endpoints,6
+rsw_slice_revc,exceptions,10
+rsw_slice_revc,hold_slack_ns,0.115995
+rsw_slice_revc,max_delays_ns,4
+rsw_slice_revc,period_ns,7.5
+rsw_slice_revc,power_mw,18.4487
+rsw_slice_revc,setup_slack_ns,0.104059
+rsw_slice_revc,synth_cells,19830
+rsw_slice_revc,timed_endpoints,36601
+rsw_slice_revc,wire_length_um,1.41855e+06
