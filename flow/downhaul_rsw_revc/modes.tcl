@@ -25,13 +25,23 @@ remove_fillers
 set cells [cell_snapshot]
 global_route -start_incremental
 if {$mode eq "func"} {
+  set_max_transition $repair_max_slew [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
 }
 repair_hold [dict get $mode_hold_margin $mode]
+if {$mode eq "func"} {
+  add_slice_input_diodes
+}
 detailed_placement
 unroute_changed $cells
 global_route -end_incremental
+
+# ANTENNAS
+# The setup repair with its margin rebuffers long nets into the slices' inputs,
+# whose new routes broke the antenna rule at sign-off (up to 4.4 times the ratio
+# at u_slice0/fetch_word_tag[7]) with no repair after them.
+repair_antennas -ratio_margin $antenna_margin
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc [report_file $stage.drc.rpt]

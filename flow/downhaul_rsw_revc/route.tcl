@@ -13,6 +13,8 @@ global_route -congestion_report_file [report_file 6_route.congestion.rpt]
 
 # REPAIR
 estimate_parasitics -global_routing
+set_max_transition $repair_max_slew [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 # BANK OFFSETS
@@ -23,6 +25,7 @@ apply_bank_offsets global global_routing
 write_bank_offsets [report_file 6_global.bank_offsets.csv]
 repair_timing -setup
 repair_hold $hold_margin
+add_slice_input_diodes
 report_bank_pairs [report_file 6_global.bank_pairs.csv]
 cover_late_spare_reach $spare_reach $tie_fanout
 detailed_placement

@@ -21,13 +21,19 @@ set mode_constraints {
 # BANK PAIRS
 # Each ring bank's B_CLK offset moves slack between its DOUT capture and its
 # address and enable inputs, whose sum does not depend on it. At global route each
-# bank's offset is set to balance the two: o = o_now + (S_dout - S_addr) / 2.
+# bank's offset is set to balance the two: o = o_now + (S_dout - S_addr) / 2, with
+# the address slack taken at sign-off's pessimism below.
 # A band's two banks share a channel buffer, so the channel follows the earlier
 # bank, by delay buffers taken out or put in before it, and the later bank gets
 # delay buffers of its own at its pin. A channel with no delay left cannot come
 # earlier, and its banks' offsets are then limited to its arrival.
 set bank_clock_pin B_CLK
 set bank_offsets [dict create]
+# Sign-off read the routed grant paths into B_ADDR 0.26 to 0.36 ns slower than the
+# flow's extraction (their 1.3 to 1.7 mm routes at 1.12 times the capacitance),
+# and DOUT's short route into the channel's capture registers about as the flow
+# did. The pair is balanced on the address slack less this much.
+set address_pessimism 0.3
 set bank_balance [dict create]
 
 proc bank_slack {arguments} {
@@ -68,6 +74,7 @@ proc plan_bank_offsets {} {
       if {[[$inst getMaster] getName] ne $::ring_bank} continue
       $inst getName }] {
     lassign [bank_pair $bank] dout address
+    set address [expr {$address - $::address_pessimism}]
     dict set ::bank_offsets $bank [expr {[bank_offset_now $bank] + ($dout - $address) / 2.0}]
     dict set ::bank_balance $bank [dict get $::bank_offsets $bank]
   }
@@ -205,7 +212,77 @@ proc repair_hold {margin} {
 
 # ROUTED SETUP MARGIN
 # Sign-off times slow setup at the extraction's maximum RC (1.12 times the nominal
-# capacitance), and a grant path into a bank's B_ADDR that the flow read at +0.16 ns
-# came out at -0.10 ns there, a nand4_1 driving 110 fF with a 2 ns slew. The last
-# setup repair on the routed design aims this far above zero.
-set routed_setup_margin 0.2
+# capacitance). A grant path into a bank's B_ADDR that the flow read at +0.16 ns
+# came out at -0.10 ns there, a nand4_1 driving 110 fF with a 2 ns slew, and with
+# a margin of 0.2 ns another read +0.23 ns in the flow and -0.03 ns at sign-off.
+# The last setup repair on the routed design aims this far above zero.
+set routed_setup_margin 0.35
+
+# SLICE INPUT DIODES
+# Sign-off's antenna check credits a driver's diffusion only from the layer where
+# the route joins it, and three nets into u_slice0's fetch_word pins broke its
+# cumulative rule (up to 438 against 200) where the flow's check, which credits the
+# driver from the start, found none. Every slice input whose driver stands farther
+# than diode_reach from the pin gets a diode beside the pin, outside the slice, in
+# the pin's row. They go in at global route, so that the detailed route joins each
+# to its pin below Metal4; a diode added to a routed net was joined over Metal5
+# and left the rule broken on Metal4. The last routed repair adds one where a new
+# driver has no diode on its net.
+set diode_reach 100.0
+set diode_offset 1.0
+
+proc add_slice_input_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set first_row [lindex [$block getRows] 0]
+  set row_height [[$first_row getSite] getHeight]
+  set core [$block getCoreArea]
+  set added 0
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne $::slice_cell} continue
+    set outline [$slice getBBox]
+    foreach iterm [$slice getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin in $::slice_clock_pins} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set guarded 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} {
+          set guarded 1
+        }
+      }
+      if {$guarded} continue
+      lassign [$iterm getAvgXY] -> pin_x pin_y
+      set far 0
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        lassign [$other getAvgXY] -> x y
+        set far [expr {abs($x - $pin_x) + abs($y - $pin_y) > [dbu $::diode_reach]}]
+      }
+      if {!$far} continue
+      set west [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x}]
+      set width [$master getWidth]
+      set x [expr {$west ? [$outline xMin] - [dbu $::diode_offset] - $width : [$outline xMax] + [dbu $::diode_offset]}]
+      set y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+      set name [string map {[ _ ] _} [$slice getName]_${pin}_diode]
+      if {[$block findInst $name] ne "NULL"} {
+        set name ${name}_[$net getName]
+      }
+      set diode [odb::dbInst_create $block $master $name]
+      $diode setLocation [expr {round($x)}] [expr {round($y)}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr added
+    }
+  }
+  puts "slice inputs: $added diodes for drivers farther than $::diode_reach um"
+}
+
+# REPAIR SLEW
+# The last gate of a grant path (a nand4_1) drove its 1.3 mm route to a bank's
+# B_ADDR with a 2 ns slew at sign-off, 1.6 ns of delay, and the repair left it as
+# the flow read it under the kit's limit. The layout sessions that repair timing
+# ask for this transition at most, so that such a gate gets a buffer.
+set repair_max_slew 0.8
+
