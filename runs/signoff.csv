@@ -69,6 +69,20 @@ downhaul_rsw_revb1,setup_slack_ns,0.388024
 downhaul_rsw_revb1,synth_cells,10505
 downhaul_rsw_revb1,timed_endpoints,21619
 downhaul_rsw_revb1,wire_length_um,2.28461e+06
+downhaul_rsw_revc,bench_slice_samples_per_kcycle,1000
+downhaul_rsw_revc,cell_area_um2,282161
+downhaul_rsw_revc,core_area_um2,7.40874e+06
+downhaul_rsw_revc,die_area_um2,7.64652e+06
+downhaul_rsw_revc,excepted_endpoints,284
+downhaul_rsw_revc,exceptions,23
+downhaul_rsw_revc,hold_slack_ns,0.106208
+downhaul_rsw_revc,max_delays_ns,75.4379
+downhaul_rsw_revc,period_ns,7.5
+downhaul_rsw_revc,power_mw,89.5952
+downhaul_rsw_revc,setup_slack_ns,0.074917
+downhaul_rsw_revc,synth_cells,10361
+downhaul_rsw_revc,timed_endpoints,21623
+downhaul_rsw_revc,wire_length_um,2.27171e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
