@@ -755,12 +755,15 @@ traced for each.
        register freed, a ``moved`` flag that sticks, a load onto the register on the
        port, and N2 itself (``stage_valid``, ``stage_holds_two``).
      - Medium
-     - Each assertion has a fault in both revision C configurations, run by
-       sign-off with the checks armed: a credit returned at the transfer and one
-       never returned (``credit_after_transfer``, ``credits_counted``), a select that
-       never turns (``stage_order``), N2's stage (``stage_valid``), an unguarded load
-       (``stage_holds_two``), an offer withdrawn under a low ready (``offer_held``)
-       and an eleventh credit (``ten_held``, P3).
+     - Both revision C configurations have a fault for each assertion, run by
+       sign-off with the checks armed. In the slice's record run the first assertion
+       to fail was ``credit_after_transfer`` for a credit returned at the transfer and
+       for one never returned, ``stage_order`` for a select that never turns,
+       ``stage_valid`` for N2's stage and for an offer withdrawn under a low ready,
+       ``stage_holds_two`` for an unguarded load, and ``ten_held`` for an eleventh
+       credit (P3). ``credits_counted`` and ``offer_held`` fail too on those faults
+       but never first, since a run stops at its first failure; ``offer_held`` was
+       seen failing first only in the stage-level testbench.
      - ``[[fault]]`` entries ``output_*`` of ``rsw_slice_revc`` and
        ``downhaul_rsw_revc``
    * - P3

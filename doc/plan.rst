@@ -1454,3 +1454,140 @@ pins at about 1.62 ns (``runs/revc_trial``). The hierarchy's figure needs the
 slices' netlists and is taken after routing, at about 1.62 + 1.68 = 3.3 ns. The
 schedule is revision B's until global route, where each ring bank's ``B_CLK`` offset
 is set from its pair.
+
+Closure
+~~~~~~~
+
+Both levels were laid out again from revision C's RTL with their own stage scripts
+(``flow/rsw_slice_revc``, ``flow/downhaul_rsw_revc``), and both close at 7.5 ns. The
+figures below are the flow's own extraction at slow unless noted, from the layouts
+that the flow built in the work tree, the slice at commit 50c9bc5 and the top at
+commit 4f50de9 (``make revc-closure``, recorded in ``runs/revc_closure``). Sign-off's figures for the same layouts are in
+``runs/rsw_slice_revc`` and ``runs/downhaul_rsw_revc``.
+
+The output stage is the two-entry queue above (``eco/revc.patch``, 93 lines added
+and 19 removed in ``rsw_out_fifo``). Measured in simulation, the loop from a pick to
+its returned credit takes nine cycles from an empty stage and all ten credits once a
+stall has filled it, against eight in revision B1, whose description in Output
+credit loop above is one cycle long. The slice still picks one sample a cycle, and
+the workload run gives 1000 samples per 1000 cycles. Nine credits would still do,
+and eight give 889. After synthesis ``pool_ready`` reaches ``moved`` through one
+``and2`` and ``select`` and ``pool_valid`` through one more gate. The storage keeps
+its nine entries, of which at most eight are ever occupied (Downhaul-RSW design
+review, P3). The project's Murphi models (Fetch protocol models) cover the fetch
+protocol and the window pipeline and do not hold the output stage's credit loop.
+The stage's assertions and the own tests check it instead.
+
+The fixes that each class needed:
+
+* Slice outline. The synthesized cells grew by the second output register, so the
+  floorplan takes release 2.1's die from its routed DEF instead of sizing the core
+  for 53%. Utilization is 53.59% of the synthesized cells in the kept outline.
+* Slot clock gates. Each gate is moved to the centre of its registers before the
+  tree, and an enable net that drives more than one gate gets a buffer at each (one
+  such net). The class went from +0.174 ns in the trial to +0.303 ns routed.
+* Request and pool outputs. Their port buffers are ``sg13g2_buf_4`` (48 of them).
+  The request outputs went from +0.156 to +0.275 ns.
+* Pool budgets in the slice. The top's share was measured on revision C's routed
+  top: 0.34 ns at most on ready and, with the delay cells described below still in
+  place, 0.43 ns on the outputs. The slice's budgets are now 5.53 ns plus those
+  shares, 5.9 ns on ``pool_ready`` and 6.0 ns on ``pool_*``, in its constraints and
+  configuration. The share meets the condition of N6, 0.43 ns against 7.5 - 0.225 -
+  5.53 - 1.09 = 0.66 ns, where 1.09 ns is the slice's routed output path.
+* Top pool outputs. The top's hold repair put delay buffers on every pool output
+  net, stage after stage, and turned 82 of the 88 port buffers into delay cells,
+  although each saved stage read about +0.2 ns of fast hold without them. The
+  repair ran with both corners loaded, and it saw misses that a session of one
+  corner does not. The pool output nets and their buffers are now held out of the
+  top's hold repair, and sign-off judges their hold at each corner. The top's share
+  on the outputs fell to 0.16 ns. The ready inputs keep their hold buffers at the
+  top's port, two on each, and the slice adds none on ready.
+* Bank pairs. At global route, after the first setup repair, each ring bank's
+  offset is set to o_now + (S_dout - (S_addr - 0.3)) / 2 from its own slacks. The
+  0.3 ns is the gap between the flow's extraction and sign-off's on the grant
+  routes, measured at 0.26 to 0.36 ns on two earlier layouts, while DOUT's short
+  route to the capture registers in the channel read about the same. A band's two
+  banks share a channel buffer, so the channel follows the earlier bank by taking
+  delay buffers out or putting them in, and the later bank gets buffers at its own
+  pin. A buffer goes in only where it brings the pin nearer its offset. Where the
+  channel has no delay left to take out, its banks' offsets are limited to its
+  arrival (band l2 here). The planned offsets are written to
+  ``6_global.bank_offsets.csv``, and the own clock check holds each bank's routed
+  pin within 150 ps of its own.
+* Grant path slew. The last gate of a grant path, a ``nand4_1``, drove its 1.3 mm
+  route to ``B_ADDR`` with a 2 ns slew at sign-off (1.6 ns of delay), and missed by
+  0.10 ns on two layouts while the flow read +0.16 and +0.20 ns. The repairs at
+  global route and on the routed design now ask for 0.8 ns of transition at most,
+  which buffers such a gate, and the address class came out at +0.374 ns.
+* Routed setup margin. The last setup repair on the routed top aims 0.35 ns above
+  zero, for the same gap.
+* Slice input diodes. Sign-off's antenna check credits a driver's diffusion only
+  from the layer where the route joins it. After the routed repair, three nets into
+  ``u_slice0``'s ``fetch_word`` pins broke its cumulative rule (up to 438 against
+  200) where the flow's check found none. Every slice input whose driver stands over
+  100 um away gets a diode beside its pin at global route (419 of them), and the
+  routed mode stages repair antennas again. A diode added after routing was joined
+  over Metal5 and left one net at 254.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class (setup at slow)
+     - Trial, clock tree
+     - Global route
+     - Routed
+     - Routed hold, fast
+   * - Slice: ``pool_ready`` into the slice
+     - +0.117
+     - +0.258
+     - +0.251
+     - 0.140
+   * - Slice: output register to ``pool_*``
+     - +0.709
+     - +0.204
+     - +0.189
+     - 0.172
+   * - Slice: slot clock-gate enables
+     - +0.174
+     - +0.331
+     - +0.303
+     - 0.454
+   * - Slice: ``fetch_req_*`` outputs
+     - +0.156
+     - +0.456
+     - +0.275
+     - 0.154
+   * - Top: ``poolN_ready`` into the slices
+     - -0.267
+     - +0.343
+     - +0.144
+     - 0.177
+   * - Top: slices to ``poolN_*``
+     - +0.510
+     - +0.347
+     - +0.411
+     - 0.194
+   * - Top: bank DOUT to capture
+     - +0.292
+     - +0.350
+     - +0.369
+     - 1.944
+   * - Top: queue and grant to ``B_ADDR``, ``B_MEN``
+     - +0.850
+     - +0.430
+     - +0.374
+     - 0.423
+
+The slice's pair sums to +0.44 ns at its new budgets and the top's to +0.56 ns.
+Across both levels, with the multiplexer in the slice's routed paths, the outputs
+take 5.53 + 0.17 (top) + 1.09 (slice) + 0.225 = 7.02 ns and ready 5.53 + 0.33 +
+1.12 + 0.225 = 7.21 ns of the 7.5 ns period. The trial's plan expected +0.23 to
++0.38 ns on the top's pair once hold cells were counted. On an earlier layout with
+the delay cells still in place the top's pair came out at +0.38 ns, and without
+them it is +0.56 ns (Downhaul-RSW design review, P6). Ready's fast hold is +0.140
+ns in the slice and +0.177 ns at the top.
+
+The bank pairs after routing sum to 0.74 to 1.65 ns, so the smallest pair
+(``u_bank_l1_0``) allows a period of (14.55 - 0.74) / 1.94 = 7.12 ns in the flow's
+extraction. ``runs/revc_closure`` gives every bank's pair at global route and after
+routing, and ``runs/downhaul_rsw_revc`` sign-off's figures.

@@ -920,3 +920,81 @@ CI of c142fb6
 
 ``make ci`` in a fresh clone of c142fb6, with an empty ``build/`` and an empty
 ``HOME``, passed in 607 s (10.1 minutes, against the aim of 20).
+
+README status of release 2.1
+----------------------------
+
+This was the README's status of release 2.1 until release 3.0.
+
+Status
+~~~~~~
+
+Release 2.1 is commit 157d7d1: revision B1 of both levels, a metal-only change of
+release 2.0 (Downhaul-RSW plan, Revision B1): each pool sample is limited to -127
+and 127, so that every sample can be negated, and ``ID`` reads 0x52535703. The slice rewires 14
+spare gates between stage 4 and the output queue, the top 3 at the identity's read
+register, and every cell keeps its master and place. The slice changes Metal1 to
+Metal3 and one net's Metal4 segment, the top's own wiring Metal1 to Metal3, so the
+merged top needs new Metal1 to Metal4 and Via1 to Via3 masks. Its figures below
+come from the layouts that the flow of commit d053789 built in the work tree:
+``signoff run --record`` said SIGNOFF PASS for ``rsw_slice_revb1`` and
+``downhaul_rsw_revb1``, with ``frozen`` (base layers, held masks, pins, pin order,
+outline), the goals of no cell added, removed, resized or moved and 36 and 9 nets
+rerouted, and twelve faults each passing, and the own checks passed on both layouts
+(``runs/rsw_slice_revb1``, ``runs/downhaul_rsw_revb1``, ``runs/release_2_1``).
+A clean clone of 157d7d1 passed ``make signoff`` with the same figures,
+``signoff run --release`` at both levels, ``make handoff``, ``make
+signoff-releases`` and ``make ci`` (``runs/release.rst``, Release 2.1). Nothing is
+pending in ``signoff/pending``.
+
+Release 2.0 (bea68eb) stays buildable and signed off: ``make signoff-releases``
+judges releases 1.0 to 2.0. Earlier releases are in ``runs/release.rst``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures name the record in ``runs/`` that made them: revision B1's sign-off runs and
+the own checks that ``make signoff`` runs on their layouts. The hand-off SDC figure
+comes from the check of ``make handoff`` (``runs/release``).
+
+.. csv-table::
+   :header: "Target", "Limit", "Measured", "Status"
+   :widths: 30 20 38 12
+
+   "Pool sample limits, ``ID``", "-127 to 127, 0x52535703", "both limits on I and Q of every slice in the ``limits`` run, ``ID`` read; twelve faults caught at each level", "met"
+   "Metal-only change", "no cell added, removed, resized or moved", "0, 0, 0, 0; 36 / 9 nets rerouted (goals 44 / 10)", "met"
+   "Held masks, slice / top", "Metal4 and above", "held; the slice's one Metal4 segment and Via3 cut of the net that lost its loads excepted", "met"
+   "``clk_core`` setup, slow", "8.5106 ns", "slice +0.625 ns, top +0.388 ns", "met"
+   "Hold, func, shift and capture, every corner", "0 ns", "slice +0.135 ns, top +0.129 ns (fast, every mode)", "met"
+   "``scan_en`` change in capture", "tester's 20 ns", "slice and top timed in capture mode; top setup +7.867 ns (slow)", "met"
+   "Flat timing across the hierarchy", "0 ns", "func +0.497 / +0.133 ns, shift +11.807 / +0.133 ns, capture +8.225 / +0.133 ns (setup / hold)", "met"
+   "Insertion delay, slice / hierarchy", "2.7 / 5.1 ns", "1.598 / 2.644 ns", "met"
+   "Skew, slice / hierarchy", "0.6 / 0.8 ns", "0.130 / 0.236 ns", "met"
+   "Skew schedule, planned against routed", "150 ps", "worst 70 ps (ring banks' ``A_CLK``)", "met"
+   "Hold buffers, slice / top", "10% of cell area", "0.85% / 3.40%", "met"
+   "Spare groups within reach, slice / top", "200 / 250 um in revision B", "revision B: worst 198.1 um / 234.9 um; after the change, not required: 441 um / 441 um to a whole free group", "met"
+   "Spare cells, slice / top", "about 1.5 to 3.5% of logic cells", "1.36% / 4.16% (1.78% / 5.44% with their tie cells)", "top over"
+   "Tie cells of the logic, top", "at most 410", "357 (slice 102), every pin within 40 um", "met"
+   "Slice input ports", "one buffer each", "146 of 146, ``scan_en`` included (sign-off port buffers)", "met"
+   "Slice utilization and outline", "53%, 1.5:1", "53.00% synthesized; placed 55.44%, 56.14% with the spares; 1.5:1", "met"
+   "Die area, slice / top", "1,000,000 / 7,650,000 um2", "999,274 / 7,646,520 um2", "met"
+   "Outline, pins and pin order", "those of release 1.2", "equal (sign-off ``frozen``, both levels)", "met"
+   "Channels between slices", "40 um", "40 um", "met"
+   "Static IR drop per rail", "1.5% per level", "slice 0.042%, top 0.078% (workload)", "met"
+   "Power on the workload, typical corner", "none", "15.87 mW per slice, 77.90 mW at the top with the slices as estimates", "recorded"
+   "Router DRC, KLayout DRC, LVS, antennas", "none", "0, 0, clean, 0 at both levels", "met"
+   "Slice throughput", "1000 samples per 1000 cycles", "1000 on every slice (workload run)", "met"
+   "Testbench, gate-level runs", "every run passes", "24 of 24 items on both netlists of each level", "met"
+   "Coverage, lines and branches", "90%", "100% and 100% at both levels, no exclusion", "met"
+   "Mutants, all and control logic", "85% and 70%", "slice 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20", "met"
+   "Scan shift, ten chains", "every bit through", "960 bits compared, 0 wrong, longest chain 2,095 cells", "met"
+   "Scan capture, every flop", "every flop takes its D", "4,190 / 19,014 flops checked, 0 wrong (slice / top)", "met"
+   "Cells per slice / top", "estimate 17,000 / 14,000", "19,288 / 10,505 synthesized (``CONTEXTS`` = 6)", "off estimate"
+   "Cells over all levels", "about 82,000", "83,833 logic cells (sign-off's ``all_levels_cells``)", "near estimate"
+   "Hand-off SDC against the project's constraints", "1 ps, every port and endpoint", "0.000 ps, both levels, three modes, three corners (``runs/release``)", "met"
+
+The slice is about 14% above its cell estimate at the smallest legal ``CONTEXTS``,
+and neither level was padded or cut. The top's spare cells are a larger share than
+expected because its logic is spread over the bank column, the middle column and the
+strip east of the slices, and the area to cover, not the cell count, sets the number
+of groups (Downhaul-RSW plan, Revision B).
