@@ -632,23 +632,279 @@ recorded runs the slice routed 6.3 mm of wire for its 36 nets and the top 0.66 m
 for its 9, and the router's repair passes cleared the 7 and 9 violations of its
 first pass.
 
-Revision C trial
-----------------
+Revision C (release 3.0)
+------------------------
 
-Revision C (Downhaul-RSW plan, Revision C) reuses revision B's stage scripts at 7.5
-ns. ``flow/rsw_slice_revc`` and ``flow/downhaul_rsw_revc`` hold links to revision
-B's floorplan, grid, placement and clock-tree scripts, and a ``setup.tcl`` that reads
-revision B's settings and then names the new functional constraints, and at the top
-release 2.1's routed DEF for the pins. A script finds its setup beside the path it
-was started from, so each linked script reads revision C's settings. The slice
-synthesizes revision B1's patched RTL, and the top synthesizes against release 2.1's
-slice views and reads them in every stage (``SLICE_VIEWS``), since no revision C
-slice is routed yet. ``make revc-trial`` stops after the clock tree.
+Revision C is the 7.5 ns grade of revision B1 (Downhaul-RSW plan, Revision C). Both
+levels are laid out again from revision C's RTL, which ``make
+downhaul_rsw_revc-src`` builds by applying ``eco/revc.patch`` to a copy of the
+source after ECO 1's and revision B1's patches. The stage scripts are in
+``flow/rsw_slice_revc/`` and ``flow/downhaul_rsw_revc/``, the procedures that both
+levels share in ``flow/revc/``, and the make rules in ``flow/revc.mk``. Each
+``setup.tcl`` sources revision B's setup of its level and then sets what differs.
+A stage that does not change is a link to revision B's script. A script finds its
+setup beside the path it was started from, so a linked script reads revision C's
+settings. The builds are ``build/rsw_slice_revc/`` and ``build/downhaul_rsw_revc/``.
 
-``flow/revc/path_classes.tcl`` reports each path class of ``flow/revc/path_classes.csv``
-at a stage: the worst setup at slow and the worst hold at slow and at fast, with
-the setup path's ends, and every endpoint group under 5% of the period. Objects are
-matched by regular expression on their flat names, and a class that matches nothing
-stops the report (``make test-revc-path-classes``). It reads the extraction where
-the stage has one, so the same classes are taken on release 2.1's routed layouts.
-``flow/revc/path_table.py`` writes the trial's table from the reports.
+The slice is built first. The top synthesizes against the revision C slice's slow
+view and reads its views in every stage (``SLICE_VIEWS``). The table gives what each
+stage changes against revision B. A stage marked linked runs revision B's script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Stage
+     - Slice
+     - Top
+   * - synthesis
+     - revision C's RTL and ``constraints/rsw_slice_revc.func.sdc``
+     - revision C's RTL and ``constraints/downhaul_rsw_revc.func.sdc``, with the
+       revision C slice's view
+   * - floorplan
+     - the die of release 2.1's routed slice, with no sizing for utilization
+     - linked, with the pins of release 2.1's routed top
+   * - power grid
+     - linked
+     - linked
+   * - placement
+     - ``sg13g2_buf_4`` port buffers on the request and pool outputs
+     - linked
+   * - clock tree
+     - slot clock gates moved to their registers, a buffer at each gate of a shared
+       enable net
+     - hold repair with the pool output chains held out
+   * - routing
+     - late spare groups, a database at global route
+     - each ring bank's ``B_CLK`` offset set at global route and again on the
+       extracted wires, a 0.8 ns transition limit in the repairs, diodes beside
+       the slice inputs with distant drivers, late spare groups, a database at
+       global route, hold repair with the pool output chains held out
+   * - hold in each mode
+     - linked
+     - in func, a 0.8 ns transition limit, a setup repair that aims 0.35 ns above
+       zero and diodes for new drivers. In every mode, hold repair with the pool
+       output chains held out and an antenna repair after it
+   * - finish, reports, views
+     - linked
+     - linked
+
+The functional constraints are revision C's at both levels, and the shift and
+capture modes keep revision B's files. The hold margins of each mode are revision
+B's. The layouts that were signed off were built by the flow of commit 50c9bc5
+(slice) and of commit 4f50de9 (top), and the figures that the fixes below gave are
+in the plan (Downhaul-RSW plan, Revision C, Closure) and in ``runs/revc_closure``,
+``runs/rsw_slice_revc`` and ``runs/downhaul_rsw_revc``.
+
+Kept outline
+~~~~~~~~~~~~
+
+Revision C is a drop-in for release 2.1, so the slice keeps release 2.1's die. The
+floorplan reads the die area from ``build/rsw_slice_revb1/7_finish.def`` and keeps
+the core margins of every release, where revision B sized the core for 53% of the
+synthesized cells. The second output register added cells, and the script prints
+the utilization that results. The pins are copied as in revision B, from the
+floorplan of release 1.2's slice. The top's outline follows from the slice's, so it
+is release 2.1's as well, and its pins and pin order are copied from release 2.1's
+routed DEF.
+
+``make rsw_slice_revc-check-floorplan`` runs the floorplan check with the kept DEF.
+The die must then equal the kept one, and utilization is reported instead of held
+to 53%. ``make test-check-floorplan-kept`` gives the check the top's die as the kept
+outline and sees it fail with ``die differs from the kept outline``.
+
+Slot clock gates and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer left the window slots' clock gates far from their registers, and the
+tree then put them near its root, 0.7 ns ahead of the registers, where their
+enables lose that time. Before the tree is built, the slice's clock stage moves each
+``sg13g2_slgcp_1`` to the centre of the registers that it drives. An enable net that
+drives more than one gate then gets an ``sg13g2_buf_2`` beside each gate, and the
+cells are legalized again. The stage prints both counts.
+
+The request and pool outputs leave the slice onto the top's long routes. At 7.5 ns
+a single-drive port buffer there costs about 0.3 ns, so the placement stage
+replaces the driver of every ``fetch_req_*`` and ``pool_*`` port by an
+``sg13g2_buf_4`` (``strong_outputs`` and ``output_port_buffer`` in the setup).
+
+Global-route database and path classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing stage of each level saves a database at global route (``6_global``),
+after the repair on the global routes and the incremental route of what it changed,
+and before antennas, fill and the detailed route. The parasitics of the global
+routes are written with it by ``estimate_parasitics -global_routing -spef_file``,
+one file for each corner loaded (``6_global_slow.spef`` and ``6_global_fast.spef``).
+
+``flow/revc/path_classes.tcl`` reports each path class of
+``flow/revc/path_classes.csv`` at a stage: the worst setup at slow and the worst
+hold at slow and at fast, with the setup path's ends, and every endpoint group under
+5% of the period. Objects are matched by regular expression on their flat names, and
+a class that matches nothing stops the report (``make test-revc-path-classes``). The
+report reads the stage's SPEF, one for each corner where the stage wrote two, and
+estimates from placement where it has none. ``make rsw_slice_revc-paths`` and
+``downhaul_rsw_revc-paths`` report at placement and after the tree, and
+``-routed-paths`` at global route and after the finish. ``make revc-closure`` runs both routed reports
+and ``flow/revc/closure_table.py``, which writes the classes at global route and
+after routing beside the trial's, with each ring bank's pair, to
+``build/revc_closure.rst``.
+
+Bank offsets
+~~~~~~~~~~~~
+
+Each ring bank's ``B_CLK`` offset moves slack between its DOUT capture and its
+address and enable inputs, and their sum does not depend on it (Downhaul-RSW plan,
+Revision C, The bank pair). The offsets are therefore set at global route, bank by
+bank, in the top's routing stage:
+
+* After the first setup repair on the global routes, each bank's pair is written to
+  ``reports/6_global.bank_pairs_before.csv``, and its offset is planned at
+  o_now + (S_dout - (S_addr - 0.3)) / 2, from the mean register arrival. Sign-off
+  read the routed grant paths 0.26 to 0.36 ns slower than the flow's extraction
+  (1.3 to 1.7 mm routes at 1.12 times the capacitance) and DOUT's short route about
+  as the flow did, so the address slack is taken 0.3 ns lower
+  (``address_pessimism``).
+* A band's two banks share the channel buffer. The channel follows the earlier bank,
+  by taking out the delay buffers in front of the channel buffer or putting
+  ``sg13g2_buf_2`` delay buffers in, and the later bank gets delay buffers at its
+  own pin. A buffer stays only where it brings the pin nearer its offset, since one
+  of 0.1 to 0.33 ns would otherwise turn a bank that is a little early into one that
+  is late.
+* A channel with no delay left to take out cannot come earlier, and its banks'
+  offsets are then raised to its arrival.
+* The planned offsets are written to ``reports/6_global.bank_offsets.csv`` (bank,
+  balance, offset). Setup and hold are repaired again, and the pairs after the
+  repair go to ``reports/6_global.bank_pairs.csv``.
+
+After the detailed route the stage extracts, and revision B's branch tuning runs on
+the extracted wires for ``A_CLK`` alone. Each bank is then brought to its planned
+offset again in the same way. The own checks (``make own-checks-revc``) build the
+skew schedule from revision B's with one row for each bank, taken from the CSV by
+``scripts/bank_schedule.py``, and the clock check holds each routed ``B_CLK`` pin
+within 150 ps of its own offset.
+
+Pool output hold
+~~~~~~~~~~~~~~~~
+
+In sessions with both corners loaded, the top's hold repair put delay buffers on
+every pool output net, stage after stage, and turned 82 of the 88 pool port buffers
+into delay cells. Without them each saved stage read about +0.2 ns of hold at the
+fast corner, and they cost up to 0.5 ns of the outputs' setup at slow. The top's
+``repair_hold`` now wraps every hold repair, in the clock, routing and mode stages.
+It follows each pool output port back to its slice pin through the buffers and
+delay cells on the way, marks those nets and cells ``dont_touch`` for the repair and
+releases them after. Sign-off judges the pool outputs' hold at each corner. The
+ready inputs keep their repair at the top's port, and the slice's hold repair is
+revision B's.
+
+Grant path slew and routed setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times setup at slow with the extraction's maximum RC, 1.12 times the
+nominal capacitance. In an earlier layout a grant path into ``u_bank_l2_1``'s
+``B_ADDR`` read +0.16 ns in the flow and -0.10 ns at sign-off. Its last gate, a
+``nand4_1``, drove the 1.3 mm route with a 2 ns slew (1.6 ns of delay), and the
+repair left it, since the flow read its slew under the kit's limit. Two changes
+follow at the top:
+
+* The repairs at global route and on the routed design ask for 0.8 ns of
+  transition at most (``repair_max_slew``, set with ``set_max_transition`` on the
+  design before ``repair_design``), so that such a gate gets a buffer.
+* The functional mode stage repairs setup on the routed design to 0.35 ns above
+  zero (``routed_setup_margin``). With 0.2 ns another grant path read +0.23 ns in
+  the flow and -0.03 ns at sign-off. The earlier repairs keep no margin.
+
+Slice input diodes
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check credits a driver's diffusion only from the layer where
+the route joins it, while the flow's check credits it from the start. On an earlier
+layout three nets into ``u_slice0``'s ``fetch_word`` pins broke the cumulative rule
+at sign-off (up to 438 against 200), where the flow found none. The top's routing
+stage therefore puts a ``sg13g2_antennanp`` beside every slice input whose driver
+stands more than 100 um away (``diode_reach``), outside the slice in the pin's row,
+1 um from its edge. They go in at global route, after the hold repair, so that the
+detailed route joins each to its pin below Metal4. A diode added to a routed net
+was joined over Metal5 and left the rule broken on Metal4. The functional mode
+stage adds one where a repair has given a net a new, distant driver. Every mode
+stage then repairs antennas before the detailed route, since the setup repair with
+its margin rebuffers long nets into the slices' inputs, whose new routes broke the
+rule at sign-off (up to 4.4 times the ratio at ``u_slice0/fetch_word_tag[7]``)
+with no repair after them. Clock pins and nets that already have a diode are left
+out.
+
+Late spare groups
+~~~~~~~~~~~~~~~~~
+
+Repair after placement adds buffers where the placed spare groups may not reach,
+such as beside a slice pin. ``cover_late_spare_reach`` (``flow/revc/spares.tcl``)
+runs after each such repair and before the cells are legalized for routing: at
+global route at both levels, after the slice's hold repair on the extracted wires,
+and after the top's shift-mode hold repair. It puts a whole group beside each logic
+cell that has none within the reach (200 um in the slice, 250 um at the top),
+numbered after the groups already placed, and fixes it with the others. The spare
+check of the own checks reads the routed layouts as before.
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Work
+   * - ``rsw_slice_revc-synth``, ``-place``, ``-clock``, ``-route``, ``-finish``
+     - the slice's stages, with the modes' stages before the finish
+   * - ``rsw_slice_revc-reports``, ``-gds``, ``-views``
+     - reports of each mode, the merged GDS, the abstract and the timing views of
+       each corner
+   * - ``rsw_slice_revc-equiv``
+     - equivalence of the placed netlist with revision C's RTL
+   * - ``rsw_slice_revc-check-floorplan``
+     - the floorplan check with the kept outline
+   * - ``rsw_slice_revc-early``
+     - early sign-off on the placed DEF
+   * - ``rsw_slice_revc-paths``, ``-routed-paths``
+     - path classes at placement and after the tree, and at global route and after
+       the finish
+   * - ``rsw_slice_revc-picture``, ``-final-picture``
+     - pictures of the placed and the finished slice
+   * - ``downhaul_rsw_revc-synth`` to ``-views``, ``-early``, ``-paths``,
+       ``-routed-paths``, ``-picture``
+     - the same for the top, on revision C's slice views
+   * - ``downhaul_rsw_revc-final-picture``
+     - the finished top's picture, copied to ``runs/downhaul_rsw_revc_final.png``
+   * - ``signoff-rsw_slice_revc``, ``signoff-downhaul_rsw_revc``
+     - sign-off of one level, judged against ``runs/signoff.csv``
+   * - ``record-rsw_slice_revc``, ``record-downhaul_rsw_revc``
+     - the same, with the level's figures written as the new record
+   * - ``own-checks-revc``
+     - the project's own checks on both routed levels, with revision C's functional
+       constraints and each bank's offset from global route, in ``build/checks/revc``
+   * - ``skew-schedule-revc``
+     - ``doc/skew_schedule_revc.rst`` from the last ``own-checks-revc``
+   * - ``revc-closure``
+     - the closure tables, ``build/revc_closure.rst``
+   * - ``revc-unit-pictures``
+     - the finished layouts' cells coloured by unit, with the spare groups ringed
+       (``runs/rsw_slice_revc_units.png``, ``runs/downhaul_rsw_revc_units.png``)
+   * - ``revc-trial``
+     - the trial below
+
+``make signoff`` judges revision C's two levels and runs ``own-checks-revc``, and
+``make signoff-releases`` judges releases 1.0 to 2.1. The sign-off configurations are
+``signoff/rsw_slice_revc.toml`` and ``signoff/downhaul_rsw_revc.toml``, whose frozen
+starts are release 2.1's routed layouts.
+
+The trial
+~~~~~~~~~
+
+Before the RTL change, both levels were synthesized, placed and given their trees at
+7.5 ns with revision B1's RTL, through links to revision B's stage scripts and a
+``setup.tcl`` that named the new constraints (``make revc-trial``, recorded in
+``runs/revc_trial``). The top read release 2.1's slice views. The trial stopped
+after the clock tree, and ``flow/revc/path_table.py`` wrote its table beside the
+same classes on release 2.1's routed layouts. Its failing and near classes led to
+the fixes above (Downhaul-RSW plan, Revision C, The trial).

@@ -829,11 +829,12 @@ sign-off's simulator with twelve extra seeds, not more.
 Revision C bench
 ----------------
 
-Revision C runs revision B1's RTL with ``clk_core`` at 7.5 ns (133.3 MHz). The
-bench takes the period from ``+period_ns`` and holds at any period from 7.5 to
-8.5106 ns. Every release's copy reads the changed bench through the existing
-patches, whose line numbers and one context line were refreshed, with no change to
-what they add or remove.
+The first part of revision C ran revision B1's RTL with ``clk_core`` at 7.5 ns
+(133.3 MHz), and its RTL change follows in Revision C output stage. The bench takes
+the period from ``+period_ns`` and holds at any period from 7.5 to 8.5106 ns.
+Every release's copy reads the changed bench through the existing patches, whose
+line numbers and one context line were refreshed, with no change to what they add
+or remove.
 
 The failing run
 ~~~~~~~~~~~~~~~
@@ -1108,11 +1109,14 @@ with seeds 1 to 30 at 7.5 ns on revision B1's patched copy (scratch run
 Results
 ~~~~~~~
 
-The whole sign-off of every configuration, in a clean clone of commit ad2acbc (``make
-signoff`` and ``make signoff-releases``, Releases, Revision C part 1), with the
-lap run's rotation phase in the bench. Each ran at its own period of 8.5106 ns. The
-two revision C configurations ran ``--only lock,design,bench,coverage,mutants`` at
-7.5 ns in the work tree, and the top's also ``faults``.
+The whole sign-off of every configuration up to release 2.1, in a clean clone of
+commit ad2acbc (``make signoff`` and ``make signoff-releases``, Releases, Revision C
+part 1), with the lap run's rotation phase in the bench. Each ran at its own period
+of 8.5106 ns. In part 1 the two revision C configurations read revision B1's RTL and
+ran ``--only lock,design,bench,coverage,mutants`` at 7.5 ns in the work tree, and
+the top's also ``faults``. The last two rows are the sign-off record runs of
+revision C, on revision C's RTL and routed layouts at 7.5 ns (Revision C output
+stage).
 
 .. list-table::
    :header-rows: 1
@@ -1162,19 +1166,29 @@ two revision C configurations ran ``--only lock,design,bench,coverage,mutants`` 
      - 811 of 811, 310 of 310
      - 28 of 30, 19 of 20 (4, 11, 90)
      - clone, ``build/signoff/downhaul_rsw_revb1``
-   * - ``rsw_slice_revc`` at 7.5 ns
+   * - ``rsw_slice_revc``, revision B1's RTL at 7.5 ns (part 1)
      - pass, not run (no layout)
      - 460 of 460, 174 of 174
      - 28 of 30, 20 of 20 (7, 22)
      - ``build/signoff/revc-slice-function``
-   * - ``downhaul_rsw_revc`` at 7.5 ns
+   * - ``downhaul_rsw_revc``, revision B1's RTL at 7.5 ns (part 1)
      - pass, not run (no layout); 6 of 6 faults caught
      - 811 of 811, 310 of 310
      - 28 of 30, 19 of 20 (4, 11, 90)
      - ``build/signoff/revc-top-function``
+   * - ``rsw_slice_revc`` (3.0)
+     - pass, pass; 13 of 13 faults caught
+     - 487 of 487, 195 of 195
+     - 28 of 30, 20 of 20 (6, 22)
+     - record, ``build/signoff/rsw_slice_revc``
+   * - ``downhaul_rsw_revc`` (3.0)
+     - pass, pass; 13 of 13 faults caught
+     - 838 of 838, 331 of 331
+     - 28 of 30, 19 of 20 (4, 11, 90)
+     - record, ``build/signoff/downhaul_rsw_revc``
 
-Every verdict and survivor is as recorded before the change. Before the rotation
-phase was added, each configuration had passed ``--only
+Up to part 1, every verdict and survivor is as recorded before the bench change.
+Before the rotation phase was added, each configuration had passed ``--only
 lock,design,bench,coverage,mutants`` with the same verdicts, and on revision B1's
 top the mutant verdicts were the same, mutant by mutant, as those of the old bench
 (``build/signoff/bench-revb1-mut-base``). At 7.6923 ns, which no configuration
@@ -1183,7 +1197,8 @@ runs ``n1/full-7.6923-N``).
 
 Not covered in revision C's bench:
 
-* The gate-level runs at 7.5 ns wait for revision C's layouts. The runs at 7.6923
+* Revision B1's netlists were not simulated at 7.5 ns. The gate-level runs at 7.5
+  ns are those of revision C's record runs, on its own netlists. The runs at 7.6923
   ns were made on the patched copy outside sign-off.
 * Other favoured indices than 0 and 5 were not planted. The rotation phase commits
   each slice in its own order, so that every index is among the last committed of
@@ -1191,3 +1206,297 @@ Not covered in revision C's bench:
 * The first phase of the contention run does not catch heads alone on its own.
 * The 68 ns load bound of the ``wptr`` run stays fixed in ns, and at 7.5 ns it is
   one core cycle looser than the plan's figure.
+
+Revision C output stage
+-----------------------
+
+Revision C's RTL is revision B1's with one change, the two-entry output stage in
+``rsw_out_fifo`` (Downhaul-RSW plan, Revision C, The pool link pair).
+``eco/revc.patch`` holds it and is applied after ECO 1's and revision B1's patches.
+It touches no file under ``tb/``, and ``make downhaul_rsw_revc-src`` stops if it
+does, so the bench, the model and both earlier patches run as locked. The
+configuration bridge is revision B1's.
+
+The change
+~~~~~~~~~~
+
+The single output register becomes two. A write pointer names the register that
+the queue head loads into, a select register names the one on the port, and a
+registered ``moved`` flag records a transfer. A transfer only turns the select and
+sets ``moved``, and in the next cycle ``moved`` frees the emptied register and
+returns its credit. ``pool_ready`` therefore reaches ``select``, ``moved`` and
+``pool_valid`` and nothing else. The storage keeps its nine entries, and
+``CREDITS`` stays 10.
+
+At the ports nothing changes in kind. ``poolN_valid`` comes from a register, an
+offer stays until it moves, and the slice holds at most ten samples picked and not
+moved (Downhaul-RSW interface, Pool link). What moves is the credit loop. In
+simulation a pick gets its credit back after nine cycles from an empty stage, and
+once a stall has filled the second register the loop takes all ten credits,
+against eight cycles in revision B1. The slice still picks one sample a cycle. With
+``CREDITS`` at 9 the workload run still gave 1000 samples per 1000 cycles, and with
+8 it gave 889 (scratch runs, not kept). The record runs below give 1000 samples per
+1000 cycles at 7.5 ns at both levels (sign-off's figure
+``bench_slice_samples_per_kcycle``, the same in every slice).
+
+Assertions
+~~~~~~~~~~
+
+The stage's assertions compare it with a reference queue of four places that takes
+every sample leaving the storage head and gives it up at each transfer. They are
+disabled in reset, arm after four cycles of reset as the older checks of the module
+do, and leave no cell in the synthesized netlist. ``stage_order`` compares by
+``===``, so that a sample whose I and Q are unknown (a branch whose coefficients
+were never loaded) matches its own copy (Downhaul-RSW design review, P1).
+
+Each assertion has a fault in both revision C configurations, planted by a
+``sed`` on the patched copy. Sign-off's bench stops a run at the first failed
+assertion, and the table gives the assertion that stopped the runs of each fault in
+the record runs below, at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Assertion
+     - Checks
+     - Fault, and what stopped its runs
+   * - ``stage_holds_two``
+     - at most two samples between the storage head and the port
+     - ``output_load_unguarded``, a head that loads whether or not a register is
+       free. ``stage_holds_two`` in five runs at each level, ``stage_valid`` in a
+       sixth (lap)
+   * - ``stage_valid``
+     - ``pool_valid`` is 1 exactly when the reference queue holds a sample
+     - ``output_stage_n2``, the stage of review finding N2. ``stage_valid`` in all
+       twelve runs
+   * - ``stage_order``
+     - the offered sample is the oldest of the reference queue, bit for bit
+     - ``output_select_stuck``, a select that never turns. ``stage_order`` in
+       eleven runs, ``stage_valid`` in the twelfth (ring_reset)
+   * - ``offer_held``
+     - an offer that does not move stays valid and unchanged in the next cycle
+     - ``output_offer_withdrawn``, an offer withdrawn under a low ready.
+       ``stage_valid`` first, in six runs at each level, so ``offer_held`` is not
+       seen
+   * - ``credits_counted``
+     - the credits, the picks in S0 to S4, the stored samples, the samples in the
+       stage and ``moved`` sum to ``CREDITS`` at every edge
+     - ``output_credit_never_returned``. ``credit_after_transfer`` first, in all
+       twelve runs, so ``credits_counted`` is not seen
+   * - ``credit_after_transfer``
+     - the count changes by the pick of the cycle before and by a transfer two
+       cycles before
+     - ``output_credit_at_transfer``, the credit returned at the transfer.
+       ``credit_after_transfer`` in all twelve runs
+   * - ``ten_held``
+     - at most ``HELD_LIMIT`` = 10 samples picked and not moved, a constant of its
+       own
+     - ``output_eleven_credits``, ``CREDITS`` at 11. ``ten_held`` in six runs of
+       the slice's list and five of the top's, and the others pass
+
+So five of the seven assertions are seen to fail in sign-off. ``offer_held`` and
+``credits_counted`` were seen to fire on the same kinds of fault in the review's
+stage-level testbench (Downhaul-RSW design review, P2), which is not committed, and
+no committed run shows either of them failing. The bench's own checks also fail on
+some of the faults. The withdrawn offer and the unguarded load give ``offer changed
+or withdrawn before it moved`` on the pool sinks, and the stuck select gives wrong
+samples, each in the same runs as the assertion. With the early credit, the credit
+never returned, N2's stage and the eleventh credit, the bench's own checks reported
+nothing before an assertion stopped the run.
+
+Own tests
+~~~~~~~~~
+
+``tests/revc_output_stage_tb.sv`` runs one context alone on slice 0 of the top, at
+steps of 16.25 to 20.0 samples, and checks every output against the reference model
+of the copy's locked bench. Four phases run with the pool's ready held high,
+toggling, random at 50% and random at 10%. Each ends with ready high, a stop and a
+drain, after which every output that the writer's rule owed must have moved and
+nothing more may move. A core reset phase follows at a step of 3.375 samples. Ready
+falls while the context still trails its writer, so that the ten credits are spent
+and both output registers fill, and a core reset then comes with the stage full. After
+the recommit the stream must resume. A second reset lands in the cycle after a
+transfer, whose credit is still to be returned, and a stop sent with ready low must
+then release at most ten samples. The run takes seed 21 at 7.5 ns, and revision B1's
+copy runs the same test as a control.
+
+The planted changes run on a scratch copy of revision C's source with the stage's
+assertions disarmed, so that only the testbench's own checks can fail them. The
+times are wall-clock times in the work tree, on a machine shared with sign-off
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - Result
+     - Time
+   * - ``make test-revc-output-stage``
+     - revision B1 and revision C pass, each with 1,631 outputs checked in 61,110
+       core cycles and no error
+     - 9 to 14 s for both
+   * - ``make test-revc-output-stage-n2``
+     - N2's stage fails as required: ``ready high: context 3 moved 1 outputs of the
+       174 owed when the stop was sent``, and the same in every later phase
+     - 4 s
+   * - ``make test-revc-output-stage-reset``
+     - the output registers' full flags without reset fail as required: ``core
+       reset: context 2 moved 0 outputs of the 325 owed 1540 cycles after the
+       recommit``. Every phase before the core resets passes
+     - 4 s
+   * - ``make test-revc-bench-four-state``
+     - the locked bench's ``+test=ready +seed=9`` at 7.5 ns on revision C's copy in
+       the four-state simulator passes, 5,257 samples checked in 13,725 core cycles
+     - 1.5 s
+   * - ``make test-revc-bench-four-state-eq``
+     - the same run with ``stage_order`` comparing by ``==`` fails as required on
+       ``u_out_fifo.stage_order`` (1,247 failures in slices 2 and 3), although the
+       bench prints ``BENCH PASS``
+     - 1.5 s
+
+CI runs all five targets at every landing (step ``output-stage`` of
+``scripts/ci.sh``). Sign-off's bench runs two-state and cannot show the four-state
+case.
+
+Faults
+~~~~~~
+
+Both configurations list the same thirteen faults, part 1's six and the seven
+above, planted in revision C's patched copy. Sign-off's ``faults`` check caught
+every one in the record runs, at both levels in the same run and with the same first
+failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Fault
+     - Edit
+     - Run and first failure, at both levels
+   * - ``picker_lowest_first``
+     - the picker's round robin always takes the lowest ready context
+     - workload: ``slice 0 context 5 gave 0 of 2000 samples``, 165 due
+   * - ``picker_favours_context_0``
+     - the picker takes context 0 whenever it is ready
+     - lap: ``slice 0 context 1 gave 50 of 2000 samples``, 165 due
+   * - ``picker_favours_context_5``
+     - the picker takes context 5 whenever it is ready
+     - workload: ``slice 1 context 4 gave 151 of 2000 samples``, 165 due
+   * - ``alternate_lost_l2_bank0``
+     - no queue offers its alternate at L2 bank 0
+     - contention: on L2 slice 0 read 2097 words and bank 0 served the others
+       851 times
+   * - ``alternate_lost_l1_bank0_slice0``
+     - slice 0 offers no alternate at L1/E1 bank 0
+     - contention: on L1/E1 1800 words and 1032 times
+   * - ``alternate_none``
+     - no queue offers an alternate
+     - contention: on L1/E1 1551 words and 1050 times
+   * - ``output_credit_at_transfer``
+     - the credit returned at the transfer, one cycle early
+     - workload: ``credit_after_transfer``
+   * - ``output_select_stuck``
+     - the select never turns
+     - workload: ``stage_order``
+   * - ``output_credit_never_returned``
+     - no credit is returned
+     - workload: ``credit_after_transfer``
+   * - ``output_stage_n2``
+     - the head loads the register that the last transfer emptied
+     - workload: ``stage_valid``
+   * - ``output_load_unguarded``
+     - the head loads whether or not a register is free
+     - contention: ``stage_holds_two``
+   * - ``output_offer_withdrawn``
+     - ``pool_valid`` takes its ready-high value whatever ready is
+     - contention: ``stage_valid``, in slice 2
+   * - ``output_eleven_credits``
+     - ``CREDITS`` at 11
+     - contention: ``ten_held``
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off record runs of revision C (``make
+record-rsw_slice_revc`` and ``make record-downhaul_rsw_revc``, in
+``build/signoff/rsw_slice_revc`` and ``build/signoff/downhaul_rsw_revc``). Each is
+a whole sign-off of its level at 7.5 ns on the routed layout, and both gave
+``SIGNOFF PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench, gate-level runs
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Survivors
+   * - ``rsw_slice_revc``
+     - 16 of 16, 24 of 24
+     - 487 of 487
+     - 195 of 195
+     - 28 of 30 (1 equivalent, 1 set aside)
+     - 20 of 20
+     - 6, 22
+   * - ``downhaul_rsw_revc``
+     - 18 of 18, 24 of 24
+     - 838 of 838
+     - 331 of 331
+     - 28 of 30 (1 equivalent)
+     - 19 of 20 (3 equivalent)
+     - 4, 11, 90
+
+The bench items are the twelve runs and the checks on the design's place, its
+clocks and its reset. The gate-level items are the twelve runs on the synthesized
+and on the final netlist, each from three random start states and from all ones.
+Sign-off set the slice's mutant 13, a clock gate's test enable stuck at 0, aside
+by its rule without proof and drew another, since it changes only scan mode. It drew
+two mutants in the stage's new lines in the slice (10 and 102) and one at the top
+(111), and the ready run caught each.
+
+Before the final assertion edit, scratch runs of the bench, coverage and mutants
+gave the same figures: the top 18 of 18 bench items, 838 of 838 lines and 331 of 331
+branches, 28 of 30 and 19 of 20 mutants, and the slice 16 of 16, 487 of 487, 195 of
+195, 28 of 30 and 20 of 20, with the same survivors. Those runs were not kept.
+
+The survivors are revision B1's, and each keeps its answer in the survivors' table
+above (Mutants). Slice mutant 6 is revision B1's mutant 7
+(``rsw_fetch_requester.sv`` line 61, urgency bit 2 of the granted request),
+renumbered by the new draw, and slice mutant 22 and top mutants 4, 11 and 90 are
+the same changes as before.
+
+Twelve more mutants were planted by hand in the new lines and run with the bench's
+assertions off. All were caught but three:
+
+* The outgoing registers' data without reset. This cannot be seen, because the data
+  only matters while it is offered, and a register is always loaded before that.
+* ``moved`` without reset. Probably equivalent, not proved.
+* The outgoing registers' full flags without reset. The bench missed it. The own
+  test's core reset phase now catches it (``make test-revc-output-stage-reset``).
+
+Weaknesses
+~~~~~~~~~~
+
+* A credit returned one cycle early cannot be seen at the ports. Only the
+  assertions catch it (fault ``output_credit_at_transfer``).
+* With ``CREDITS`` at 11 the slice holds eleven samples, and the bench's checks at
+  the ports, the own test and the stage's other assertions all pass. Only
+  ``ten_held`` catches it (fault ``output_eleven_credits``).
+* No committed run shows ``offer_held`` or ``credits_counted`` failing, since their
+  faults stop on other assertions first.
+* The ninth storage entry is spare, since at most eight are ever occupied
+  (Downhaul-RSW design review, P3).
+* The own test's core reset phase runs at one seed, one period and on one slice.
+* The own test never sees transfers on consecutive cycles with ready high at its
+  steps of 16.25 to 20.0 samples. A lone context needs several words for each output
+  there, and in the phase with ready high all 176 outputs moved after an empty
+  cycle.
+* The survivors above stand, as in revision B1.
+* The weaknesses of part 1 carry over (Revision C bench, Results), among them
+  the ``wptr`` run's 68 ns bound on the bridge (review finding N9). It is nine core
+  cycles at 7.5 ns and lives in ECO 1's patch, which is locked, so a bridge one
+  cycle late would still pass at 7.5 ns.
