@@ -19,12 +19,103 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The handed-off files are those of release 2.1, which is
-revision B1 of both levels (``runs/rsw_slice_revb1``, ``runs/downhaul_rsw_revb1``),
-a metal-only change of release 2.0's revision B. Figures said to be measured on the
-hand-off were taken on the folders that ``make handoff`` wrote from those layouts in
-the work tree. A figure that is still release 2.0's, 1.2's or 1.0's says so, with
-the reason why it holds.
+run record they come from. The handed-off files are those of release 3.0, which is
+revision C of both levels (``runs/rsw_slice_revc``, ``runs/downhaul_rsw_revc``),
+laid out again for 133.33 MHz. Release 2.1 is revision B1 of both levels
+(``runs/rsw_slice_revb1``, ``runs/downhaul_rsw_revb1``), a metal-only change of
+release 2.0's revision B.
+
+Figures said to be measured on the hand-off were taken on the folders that ``make
+handoff`` wrote in ``build/handoff`` from the signed-off layouts in the work tree at
+commit 80bcbef, with its checks in ``build/checks/handoff``. ``MANIFEST.tsv`` in each
+folder gives every file's source. Each level's GDS is the one that its record run
+signed off (the same sha256), and the other files come from the same layout. Both
+manifests mark the checkout as having uncommitted changes. The only file that
+differed from the commit was these notes, and the layouts' stamps match the
+commit's flow and constraints, but the folders must be written again from a clean
+checkout before they go to the chip. The hand-off's running time was not recorded.
+Figures of the own checks come from ``make own-checks-revc`` on the same layouts,
+and sign-off's from the record runs. A figure that is still release 2.1's or
+earlier says so, with the reason why it holds.
+
+Changes from release 2.1
+------------------------
+
+Revision C lays both levels out again with ``clk_core`` at 7.5 ns, so that the block
+runs at up to 133.33 MHz (Downhaul-RSW plan, Revision C). For the chip it is a
+drop-in for release 2.1. The top's ports, the shape, layer and place of every pin,
+the pin order and the outline are those of release 2.1, so a chip floorplan and
+route made for release 2.1 take revision C as they are. Sign-off's frozen check
+compares the ports, pins, pin order and outline of revision C's routed top with
+release 2.1's routed top (keys ``ports``, ``pins``, ``pin_order`` and ``outline``
+of ``signoff/downhaul_rsw_revc.toml``), and the ports and outline of the slice with
+release 2.1's routed slice. Both record runs found no change. The slice's pins did
+not move either. The pin sections of both levels' routed DEF, from which the
+hand-off was written, equal release 2.1's.
+
+The function and ``ID`` (0x52535703, version 0x03) are exactly those of release
+2.1, so software cannot tell the grade from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 2.1
+     - Revision C
+   * - ``clk_core``
+     - up to 117.5 MHz (8.5106 ns)
+     - up to 133.33 MHz (7.5 ns)
+   * - ``clk_core`` setup uncertainty and the bounds of its crossings and reset
+     - 0.2553 ns, 8.5106 ns
+     - 0.225 ns, 7.5 ns (3% and one period, as before)
+   * - pool link budgets at the top's ports
+     - 5.53 ns on the outputs and on ``poolN_ready``
+     - 5.53 ns on the outputs and on ``poolN_ready``, unchanged
+   * - slice output stage
+     - one output register
+     - a queue of two output registers, with the same valid/ready link and credits
+   * - slice's own pool budgets
+     - ``pool_ready`` 5.8 ns, outputs 5.8 ns
+     - ``pool_ready`` 5.9 ns and outputs 6.0 ns, the top's 5.53 ns plus the top's
+       own share on revision C's routed top
+   * - slice's timing model
+     - release 2.1's views
+     - new views at every corner and mode, from revision C's slice and its
+       constraints
+   * - ring banks' ``B_CLK`` offset
+     - -0.40 ns at all eight banks
+     - one planned offset for each bank, -0.570 to -0.798 ns, set at the top's
+       global route
+   * - spare cells
+     - 14 used in four slice groups, 3 in one top group
+     - 24 groups in the slice and 46 at the top, none used
+   * - masks
+     - new Metal1 to Metal4 and Via1 to Via3
+     - every layer, since both levels are laid out again, so no mask list is
+       handed off
+
+The slice's pool budgets stand in ``constraints/rsw_slice_revc.func.sdc`` and apply
+at the slices' pins inside the block. The chip sees them only through the slice's
+views, in a flat run. The other budgets of the slice follow the top's shares in the
+same way (Downhaul-RSW plan, Revision C, Slice ports).
+
+The hand-off SDC agrees with the project's constraints as it did for release 2.1.
+``make check-handoff-sdc``, which ``make handoff`` runs before it writes a level's
+folder, now compares the functional files with ``constraints/rsw_slice_revc.func.sdc``
+and ``constraints/downhaul_rsw_revc.func.sdc``, and the shift and capture files with
+revision B's (see Hand-off constraints).
+
+Each ring bank's ``B_CLK`` is offset on its own. The top's flow sets each bank's
+offset at global route from the slacks of its read into the capture register and
+of its address path, and the skew schedule in the top's folder lists each bank's
+planned and routed latency (see Clock offsets).
+
+The following did not change: the top's ports, pins, pin order and outline, the
+slice's ports, pins and outline, the function and the registers, the modes and
+their case analysis, ``clk_adc``, ``clk_ring`` and ``scan_clk``, every budget at the
+top's ports, the shift and capture constraints of both levels, the structure of the
+views (merged and per-mode Liberty), and the reset and clock requirements.
 
 Changes from release 2.0
 ------------------------
@@ -120,18 +211,26 @@ reset and clock requirements. The before-and-after figures of both levels are in
 Hand-off views
 --------------
 
-``make handoff`` gathers the finished files of each level in
+``make handoff`` gathers the finished files of each level of revision C in
 ``build/handoff/<level>/`` under the level's name. It first makes whatever is out of
 date through the targets below. Each level is gathered in a folder of its own, which
 takes the level's place only when every file is there. Beside the files it writes
 ``SHA256SUMS`` and ``MANIFEST.tsv``. The manifest gives, for each file, its sha256,
 its source and the make target and log that made it, under the commit of the
 checkout. A checkout with uncommitted changes is marked so on the manifest's commit
-line, and such a hand-off should not go to the chip. Before the slice's folder is
-written, the spare check of each level runs on its layout and lists its spare
-cells, and each level's GDS is compared with revision B's layer by layer. Before the top's folder is written, the clock checks of both levels run
-again on the layouts being handed off, and the skew schedule is written from them
-into the top's folder.
+line, and such a hand-off should not go to the chip. The manifest's second line
+names the layouts handed off. Before the slice's folder is written, the spare check
+of each level runs on its layout and lists its spare cells. Before the top's folder
+is written, the top's bank offsets from global route join the planned schedule, the
+clock checks of both levels run again on the layouts being handed off, and the skew
+schedule is written from them into the top's folder. Every SDC file is refused if
+it names an absolute path or sources a script.
+
+``make handoff HANDOFF_RELEASE=2.1`` gathers release 2.1's files again into
+``build/handoff-2.1/<level>/``, with the checks in ``build/checks/handoff-2.1``. Its
+folders also hold each level's mask list (``LEVEL_masks.rst``), the layers whose
+geometry differs from release 2.0's GDS with the area of each difference. Revision C
+has no mask list.
 
 .. list-table::
    :header-rows: 1
@@ -143,85 +242,78 @@ into the top's folder.
      - Made by
    * - ``downhaul_rsw.gds``
      - top
-     - the whole layout of release 2.1, with the slices, ring banks and the kit's
+     - the whole layout of revision C, with the slices, ring banks and the kit's
        cells merged in
-     - ``downhaul_rsw_revb1-gds``
+     - ``downhaul_rsw_revc-gds``
    * - ``downhaul_rsw.lef``
      - top
      - abstract, signal pins on Metal3 and Metal4, supply pins on TopMetal2, every
        layer from Metal1 to TopMetal2 blocked over the outline
-     - ``downhaul_rsw_revb1-views`` (slow functional session)
+     - ``downhaul_rsw_revc-views`` (slow functional session)
    * - ``downhaul_rsw_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
      - merged timing view of one corner each, with the arcs of all three modes
-     - ``downhaul_rsw_revb1-views``
+     - ``downhaul_rsw_revc-views``
    * - ``downhaul_rsw_<mode>_<corner>.lib``
      - top
      - timing view of one mode (``func``, ``shift``, ``capture``) and one corner,
        nine files
-     - ``downhaul_rsw_revb1-views``
+     - ``downhaul_rsw_revc-views``
    * - ``downhaul_rsw.v``
      - top
      - routed netlist, with the slices as four instances of ``rsw_slice``
-     - ``downhaul_rsw_revb1-finish``
+     - ``downhaul_rsw_revc-finish``
    * - ``downhaul_rsw.spef``
      - top
      - parasitics of the top's own nets
-     - ``downhaul_rsw_revb1-finish``
+     - ``downhaul_rsw_revc-finish``
    * - ``downhaul_rsw.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - top
      - constraints of each mode, which load on their own
-     - ``handoff``, from ``constraints/``
+     - ``handoff``, from ``constraints/`` (func from
+       ``constraints/downhaul_rsw_revc.func.sdc``)
    * - ``skew_schedule.rst``
      - top
      - scheduled clock offsets of both levels, planned and routed, measured on the
-       handed-off layouts
+       handed-off layouts, with each ring bank's ``B_CLK`` on a row of its own
      - ``handoff``, from the clock checks
    * - ``downhaul_rsw_spares.tsv``
      - top
-     - the spare cells of the top's own 47 groups, the used ones with the net that
-       each drives
+     - the spare cells of the top's own 46 groups, a used one with the net that
+       it drives
      - ``handoff``, from ``check-spares-downhaul_rsw``
-   * - ``downhaul_rsw_masks.rst``
-     - top
-     - the layers whose geometry differs from release 2.0's merged top, with the
-       area of each difference
-     - ``handoff``, from ``mask-list-downhaul_rsw``
    * - ``rsw_slice.gds``
      - slice
      - the slice's layout with its coefficient banks and cells
-     - ``rsw_slice_revb1-gds``
+     - ``rsw_slice_revc-gds``
    * - ``rsw_slice.lef``
      - slice
      - abstract, signal pins on Metal3 with their antenna areas, supply pins on
        TopMetal1
-     - ``rsw_slice_revb1-finish``
+     - ``rsw_slice_revc-finish``
    * - ``rsw_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slice
      - merged timing view of one corner each, with the arcs of all three modes
-     - ``rsw_slice_revb1-views``
+     - ``rsw_slice_revc-views``
    * - ``rsw_slice_<mode>_<corner>.lib``
      - slice
      - timing view of one mode and one corner, nine files
-     - ``rsw_slice_revb1-views``
+     - ``rsw_slice_revc-views``
    * - ``rsw_slice.v``, ``rsw_slice.spef``
      - slice
      - routed netlist and parasitics of one copy
-     - ``rsw_slice_revb1-finish``
+     - ``rsw_slice_revc-finish``
    * - ``rsw_slice.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - slice
      - constraints of each mode, which load on their own
-     - ``handoff``, from ``constraints/`` (capture from
+     - ``handoff``, from ``constraints/`` (func from
+       ``constraints/rsw_slice_revc.func.sdc``, capture from
        ``constraints/rsw_slice_revb.capture.sdc``)
    * - ``rsw_slice_spares.tsv``
      - slice
-     - the spare cells of one copy's 25 groups, the used ones with the net that
-       each drives
+     - the spare cells of one copy's 24 groups, a used one with the net that it
+       drives
      - ``handoff``, from ``check-spares-rsw_slice``
-   * - ``rsw_slice_masks.rst``
-     - slice
-     - the layers whose geometry differs from release 2.0's slice
-     - ``handoff``, from ``mask-list-rsw_slice``
    * - ``SHA256SUMS``, ``MANIFEST.tsv``
      - both
      - checksums, and each file's source, target and log under the commit
@@ -229,14 +321,18 @@ into the top's folder.
 
 Each spare list has one row for each spare cell, with its group, instance, cell,
 the x and y of its placement in um, in the level's own coordinates, and for a
-spare that revision B1 rewired, the net that it drives (empty for a free one). A slice's
-rows hold for each copy under its instance name (``u_slice2/spare_g004_07``, for
-example), and the top's list holds the top's own groups alone. The slice has 425
-spare cells and the top 799, of which 100 and 188 are the groups' tie cells. Every
-input of a free spare is tied low and every output is open, so a chip-level step
-must neither remove nor move them as unused logic. Revision B1 uses 14 spares of
-four slice groups and 3 of one top group, and the other groups stay whole. The Downhaul-RSW plan, Spare cells,
+spare that a metal-only change rewired, the net that it drives (empty for a free
+one). A slice's rows hold for each copy under its instance name
+(``u_slice2/spare_g004_07``, for example), and the top's list holds the top's own
+groups alone. Revision C's slice has 408 spare cells and its top 782, of which 96
+and 184 are the groups' tie cells, and every group is whole and free. Every input
+of a free spare is tied low and every output is open, so a chip-level step must
+neither remove nor move them as unused logic. The Downhaul-RSW plan, Spare cells,
 gives the mix of a group and the reach within which every logic cell finds one.
+Revision C meets that reach again, with 197.6 um of 200 um in the slice and
+236.2 um of 250 um at the top (the spare checks of the hand-off,
+``build/checks/revc/LEVEL/spare_distance.log``). Release 2.1 had 425 and 799 spare
+cells and used 14 spares of four slice groups and 3 of one top group.
 
 The corners are those of the kit's views: slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C). Each timing view is
@@ -262,10 +358,10 @@ is related to a functional clock, and every arc of the shift and capture views t
   through the port buffer to the scan enables and clock gates behind it,
 * the clock-tree insertion of both ``clk_core`` and ``scan_clk``.
 
-``scan_mode`` has no arcs, since every mode holds it by case analysis. Revision B's
-slice build keeps one merge for each corner, of all three modes
-(``build/rsw_slice_revb/rsw_slice_<corner>.lib``). The revision B top is built on it,
-and the hand-off takes it under the level's name.
+``scan_mode`` has no arcs, since every mode holds it by case analysis. Each
+revision's slice build keeps one merge for each corner, of all three modes
+(``build/rsw_slice_revc/rsw_slice_<corner>.lib`` for revision C). The top of the
+same revision is built on it, and the hand-off takes it under the level's name.
 
 The top's views see the slices through that merge of the same corner. Each merged
 top view has:
@@ -290,11 +386,14 @@ The views leave out the following:
 
 To time the block flat, read ``downhaul_rsw.v`` with ``rsw_slice.v``, the top's SPEF
 at the top and the slice's SPEF once for each of ``u_slice0`` to ``u_slice3``. The
-Downhaul-RSW skew schedule was measured that way, and so is the project's flat
-timing check. A flat run then sees 1,911 spare outputs that drive nothing, 611 at
-the top and 325 in each slice, with no parasitics. They carry no path, so a run
-that guards against drivers without parasitics must count them apart, as the
-project's flat timing check does.
+Downhaul-RSW skew schedules were measured that way, and so is the project's flat
+timing check. A flat run of revision C then sees 1,846 spare outputs that drive
+nothing, 598 at the top and 312 in each slice, with no parasitics. They carry no
+path, so a run that guards against drivers without parasitics must count them
+apart, as the project's flat timing check does. The same run finds 278 other
+drivers without parasitics, every one of them unloaded, 256 of them the ``A_DOUT``
+pins of the ring banks' write ports (the flat timing check of ``make
+own-checks-revc``, ``build/checks/revc/downhaul_rsw/flat/annotation.txt``).
 
 Views by run
 ------------
@@ -348,7 +447,9 @@ mode's own view is either inert or a real path of the scan cycle:
 We checked these statements on the handed-off view files of release 2.0 at every
 corner. Release 2.1's views come from the same scripts, on layouts whose cells,
 clock trees and boundaries are release 2.0's, and were not checked again in this
-way; the hand-off SDC check below was run on them. In the functional views every arc is related to ``clk_core`` (slice) or to
+way. Revision C's views come from the same scripts on new layouts and were not
+checked in this way either. The hand-off SDC check below was run on the views of
+both. In the functional views every arc is related to ``clk_core`` (slice) or to
 ``clk_core``, ``clk_adc`` and ``clk_ring`` (top), and in the shift and capture views
 every arc is related to ``scan_clk``, the clock pins' own insertion aside. At both
 levels the capture view has exactly the shift view's pins, related pins and timing
@@ -373,11 +474,12 @@ Ports and budgets
 Pins are on the edges below. Positions along the west and east edges are y values,
 and those along the north and south edges are x values. They were first printed
 by ``scripts/view_figures.py`` from release 1.0's abstract
-(``runs/downhaul_rsw_signoff``), and the same script on the handed-off abstract of
-release 2.0 prints the same positions and layers. The handed-off abstract is the
-reference.
+(``runs/downhaul_rsw_signoff``), and the same script on the handed-off abstracts of
+releases 2.0, 2.1 and 3.0 prints the same positions and layers. The handed-off
+abstract is the reference.
 
-The budgets are those of ``constraints/downhaul_rsw.func.sdc``. Each delay is the
+The budgets are those of ``constraints/downhaul_rsw_revc.func.sdc``, the same as
+release 2.1's ``constraints/downhaul_rsw.func.sdc``. Each delay is the
 part of the cycle that lies outside the block, counted from the mean register
 arrival of its clock. The chip must fit its own launch or capture and its route
 into that part.
@@ -455,8 +557,9 @@ delay of 20.0 and 0.0 ns. Capture mode (``constraints/downhaul_rsw.capture.sdc``
 has the same budgets and gives ``scan_en`` the same input delay (see Scan).
 
 In functional mode the resets carry no input delay. Each is bounded from its port by
-one period of its own clock without clock latency (8.5106 ns for ``rst_core_n``,
-24.4379 ns for ``rst_adc_n`` and 40.0 ns for ``rst_ring_n``) and has no hold check.
+one period of its own clock without clock latency (7.5 ns for ``rst_core_n``,
+8.5106 ns in release 2.1, 24.4379 ns for ``rst_adc_n`` and 40.0 ns for
+``rst_ring_n``) and has no hold check.
 
 All inputs are driven by ``sg13g2_buf_4`` and all outputs load 20 fF in every mode,
 with a 5% derate on cell and net delays. A minimum delay of 0 ns means that an input
@@ -466,7 +569,8 @@ holds each output until they have.
 The project's constraints take the reference of each budget from
 ``at_mean_arrival``, a procedure that they load with the sign-off command's SDC
 helper. The handed-off SDC files need no such procedure (see Hand-off constraints).
-The slice's own budgets are derived in the Downhaul-RSW physical flow, Port budgets.
+The slice's own budgets are derived in the Downhaul-RSW physical flow, Port budgets,
+and revision C's in the Downhaul-RSW plan, Revision C, Slice ports.
 
 Hand-off constraints
 --------------------
@@ -488,39 +592,51 @@ one corner with nothing but the level's hand-off netlist, SPEF and slice views a
 the kit's Liberty. Any message of the SDC reader fails it. It then compares the
 worst setup and hold slack of every port and every timed endpoint with the project's
 own constraints on the same netlist and SPEF, and fails on a difference over 1 ps or
-on a slack that only one side has. ``runs/release`` gives the figures of releases
-1.1 and 1.2. On the files of releases 2.0 and 2.1 both levels agree to 0.000 ps in
-every mode at every corner (``build/checks/handoff/LEVEL/summary.tsv`` of the work
-tree's hand-off of each release; the clean-clone runs are in ``runs/release.rst``).
-Release 2.0's tables:
+on a slack that only one side has. For revision C the functional files are
+compared with ``constraints/rsw_slice_revc.func.sdc`` and
+``constraints/downhaul_rsw_revc.func.sdc``, and the shift and capture files with
+revision B's. ``runs/release`` gives the figures of releases 1.1 and 1.2. On the
+files of releases 2.0 and 2.1 both levels agree to 0.000 ps in every mode at every
+corner (the clean-clone runs are in ``runs/release.rst``), and so they do on
+release 3.0's (``build/checks/handoff/LEVEL/summary.tsv``):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Mode
-     - Ports timed
-     - Endpoints
+     - Release
+     - Ports timed, func, shift, capture
+     - Endpoints, func, shift, capture
      - Largest difference
    * - ``rsw_slice``
-     - func, shift, capture
+     - 3.0
+     - 226, 226, 227 of 231
+     - 10,764, 10,763, 15,074
+     - 0.000 ps at every corner
+   * - ``rsw_slice``
+     - 2.0
      - 226, 226, 227 of 231
      - 10,683, 10,682, 14,966
      - 0.000 ps at every corner
    * - ``downhaul_rsw``
-     - func, shift, capture
+     - 3.0
+     - 165, 165, 166 of 171
+     - 6,449, 6,442, 8,732
+     - 0.000 ps at every corner
+   * - ``downhaul_rsw``
+     - 2.0
      - 165, 165, 166 of 171
      - 6,445, 6,442, 8,732
      - 0.000 ps at every corner
 
 The untimed ports are the clock ports, the ports under case analysis and, in the
 slice, ``fetch_word_tag[0]``, which nothing reads. In capture mode ``scan_en`` is
-timed at both levels, and the slice's capture mode times 4,284 endpoints more than
-release 1.2's: the ``SCE`` pins of its 4,190 scan flops and of its 94 clock
+timed at both levels, and release 2.0's slice in capture mode times 4,284 endpoints
+more than release 1.2's: the ``SCE`` pins of its 4,190 scan flops and of its 94 clock
 gates. Sign-off times each corner in a session of its own, where the
 SDC helper may pick another reference register. On the layouts of release 1.0 that
 moved a budget by at most 1.7 ps (``clk_core`` of the top at the fast corner), which
-the hand-off files do not follow. This was not measured again on revision B.
+the hand-off files do not follow. This was not measured again on revision B or C.
 
 Clocks
 ------
@@ -535,9 +651,9 @@ The block has four clock ports, and no clock is divided or generated inside it.
      - Drives
      - Setup uncertainty
    * - ``clk_core``
-     - 8.5106 ns (117.5 MHz)
+     - 7.5 ns (133.33 MHz)
      - slices, arbiter, crossbar, ring reads, registers, pool links
-     - 0.2553 ns
+     - 0.225 ns
    * - ``clk_adc``
      - 24.4379 ns (40.92 MHz)
      - band packers and ring writes, asynchronous to the others
@@ -551,10 +667,12 @@ The block has four clock ports, and no clock is divided or generated inside it.
      - every flop in shift and capture mode
      - 1.2 ns
 
-Periods and uncertainties are those of ``constraints/downhaul_rsw.func.sdc``,
-``.shift.sdc`` and ``.capture.sdc``. Hold uncertainty is 0.05 ns on every clock. The
-crossings between the three functional clocks are synchronized inside the block and
-bounded by one ``clk_core`` period, so the chip needs no phase relation among them.
+Periods and uncertainties are those of ``constraints/downhaul_rsw_revc.func.sdc``,
+``constraints/downhaul_rsw.shift.sdc`` and ``.capture.sdc``. Release 2.1 runs
+``clk_core`` at up to 8.5106 ns (117.5 MHz) with 0.2553 ns. Hold uncertainty is
+0.05 ns on every clock. The crossings between the three functional clocks are
+synchronized inside the block and bounded by one ``clk_core`` period, so the chip
+needs no phase relation among them.
 
 The block's constraints hold the following values by case analysis at its ports,
 and chip-level constraints must hold the same in each mode.
@@ -660,14 +778,27 @@ the drop on the workload run as follows.
    :header-rows: 1
 
    * - Level
+     - Release
      - Share
-     - Measured drop
+     - Measured drop, worst rail
      - Record
    * - ``rsw_slice``
+     - 3.0
+     - 1.5% (18 mV)
+     - 0.55 mV (0.046%)
+     - ``runs/rsw_slice_revc``
+   * - ``rsw_slice``
+     - 2.0
      - 1.5% (18 mV)
      - 0.50 mV (0.042%)
      - ``runs/release_2_0``
    * - ``downhaul_rsw``
+     - 3.0
+     - 1.5% (18 mV)
+     - 0.96 mV (0.080%)
+     - ``runs/downhaul_rsw_revc``
+   * - ``downhaul_rsw``
+     - 2.0
      - 1.5% (18 mV)
      - 0.93 mV (0.078%)
      - ``runs/release_2_0``
@@ -676,16 +807,20 @@ The top's figure counts the slices only as their Liberty views state, so it is a
 estimate. Any drop in the chip's grid ahead of the TopMetal2 straps is outside the
 block's 3% and must be budgeted by the chip.
 
-These are sign-off's figures on revision B's layouts, not measured again on the
-hand-off files. Revision B1's sign-off read the same drop at both levels (0.042% and
-0.078%, ``runs/release_2_1_table``). Power on the workload of revision B1 is
-15.87 mW for the slice, measured in its own run, and 77.90 mW for the top, in which
-each slice counts with its own run's figure, an estimate (``runs/signoff.csv``,
-figure ``power_mw`` of ``rsw_slice_revb1`` and ``downhaul_rsw_revb1``; revision B
-read 15.86 and 77.85 mW). Sign-off reads
-both at the typical corner, in functional mode. It notes that the activity comes
-from the workload on the final netlist without cell delays, so glitch power is left
-out.
+Release 3.0's figures are those of the record runs, on the layouts that were handed
+off, and were not measured again on the hand-off files. Release 2.0's are
+sign-off's on revision B's layouts, and revision B1's sign-off read the same drop at
+both levels (0.042% and 0.078%, ``runs/release_2_1_table``).
+
+Power on the workload at 7.5 ns is 18.45 mW for each slice, measured in its own
+record run, and 89.60 mW for the top, in which each slice counts with its own run's
+figure, so the top's is an estimate (``runs/signoff.csv``, figure ``power_mw`` of
+``rsw_slice_revc`` and ``downhaul_rsw_revc``). Release 2.1 (revision B1) read
+15.87 and 77.90 mW at 8.5106 ns, and revision B 15.86 and 77.85 mW. The slice's
+power rises with the clock, 8.5106 / 7.5 = 1.135 times, and with the second output
+register. Sign-off reads power at the typical corner, in functional mode. It notes
+that the activity comes from the workload on the final netlist without cell delays,
+so glitch power is left out.
 
 Scan
 ----
@@ -712,18 +847,23 @@ and reaches them through a buffer tree at each level.
      - the top's flops, through the ``clk_ring`` domain, with two lockup latches
      - ``runs/downhaul_rsw_place``
    * - 2n+2, 2n+3
-     - 2,095
+     - 2,108, 2,109
      - slice ``u_slice<n>`` (n = 0 to 3), through its ``scan_in`` and ``scan_out`` pins
-     - ``runs/rsw_slice_place``
+     - placement log of release 3.0's slice
 
 A lockup latch stands wherever a top chain changes functional clock domain. The
 lengths were first recorded on release 1.0's layouts. Revision B stitches the same
 chains, and its placement logs give the same lengths and lockup latches. The
 project's scan shift check on revision B's layouts passes 960 bits through the ten
-chains, with the longest at 2,095 cells (``runs/downhaul_rsw_revb``). That chain
-takes 2,095 shift cycles, 83.8 us per load at 25 MHz. The spare flip-flops join no
-chain. In the layout the chains are stitched, and each ``scan_out`` is driven from
-the last cell of its chain in functional mode too.
+chains, with the longest at 2,095 cells (``runs/downhaul_rsw_revb``). Revision C's
+slice has 27 more scan flops, all in the output queue, so its chains hold 2,108 and
+2,109 cells, and the top's chains are unchanged (the placement logs of the
+handed-off layouts, ``build/LEVEL_revc/logs/4_place.log``). On revision C's layouts
+the same check passes 960 bits, with the longest chain at 2,109 cells (``make
+own-checks-revc``). That chain takes 2,109 shift cycles, 84.4 us per load at
+25 MHz. The spare flip-flops join no chain. In the layout the chains are
+stitched, and each ``scan_out`` is driven from the last cell of its chain in
+functional mode too.
 
 The top's shift-mode sign-off times the paths from the ``scan_in`` ports into the
 slices' ``scan_in`` pins and from the slices' ``scan_out`` pins to the ``scan_out``
@@ -745,12 +885,12 @@ In capture mode ``scan_en`` is a tester input like the others, at both levels. A
 the top its change is timed from the top's port to the ``SCE`` pin of every scan
 flop and to the test enable (``SCE``) of every clock gate, at the top and inside
 each slice through its ``scan_en`` pin. That is 2,254 scan flops, 32 clock gates and
-the four slice pins at the top, and 4,190 scan flops and 94 clock gates in each
-slice, counted in the handed-off netlists with the spare flip-flops left out, whose
-enables are tied. The slice's own capture constraints
-(``constraints/rsw_slice_revb.capture.sdc``) leave ``scan_en`` free with the same
-budget as the top's, so the slice's sign-off times the change from its port through
-the port buffer. Its capture view, written from those constraints, carries the
+the four slice pins at the top, and 4,217 scan flops (4,190 in release 2.1) and 94
+clock gates in each slice, counted in the handed-off netlists with the spare
+flip-flops left out, whose enables are tied. The slice's own capture
+constraints (``constraints/rsw_slice_revb.capture.sdc``) leave ``scan_en`` free with
+the same budget as the top's, so the slice's sign-off times the change from its port
+through the port buffer. Its capture view, written from those constraints, carries the
 setup and hold of ``scan_en`` at the slice pin against ``scan_clk``, which the top's
 capture mode times. The tester gives no dead cycle between shift and capture, and
 must meet the following at the block's ports, counted from the ``scan_clk`` edge at
@@ -769,22 +909,35 @@ the mean register arrival:
 The route on the chip from the tester's pin to the block's port must fit in these
 budgets, and the chip's capture constraints must time it. The Downhaul-RSW plan, Test
 modes, derives the budget that this leaves for the ``scan_en`` trees. The hand-off
-check of release 2.0 gives the following slack on ``scan_en`` in capture mode, with
-the project's constraints on the handed-off netlists and parasitics
+check gives the following slack on ``scan_en`` in capture mode, with the project's
+constraints on the handed-off netlists and parasitics
 (``build/checks/handoff/LEVEL/ports.tsv``, the same with the hand-off SDC).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Slow, setup and hold (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``rsw_slice``
+     - 3.0
+     - 13.453, 0.434
+     - 15.396, 0.251
+     - 16.570, 0.147
+   * - ``rsw_slice``
+     - 2.0
      - 13.251, 0.405
      - 15.291, 0.238
      - 16.526, 0.133
    * - ``downhaul_rsw``
+     - 3.0
+     - 9.443, 0.620
+     - 12.863, 0.350
+     - 14.899, 0.191
+   * - ``downhaul_rsw``
+     - 2.0
      - 8.254, 1.027
      - 12.079, 0.646
      - 14.356, 0.452
@@ -792,9 +945,11 @@ the project's constraints on the handed-off netlists and parasitics
 The slice's figures are at its own port, with the tester's budget there. The top's
 figures include the slices through the ``scan_en`` arcs of their capture views, and
 its setup at the slow corner is the worst capture setup of the top. Flat timing of
-the whole hierarchy gives the same path class +0.474 ns of hold at the fast corner
-and +8.225 ns of setup at the slow one on revision B's layout, from the capture-path
-and flat timing checks of ``make own-checks-revb`` (``runs/downhaul_rsw_revb``).
+the whole hierarchy gives the same path class +0.229 ns of hold at the fast corner
+and +9.405 ns of setup at the slow one on revision C's layouts, from the
+capture-path check of ``make own-checks-revc``
+(``build/checks/revc/downhaul_rsw/capture_paths``). Revision B's layout read
++0.474 ns and +8.225 ns (``runs/downhaul_rsw_revb``).
 
 Clock offsets
 -------------
@@ -819,8 +974,8 @@ mean arrival of the registers of its clock in the same level or slice copy.
    * - ``downhaul_rsw``
      - ``u_bank_*.u_sram/B_CLK``
      - ``clk_core``
-     - -0.40
-     - bank read to the capture register
+     - one for each bank, -0.570 to -0.798
+     - bank read to the capture register, balanced with the bank's address path
    * - ``downhaul_rsw``
      - ``u_bank_*.u_sram/A_CLK``
      - ``clk_adc``
@@ -834,8 +989,22 @@ not rebuild, resize or rebalance the block's own trees, for example by reading
 clocks through the block's own trees, with no latency set on the block's pins. Each
 routed latency must stay within 150 ps of its planned latency. The planned and
 routed latencies of the handed-off layouts are in ``skew_schedule.rst`` in the top's
-hand-off folder. For release 2.0 it holds the same tables as the Downhaul-RSW skew
-schedule, with every pin within 70 ps of its plan (the ring banks' ``A_CLK``).
+hand-off folder, which holds the tables of the Downhaul-RSW revision C skew
+schedule.
+
+The top's flow sets each ring bank's ``B_CLK`` offset at global route, from the
+bank's own slacks on the read into the capture register and on the address path
+into the bank, so that the two paths share the bank's slack (Downhaul-RSW plan,
+Revision C, The bank pair). Where the bank's channel cannot take the whole offset,
+the flow plans the offset that it can reach, and the row's reason says so. The
+offsets stand in ``reports/6_global.bank_offsets.csv`` of the top's build, and the
+hand-off joins them to the planned schedule before the clock checks. Release 2.1
+had one offset of -0.40 ns for all eight banks. In release 3.0 the banks' offsets
+run from -0.570 ns (``u_bank_l1_0``) to -0.798 ns (``u_bank_l2_0``), the one bank
+whose channel could not take its balance of -0.891 ns. Every bank's pin is within
+63 ps of its plan (``u_bank_l5_0``), and every pin of the schedule within 120 ps
+(the coefficient banks' ``A_CLK``, in the slice and in the top's slices). Release
+2.0's schedule had every pin within 70 ps.
 
 Every port budget counts from the mean clock arrival at the top's registers of the
 port's clock, so the chip must clock the registers at the other end of each link
@@ -843,10 +1012,11 @@ as if they lay on the block's own tree. The top's timing views give each clock p
 its insertion delay from the port to the registers as a clock-tree path, with the
 slices read through their own views, so that the chip's tree builder can balance
 the block against its neighbours. At the smallest input slew of the tables they
-read as follows in the handed-off merged views of release 2.0, as printed by
-``scripts/view_figures.py`` (``downhaul_rsw.lef`` and the three merged views, in
-the order slow, typical, fast). The functional views give the functional clocks
-the same insertion, and the shift and capture views give ``scan_clk`` the same.
+read as follows in the handed-off merged views of release 3.0, as printed by
+``scripts/view_figures.py`` (``downhaul_rsw.lef`` and the three merged views, in the
+order slow, typical, fast). The functional views give the functional
+clocks the same insertion, and the shift and capture views give ``scan_clk`` the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -856,21 +1026,24 @@ the same insertion, and the shift and capture views give ``scan_clk`` the same.
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk_core``
-     - 1.955 to 2.453
-     - 1.253 to 1.570
-     - 0.858 to 1.065
+     - 1.854 to 2.743
+     - 1.189 to 1.744
+     - 0.800 to 1.162
    * - ``clk_adc``
-     - 0.808 to 1.277
-     - 0.516 to 0.821
-     - 0.341 to 0.553
+     - 1.461 to 2.068
+     - 0.923 to 1.316
+     - 0.624 to 0.891
    * - ``clk_ring``
-     - 0.889 to 0.924
-     - 0.562 to 0.585
-     - 0.376 to 0.392
+     - 0.817 to 0.847
+     - 0.516 to 0.540
+     - 0.342 to 0.361
    * - ``scan_clk``
-     - 1.933 to 2.695
-     - 1.235 to 1.739
-     - 0.843 to 1.195
+     - 1.843 to 2.882
+     - 1.206 to 1.837
+     - 0.856 to 1.257
+
+Release 2.0's views read 1.955 to 2.453, 0.808 to 1.277, 0.889 to 0.924 and 1.933
+to 2.695 ns at the slow corner, in the same order.
 
 The register arrivals measured on the flat layout, and the mean that the budgets
 count from, are in the Downhaul-RSW skew schedule, Reference arrivals.
@@ -886,9 +1059,10 @@ an access are given in the Downhaul-RSW interface, Register ring.
 
 Register addresses count 32-bit registers. Bits [15:12] select the unit, 0 for the
 top's registers and 1 to 4 for slices 0 to 3. The top's ``ID`` register at 0x0000
-reads 0x52535703 in release 2.1 (0x52535702 in releases 1.1 to 2.0, 0x52535701 in
-release 1.0), which makes a simple first access on a new chip and tells software
-whether pool samples can reach -128. The whole map is in the Downhaul-RSW interface, Registers.
+reads 0x52535703 in release 2.1 and revision C (0x52535702 in releases 1.1 to 2.0,
+0x52535701 in release 1.0), which makes a simple first access on a new chip and
+tells software whether pool samples can reach -128. No register tells revision C
+from release 2.1. The whole map is in the Downhaul-RSW interface, Registers.
 
 Starting a context behind the writer
 ------------------------------------
@@ -940,12 +1114,15 @@ Known limits
   in the top's slack (see Views by run).
 * The capture figures assume the tester's 20 ns budgets at the block's ports. The
   chip's route from the tester to those ports is not part of them.
+* Revision C reads exactly as release 2.1 to software, so the chip's own records
+  must say which grade is fitted.
 * The top's power counts each slice at its own run's figure, and its drop counts the
   slices only as their Liberty views state. The views hold no power.
 * The kit's extra DRC rules were not run at the top (over 10,000 cells). They pass
   in the slice (``runs/downhaul_rsw_revb``, ``runs/rsw_slice_revb``).
 * The spare cells are checked for reach and for being free, not simulated as a
   metal-only fix would use them (``runs/rsw_slice_revb``).
-* In revision B's sign-off the top meets the control-logic mutant bar with 19 of 20,
-  the slice with 20 of 20 (Downhaul-RSW README, Targets and results). The Downhaul-RSW
-  verification lists each survivor and why no test reaches it.
+* In revision C's sign-off, as in revision B's, the top meets the control-logic
+  mutant bar with 19 of 20 and the slice with 20 of 20 (Downhaul-RSW README, Targets
+  and results at 133.33 MHz). The Downhaul-RSW verification lists each survivor and
+  why no test reaches it.
