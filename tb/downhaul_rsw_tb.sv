@@ -386,6 +386,9 @@ module downhaul_rsw_tb;
   logic sent_frame;
   int sent_index;
   bit sent_ours;
+  bit sent_early;
+  bit early_passed;
+  bit early_dropped;
   int ring_quiet;
   logic [7:0] reply [5];
   int reply_count;
@@ -395,6 +398,7 @@ module downhaul_rsw_tb;
   int frames_started = 0;
   int drive_index;
   bit drive_ours;
+  bit drive_early;
 
   always @(negedge clk_ring) begin
     logic [8:0] item;
@@ -409,6 +413,12 @@ module downhaul_rsw_tb;
         response = sent_frame && sent_ours && sent_index >= 14 && sent_index <= 18;
         if (ring_quiet <= 3 && ring_out_data === 8'h00 && ring_out_frame === 1'b0) begin
           // the node may still be held by its reset synchronizer
+        end else if (sent_frame && sent_early && !early_passed && ring_out_data === 8'h00 && ring_out_frame === 1'b0) begin
+          // a frame that began within three cycles of the release can meet the reset, and is then dropped whole
+          early_dropped = 1'b1;
+        end else if (sent_frame && sent_early && early_dropped) begin
+          fail($sformatf("ring output %0b/%02h, the rest of a frame that the node dropped after its reset (byte %0d)",
+                         ring_out_frame, ring_out_data, sent_index));
         end else if (response) begin
           if (ring_out_frame !== 1'b1) fail("ring frame bit dropped in the answer bytes");
           reply[sent_index - 14] = ring_out_data;
@@ -421,6 +431,7 @@ module downhaul_rsw_tb;
         end
       end
     end
+    if (ring_checks_on && rst_ring_n && sent_frame && sent_early && ring_quiet > 3 && ring_out_frame === 1'b1) early_passed = 1'b1;
     if (!rst_ring_n) ring_quiet = 0;
     else if (ring_quiet < 100) ring_quiet++;
 
@@ -434,6 +445,9 @@ module downhaul_rsw_tb;
       if (!ring_in_frame) begin
         drive_index = 0;
         drive_ours = (item[7:0] == NODE_ADDRESS);
+        drive_early = (ring_quiet <= 3);
+        early_passed = 1'b0;
+        early_dropped = 1'b0;
         reply_count = 0;
         frames_started++;
         frame_start_time = $realtime;
@@ -445,6 +459,7 @@ module downhaul_rsw_tb;
     sent_data = item[7:0];
     sent_index = drive_index;
     sent_ours = drive_ours;
+    sent_early = drive_early;
     if (item[8] && drive_index == 7) ->ring_byte7;
   end
 
@@ -2224,10 +2239,14 @@ module downhaul_rsw_tb;
     reply_count = 0;
     drive_index = 0;
     drive_ours = 1'b0;
+    drive_early = 1'b0;
+    early_passed = 1'b0;
+    early_dropped = 1'b0;
     sent_data = 8'h00;
     sent_frame = 1'b0;
     sent_index = 0;
     sent_ours = 1'b0;
+    sent_early = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
