@@ -7,8 +7,10 @@ include flow/eco2.mk
 include flow/revb.mk
 include flow/revb1.mk
 include flow/revc.mk
+include flow/revc1.mk
 include scripts/checks.mk
 include tests/revc.mk
+include tests/revc1.mk
 
 .DELETE_ON_ERROR:
 
