@@ -1,0 +1,1 @@
+../downhaul_rsw_revc/pdn.tcl
