@@ -238,15 +238,36 @@ downhaul_rsw-views: $(TOP_BUILD)/$(TOP)_slow.lib $(TOP_BUILD)/7_finish.gds
 HANDOFF_CORNERS = slow typ fast
 
 # RELEASES
-# The files are those of revision C of both levels, release 3.0 once signed off.
-# make handoff HANDOFF_RELEASE=2.1 gathers release 2.1 (revision B1) again, with
-# its mask lists, into folders of its own.
-HANDOFF_RELEASE = 3.0
+# The files are those of revision C's slice and revision C1's top, release 3.1
+# once signed off. make handoff HANDOFF_RELEASE=3.0 gathers release 3.0 (revision
+# C of both levels) again, and HANDOFF_RELEASE=2.1 release 2.1 (revision B1) with
+# its mask lists, each into folders of its own.
+HANDOFF_RELEASE = 3.1
 HANDOFF_SLICE_CAPTURE_SDC = constraints/$(SLICEB).capture.sdc
-ifeq ($(HANDOFF_RELEASE),3.0)
+HANDOFF_SCHEDULE_ORIGIN = scripts/skew_schedule.csv with the top's bank offsets from global route
+ifeq ($(HANDOFF_RELEASE),3.1)
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CHECKS = $(BUILD)/checks/handoff
-HANDOFF_LAYOUTS = revision C of both levels (rsw_slice_revc, downhaul_rsw_revc)
+HANDOFF_LAYOUTS = revision C of the slice and revision C1 of the top (rsw_slice_revc, downhaul_rsw_revc1)
+HANDOFF_SLICE_BUILD = $(SLICEC_BUILD)
+HANDOFF_SLICE_TARGET = rsw_slice_revc
+HANDOFF_TOP_BUILD = $(TOPC1_BUILD)
+HANDOFF_TOP_TARGET = downhaul_rsw_revc1
+HANDOFF_SLICE_FUNC_SDC = constraints/rsw_slice_revc.func.sdc
+HANDOFF_TOP_FUNC_SDC = constraints/downhaul_rsw_revc1.func.sdc
+HANDOFF_LAYOUT_CHECKS = $(REVC1_CHECKS)
+HANDOFF_CHECK_SETTINGS = $(REVC1_CHECK_SETTINGS)
+HANDOFF_MASK_LISTS =
+# Each ring bank's B_CLK offset is set at global route, so the schedule is
+# written into the checks folder before the clock checks read it.
+HANDOFF_SCHEDULE_STEPS = check-bank-schedule
+HANDOFF_SCHEDULE_PLAN = $(REVC1_CHECKS)/skew_schedule.csv
+HANDOFF_SCHEDULE_OPTIONS = --title "Downhaul-RSW revision C1 skew schedule" --origin "$(HANDOFF_SCHEDULE_ORIGIN)"
+HANDOFF_SCHEDULE_SOURCE = $(HANDOFF_SCHEDULE_PLAN) (scripts/skew_schedule.csv and $(REVC1_BANK_OFFSETS)) and scripts/clock_targets.csv
+else ifeq ($(HANDOFF_RELEASE),3.0)
+HANDOFF = $(BUILD)/handoff-3.0
+HANDOFF_CHECKS = $(BUILD)/checks/handoff-3.0
+HANDOFF_LAYOUTS = release 3.0, revision C of both levels (rsw_slice_revc, downhaul_rsw_revc)
 HANDOFF_SLICE_BUILD = $(SLICEC_BUILD)
 HANDOFF_SLICE_TARGET = rsw_slice_revc
 HANDOFF_TOP_BUILD = $(TOPC_BUILD)
@@ -256,11 +277,8 @@ HANDOFF_TOP_FUNC_SDC = constraints/downhaul_rsw_revc.func.sdc
 HANDOFF_LAYOUT_CHECKS = $(REVC_CHECKS)
 HANDOFF_CHECK_SETTINGS = $(REVC_CHECK_SETTINGS)
 HANDOFF_MASK_LISTS =
-# Each ring bank's B_CLK offset is set at global route, so the schedule is
-# written into the checks folder before the clock checks read it.
 HANDOFF_SCHEDULE_STEPS = check-bank-schedule
 HANDOFF_SCHEDULE_PLAN = $(REVC_CHECKS)/skew_schedule.csv
-HANDOFF_SCHEDULE_ORIGIN = scripts/skew_schedule.csv with the top's bank offsets from global route
 HANDOFF_SCHEDULE_OPTIONS = --title "Downhaul-RSW revision C skew schedule" --origin "$(HANDOFF_SCHEDULE_ORIGIN)"
 HANDOFF_SCHEDULE_SOURCE = $(HANDOFF_SCHEDULE_PLAN) (scripts/skew_schedule.csv and $(REVC_BANK_OFFSETS)) and scripts/clock_targets.csv
 else ifeq ($(HANDOFF_RELEASE),2.1)
@@ -281,7 +299,7 @@ HANDOFF_SCHEDULE_PLAN = scripts/skew_schedule.csv
 HANDOFF_SCHEDULE_OPTIONS =
 HANDOFF_SCHEDULE_SOURCE = scripts/skew_schedule.csv and clock_targets.csv
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 3.0 and 2.1 are handed off)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 3.1, 3.0 and 2.1 are handed off)
 endif
 
 HANDOFF_TOP_STAGE = 7_finish
@@ -422,21 +440,23 @@ handoff: $(HANDOFF_SLICE_TARGET)-views $(HANDOFF_TOP_TARGET)-views
 	rm $(HANDOFF_SCHEDULE) $(call handoff_extra,$(TOP))
 
 # SIGN-OFF
-# make signoff judges the current release, revision C: the slice, then the top,
-# which reads the slice's views, and then the project's own checks on their
-# layouts. Their frozen starts, release 2.1's routed slice and top, are built as
-# well, and with them every earlier release that release 2.1 starts from. make
-# signoff-releases judges releases 1.0 to 2.1: the slice, release 1.0's top, ECO 1
-# on it and ECO 2 on ECO 1, revision B's and revision B1's slice and top, and the
-# own checks on release 1.2's, 2.0's and 2.1's layouts. The Makefile stops at once
+# make signoff judges the current release, 3.1: revision C's slice, then revision
+# C1's top, which reads the slice's views, and then the project's own checks on
+# their layouts. Their frozen starts, release 2.1's routed slice and top, are built
+# as well, and with them every earlier release that release 2.1 starts from. make
+# signoff-releases judges releases 1.0 to 3.0: the slice, release 1.0's top, ECO 1
+# on it and ECO 2 on ECO 1, revision B's and revision B1's slice and top, revision
+# C's top on the slice that make signoff judges, and the own checks on release
+# 1.2's, 2.0's, 2.1's and 3.0's layouts. The Makefile stops at once
 # when the own checks' make include is missing. Every step runs, and a target fails
 # if one of its steps failed. The runs judge their figures against runs/signoff.csv
 # and write nothing there. make record-LEVEL signs off one level and writes its
 # figures as the new record.
-SIGNOFF_LEVELS = rsw_slice_revc downhaul_rsw_revc
-SIGNOFF_CHECKS = own-checks-revc
-RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2) rsw_slice_revb downhaul_rsw_revb rsw_slice_revb1 downhaul_rsw_revb1
-RELEASE_CHECKS = own-checks own-checks-revb own-checks-revb1
+SIGNOFF_LEVELS = rsw_slice_revc downhaul_rsw_revc1
+SIGNOFF_CHECKS = own-checks-revc1
+RELEASE_LEVELS = $(SLICE) $(TOP) $(ECO1) $(ECO2) rsw_slice_revb downhaul_rsw_revb rsw_slice_revb1 downhaul_rsw_revb1 \
+  downhaul_rsw_revc
+RELEASE_CHECKS = own-checks own-checks-revb own-checks-revb1 own-checks-revc
 SIGNOFF_THREADS = 8
 SIGNOFF_RECORD =
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -460,4 +480,4 @@ signoff:
 	@$(call signoff_steps,$(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS),signoff)
 
 signoff-releases:
-	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 2.1)
+	@$(call signoff_steps,$(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS),signoff of releases 1.0 to 3.0)

@@ -155,12 +155,13 @@ CHECK_SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_512x32_c2_bm_
 CHECK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 # The top's layouts built from the patched RTL of release 1.1. Release 1.2 changes
 # no RTL, and release 2.0 is laid out again from the same copy. Release 2.1 has a
-# copy of its own, with revision B1's patch on top, and revision C one with
-# revision C's patch on that.
+# copy of its own, with revision B1's patch on top, revision C one with revision
+# C's patch on that, and revision C1 one with the ring node's patch on revision C's.
 TOP_CHECK_RTL_PATCHED = $(ECO1_BUILD) $(ECO2_BUILD) $(TOPB_BUILD)
-CHECK_TOP_RTL = $(if $(filter $(TOPC_BUILD),$(TOP_CHECK_BUILD)),$(REVC_TOP_RTL),\
+CHECK_TOP_RTL = $(if $(filter $(TOPC1_BUILD),$(TOP_CHECK_BUILD)),$(REVC1_TOP_RTL),\
+  $(if $(filter $(TOPC_BUILD),$(TOP_CHECK_BUILD)),$(REVC_TOP_RTL),\
   $(if $(filter $(TOPB1_BUILD),$(TOP_CHECK_BUILD)),$(REVB1_TOP_RTL),\
-  $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL))))
+  $(if $(filter $(TOP_CHECK_RTL_PATCHED),$(TOP_CHECK_BUILD)),$(ECO1_RTL),$(CHECK_RTL)))))
 
 # Models written from the kit's Liberty update on the clock edge alone, so a deep
 # clock tree cannot race the chain in a zero-delay run. The clock gate has no
@@ -272,7 +273,7 @@ OWN_CHECKS = $(if $(BANK_OFFSETS),check-bank-schedule) check-clock-rsw_slice che
   check-scan-rsw_slice check-scan-downhaul_rsw check-scan-capture-rsw_slice check-scan-capture-downhaul_rsw \
   check-capture-paths-downhaul_rsw
 # Only the layouts of releases 2.0 and 2.1 and of revision C hold spare cells.
-SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD) $(SLICEB1_BUILD) $(TOPB1_BUILD) $(SLICEC_BUILD) $(TOPC_BUILD)
+SPARE_LAYOUTS = $(SLICEB_BUILD) $(TOPB_BUILD) $(SLICEB1_BUILD) $(TOPB1_BUILD) $(SLICEC_BUILD) $(TOPC_BUILD) $(TOPC1_BUILD)
 OWN_CHECKS += $(if $(filter $(SPARE_LAYOUTS),$(SLICE_CHECK_BUILD)),check-spares-rsw_slice) \
   $(if $(filter $(SPARE_LAYOUTS),$(TOP_CHECK_BUILD)),check-spares-downhaul_rsw)
 
@@ -296,6 +297,20 @@ REVC_CHECK_SETTINGS = SLICE_CHECK_BUILD=$(SLICEC_BUILD) TOP_CHECK_BUILD=$(TOPC_B
 own-checks-revc: rsw_slice_revc-views downhaul_rsw_revc-views rsw_slice_revc-synth downhaul_rsw_revc-synth \
   downhaul_rsw_revc-src
 	@$(CHECK_MAKE) own-checks $(REVC_CHECK_SETTINGS)
+
+# REVISION C1
+# The same checks on revision C's slice and revision C1's top, whose functional
+# constraints apply the top's bound to the slices' reset pins.
+REVC1_CHECKS = $(BUILD)/checks/revc1
+REVC1_BANK_OFFSETS = $(TOPC1_BUILD)/reports/6_global.bank_offsets.csv
+REVC1_CHECK_SETTINGS = SLICE_CHECK_BUILD=$(SLICEC_BUILD) TOP_CHECK_BUILD=$(TOPC1_BUILD) TOP_CHECK_STAGE=7_finish \
+  SLICE_FUNC_SDC=constraints/$(SLICEC).func.sdc TOP_FUNC_SDC=constraints/$(TOPC1).func.sdc \
+  SLICE_CAPTURE_SDC=constraints/$(SLICEB).capture.sdc CHECKS=$(REVC1_CHECKS) \
+  BANK_OFFSETS=$(REVC1_BANK_OFFSETS)
+.PHONY: own-checks-revc1
+own-checks-revc1: rsw_slice_revc-views downhaul_rsw_revc1-views rsw_slice_revc-synth downhaul_rsw_revc1-synth \
+  downhaul_rsw_revc1-src
+	@$(CHECK_MAKE) own-checks $(REVC1_CHECK_SETTINGS)
 
 # Written from the clock checks of the last own-checks-revc, beside release 2.1's
 # schedule
@@ -460,7 +475,7 @@ test-mask-list:
 .PHONY: test-check-handoff-sdc
 # The case follows the release handed off: revision C bounds the slice's reset by
 # 4.0 ns, release 2.1 by 5.0 ns.
-HANDOFF_RESET_CASE = tests/cases/handoff_reset_budget$(if $(filter 3.0,$(HANDOFF_RELEASE)),_revc).sdc
+HANDOFF_RESET_CASE = tests/cases/handoff_reset_budget$(if $(filter 3.0 3.1,$(HANDOFF_RELEASE)),_revc).sdc
 test-check-handoff-sdc:
 	@$(call expect_failure,$(call handoff_sdc_check,$(SLICE),$(HANDOFF)/$(SLICE),HANDOFF_CHECK_OUT=$(CHECKS)/tests/handoff_sdc \
 	  HANDOFF_MODES=func HANDOFF_CHECK_CORNERS=slow \

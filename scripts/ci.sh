@@ -31,12 +31,13 @@ signoff_step() {
 }
 
 step lock signoff lock
-step patch make downhaul_rsw_revb1-src downhaul_rsw_revc-src
+step patch make downhaul_rsw_revb1-src downhaul_rsw_revc-src downhaul_rsw_revc1-src
 step slice-function signoff_step signoff/rsw_slice_revc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rsw_slice_revc-function
-step top-function signoff_step signoff/downhaul_rsw_revc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw_revc-function
+step top-function signoff_step signoff/downhaul_rsw_revc1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-downhaul_rsw_revc1-function
 # Release 2.1's bench at its own clk_core period, 8.5106 ns
 step top-bench-8.5106 signoff_step signoff/downhaul_rsw_revb1.toml --only lock,design,bench --out build/signoff/ci-downhaul_rsw_revb1-bench
 step output-stage make test-revc-output-stage test-revc-output-stage-n2 test-revc-output-stage-reset test-revc-bench-four-state test-revc-bench-four-state-eq
+step ring-reset make test-ring-reset
 step slice-placement make rsw_slice_revc-place
 step slice-floorplan make rsw_slice_revc-check-floorplan test-check-floorplan-kept
 step slice-equivalence make rsw_slice_revc-equiv
@@ -45,8 +46,8 @@ step slice-early signoff_step signoff/rsw_slice_revc.toml --early build/rsw_slic
 # synthesized netlist, which has the slices' stitched chains but none of its own,
 # the exceptions on the scan hops between clk_core and clk_adc match no path once
 # the slice's view gives the slices their arcs.
-step top-placement make downhaul_rsw_revc-place
-step top-early signoff_step signoff/downhaul_rsw_revc.toml --early build/downhaul_rsw_revc/4_place.def --out build/signoff/ci-downhaul_rsw_revc-early
+step top-placement make downhaul_rsw_revc1-place
+step top-early signoff_step signoff/downhaul_rsw_revc1.toml --early build/downhaul_rsw_revc1/4_place.def --out build/signoff/ci-downhaul_rsw_revc1-early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
