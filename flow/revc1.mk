@@ -116,3 +116,20 @@ downhaul_rsw_revc1-early: $(TOPC1_BUILD)/4_place.odb
 
 downhaul_rsw_revc1-picture: $(TOPC1_BUILD)/4_place.odb
 	$(call picture,$(TOPC1_BUILD)/4_place.def,$(TOPC1_BUILD)/4_place.png,$(TOPC1_LEF))
+
+# PICTURES
+# The finished top's cells coloured by unit, with the spare groups ringed
+.PHONY: revc1-unit-picture
+revc1-unit-picture: $(TOPC1_BUILD)/7_finish.odb
+	python3 scripts/unit_image.py --spares $(TOPC1_BUILD)/7_finish.def runs/$(TOPC1)_units.png $(TOPC1_LEF)
+
+# RESET ROUTE
+# The path from rst_core_n to each slice's reset pin in the timer that sign-off
+# uses, at slow on the routed top, with release 3.0's constraints and with these
+.PHONY: revc1-reset-route
+revc1-reset-route: $(TOPC1_BUILD)/7_finish.odb
+	$(foreach sdc,constraints/downhaul_rsw_revc.func.sdc constraints/downhaul_rsw_revc1.func.sdc,\
+	  REPORT_LEFS='$(TOPC1_LEF)' REPORT_LIBERTY='$(TOPC1_LIBERTY)' REPORT_DEF=$(TOPC1_BUILD)/7_finish.def \
+	  REPORT_SPEF=$(TOPC1_BUILD)/7_finish.spef REPORT_SDC=$(sdc) \
+	  openroad -no_splash -exit scripts/reset_route.tcl > $(TOPC1_BUILD)/reports/reset_route.$(notdir $(basename $(sdc))).txt 2>&1 && \
+	  grep -A7 "^constraints\|Required" $(TOPC1_BUILD)/reports/reset_route.$(notdir $(basename $(sdc))).txt | grep "constraints\|rst_core_n" &&) true

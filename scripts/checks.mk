@@ -320,6 +320,14 @@ skew-schedule-revc:
 	  $(REVC_CHECKS)/skew_schedule.csv scripts/clock_targets.csv doc/skew_schedule_revc.rst \
 	  $(REVC_CHECKS)/rsw_slice $(REVC_CHECKS)/downhaul_rsw
 
+# Written from the clock checks of the last own-checks-revc1
+.PHONY: skew-schedule-revc1
+skew-schedule-revc1:
+	python3 scripts/skew_schedule.py --title "Downhaul-RSW revision C1 skew schedule" \
+	  --origin "scripts/skew_schedule.csv with the top's bank offsets from global route" \
+	  $(REVC1_CHECKS)/skew_schedule.csv scripts/clock_targets.csv doc/skew_schedule_revc1.rst \
+	  $(REVC1_CHECKS)/rsw_slice $(REVC1_CHECKS)/downhaul_rsw
+
 # BAD INPUTS
 # Each test feeds one check an input from tests/cases that it must reject, and
 # passes only when the check fails with the expected message.
