@@ -893,8 +893,8 @@ Make targets
    * - ``revc-trial``
      - the trial below
 
-``make signoff`` judges revision C's two levels and runs ``own-checks-revc``, and
-``make signoff-releases`` judges releases 1.0 to 2.1. The sign-off configurations are
+Release 3.0's ``make signoff`` judged revision C's two levels and ran
+``own-checks-revc`` (Revision C1 below has the current targets). The sign-off configurations are
 ``signoff/rsw_slice_revc.toml`` and ``signoff/downhaul_rsw_revc.toml``, whose frozen
 starts are release 2.1's routed layouts.
 
@@ -908,3 +908,47 @@ Before the RTL change, both levels were synthesized, placed and given their tree
 after the clock tree, and ``flow/revc/path_table.py`` wrote its table beside the
 same classes on release 2.1's routed layouts. Its failing and near classes led to
 the fixes above (Downhaul-RSW plan, Revision C, The trial).
+
+Revision C1
+-----------
+
+Revision C1's top is laid out from RTL with revision C's stage scripts, which
+``flow/downhaul_rsw_revc1`` links. Its ``setup.tcl`` reads revision C's, names
+``constraints/downhaul_rsw_revc1.func.sdc`` for synthesis, the stages and the
+functional mode, and replaces ``clock_mux_copies``. The slice is revision C's
+build, and the top reads its views (Downhaul-RSW plan, Revision C1).
+
+Clock mux copies
+~~~~~~~~~~~~~~~~
+
+The bank branches' tuning and the scan clock's tuning put their root delays in
+front of each clock mux and every copy that the tree builder made of it. Revision
+C's procedure took a copy to be a mux of the same master on the same input net. On
+revision C1's netlist the tree builder's copy of the ``clk_core`` mux was an
+``sg13g2_mux2_1`` on a leaf buffer of its own, so the root delay went in behind
+the ``sg13g2_mux2_2`` alone:
+
+================================== ========================== ==========================
+Routed top, flow's extraction      Copy missed                Copy found
+================================== ========================== ==========================
+Top clk_core registers             2.469 to 3.038 ns          2.546 to 2.823 ns
+Through the hierarchy, skew        0.568 ns                   0.277 ns
+Worst setup, func                  -0.08 ns (``pool2_ready``) +0.10 ns (``pool0_ready``)
+Worst hold, func                   +0.12 ns                   +0.13 ns
+================================== ========================== ==========================
+
+The copy is now found by the nets that its inputs and select come from, through
+buffers and inverters. Revision C's procedure stays as it is for release 3.0,
+whose copy had the mux's master.
+
+Make targets
+~~~~~~~~~~~~
+
+``downhaul_rsw_revc1-synth`` to ``-views``, ``-early``, ``-paths``,
+``-routed-paths``, ``-picture`` and ``-final-picture`` do for revision C1's top what
+the ``downhaul_rsw_revc`` targets do, and ``signoff-downhaul_rsw_revc1``,
+``record-downhaul_rsw_revc1`` and ``own-checks-revc1`` (in ``build/checks/revc1``)
+judge it. ``make signoff`` judges ``rsw_slice_revc`` and ``downhaul_rsw_revc1`` and
+runs ``own-checks-revc1``. ``make signoff-releases`` judges releases 1.0 to 3.0,
+with release 3.0's top on the same slice, and ``make handoff`` writes release 3.1
+(``HANDOFF_RELEASE=3.0`` and ``2.1`` write the earlier ones).

@@ -19,24 +19,79 @@ block. The slice's views are included because the top's views and flat timing ar
 built on them.
 
 The README gives the sign-off status of each level. Measured figures below name the
-run record they come from. The handed-off files are those of release 3.0, which is
-revision C of both levels (``runs/rsw_slice_revc``, ``runs/downhaul_rsw_revc``),
-laid out again for 133.33 MHz. Release 2.1 is revision B1 of both levels
-(``runs/rsw_slice_revb1``, ``runs/downhaul_rsw_revb1``), a metal-only change of
-release 2.0's revision B.
+run record they come from. The handed-off files are those of release 3.1, which is
+revision C's slice (``runs/rsw_slice_revc``) with revision C1's top
+(``runs/downhaul_rsw_revc1``). Release 3.0 is revision C of both levels
+(``runs/downhaul_rsw_revc`` for its top), laid out again for 133.33 MHz, and
+release 2.1 is revision B1 of both levels (``runs/rsw_slice_revb1``,
+``runs/downhaul_rsw_revb1``), a metal-only change of release 2.0's revision B.
 
-Figures said to be measured on the hand-off were taken on the folders that ``make
-handoff`` wrote in ``build/handoff`` from the signed-off layouts in the work tree at
-commit 80bcbef, with its checks in ``build/checks/handoff``. ``MANIFEST.tsv`` in each
-folder gives every file's source. Each level's GDS is the one that its record run
-signed off (the same sha256), and the other files come from the same layout. Both
-manifests mark the checkout as having uncommitted changes. The only file that
-differed from the commit was these notes, and the layouts' stamps match the
-commit's flow and constraints, but the folders must be written again from a clean
-checkout before they go to the chip. The hand-off's running time was not recorded.
-Figures of the own checks come from ``make own-checks-revc`` on the same layouts,
-and sign-off's from the record runs. A figure that is still release 2.1's or
-earlier says so, with the reason why it holds.
+Figures said to be measured on release 3.1's hand-off were taken on the folders
+that ``make handoff`` wrote in ``build/handoff`` from the signed-off layouts, with
+its checks in ``build/checks/handoff`` (``runs/release.rst``, Release 3.1, names the
+clean clone). ``MANIFEST.tsv`` in each folder gives every file's source. Each
+level's GDS is the one that its sign-off run judged, and the other files come from
+the same layout. Figures of the own checks come from ``make own-checks-revc1`` on
+the same layouts, and sign-off's from the record runs. The slice is release 3.0's,
+so its figures below hold for release 3.1. A top's figure marked 3.0 is release
+3.0's, and where release 3.1's differs it is given beside it. A figure that is
+release 2.1's or earlier says so, with the reason why it holds.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 mends the register-ring node and lays the top out again on the same
+slice (Downhaul-RSW plan, Revision C1). For the chip it is a drop-in for release
+3.0: the top's ports, pins, pin order and outline are release 2.1's (sign-off's
+``frozen`` found no change), the slice is the same build, and the version and
+``ID`` are unchanged.
+
+* A frame that ``rst_ring_n`` cuts, or whose byte 0 reaches the node within three
+  ``clk_ring`` cycles after the release, is now dropped whole, so the next node
+  sees no frame from it (Downhaul-RSW interface, Register ring). A host that
+  starts a frame at once after releasing a node's ring reset must expect no answer
+  to it and send it again.
+* The top's ``func`` SDC bounds the path from ``rst_core_n`` to each slice's reset
+  pin by 3.5 ns, naming the port in both lines, so a chip timer that reads the
+  hand-off SDC applies the bound. In release 3.0's SDC the one-period bound from
+  the port took precedence. The chip's own bound on ``rst_core_n`` is unchanged.
+* The top's views, netlist, parasitics, GDS and skew schedule are new. The figures
+  that the chip reads change as follows (release 3.1's hand-off against release
+  3.0's, the same scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - ``clk_core`` insertion in the merged views, slow
+     - 1.854 to 2.743 ns
+     - 2.042 to 2.647 ns
+   * - ``clk_adc`` insertion, slow
+     - 1.461 to 2.068 ns
+     - 0.845 to 1.320 ns
+   * - ``clk_ring`` insertion, slow
+     - 0.817 to 0.847 ns
+     - 0.842 to 0.913 ns
+   * - ``scan_clk`` insertion, slow
+     - 1.843 to 2.882 ns
+     - 1.678 to 3.312 ns
+   * - Ring banks' ``B_CLK`` offsets
+     - -0.570 to -0.798 ns, one a bank
+     - -0.383 to -0.486 ns, each at its band's channel arrival, within 27 ps of plan
+   * - ``scan_en`` slack in capture, slow setup and hold
+     - 9.443, 0.620 ns
+     - 9.910, 0.523 ns
+   * - Static IR drop, worst rail
+     - 0.080%
+     - 0.106%
+   * - Power on the workload, typical
+     - 89.60 mW
+     - 89.74 mW
+   * - Hand-off SDC against the project's constraints
+     - 0.000 ps
+     - 0.000 ps, 165 ports and 6,452 endpoints timed in ``func``
 
 Changes from release 2.1
 ------------------------
@@ -741,8 +796,9 @@ while the reset is held (Downhaul-RSW interface, Resets).
    * - ``rst_ring_n``
      - 240 ns
      - clears the ring node and the ring half of the bridge. The ring output is 0, a
-       frame in passage is dropped, and an access in flight is ended without being
-       replayed
+       frame that the reset cuts, also one that starts just after release, is
+       dropped whole (Downhaul-RSW interface, Register ring), and an access in
+       flight is ended without being replayed
 
 Each reset may be asserted and released on its own while the other domains run. The
 detail of each case is in the Downhaul-RSW plan, Resets. In scan mode the reset
@@ -989,7 +1045,7 @@ not rebuild, resize or rebalance the block's own trees, for example by reading
 clocks through the block's own trees, with no latency set on the block's pins. Each
 routed latency must stay within 150 ps of its planned latency. The planned and
 routed latencies of the handed-off layouts are in ``skew_schedule.rst`` in the top's
-hand-off folder, which holds the tables of the Downhaul-RSW revision C skew
+hand-off folder, which holds the tables of the Downhaul-RSW revision C1 skew
 schedule.
 
 The top's flow sets each ring bank's ``B_CLK`` offset at global route, from the
@@ -1003,8 +1059,11 @@ had one offset of -0.40 ns for all eight banks. In release 3.0 the banks' offset
 run from -0.570 ns (``u_bank_l1_0``) to -0.798 ns (``u_bank_l2_0``), the one bank
 whose channel could not take its balance of -0.891 ns. Every bank's pin is within
 63 ps of its plan (``u_bank_l5_0``), and every pin of the schedule within 120 ps
-(the coefficient banks' ``A_CLK``, in the slice and in the top's slices). Release
-2.0's schedule had every pin within 70 ps.
+(the coefficient banks' ``A_CLK``, in the slice and in the top's slices). In release
+3.1 no band's channel could come as early as its banks' balance (-0.688 to -0.828
+ns), so each bank stands at its channel's arrival, -0.383 ns (band e6) to -0.486 ns
+(band l5) on the routed top, within 27 ps of its plan. The coefficient banks' ``A_CLK`` stay within 120 ps. Release 2.0's
+schedule had every pin within 70 ps.
 
 Every port budget counts from the mean clock arrival at the top's registers of the
 port's clock, so the chip must clock the registers at the other end of each link

@@ -159,11 +159,13 @@ band's banks. The plan derives these conditions.
 
 The running contexts of a slice share its outputs. While the pool keeps ``ready``
 high and the running contexts keep to the capacity rules (Downhaul-RSW plan, Stream
-capacity and fairness: at most 1.75 words a cycle from each band and one request a
-cycle from each slice), each running context receives, in any span of 1000 core
-cycles or more in which no context of the slice is committed, and at any ``clk_core``
-period from 7.5 to 8.5106 ns, at least the smaller of two counts, less one sample
-for the edges of the span:
+capacity and fairness: at most 1.75 words a cycle from each band, one request and one
+output a cycle from each slice, 0.4375 words a cycle from one slice on one band, and a
+commit at most 992 words behind the writer, with each context counted at its
+real-time rate, also while it catches up), each running context receives, in any
+span of 1000 core cycles or more in which no context of the slice is committed, and
+at any ``clk_core`` period from 7.5 to 8.5106 ns, at least the smaller of two
+counts, less one sample for the edges of the span:
 
 * half of an equal share, that is the cycles of the span divided by twice the
   number of running contexts in the slice, rounded down,
@@ -221,7 +223,7 @@ The ring is a chain of nodes clocked by ``clk_ring``. This block forwards every 
 and frame bit from its input to its output one ``clk_ring`` cycle later, and changes
 only bytes 14 to 18 of a frame addressed to it. A frame is a run of consecutive
 cycles with the frame bit at 1. Byte 0 is the first such cycle after a cycle with the
-frame bit at 0, or after reset.
+frame bit at 0.
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +266,25 @@ Frames for other addresses pass unchanged. Frames follow one another at a gap of
 least one cycle.
 
 While ``rst_ring_n`` is low, ``reg_ring_out_data`` and ``reg_ring_out_frame`` are 0.
-A frame that is cut by the reset is dropped. While ``rst_core_n`` is low, frames still pass, and an
-access to this block answers 0x02 and changes nothing. An access whose byte 8 arrives
-within four ``clk_ring`` cycles after ``rst_core_n`` rises either answers 0x02 and
-changes nothing, or is carried out. A later access is carried out.
+A frame that is cut by the reset, also one whose first bytes meet the node's reset
+synchronizer, is dropped whole: nothing more of it leaves the node and none of it is
+decoded. The output stays 0 for up to three ``clk_ring`` cycles after ``rst_ring_n``
+rises. A frame whose byte 0 arrives in those cycles can be cut by the reset and is
+then dropped whole. A later frame is taken.
+
+While ``rst_core_n`` is low, frames still pass, and an access to this block answers
+0x02 and changes nothing (an unknown command still answers 0x03). An access whose
+byte 8 arrives within four ``clk_ring`` cycles after ``rst_core_n`` rises either
+answers 0x02 and changes nothing, or is carried out. A later access is carried out.
 
 Registers
 ---------
 
 Addresses count 32-bit registers. Bits [15:12] select the unit: 0 is the top, 1 to 4
 are slices 0 to 3 (the slice on pool link N is unit N+1). Reads of unmapped addresses
-return 0, and writes to them change nothing. Every register is in the ``clk_core``
-domain and is reset by ``rst_core_n``.
+return 0, and writes to them change nothing. Bits outside a register's fields read 0,
+and writes to them are ignored. Write-only registers read 0. Every register is in the
+``clk_core`` domain and is reset by ``rst_core_n``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -303,7 +312,8 @@ Top registers
      - ``BAND_STATUS``
      - RO, W1C
      - 0
-     - [3:0] band live, [7:4] band filled, [11:8] band was reset (write 1 to clear)
+     - [3:0] band live, [7:4] band filled, [11:8] band was reset, set once as the band
+       goes down (a write of 1 clears it, also while ``rst_adc_n`` is still low)
    * - 0x0004 to 0x0007
      - ``BAND_WPTR_L1``, ``BAND_WPTR_L2``, ``BAND_WPTR_L5``, ``BAND_WPTR_E6``
      - RO
@@ -313,8 +323,8 @@ Top registers
 
 A band is live from the first write pointer published after its reset. A change of
 ``BAND_ROUTE`` takes effect in the cycle after the write. It must only be changed while
-no context of the affected slices is running, since a running context would see
-another band's pointer.
+no running context uses a logical band whose entry changes, since such a context
+would see another band's pointer.
 
 ``ID`` reads 0x52535701 in version 0x01, 0x52535702 in version 0x02 and 0x52535703
 in version 0x03. Version 0x01 of the block has no ``BAND_WPTR`` registers, and reads
@@ -327,7 +337,6 @@ Band write pointers
 it. The slices compare their contexts with the same pointer two core cycles later,
 through the pointer routing and their input registers. Bits [16] and [17]
 read as the band's bits in ``BAND_STATUS`` [3:0] and [7:4] would in the same cycle.
-Every other bit reads 0.
 
 A read loads ``cfg_rdata`` at a rising edge T of ``clk_core``. The pointer in it is
 the one that the band's writer had published when the first synchronizer stage
@@ -374,6 +383,9 @@ put that one to three edges after the port's change.
        so such an access reads a valid pointer. ``filled`` reads 1 again if the
        writer had filled the band, since a reset of ``clk_core`` alone does not
        clear it
+
+A reset of ``clk_adc`` that falls while ``rst_core_n`` is low, or before the fourth
+edge after it rises (counted as in the table), may leave ``BAND_STATUS`` [11:8] at 0.
 
 Context registers
 ~~~~~~~~~~~~~~~~~
@@ -433,8 +445,9 @@ status bit 3 and does not run, whatever enable is.
 
 A rate commit loads only the increment. Position, output count, band, epoch length
 and status are kept, so a Doppler update does not move the code phase. An increment
-above 20.0 samples stops the context with status bit 3. A rate commit never
-restarts a stopped context.
+above 20.0 samples stops the context with status bit 3. It sets bit 3 also on a
+context that is not running, which stays stopped. A rate commit never restarts a
+stopped context.
 
 Either commit discards the words that the context has fetched or has in flight, and
 fetches again from the current position, so no output after the commit uses a word
@@ -453,7 +466,9 @@ Coefficient registers
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each slice has two coefficient banks of 64 branches, one serving the filter while the
-other is loaded. Both start with unknown content, and bank 0 serves after reset.
+other is loaded. Both start with unknown content at power-up, and bank 0 serves after
+reset. A reset of ``clk_core`` keeps the content of both banks, except the loading bank
+when the reset meets a ``COEF_WRITE`` in progress.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +504,13 @@ other is loaded. Both start with unknown content, and bank 0 serves after reset.
      - CONTEXTS
      - [3:0] number of contexts
 
-A swap takes effect at a sample boundary: every output picked before it uses the old
-serving bank for all its taps, and every output picked after it the new one. A
-coefficient write always goes to the bank that is not serving when the write is
-made. Where a write meets a read of the same bank (outputs still in flight after a
-swap), the read goes first and the write follows within two cycles. Writes on the
-ring are far further apart than that.
+A swap takes effect within four core cycles of the write, also while no output is
+picked, so a later ring access reads swap pending as 0. Every output picked before
+it uses the old serving bank for all its taps, and every output picked after it the
+new one. A coefficient write always goes to the bank that is not serving when the
+write is made. Where a write meets a read of the same bank (outputs still in flight
+after a swap), the read goes first and the write follows within two cycles. Writes
+on the ring are far further apart than that.
 
 Resets
 ------
@@ -517,8 +533,9 @@ domain. ``scan_mode`` bypasses the synchronizers.
    * - ``rst_adc_n``
      - 100 ns
      - the band packers and write pointers; ``adc_*`` is ignored
-     - every band goes down: its contexts stop with status bit 2, ``BAND_STATUS``
-       bit 8+b is set, and the band is live again at its first pointer after release
+     - every band goes down: its running contexts stop with status bit 2, and the
+       others keep their status. ``BAND_STATUS`` bit 8+b is set, and the band is live
+       again at its first pointer after release
    * - ``rst_ring_n``
      - 240 ns
      - the ring node and the ring half of the bridge; the ring output is 0

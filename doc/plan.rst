@@ -200,10 +200,10 @@ requesting context's distance d, eight classes of 128 words:
 * A context's distance thus stays below the larger of 896 words and its distance
   at commit, plus about 2 words. A commit at 992 words or less keeps it within 1008.
 
-Contexts that are catching up (committed far behind the writer) take the spare
-capacity. Real-time streams may then fall back as far as the catching-up contexts'
-class before they share the banks equally. Their samples are still exact, only
-later.
+Contexts that are catching up (committed far behind the writer) count in the
+capacity rules at their real-time rate and take the spare capacity. The other
+streams still receive the service bound of the Downhaul-RSW interface,
+Resampling, and fall back no further than it allows.
 
 The queues are in order, so a top-class request can sit behind an older head of a
 lower class. To bound that wait, a slice competes at a bank with the highest urgency
@@ -321,8 +321,9 @@ Each slice has two single-port 64x64 banks, one serving the filter and one loadi
 A coefficient word is 64 bits, the bus is 32, and the bit masks are tied high, so
 ``COEF_LO`` and ``COEF_HI`` form a staging register and ``COEF_WRITE`` writes both
 halves as one word to the loading bank at the given branch (R11). A swap request is
-applied at the next pick boundary. Each picked sample carries its serving-bank bit
-through S1, and an output does not mix banks.
+applied in the cycle after it is recorded, whether or not the slice picks, and waits
+only while a coefficient write is still to be made. Each picked sample carries its
+serving-bank bit through S1, and an output does not mix banks.
 
 After a swap, outputs already picked still read the old bank for up to two cycles.
 A write that meets such a read waits for it, at most two cycles. Ring accesses are
@@ -397,9 +398,10 @@ keep running. After release the synchronizers take the current pointers, and eac
 band is live, with the filled flag that the packer has kept, within a few cycles.
 
 A reset of ``clk_ring`` alone clears the ring node and the ring half. The ring
-output is 0 and a frame in passage is dropped. The core half clears within three
-core cycles, so a request that was in flight is neither completed later nor
-repeated.
+output is 0. After release the node takes a frame only once it has seen a cycle
+without frame, so a frame that the reset cuts, also one that starts while the reset
+synchronizer releases, is dropped whole. The core half clears within three core
+cycles, so a request that was in flight is neither completed later nor repeated.
 
 A reset of ``clk_adc`` alone clears the four packers, their pointers and filled
 flags, and the ``adc_*`` inputs are ignored. The core sees it as band down on all
@@ -425,8 +427,9 @@ Errors and status
 Condition                    Seen in                  Result
 ============================ ======================== ==================================
 First-tap word in overrun    ``CTX_STATUS`` [1]       context stops, window cleared
-Band reset                   ``CTX_STATUS`` [2] and   contexts on the band stop, band
-                             ``BAND_STATUS`` [11:8]   bits stay until cleared
+Band reset                   ``CTX_STATUS`` [2] and   running contexts on the band
+                             ``BAND_STATUS`` [11:8]   stop, band bits stay until
+                                                      cleared
 Increment above 20.0         ``CTX_STATUS`` [3]       context does not run
 Access ended by a reset,     ring status 0x02         write done once or not at all
 or answered late
@@ -1591,3 +1594,56 @@ The bank pairs after routing sum to 0.74 to 1.65 ns, so the smallest pair
 (``u_bank_l1_0``) allows a period of (14.55 - 0.74) / 1.94 = 7.12 ns in the flow's
 extraction. ``runs/revc_closure`` gives every bank's pair at global route and after
 routing, and ``runs/downhaul_rsw_revc`` sign-off's figures.
+
+Revision C1
+-----------
+
+Revision C1 is revision C with the register-ring node mended and the top laid out
+again. The slice is revision C's, unchanged, and the top keeps release 2.1's ports,
+pins, pin order and outline, so release 3.1 is a drop-in for release 3.0. The
+version (0x03) and ``ID`` (0x52535703) are unchanged.
+
+Ring node
+~~~~~~~~~
+
+A node of the ring can be reset while the node before it keeps sending. Up to
+revision C the node counted the first cycle with the frame bit at 1 out of reset as
+byte 0, because its output register held no frame, so the tail of a frame cut by
+``rst_ring_n`` was forwarded as a frame and decoded from whatever byte came first.
+The same happened to a frame whose byte 0 met the reset synchronizer. Revision C1
+adds one flip-flop, cleared by the reset and set by any cycle with the frame bit at
+0. While it is clear, the node decodes nothing and forwards the frame bit and the
+data as 0, so a frame that the node did not see start is dropped whole
+(Downhaul-RSW interface, Register ring). The patch is ``eco/revc1.patch``, on
+revision C's copy, and touches neither the slice nor the bench.
+
+The band packers take the ``adc_*`` samples in a stream without frames, and the
+configuration bridge clears each side from the other's reset flag, so neither takes
+its first cycle out of reset as the start of a unit.
+
+Slices' reset route
+~~~~~~~~~~~~~~~~~~~
+
+The top's share of the ``rst_core_n`` route is 3.5 ns to each slice's pin, and the
+slice keeps ``$core_period - 3.5`` for itself. The top's constraints up to revision
+C bounded the port by one core period with ``-from`` and the slices' pins by 3.5 ns
+with ``-to`` alone. In sign-off's timer the exception that names the port
+outranks the one that names only the pins, so the pins were held to 7.5 ns. The
+router's timer took the 3.5 ns bound, so the layouts met it without any check
+showing it. ``constraints/downhaul_rsw_revc1.func.sdc`` names the port in the
+3.5 ns bound as well. The frozen releases keep their constraints.
+
+Layout
+~~~~~~
+
+The top is laid out with revision C's stage scripts (``flow/downhaul_rsw_revc1``
+links them) and one change. The tree builder copies the ``clk_core`` mux to split
+its load. In the first run the copy came out as ``sg13g2_mux2_1`` beside the mux's
+``sg13g2_mux2_2``, fed from a leaf buffer of its own, so revision C's match by
+master and input net missed it. The bank branches' root delay (three buffers) then
+went in behind the mux alone, and the 774 registers behind the copy ran 0.45 ns
+ahead of the rest. The port budgets count from the register nearest the mean
+arrival, which lay 0.14 ns after the mean that the slices' clock pins follow, and
+the ready ports missed by 0.08 ns after routing. A copy is now any two-input mux
+whose inputs and select come through buffers and inverters from the mux's own
+sources. ``runs/downhaul_rsw_revc1`` has the figures.

@@ -97,9 +97,12 @@ Further checks on the streams:
   reported as a bench fault, because the synchronized write pointer lags the
   bench's count by about a word.
 
-Coefficient banks are taken as unknown after every reset of ``clk_core``, and the
-bench reloads them before it runs a stream. An output that would use a branch the
-bench never loaded is reported as a bench fault.
+A reset of ``clk_core`` keeps the content of both coefficient banks, except the
+loading bank when the reset meets a ``COEF_WRITE`` in progress (Downhaul-RSW
+interface, Coefficient registers). The bench still takes both banks as unknown after
+every such reset and reloads them before it runs a stream, so the content kept
+through a reset is not checked. An output that would use a branch the bench never
+loaded is reported as a bench fault.
 
 Runs
 ----
@@ -1500,3 +1503,77 @@ Weaknesses
   the ``wptr`` run's 68 ns bound on the bridge (review finding N9). It is nine core
   cycles at 7.5 ns and lives in ECO 1's patch, which is locked, so a bridge one
   cycle late would still pass at 7.5 ns.
+
+Revision C1 ring node
+---------------------
+
+Revision C1's RTL is revision C's with one change in ``rsw_reg_ring_node``: a
+frame is taken only after a cycle without frame seen out of reset (Downhaul-RSW
+plan, Revision C1). ``eco/revc1.patch`` holds it, after revision C's patch, and
+``make downhaul_rsw_revc1-src`` stops if it touches ``tb/`` or the slice.
+
+Locked bench
+~~~~~~~~~~~~
+
+The locked bench's ``ring_reset`` run makes an access in the first ring cycle after
+a ring reset. Its ring monitor accepts a frame whose byte 0 was driven within three
+ring cycles of the release either as taken or as dropped whole, and fails one that
+is dropped in part and forwarded in part. Revision C's node takes that frame, and
+the mended node takes it or drops it whole, so the run passes on both and cannot
+tell them apart. The stimulus is that of release 3.0's bench, and no recorded
+figure of an earlier release moved with it.
+
+Own tests
+~~~~~~~~~
+
+``tests/ring_reset_tb.sv`` drives the top's ring input at the falling edge of
+``clk_ring`` (40 ns), with the other clocks running and their resets high, and
+judges every output byte one cycle later against the rule of the byte sent. Idle
+and passing bytes must leave unchanged, bytes 14 to 18 of a frame for this node
+carry the answer, the output is 0 while ``rst_ring_n`` is low and may stay 0 for
+three edges after it rises, and an unknown output fails the run. Two cases run:
+
+* Frame in passage. A 40-byte frame for node 0x11 is cut by a 240 ns ring reset
+  that falls in byte 3's cycle and rises during byte 9, so the node's first edge out
+  of reset takes byte 11. Bytes 11 to 18 read as a write of 0x00ABCDEF to 0x3401
+  (slice 2, context 4, ``CTX_POS_FRAC``). Every further byte of the frame must leave
+  with the frame bit at 0, and 0x3401 must read its earlier value.
+* Frame at the release. Byte 0 of a frame for node 0x11 is driven at the first
+  falling edge after the release, so it reaches the node at its second rising edge,
+  inside the reset synchronizer. Bytes 1 to 8 read as a write to 0x2401. The frame
+  must be dropped whole and 0x2401 keep its value.
+
+After each case a read-back follows one idle cycle later, then a new write with
+its read-back and a read of ``ID``, so a node that drops every frame fails. ``make
+test-ring-reset-revc1`` runs both cases on the mended copy and needs the bench's
+PASS line. ``make test-ring-reset-revc`` runs each case on revision C's copy, where
+it must fail with its own message and report the stray write. CI runs both (``make
+test-ring-reset``). On revision C's copy the runs printed::
+
+    passage: 29 bytes of the cut frame left with the frame bit at 1, the first byte 11 as 1/52
+    passage: 3401 reads 00abcdef after the cut frame, 00b37d68 before
+    release: 19 bytes of the frame that met the reset left with the frame bit at 1, the first byte 1 as 1/52
+    release: 2401 reads 00abcdef after the frame that met the reset, 00b37d68 before
+
+The mended copy passed both at seed 5 and 7.5 ns (14 frames, no error), and in
+scratch runs, not kept, at seeds 3, 9 and 77 and core periods of 7.5, 8.0 and
+8.5106 ns, where revision C's copy failed every time.
+
+Weaknesses
+~~~~~~~~~~
+
+* Both cases put the reset edges a quarter ring period after the host's edge. Other
+  phases, and a frame whose byte 0 reaches the node at its third edge after the
+  release (which the interface lets the node take or drop), are not run.
+* The tests require the data of a dropped frame's bytes to be known, not 0. The
+  mended node drives 0.
+* The locked bench passes revision C's node, so no sign-off fault shows the repair,
+  and the own tests are its only check.
+* The bench still takes both coefficient banks as unknown after every core reset,
+  so the content that a bank keeps through a reset is not checked. A reset that
+  meets a ``COEF_WRITE`` to bank 1 is not simulated in gates, where the bank's
+  write enable and select clear at the same edge.
+* At the slice's own ``cfg_*`` port, back-to-back accesses (a swap, a
+  ``COEF_WRITE`` that waits for a read, another swap) can delay a swap by up to two
+  cycles beyond the four that the interface gives for accesses over the ring. No
+  run makes such accesses, because the ring cannot.
