@@ -354,6 +354,22 @@ Runs
      - 
      - 
      - 5,466,503 um2 with the slices and banks, 74%
+   * - ``downhaul_rsw_revc1`` (first layout, revision C's mux copies)
+     - routed, flow's extraction
+     - -0.075 ns (``poolN_ready``)
+     - -0.11 ns
+     - +0.12 ns
+     - 
+     - 0
+     - dropped: 774 registers behind the clock mux's copy 0.45 ns early
+   * - ``downhaul_rsw_revc1`` (record)
+     - signed off
+     - +0.092 ns
+     - 0
+     - +0.084 ns (fast)
+     - 
+     - 0
+     - 288,109 um2 of cells, 5,202,295 um2 of macros
 
 ``signoff.csv`` is written by the sign-off command (``make record-LEVEL``) from the
 recorded runs above. Each record names the commit it ran on. ``make signoff`` and

@@ -83,6 +83,20 @@ downhaul_rsw_revc,setup_slack_ns,0.074917
 downhaul_rsw_revc,synth_cells,10361
 downhaul_rsw_revc,timed_endpoints,21623
 downhaul_rsw_revc,wire_length_um,2.27171e+06
+downhaul_rsw_revc1,bench_slice_samples_per_kcycle,1000
+downhaul_rsw_revc1,cell_area_um2,288109
+downhaul_rsw_revc1,core_area_um2,7.40874e+06
+downhaul_rsw_revc1,die_area_um2,7.64652e+06
+downhaul_rsw_revc1,excepted_endpoints,284
+downhaul_rsw_revc1,exceptions,23
+downhaul_rsw_revc1,hold_slack_ns,0.083542
+downhaul_rsw_revc1,max_delays_ns,75.4379
+downhaul_rsw_revc1,period_ns,7.5
+downhaul_rsw_revc1,power_mw,89.7431
+downhaul_rsw_revc1,setup_slack_ns,0.091988
+downhaul_rsw_revc1,synth_cells,10364
+downhaul_rsw_revc1,timed_endpoints,21633
+downhaul_rsw_revc1,wire_length_um,2.30996e+06
 rsw_slice,bench_slice_samples_per_kcycle,1000
 rsw_slice,cell_area_um2,457441
 rsw_slice,core_area_um2,968487
