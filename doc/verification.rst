@@ -1520,7 +1520,8 @@ a ring reset. Its ring monitor accepts a frame whose byte 0 was driven within th
 ring cycles of the release either as taken or as dropped whole, and fails one that
 is dropped in part and forwarded in part. Revision C's node takes that frame, and
 the mended node takes it or drops it whole, so the run passes on both and cannot
-tell them apart. The stimulus is that of release 3.0's bench.
+tell them apart. The stimulus is that of release 3.0's bench, and every earlier
+release still passed with its record figures (``runs/release.rst``, Release 3.1).
 
 Own tests
 ~~~~~~~~~
